@@ -218,8 +218,22 @@ Control registers
      - ``NUM_BLOCKS``
      - [3:0] the number of blocks
      - read
+   * - ``0x2007``
+     - ``BANK_ACTIVITY``
+     - [7:0] bank *k* has been enabled (``A_MEN`` high) in some cycle since
+       the bit was last cleared
+     - read, write 1 to clear
+   * - ``0x2008``
+     - ``CLOCK_STATUS``
+     - [N-1:0] root clock gate of block *b* open, [16 + *s*] clock gate of
+       stream *s* open
+     - read
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+
+``BANK_ACTIVITY`` and ``CLOCK_STATUS`` let you confirm that an idle chip has
+every bank disabled and every block and stream clock stopped. Reading them
+over SPI enables no bank and opens no block clock.
 
 A block runs while its ``RUN`` bit is set: its macrocells, flags, instruction
 register and datapath registers update on every ``clk`` cycle. With the bit
