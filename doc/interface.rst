@@ -79,7 +79,7 @@ Pads
      - general-purpose I/O through the channel
 
 Tie ``test_mode`` and ``scan_en`` low in an application. The placement of the
-pads on the die is given in the specification.
+pads on the die is given in the integration notes (Chip pinout).
 
 Resets
 ------
@@ -113,7 +113,8 @@ for a new frame. The first falling edge of ``spi_cs_n`` after that starts the
 first accepted frame.
 
 ``jtag_trst_n`` acts on the TAP alone, on assertion and on release, without
-``jtag_tck``. ``rst_n`` does not reset the TAP, and ``jtag_trst_n`` does not
+``jtag_tck``. Release it at least 50 ns before a rising edge of ``jtag_tck``,
+as for ``jtag_tms`` and ``jtag_tdi``. ``rst_n`` does not reset the TAP, and ``jtag_trst_n`` does not
 reset the rest of the chip. The TAP also reaches Test-Logic-Reset after five
 ``jtag_tck`` cycles with ``jtag_tms`` high.
 
@@ -123,7 +124,10 @@ SPI register port
 The port is an SPI mode 0 target: data is sampled on the rising edge of
 ``spi_sck`` and changes on its falling edge, and ``spi_sck`` is low while
 ``spi_cs_n`` is high. Keep ``spi_cs_n`` low from the first to the last edge of a
-frame, and keep it high for at least 50 ns between frames.
+frame, and keep it high for at least 50 ns between frames. Let at least 24 ns
+pass from ``spi_cs_n`` falling to the first rising edge of ``spi_sck``. The
+port's read timing assumes ``clk`` at 133 MHz. With a slower ``clk``, keep the
+``spi_sck`` frequency at most that of ``clk`` divided by 5.33.
 
 A frame is a command byte, a 16-bit word address, and then whole 32-bit words:
 
@@ -808,7 +812,9 @@ descending read 0, write 1; descending read 1, write 0; descending read 0.
 Each read is compared with the expected word on all 32 bits, and any mismatch
 sets the bank's fail bit. A run takes about 2,600 ``clk`` cycles and leaves every
 memory word 0. Start it from SPI (``MBIST_CONTROL``) or from the TAP
-(``MBIST_START``), and read the result from either.
+(``MBIST_START``), and read the result from either. A single read taken as
+MBIST starts or ends can show ``done`` and ``busy`` both high or both low, so
+poll until ``done`` is 1 and ``busy`` is 0.
 
 Scan test
 ---------

@@ -1,0 +1,256 @@
+Design review
+=============
+
+The plan of the UDB array chip was reviewed before any design work, from the
+requirements and the plan alone. The review worked concrete cases through the
+plan step by step (area and pin counts against the floorplan, timing budgets
+across boundaries and corners, clock and power plans, and the design's own
+hazards), recomputed its budgets, and kept only faults that a case could show.
+Findings R1 to R13 come from that review and R14 to R19 from a second reading
+of the plan. R20 onwards came up while the budgets of the specification were
+derived. Every fix is part of the specification.
+
+The last column names the testbench run (``+test=NAME``), the timing report or
+the sign-off run that covers the finding. Whether it passed is recorded in the
+run records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the SPI frame reset released through a synchronizer on ``sck``,
+       which runs only inside a frame, the first two ``sck`` edges of the
+       first frame after a reset are lost, so the command and address slide
+       by two bits and the first write lands at a wrong address.
+     - serious
+     - The frame logic is cleared asynchronously while ``spi_cs_n`` is high or
+       the ``clk`` domain is in reset, and released by ``spi_cs_n`` falling.
+     - ``spi``: first frame after each reset, written and read back, at the
+       minimum reset length
+   * - R2
+     - With ``jtag_trst_n`` released through a synchronizer on ``tck``, the
+       first two ``tck`` edges are lost, so TMS 0, 1, 0, 0 ends in
+       Run-Test/Idle instead of Shift-DR and the IDCODE read returns nothing.
+     - serious
+     - ``jtag_trst_n`` acts asynchronously on assertion and release, and its
+       release is timed as recovery against ``tck``.
+     - ``jtag``: IDCODE with TMS 0 in the first ``tck`` cycle after release
+   * - R3
+     - A one-word write whose ``spi_cs_n`` rises 20 ns after the last edge,
+       before ``clk`` has taken the toggle, is written twice if ``spi_cs_n``
+       clears the toggle. A ``rst_n`` pulse between frames repeats an old
+       write into reset registers, and a frame sent during ``rst_n`` is
+       accepted.
+     - serious
+     - The toggle and its synchronizer are reset together by ``rst_n`` only,
+       the word and address are copied when taken, and the frame logic is
+       held clear while ``clk`` is in reset.
+     - ``spi`` and ``resets``: one-word frames, ``rst_n`` pulsed between and
+       inside frames, against the model
+   * - R4
+     - Clearing a block's root enable while a word or credit is on its link
+       drops it. The credit never returns and the stream underruns for good.
+       A configuration write to a disabled block is lost the same way.
+     - serious
+     - The root gate stays open while ``RUN`` is set, any stream of the block
+       is not quiescent, or a configuration access is in progress. Inside the
+       block, configuration, landing registers and datapath have separate
+       gates.
+     - ``disable``: each phase of the word period, and configuration written
+       to a disabled block and read back
+   * - R5
+     - In ``shift`` the GPIO enable registers and the TAP instruction register
+       are scan flops, so a shifted pattern can turn ``gpio[3]`` into an
+       output against the tester, float a scan output, or select EXTEST.
+     - serious
+     - While ``test_mode`` is high an override at the pads holds
+       ``gpio[7:0]`` as inputs and drives ``gpio[15:8]`` from the chain ends.
+       ``test_mode`` is the 1149.1 compliance enable.
+     - scan shift simulation on the netlist with random fill, and
+       ``gpio_latency`` (override)
+   * - R6
+     - With about 1.1 ns of overhead, a carry chain through six blocks needs
+       6.45 ns of the 6.4 ns left, and through seven 7.0 ns.
+     - serious
+     - The chain runs in groups of four blocks in snake order (B0 to B3, B4
+       onwards), so the longest chain is 32 bits and 5.35 ns.
+     - ``chain`` at 16, 24 and 32 bits, and the chain path in the first placed
+       and the sign-off timing reports
+   * - R7
+     - A cycle model of the planned engine, with every stream started in one
+       cycle on bank 0, gave 45 underrun reads in 11 of the 12 FIFOs in the
+       first 45 cycles, since the last of twelve requests to one bank waits
+       11 cycles against about 5 of cover. Capture streams overran the same
+       way.
+     - serious
+     - Two landing words per FIFO and four words of engine buffer per stream.
+     - ``workload`` (every stream in one cycle on bank 0, fails on any sticky
+       flag), ``random``, and the engine cycle model
+   * - R8
+     - One gate over about 1,500 engine flops and about 700 ungated chip flops
+       left only about 86% of the flops gated, and two-block clock power near
+       72% of full load.
+     - serious
+     - Write-opened gates on every chip configuration register, a gate per
+       stream, and GPIO register gates per group in use.
+     - power run of the three workloads on the final netlist, and the count
+       of gated flops
+   * - R9
+     - The banks need 0.85 to 0.91 ns of input hold at the slow corner
+       against about 0.35 ns of clock-to-output, and the shared logic comes
+       to about 9,000 instances, not 6,000.
+     - serious
+     - An early bank clock (see R20). Instance counts are taken by module at
+       the first synthesis before ``NUM_BLOCKS`` and the core are fixed.
+     - hold at the bank pins at both corners in the sign-off run, and the
+       first synthesis count by module
+   * - R10
+     - ``sg13g2_IOPadOut30mA`` has no enable, so MISO drives against another
+       target while ``spi_cs_n`` is high, and TDO never goes to high
+       impedance as 1149.1 requires.
+     - serious
+     - ``sg13g2_IOPadTriOut30mA``, enabled while ``spi_cs_n`` is low for MISO
+       and in Shift-IR and Shift-DR for TDO.
+     - ``spi`` (second target on MISO) and ``jtag`` (TDO outside the shift
+       states)
+   * - R11
+     - Written as one value, an output delay of -4.5 ns is also the hold
+       bound, so every GPIO output must hold 4.5 ns after the clock and
+       misses hold by about 2 ns at the fast corner.
+     - minor
+     - ``-max -4.5`` and ``-min 0``.
+     - fast-corner hold on the ``gpio`` ports in the sign-off run
+   * - R12
+     - Counted at the pins, an input edge that just misses a clock edge waits
+       a full period before the four registers, so the total can pass
+       37.5 ns.
+     - minor
+     - The input pad path and the output register-to-pin path together are
+       held within 7.5 ns, with the first synchronizer stage and the output
+       registers beside their pads.
+     - ``gpio_latency``, and both paths in the slow-corner timing report
+   * - R13
+     - MISO takes about 5.1 to 5.7 ns plus 0.5 ns of derate and uncertainty
+       against 6.0 ns.
+     - minor
+     - A sharp ``spi_sck`` edge (the board's ``sg13g2_buf_4``), a shallow
+       ``sck`` tree and the MISO register beside its pad.
+     - the MISO path in the first placed timing report and the sign-off run
+   * - R14
+     - A block whose ``RUN`` bit is cleared while one of its streams is
+       unfinished keeps its root gate open for good, since the stream stays
+       active, so the idle run never stops its clock.
+     - serious
+     - Clearing ``RUN`` pauses the block's streams. The engine lands every
+       word in flight, the streams report ``quiescent``, and the gate closes.
+     - ``idle``
+   * - R15
+     - A circular stream shorter than eight words keeps returning to the same
+       few banks, so with other streams on them one bank is overloaded for
+       good and its streams underrun.
+     - serious
+     - A circular stream must be at least 8 words long. A shorter start is
+       refused with the ``error`` flag.
+     - ``circular``, and the engine cycle model
+   * - R16
+     - With ``sck`` and ``tck`` replaced by ``clk`` in ``shift`` but the
+       domains still kept apart, the capture paths between the former
+       ``clk``, ``sck`` and ``tck`` registers are timed in no mode.
+     - serious
+     - The shift constraints set only ``test_mode`` by case analysis, leave
+       ``scan_en`` free and declare no clock groups.
+     - shift-mode timing of the sign-off run
+   * - R17
+     - A ``rst_n`` that ends while a frame is in progress lets the frame
+       logic start in the middle of it, and the rest of the frame is decoded
+       as a new command.
+     - serious
+     - A reset hold-off keeps the frame logic cleared until ``spi_cs_n`` has
+       been seen high for four ``clk`` cycles.
+     - ``spi``
+   * - R18
+     - The byte-wide bus writes a 16-bit instruction word or reads a live
+       counter byte by byte, so a running block can execute half of an old
+       and half of a new instruction, and a read can combine bytes of
+       different counts.
+     - serious
+     - Every unit takes a whole-word snapshot on the first byte read and
+       commits a whole word on the last byte written.
+     - ``tearing``
+   * - R19
+     - With a fixed power share of 10%, two of five blocks draw
+       10 + 90 x 2/5 = 46% of full load, above the 45% target.
+     - serious
+     - The fixed share is held to 7%, which gives 44.2% at five blocks.
+     - fixed power by module at the first synthesis, and the power run
+   * - R20
+     - With the bank clock 0.6 ns early, ``A_ADDR`` needs 0.93 ns of hold plus
+       0.05 ns of uncertainty against 0.6 + 0.95 x 0.32 ns at the slow corner
+       and misses by 0.08 ns. One ``sg13g2_dlygate4sd3_1`` per pin instead
+       misses by 0.05 ns.
+     - serious
+     - The bank clock is taken 0.8 ns early at the slow corner (about 0.4 ns
+       at the fast corner, where 0.32 ns is needed), and the hold repair adds
+       delay cells wherever a corner still falls short.
+     - hold at the bank pins at the slow and fast corners in the sign-off run
+   * - R21
+     - The register map alone needs about 1,160 flops per block and 4,400
+       shared, which at 68.95 um2 per ``sg13g2_sdfrbp_1`` is about
+       790,000 um2 at six blocks, nearly all of the planned 800,000 um2. The
+       core of 1,580 um derived from the estimate is then about 10% too
+       small on each side.
+     - serious
+     - The first synthesis counts by module replace the estimate before the
+       core, the die and ``NUM_BLOCKS`` are fixed. The specification gives
+       the cross-check.
+     - first synthesis count by module, and the floorplan check on
+       utilization
+   * - R22
+     - With the ``spi_cs_n`` synchronizer resetting to low, as the plain
+       two-flop wrapper does, the first high sample appears two edges after
+       the release and a registered hold-off flag falls only at the seventh
+       edge. A frame started four cycles after the release, which the
+       interface allows, then has its frame logic released up to 22.5 ns
+       after ``spi_cs_n`` fell, against a first ``sck`` edge that can come
+       24 ns after it, so its first bit can be lost.
+     - serious
+     - The ``spi_cs_n`` synchronizer is never reset, so its samples are real
+       through the reset and the hold-off ends at the fourth edge after the
+       release. A ``spi_cs_n`` that is low at the release still gives no high
+       sample, so an interrupted frame is never accepted.
+     - ``spi``: a frame four cycles after the release of each reset
+   * - R23
+     - An MBIST start carried as a toggle from the TAP changes its level
+       when ``jtag_trst_n`` clears the TAP side alone, or when ``rst_n``
+       clears only the ``clk`` side, so a reset of one domain starts MBIST
+       and overwrites the memory.
+     - serious
+     - The toggle, its synchronizer and the last value seen are reset
+       together by ``rst_n`` only, never by ``jtag_trst_n``.
+     - ``resets`` (each reset alone after an ``MBIST_START``, memory checked)
+       and ``jtag``
+   * - R24
+     - ``MBIST_STATUS`` crosses to ``tck`` bit by bit. If a start clears the
+       fail bits in the same cycle as ``done``, one capture can show the
+       cleared fail bits with the old ``done`` and no ``busy``, which reads
+       as a pass of a run that has not taken place.
+     - minor
+     - ``done`` falls and ``busy`` rises one cycle before the fail bits
+       clear, and ``done`` rises one cycle after the last fail bit can
+       change.
+     - ``jtag``, and the clock-domain crossing check of the sign-off run
+   * - R25
+     - The first word of a read burst is loaded 40 ``clk`` cycles after the
+       last address bit. With ``clk`` at 100 MHz the window is 30 cycles, and
+       a memory read that waits 16 cycles behind streams, plus the crossing
+       and the register file and bank pipeline, returns a stale word.
+     - minor
+     - A read completes within 36 ``clk`` cycles of the synchronized request
+       at 133 MHz, and ``spi_sck`` slows in proportion with a slower ``clk``.
+     - ``spi``: one-word reads under full streaming load
