@@ -444,9 +444,9 @@ RAM, and two FIFOs with their landing registers. Block words *w* are reached at
      - read, write
    * - 33
      - ``DCFG``
-     - [0] carry chain, [1] shift chain, [2] zero chain, [3] compare chain,
-       [4] F0 capture, [5] F1 capture, [11:8], [15:12], [19:16], [23:20]
-       status select 0 to 3
+     - [0] carry chain, [1] shift-left chain, [2] zero chain, [3] compare
+       chain, [4] F0 capture, [5] F1 capture, [6] shift-right chain, [11:8],
+       [15:12], [19:16], [23:20] status select 0 to 3
      - read, write
    * - 34
      - ``DREG``
@@ -544,8 +544,8 @@ otherwise 0 for add and decrement and 1 for subtract and increment.
 ``msb_carry_out`` is the adder's carry out (0 for the logic operations).
 
 The shifter follows the ALU. Shift left takes ``lsb_shift_in`` into bit 0 when
-the shift chain is enabled, else 0. Shift right takes ``msb_shift_in`` into bit
-7 when the shift chain is enabled, else 0. ``msb_shift_out`` is ALU bit 7 and
+the shift-left chain is enabled, else 0. Shift right takes ``msb_shift_in``
+into bit 7 when the shift-right chain is enabled, else 0. ``msb_shift_out`` is ALU bit 7 and
 ``lsb_shift_out`` is ALU bit 0, both before the shifter. The result is the
 shifter's output.
 
@@ -585,6 +585,9 @@ sent to the engine when the engine has given a credit. A push into a FIFO that
 holds four bytes with both landing registers full is lost and sets the
 overrun flag. Reading a capture FIFO as an operand gives 0 and removes nothing.
 
+When an underrun or overrun happens in the same cycle as a write that clears
+its flag, the flag stays set.
+
 Status outputs
 ~~~~~~~~~~~~~~
 
@@ -615,8 +618,10 @@ Blocks are chained in the order B0, B1, ..., within groups of four: B0 to B3,
 and B4 onwards. ``msb_*_out`` of block *b* drives ``lsb_*_in`` of block *b* + 1,
 and ``lsb_shift_out`` of block *b* + 1 drives ``msb_shift_in`` of block *b*,
 when both are in one group. The chain inputs at the ends of a group are 0.
-Enable the chains in every block above the least significant block of an
-operation, and leave them disabled in that block.
+Enable the carry, shift-left, zero and compare chains in every block above the
+least significant block of an operation, and leave them disabled in that
+block. Enable the shift-right chain in every block below the most significant
+block of an operation, and leave it disabled in that block.
 
 Block ports
 -----------
