@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+# Transfer engine cycle model
+
+import argparse
+import json
+import random
+import sys
+from collections import deque
+from pathlib import Path
+
+BANKS = 8
+ENGINE_BUFFER_WORDS = 4
+LANDING_WORDS = 2
+FIFO_BYTES = 4
+MEMORY_WORDS = 2048
+
+# Grant in cycle t: bank input registers and the stream's grant register in
+# t+1, macro edge at the end of t+1, read register in t+3, engine buffer entry
+# from t+4. The stream acts on its grant in t+1 and asks for nothing then.
+READ_STAGES = 2
+
+DEFAULT_CASES = Path(__file__).resolve().parent.parent / "tests" / "cases" / "engine_model_cases.json"
+
+
+class Stream:
+    def __init__(self, index, capture, circular, base, length, start):
+        self.index = index
+        self.block = index // 2
+        self.fifo = index % 2
+        self.capture = capture
+        self.circular = circular
+        self.base = base
+        self.length = length
+        self.start = start
+        self.active = False
+        self.done = False
+
+        # engine side
+        self.read_offset = 0
+        self.reads_issued = False
+        self.read_pipe = [None] * READ_STAGES
+        self.granted = None
+        self.primed = False
+        self.buffer = deque()
+        self.down_credits = LANDING_WORDS
+        self.up_outstanding = 0
+        self.up_credit_pulse = False
+        self.accepted = 0
+        self.moved = 0
+        self.memory_words = 0
+
+        # block side, pattern direction
+        self.landing = deque()
+        self.fifo_bytes = 0
+        self.fifo_words_taken = 0
+        self.down_credit_pulse = False
+        self.consumer_started = False
+        self.first_landing = None
+
+        # block side, capture direction
+        self.block_credits = 0
+        self.producer_bytes = 0
+        self.up_landing = 0
+
+        self.underruns = 0
+        self.overruns = 0
+        self.fifo_bytes_moved_in_window = 0
+        self.max_bank_wait = 0
+        self.wait = 0
+
+    def address(self, offset):
+        return (self.base + offset) % MEMORY_WORDS
+
+    def reserved(self):
+        return len(self.buffer) + sum(1 for stage in self.read_pipe if stage is not None)
+
+    def wants_bank(self, running):
+        if self.granted is not None:
+            return None
+        if self.capture:
+            if self.buffer:
+                return self.buffer[0] % BANKS
+            return None
+        if not (self.active and running) or self.reads_issued:
+            return None
+        if self.reserved() >= ENGINE_BUFFER_WORDS:
+            return None
+        return self.address(self.read_offset) % BANKS
+
+    def may_send(self, running):
+        return (not self.capture and self.active and running and self.primed
+                and len(self.buffer) > 0 and self.down_credits > 0)
+
+    def may_credit(self, running):
+        if not (self.capture and self.active and running):
+            return False
+        if self.up_outstanding >= LANDING_WORDS:
+            return False
+        if self.up_outstanding + len(self.buffer) >= ENGINE_BUFFER_WORDS:
+            return False
+        return self.circular or self.accepted + self.up_outstanding < self.length
+
+    def producer_active(self, cycle):
+        if not self.capture or cycle < self.start:
+            return False
+        return self.circular or self.producer_bytes < FIFO_BYTES * self.length
+
+    def consumer_active(self):
+        if self.capture or not self.consumer_started:
+            return False
+        return self.circular or self.fifo_words_taken * FIFO_BYTES - self.fifo_bytes < FIFO_BYTES * self.length
+
+
+class Arbiter:
+    def __init__(self, requesters):
+        self.requesters = requesters
+        self.pointer = 0
+
+    def pick(self, requests):
+        for step in range(self.requesters):
+            candidate = (self.pointer + step) % self.requesters
+            if candidate in requests:
+                self.pointer = (candidate + 1) % self.requesters
+                return candidate
+        return None
+
+
+def granted_or_pipe(stream):
+    return stream.granted is not None or any(stage is not None for stage in stream.read_pipe)
+
+
+def build_streams(case):
+    blocks = case["blocks"]
+    count = 2 * blocks
+    rng = random.Random(case.get("seed", 1))
+    modes = case.get("modes", "pattern")
+    streams = []
+    for index in range(count):
+        if modes == "pattern":
+            capture = False
+        elif modes == "capture":
+            capture = True
+        elif modes == "mix":
+            capture = index % 2 == 1
+        else:
+            capture = rng.random() < 0.5
+
+        if case.get("bases") == "random":
+            base = rng.randrange(MEMORY_WORDS)
+        else:
+            base = (8 * index * case.get("base_stride", 16)) % MEMORY_WORDS
+
+        lengths = case.get("lengths", [MEMORY_WORDS])
+        length = lengths[index % len(lengths)]
+        start = rng.randrange(case.get("start_spread", 1))
+        streams.append(Stream(index, capture, case.get("circular", False), base, length, start))
+    return streams
+
+
+def run_case(case):
+    blocks = case["blocks"]
+    cycles = case["cycles"]
+    streams = build_streams(case)
+    arbiters = [Arbiter(len(streams)) for _ in range(BANKS)]
+    down_link = [None] * blocks
+    up_link = [None] * blocks
+    down_turn = [0] * blocks
+    up_turn = [0] * blocks
+    window_start = max(stream.start for stream in streams) + case.get("settle", 200)
+    window_memory_words = 0
+    credit_violations = 0
+
+    for cycle in range(cycles):
+        for stream in streams:
+            if cycle == stream.start:
+                stream.active = True
+
+        # request and arbitrate
+        requests = [dict() for _ in range(BANKS)]
+        for stream in streams:
+            bank = stream.wants_bank(True)
+            if bank is not None:
+                requests[bank][stream.index] = True
+        grants = set()
+        for bank in range(BANKS):
+            winner = arbiters[bank].pick(requests[bank])
+            if winner is not None:
+                grants.add(winner)
+                if cycle >= window_start:
+                    window_memory_words += 1
+        for stream in streams:
+            if stream.wants_bank(True) is not None and stream.index not in grants:
+                stream.wait += 1
+                stream.max_bank_wait = max(stream.max_bank_wait, stream.wait)
+            else:
+                stream.wait = 0
+
+        # choose pattern sends and capture credits
+        down_send = [None] * blocks
+        for block in range(blocks):
+            ready = [s for s in streams[2 * block:2 * block + 2] if s.may_send(True)]
+            if len(ready) == 2:
+                down_send[block] = ready[down_turn[block]]
+                down_turn[block] ^= 1
+            elif ready:
+                down_send[block] = ready[0]
+                down_turn[block] = ready[0].fifo ^ 1
+        credit_give = {s.index: s.may_credit(True) for s in streams}
+
+        # block side, pattern FIFOs
+        for stream in streams:
+            if stream.capture:
+                continue
+            stream.down_credit_pulse_next = False
+            if not stream.consumer_started and stream.fifo_bytes > 0:
+                stream.consumer_started = True
+            reading = stream.consumer_active()
+            before = stream.fifo_bytes
+            if reading:
+                if before > 0:
+                    stream.fifo_bytes -= 1
+                    if cycle >= window_start:
+                        stream.fifo_bytes_moved_in_window += 1
+                else:
+                    stream.underruns += 1
+            if (before == 1 and reading) or before == 0:
+                if stream.landing:
+                    stream.landing.popleft()
+                    stream.fifo_bytes = FIFO_BYTES
+                    stream.fifo_words_taken += 1
+                    stream.down_credit_pulse_next = True
+
+        # block side, capture FIFOs and up link
+        up_send = [None] * blocks
+        for block in range(blocks):
+            ready = [s for s in streams[2 * block:2 * block + 2]
+                     if s.capture and s.up_landing > 0 and s.block_credits > 0]
+            if len(ready) == 2:
+                up_send[block] = ready[up_turn[block]]
+                up_turn[block] ^= 1
+            elif ready:
+                up_send[block] = ready[0]
+                up_turn[block] = ready[0].fifo ^ 1
+        for stream in streams:
+            if not stream.capture:
+                continue
+            pushing = stream.producer_active(cycle)
+            moved_up = False
+            if stream.fifo_bytes == FIFO_BYTES and stream.up_landing < LANDING_WORDS:
+                stream.fifo_bytes = 0
+                moved_up = True
+            if pushing:
+                stream.producer_bytes += 1
+                if stream.fifo_bytes == FIFO_BYTES:
+                    stream.overruns += 1
+                else:
+                    stream.fifo_bytes += 1
+                    if cycle >= window_start:
+                        stream.fifo_bytes_moved_in_window += 1
+            sent = up_send[stream.block] is stream
+            stream.up_landing += int(moved_up) - int(sent)
+            stream.block_credits += int(stream.up_credit_pulse) - int(sent)
+
+        # engine side, next state
+        for stream in streams:
+            block = stream.block
+
+            # land the word on the down link
+            link = down_link[block]
+            if link is not None and link == stream.fifo and not stream.capture:
+                if len(stream.landing) >= LANDING_WORDS:
+                    credit_violations += 1
+                else:
+                    stream.landing.append(cycle)
+                    if stream.first_landing is None:
+                        stream.first_landing = cycle
+
+            # take the word on the up link
+            link = up_link[block]
+            if link is not None and link == stream.fifo and stream.capture:
+                stream.up_outstanding -= 1
+                if stream.active and (stream.circular or stream.accepted < stream.length):
+                    stream.buffer.append(stream.address(stream.accepted % stream.length))
+                    stream.accepted += 1
+
+            # count returned pattern credits
+            if not stream.capture and stream.down_credit_pulse:
+                stream.down_credits += 1
+            stream.down_credit_pulse = getattr(stream, "down_credit_pulse_next", False)
+
+            # advance the read pipeline
+            arrived = stream.read_pipe[-1]
+            stream.read_pipe = [None] + stream.read_pipe[:-1]
+            if arrived is not None:
+                stream.buffer.append(arrived)
+
+            # act on last cycle's grant
+            granted = stream.granted
+            stream.granted = stream.address(stream.read_offset) % BANKS if stream.index in grants else None
+            if granted is not None:
+                stream.memory_words += 1
+                if stream.capture:
+                    stream.buffer.popleft()
+                    stream.moved += 1
+                    if not stream.circular and stream.moved == stream.length:
+                        stream.active = False
+                        stream.done = True
+                else:
+                    stream.read_pipe[0] = stream.address(stream.read_offset) % BANKS
+                    stream.read_offset += 1
+                    if stream.read_offset == stream.length:
+                        stream.read_offset = 0
+                        if not stream.circular:
+                            stream.reads_issued = True
+
+            # hold the first word until the buffer is full or holds the whole stream
+            in_flight = granted_or_pipe(stream)
+            if len(stream.buffer) == ENGINE_BUFFER_WORDS or (stream.reads_issued and not in_flight):
+                stream.primed = True
+
+            # send the pattern word
+            if down_send[block] is stream:
+                stream.buffer.popleft()
+                stream.down_credits -= 1
+                stream.moved += 1
+                if not stream.circular and stream.moved == stream.length:
+                    stream.active = False
+                    stream.done = True
+
+            # give a capture credit
+            stream.up_credit_pulse = credit_give[stream.index]
+            if credit_give[stream.index]:
+                stream.up_outstanding += 1
+
+        down_link = [None if s is None else s.fifo for s in down_send]
+        up_link = [None if s is None else s.fifo for s in up_send]
+
+    window = cycles - window_start
+    fifo_bytes = sum(s.fifo_bytes_moved_in_window for s in streams)
+    return {
+        "underruns": sum(s.underruns for s in streams),
+        "overruns": sum(s.overruns for s in streams),
+        "fifos_hit": sum(1 for s in streams if s.underruns or s.overruns),
+        "credit_violations": credit_violations,
+        "fifo_rate": fifo_bytes / window if window > 0 else 0.0,
+        "memory_rate": 4 * window_memory_words / window if window > 0 else 0.0,
+        "max_wait": max(s.max_bank_wait for s in streams),
+        "last_first_landing": max((s.first_landing or 0) for s in streams),
+        "streams": len(streams),
+    }
+
+
+def judge(case, result):
+    hit = result["underruns"] + result["overruns"] > 0
+    if result["credit_violations"]:
+        return False
+    if case.get("expect", "pass") == "pass":
+        target = 2 * case["blocks"]
+        return not hit and result["memory_rate"] >= 0.98 * target
+    return hit
+
+
+def main():
+    global ENGINE_BUFFER_WORDS, LANDING_WORDS
+    parser = argparse.ArgumentParser(description="Cycle model of the transfer engine")
+    parser.add_argument("--cases", type=Path, default=DEFAULT_CASES)
+    parser.add_argument("--only", help="run the cases whose name contains this text")
+    parser.add_argument("--buffer-words", type=int, default=ENGINE_BUFFER_WORDS)
+    parser.add_argument("--landing-words", type=int, default=LANDING_WORDS)
+    arguments = parser.parse_args()
+
+    # set the depths under test
+    ENGINE_BUFFER_WORDS = arguments.buffer_words
+    LANDING_WORDS = arguments.landing_words
+    print(f"engine buffer {ENGINE_BUFFER_WORDS} words per stream, {LANDING_WORDS} landing words per FIFO")
+
+    cases = json.loads(arguments.cases.read_text())
+    if arguments.only:
+        cases = [c for c in cases if arguments.only in c["name"]]
+    if not cases:
+        print("no cases to run")
+        return 1
+
+    rows = []
+    failures = 0
+    for case in cases:
+        print(f"running {case['name']} ({case['blocks']} blocks, {case['cycles']} cycles)", flush=True)
+        result = run_case(case)
+        ok = judge(case, result)
+        failures += int(not ok)
+        rows.append((case, result, ok))
+
+    header = ("case", "N", "streams", "expect", "underruns", "overruns", "FIFOs hit",
+              "max wait", "FIFO B/cycle", "memory B/cycle", "result")
+    table = [header]
+    for case, result, ok in rows:
+        table.append((case["name"], str(case["blocks"]), str(result["streams"]),
+                      case.get("expect", "pass"), str(result["underruns"]), str(result["overruns"]),
+                      str(result["fifos_hit"]), str(result["max_wait"]),
+                      f"{result['fifo_rate']:.2f}", f"{result['memory_rate']:.2f}",
+                      "ok" if ok else "FAIL"))
+    widths = [max(len(row[i]) for row in table) for i in range(len(header))]
+    for number, row in enumerate(table):
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
+        if number == 0:
+            print("  ".join("-" * width for width in widths))
+
+    print(f"{len(rows) - failures} of {len(rows)} cases as expected")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
