@@ -8,8 +8,12 @@ module udb_alu (
     input  logic       carry_fixed,
     input  logic       carry_chained,
     input  logic       carry_in,
+    input  logic       shift_left,
+    input  logic       shift_right,
     output logic [7:0] sum_if_low,
     output logic [7:0] sum_if_high,
+    output logic       zero_if_low,
+    output logic       zero_if_high,
     output logic       carry_out
 );
 
@@ -61,5 +65,44 @@ module udb_alu (
     assign sum_if_low = group_propagate[0] ^ early_generate[7:0];
     assign sum_if_high = group_propagate[0] ^ (early_generate[7:0] | early_propagate[7:0]);
     assign carry_out = early_generate[8] | (early_propagate[8] & carry_in);
+
+    // Detect a zero result without waiting for the carries. A sum is zero in
+    // bits i and up exactly when each bit's half sum equals the carry that the
+    // bit below would pass on if the sum were zero there (x or y of that bit).
+    logic [7:0] half_sum;
+    logic [7:0] carry_if_zero;
+    logic [7:0] bit_matches;
+
+    assign half_sum = group_propagate[0];
+    assign carry_if_zero = adder_x | adder_y;
+    assign bit_matches[7:1] = ~(half_sum[7:1] ^ carry_if_zero[6:0]);
+
+    // Bit 0 and bit 1 depend on the carry into the byte
+    logic carry_low;
+    logic carry_high;
+    logic carry_one_low;
+    logic carry_one_high;
+
+    assign carry_low = carry_fixed;
+    assign carry_high = carry_fixed | carry_chained;
+    assign carry_one_low = group_generate[0][0] | (half_sum[0] & carry_low);
+    assign carry_one_high = group_generate[0][0] | (half_sum[0] & carry_high);
+
+    // Pick the bits that the shifter keeps
+    logic middle_zero;
+    logic top_zero;
+
+    assign middle_zero = &bit_matches[6:2];
+    assign top_zero = bit_matches[7] | shift_left;
+
+    always_comb begin
+        if (shift_right) begin
+            zero_if_low = middle_zero & bit_matches[7] & ~(half_sum[1] ^ carry_one_low);
+            zero_if_high = middle_zero & bit_matches[7] & ~(half_sum[1] ^ carry_one_high);
+        end else begin
+            zero_if_low = middle_zero & top_zero & bit_matches[1] & ~(half_sum[0] ^ carry_low);
+            zero_if_high = middle_zero & top_zero & bit_matches[1] & ~(half_sum[0] ^ carry_high);
+        end
+    end
 
 endmodule

@@ -104,6 +104,8 @@ module udb_datapath (
     // ALU
     logic [7:0] sum_if_low;
     logic [7:0] sum_if_high;
+    logic       zero_if_low;
+    logic       zero_if_high;
 
     udb_alu u_alu (
         .operand_a         (operand_a),
@@ -113,8 +115,12 @@ module udb_datapath (
         .carry_fixed       (carry_set & ~carry_chain),
         .carry_chained     (arithmetic & carry_chain),
         .carry_in          (lsb_carry_in),
+        .shift_left        (shift_left),
+        .shift_right       (shift_right),
         .sum_if_low        (sum_if_low),
         .sum_if_high       (sum_if_high),
+        .zero_if_low       (zero_if_low),
+        .zero_if_high      (zero_if_high),
         .carry_out         (msb_carry_out)
     );
 
@@ -150,11 +156,6 @@ module udb_datapath (
     assign result[7] = (lsb_carry_in ? shifted_if_high[7] : shifted_if_low[7]) | (shift_right & right_fill);
 
     // Zero and compare chains
-    logic zero_if_low;
-    logic zero_if_high;
-
-    assign zero_if_low = shifted_if_low == 8'h00;
-    assign zero_if_high = shifted_if_high == 8'h00;
     assign msb_zero_out = (lsb_carry_in ? zero_if_high : zero_if_low) & ~fill & (lsb_zero_in | ~zero_chain);
 
     udb_comparator u_compare0 (
