@@ -1,0 +1,66 @@
+# UDB array chip
+
+include tools/flow.mk
+
+.PHONY: all test synth-block place-block cts-block route-block timing-block views-block early-block
+all: place-block
+
+# Block sources and results
+# The design file lists the block's sources once it exists.
+BLOCK_RTL = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/udb_block.json"))["files"]))' 2>/dev/null),rtl/lib/udb_clock_gate.sv $(sort $(wildcard rtl/block/*.sv)))
+BLOCK_SDC = constraints/udb_block_func.sdc
+BLOCK_RESULTS = $(call orfs_results,udb_block)
+
+$(eval $(call synthesis_rule,udb_block,$(BLOCK_RTL),$(BLOCK_SDC)))
+
+synth-block: $(BUILD)/udb_block/synth/udb_block.v
+
+$(BLOCK_RESULTS)/1_2_yosys.v: $(BUILD)/udb_block/synth/udb_block.v $(BLOCK_SDC)
+	$(call orfs_start,udb_block,$(BLOCK_SDC))
+
+# Layout stages
+# place-block starts again from the present RTL. The later targets go on
+# from the layout that stands.
+place-block: $(BLOCK_RESULTS)/1_2_yosys.v
+	$(call orfs,udb_block,flow/block,place)
+	$(call orfs_def,udb_block,3_place)
+	$(call layout_picture,$(BLOCK_RESULTS)/3_place.def,runs/udb_block_placed.png)
+
+cts-block:
+	$(call orfs,udb_block,flow/block,cts)
+	$(call orfs_def,udb_block,4_cts)
+
+route-block:
+	$(call orfs,udb_block,flow/block,finish)
+	$(call orfs_def,udb_block,6_final)
+	$(call layout_picture,$(BLOCK_RESULTS)/6_final.def,runs/udb_block_routed.png)
+
+# Timing reports of the placed and routed block
+timing-block:
+	$(call layout_timing,udb_block,flow/block,3_place,slow,$(BLOCK_SDC))
+	$(call layout_timing,udb_block,flow/block,6_final,slow,$(BLOCK_SDC))
+	$(call layout_timing,udb_block,flow/block,6_final,fast,$(BLOCK_SDC))
+
+# Timing views for the chip, one corner to a session
+views-block:
+	$(call orfs_views,udb_block,flow/block,slow)
+	$(call orfs_views,udb_block,flow/block,typ)
+	$(call orfs_views,udb_block,flow/block,fast)
+
+# Sign-off of the constraints on the placed block
+# A placed block that stands is judged as it is, and one is placed only if
+# none stands, so the check leaves a routed block in place.
+$(BLOCK_RESULTS)/3_place.def:
+	$(MAKE) place-block
+
+early-block: $(BLOCK_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/udb_block.toml --early $(BLOCK_RESULTS)/3_place.def --out $(BUILD)/signoff_early_block
+
+# Chip level
+TEST_EARLY = early-block
+-include flow/chip/chip.mk
+
+test:
+	$(SIGNOFF) run signoff/udb_block.toml --only design,bench
+	$(SIGNOFF) run signoff/udb_chip.toml --only design,bench
+	$(MAKE) $(TEST_EARLY)

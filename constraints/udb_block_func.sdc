@@ -1,0 +1,75 @@
+# UDB block, functional mode
+
+# Port delays below count from the mean clock arrival at the block's
+# registers. Each budget is logic and wire only: the 0.25 ns setup
+# uncertainty is taken out of the output delays here, and setup, derates
+# and skew are left to the timer.
+source /opt/signoff/sdc.tcl
+
+# Clock
+set period 7.5
+set setup_uncertainty 0.25
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_clock_transition 0.15 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads at the block's edge
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# Chip registers to block input registers
+# The register file and the engine launch these at 0.5 ns and cross up to
+# 1.6 mm of buffered channel (about 1.5 ns), with 1.0 ns kept for the
+# chip's routing, so they arrive at 3.0 ns. The block then has
+# 7.5 - 0.25 - 3.0 = 4.25 ns up to its first register.
+set chip_inputs [get_ports {rst_n scan_en scan_in[*] cfg_run cfg_valid cfg_write cfg_last cfg_addr[*] cfg_wdata[*] xfr_dn_valid xfr_dn_fifo xfr_dn_data[*] xfr_up_credit[*]}]
+set_input_delay {*}$outside -max 3.0 $chip_inputs
+set_input_delay {*}$outside -min 0.0 $chip_inputs
+
+# Channel lines
+# A source register in another block reaches its pin within 1.5 ns (the
+# output budget below), and the line's 16-to-1 mux and buffered route take
+# 2.0 ns, so chn_in arrives at 3.5 ns and the PAL arrays get 3.75 ns.
+set_input_delay {*}$outside -max 3.5 [get_ports {chn_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {chn_in[*]}]
+
+# Registered outputs
+# Clock to output and the route to the south edge fit in 1.5 ns, so the
+# output delay is 7.5 - 0.25 - 1.5 = 5.75 ns.
+set registered_outputs [get_ports {scan_out[*] cfg_rvalid cfg_rdata[*] chn_out[*] xfr_dn_credit[*] xfr_up_valid xfr_up_fifo xfr_up_data[*] xfr_up_pending[*]}]
+set_output_delay {*}$outside -max 5.75 $registered_outputs
+set_output_delay {*}$outside -min 0.0 $registered_outputs
+
+# Chain between neighbours
+# Budgets of a four-block chain: instruction register to msb_*_out 2.4 ns,
+# lsb_*_in to msb_*_out 0.4 ns pin to pin, lsb_*_in to the flag and
+# accumulator registers 1.5 ns. With the neighbour gaps (0.15 ns in a row,
+# 0.35 ns across the channel) the 32-bit path from the instruction register
+# of B0 to the registers of B3 takes
+# 2.4 + 0.15 + 0.4 + 0.15 + 0.4 + 0.35 + 1.5 = 5.35 ns.
+# The outputs are required 2.4 ns after the edge, so the output delay is
+# 7.5 - 0.25 - 2.4 = 4.85 ns. The inputs arrive at 2.4 - 0.4 = 2.0 ns, which
+# leaves exactly 0.4 ns from pin to pin.
+set chain_inputs [get_ports {lsb_carry_in lsb_shift_in msb_shift_in lsb_zero_in lsb_eq0_in lsb_lt0_in lsb_eq1_in lsb_lt1_in}]
+set chain_outputs [get_ports {msb_carry_out msb_shift_out lsb_shift_out msb_zero_out msb_eq0_out msb_lt0_out msb_eq1_out msb_lt1_out}]
+set_input_delay {*}$outside -max 2.0 $chain_inputs
+set_input_delay {*}$outside -min 0.0 $chain_inputs
+set_output_delay {*}$outside -max 4.85 $chain_outputs
+set_output_delay {*}$outside -min 0.0 $chain_outputs
+
+# Hold the chain inputs to their 1.5 ns share up to the registers. The input
+# delay alone would give them 5.25 ns, but in B3 they arrive at 3.85 ns and
+# the whole chain must close by 5.35 ns. The bound counts from the clock
+# edge, so it holds the 2.0 ns arrival and the 1.5 ns budget, plus the
+# 0.25 ns uncertainty and the 0.3 ns setup of a scan flop, which the timer
+# takes off it and the budget leaves out.
+set_max_delay [expr {2.0 + 1.5 + $setup_uncertainty + 0.3}] -from $chain_inputs -to [all_registers]
