@@ -21,8 +21,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # Floorplan
 # Sizes are derived in the run record of the block floorplan.
-export BLOCK_WIDTH = 480.0
-export BLOCK_HEIGHT = 518.22
+export BLOCK_WIDTH = 336.0
+export BLOCK_HEIGHT = 706.86
 export DIE_AREA = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
 export CORE_AREA = 4.8 3.78 $(shell echo "$(BLOCK_WIDTH) - 4.8" | bc) $(shell echo "$(BLOCK_HEIGHT) - 3.78" | bc)
 export MAKE_TRACKS = $(BLOCK_FLOW)/tracks.tcl
