@@ -12,3 +12,11 @@ block_route_3,e12b92f,block,route,-0.575,-2.692,0.065,796,0,136913,"setup margin
 block_place_5,e12b92f,block,place,-0.659,-3.021,0.248,,,132070,"repair closes paths within reach; early sign-off PARTIAL"
 block_cts_2,e12b92f,block,cts,-0.710,-5.8,0.056,,,135385,"tree built, SDC read again, setup and hold repaired"
 block_route_4,e12b92f,block,route,-0.657,-2.404,0.066,536,0,138820,"sign-off: every register met at all corners, chain outputs -0.600; grid, clocks, electrical, routing pass"
+chip_synth_1,49da56d,chip,synth,-1.48,-131.781,,,,560920,"33,722 cells, 6,117 registers, 194 clock gates, NUM_BLOCKS 6; estimate of synthesis; chip flow files not yet committed"
+chip_place_1,49da56d,chip,place,-2.014,-190.263,-0.498,,,599564,"block outline 480 x 518 um, core 2,217.6 um; repair of slews and loads only; slow corner, ideal clocks"
+chip_place_2,49da56d,chip,place,0.638,0.000,-0.488,,,594007,"setup repair after resize; early sign-off PARTIAL with sdc, constrained and exceptions passing"
+chip_place_3,75d6fa4,chip,place,0.633,0.000,-0.005,,,600506,"GPIO outputs repaired against a 6 ns share (input 0.98 ns, output 6.25 ns); early sign-off PARTIAL, same three pass"
+block_place_5,75d6fa4,block,place,-0.314,-0.779,0.243,,,,"outline 336 x 707 um, chain 0.6 ns pin to pin, zero detector without carries; chain outputs only"
+block_route_5,75d6fa4,block,route,-0.244,-0.850,0.058,,0,,"flow's report, slow corner setup and fast corner hold with extracted parasitics; chain outputs and two landing bits"
+chip_place_4,75d6fa4,chip,place,0.968,0.000,-0.004,,,597870,"block outline 336 x 707 um, core 2,034.24 um, keep-out a tenth of the core; slow corner setup, ideal clocks; no scan yet"
+chip_place_4,75d6fa4,chip,place,0.229,0.000,-0.004,,,597870,"same layout, timed again with the GPIO input bound cut from 2.5 to 1.5 ns; the worst setup path is that bound"

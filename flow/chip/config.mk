@@ -1,0 +1,78 @@
+# UDB chip flow settings
+
+export DESIGN_NAME = udb_chip
+export DESIGN_NICKNAME = udb_chip
+export PLATFORM = ihp-sg13g2
+
+export CHIP_FLOW = $(PROJECT_ROOT)/flow/chip
+
+# Synthesis
+# The netlist comes from the project's own synthesis run, with udb_block as
+# a macro.
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/udb_chip/synth/udb_chip.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/udb_chip_func.sdc
+export CHIP_SDC = $(SDC_FILE)
+
+# Macros
+# The block's views come from the block flow, or from the floorplan
+# abstract until the block is placed.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+export CHIP_BLOCK_VIEWS ?= $(PROJECT_ROOT)/build/udb_block/views
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(CHIP_BLOCK_VIEWS)/udb_block.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CHIP_BLOCK_VIEWS)/udb_block_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CHIP_BLOCK_VIEWS)/udb_block_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(CHIP_BLOCK_VIEWS)/udb_block_typ.lib
+
+# Cells
+# Pad cells are instantiated only by the pad wrappers, and a synthesized or
+# repaired path must never take one for a buffer.
+export DONT_USE_CELLS += sg13g2_IOPad*
+export DONT_BUFFER_PORTS = 1
+
+# Corners
+export CORNERS = slow fast
+
+# Floorplan
+# The core side and the ring around it are derived in the chip floorplan
+# run record. The pad ring needs 320 um from the die edge (seal ring 70,
+# bond pads 70, pad cells 180), and the core ring and the pad pins take the
+# next 50 um.
+export CHIP_CORE_SIDE ?= 2034.24
+export CHIP_CORE_OFFSET = 370.08
+export CHIP_DIE_SIDE = $(shell echo "$(CHIP_CORE_SIDE) + 2 * $(CHIP_CORE_OFFSET)" | bc)
+export DIE_AREA = 0 0 $(CHIP_DIE_SIDE) $(CHIP_DIE_SIDE)
+export CORE_AREA = $(CHIP_CORE_OFFSET) $(CHIP_CORE_OFFSET) $(shell echo "$(CHIP_CORE_OFFSET) + $(CHIP_CORE_SIDE)" | bc) $(shell echo "$(CHIP_CORE_OFFSET) + $(CHIP_CORE_SIDE)" | bc)
+export FOOTPRINT_TCL = $(CHIP_FLOW)/pad_ring.tcl
+export MAKE_TRACKS = $(CHIP_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
+export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(CHIP_FLOW)/power_grid.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.6
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CHIP_FLOW)/placement.tcl
+export POST_RESIZE_TCL = $(CHIP_FLOW)/resize.tcl
+export OR_SEED = 11
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Repair
+# The banks' inputs need about 0.9 ns of hold at the slow corner.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# Fill
+# Decap cells next to the rails break Metal1 rules.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
