@@ -1,7 +1,7 @@
 // Input pad wrapper
 
 module udb_pad_in (
-    inout  wire  pad,
+    input  wire  pad,
     output logic core
 );
 

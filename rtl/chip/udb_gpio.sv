@@ -1,0 +1,180 @@
+// GPIO registers
+
+module udb_gpio (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        cfg_valid,
+    input  logic        cfg_write,
+    input  logic        cfg_last,
+    input  logic [4:0]  cfg_addr,
+    input  logic [7:0]  cfg_wdata,
+    output logic        cfg_rvalid,
+    output logic [7:0]  cfg_rdata,
+    input  logic [31:0] pad_in,
+    output logic [31:0] sync_in,
+    input  logic [47:0] lines,
+    output logic [31:0] out,
+    output logic [31:0] out_enable
+);
+
+    logic        write_enable;
+    logic [31:0] write_word;
+    logic [31:0] read_word;
+    logic [5:0]  out_select [32];
+    logic [5:0]  enable_setting [32];
+
+    udb_config_port u_port (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .cfg_valid    (cfg_valid),
+        .cfg_write    (cfg_write),
+        .cfg_last     (cfg_last),
+        .cfg_wdata    (cfg_wdata),
+        .cfg_rvalid   (cfg_rvalid),
+        .cfg_rdata    (cfg_rdata),
+        .write_enable (write_enable),
+        .write_word   (write_word),
+        .read_word    (read_word)
+    );
+
+    // Input synchronizers
+    for (genvar g = 0; g < 32; g++) begin : g_sync
+        udb_sync2 u_sync (
+            .clk   (clk),
+            .rst_n (rst_n),
+            .d     (pad_in[g]),
+            .q     (sync_in[g])
+        );
+    end
+
+    // Groups of four pads, one select word and one enable word each
+    for (genvar w = 0; w < 8; w++) begin : g_group
+        logic       select_clock;
+        logic       enable_clock;
+        logic       group_clock;
+        logic [3:0] used;
+        logic       in_use;
+        logic       in_use_before;
+
+        // Write-opened gates of the two words
+        udb_clock_gate u_select_gate (
+            .clk_in      (clk),
+            .enable      (write_enable && cfg_addr == 5'(w)),
+            .test_enable (scan_en),
+            .clk_out     (select_clock)
+        );
+
+        udb_clock_gate u_enable_gate (
+            .clk_in      (clk),
+            .enable      (write_enable && cfg_addr == 5'(8 + w)),
+            .test_enable (scan_en),
+            .clk_out     (enable_clock)
+        );
+
+        for (genvar j = 0; j < 4; j++) begin : g_setting
+            logic [5:0] select_register;
+            logic [5:0] enable_register;
+
+            always_ff @(posedge select_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    select_register <= 6'd0;
+                end else begin
+                    select_register <= write_word[8 * j +: 6];
+                end
+            end
+
+            always_ff @(posedge enable_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    enable_register <= 6'd0;
+                end else begin
+                    enable_register <= write_word[8 * j +: 6];
+                end
+            end
+
+            assign out_select[4 * w + j] = select_register;
+            assign enable_setting[4 * w + j] = enable_register;
+
+            // A pad is in use while its output select names a line or its mode is not input
+            assign used[j] = out_select[4 * w + j] < 6'd48 || enable_setting[4 * w + j][5:4] != 2'd0;
+        end
+
+        assign in_use = |used;
+
+        // Keep the gate open one cycle longer, so an unused group settles at 0
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                in_use_before <= 1'b0;
+            end else begin
+                in_use_before <= in_use;
+            end
+        end
+
+        udb_clock_gate u_group_gate (
+            .clk_in      (clk),
+            .enable      (in_use | in_use_before),
+            .test_enable (scan_en),
+            .clk_out     (group_clock)
+        );
+
+        // Output and output-enable registers beside the pads
+        for (genvar j = 0; j < 4; j++) begin : g_pad
+            logic [5:0] line_select;
+            logic [3:0] enable_line;
+            logic [1:0] mode;
+            logic       out_next;
+            logic       enable_next;
+
+            assign line_select = out_select[4 * w + j];
+            assign enable_line = enable_setting[4 * w + j][3:0];
+            assign mode = enable_setting[4 * w + j][5:4];
+
+            assign out_next = (line_select < 6'd48) ? lines[line_select] : 1'b0;
+
+            always_comb begin
+                case (mode)
+                    2'd0: enable_next = 1'b0;
+                    2'd1: enable_next = 1'b1;
+                    2'd2: enable_next = lines[6'(enable_line)];
+                    default: enable_next = lines[6'(enable_line) + 6'd16];
+                endcase
+            end
+
+            logic out_register;
+            logic enable_register;
+
+            always_ff @(posedge group_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    out_register <= 1'b0;
+                    enable_register <= 1'b0;
+                end else begin
+                    out_register <= out_next;
+                    enable_register <= enable_next;
+                end
+            end
+
+            assign out[4 * w + j] = out_register;
+            assign out_enable[4 * w + j] = enable_register;
+        end
+    end
+
+    // Read
+    always_comb begin
+        read_word = 32'h0;
+        if (cfg_addr < 5'd8) begin
+            for (int j = 0; j < 4; j++) begin
+                read_word[8 * j +: 6] = out_select[4 * cfg_addr[2:0] + j];
+            end
+        end else if (cfg_addr < 5'd16) begin
+            for (int j = 0; j < 4; j++) begin
+                read_word[8 * j +: 6] = enable_setting[4 * cfg_addr[2:0] + j];
+            end
+        end else if (cfg_addr == 5'd16) begin
+            read_word = sync_in;
+        end else if (cfg_addr == 5'd17) begin
+            read_word = out;
+        end
+    end
+
+endmodule
