@@ -1,7 +1,7 @@
 // UDB array chip
 
 module udb_chip #(
-    parameter int NUM_BLOCKS = 6
+    parameter int NUM_BLOCKS = 5
 ) (
     input  wire        clk,
     input  wire        rst_n,
