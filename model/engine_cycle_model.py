@@ -10,6 +10,7 @@ from pathlib import Path
 
 BANKS = 8
 ENGINE_BUFFER_WORDS = 4
+BUFFER_KIND = "ring"
 LANDING_WORDS = 2
 FIFO_BYTES = 4
 MEMORY_WORDS = 2048
@@ -17,9 +18,73 @@ MEMORY_WORDS = 2048
 # Grant in cycle t: bank input registers and the stream's grant register in
 # t+1, macro edge at the end of t+1, read register in t+3, engine buffer entry
 # from t+4. The stream acts on its grant in t+1 and asks for nothing then.
+# Each block offers the banks one request a cycle, a read ahead of a write and
+# otherwise the stream that was not granted last. Each bank is round-robin
+# between the streams.
 READ_STAGES = 2
 
 DEFAULT_CASES = Path(__file__).resolve().parent.parent / "tests" / "cases" / "engine_model_cases.json"
+
+
+class Buffer:
+    """Engine buffer of one stream. In a ring a word is at the head as soon as
+    the words ahead of it have left. In a bubble buffer a word enters at the
+    tail entry and moves one entry a cycle towards the head while the entry
+    ahead is free or being freed; with bypass, a word that finds the buffer
+    empty enters at the head."""
+
+    def __init__(self, kind):
+        self.slots = [None] * ENGINE_BUFFER_WORDS
+        self.fill = None
+        self.pop = False
+        self.kind = kind
+
+    def __len__(self):
+        return sum(1 for slot in self.slots if slot is not None) + int(self.fill is not None) - int(self.pop)
+
+    def __bool__(self):
+        return self.slots[0] is not None
+
+    def head(self):
+        return self.slots[0]
+
+    def append(self, word):
+        self.fill = word
+
+    def popleft(self):
+        self.pop = True
+        return self.slots[0]
+
+    def settle(self):
+        if self.kind == "ring":
+            words = [slot for slot in self.slots if slot is not None]
+            if self.pop:
+                words.pop(0)
+            if self.fill is not None:
+                words.append(self.fill)
+            assert len(words) <= len(self.slots), "buffer overflow"
+            self.slots = words + [None] * (len(self.slots) - len(words))
+            self.fill = None
+            self.pop = False
+            return
+        moving = [self.pop and self.slots[0] is not None]
+        for index in range(1, len(self.slots)):
+            moving.append(self.slots[index] is not None and (self.slots[index - 1] is None or moving[index - 1]))
+        settled = [None] * len(self.slots)
+        for index in range(len(self.slots)):
+            if index + 1 < len(self.slots) and moving[index + 1]:
+                settled[index] = self.slots[index + 1]
+            elif not moving[index]:
+                settled[index] = self.slots[index]
+        if self.fill is not None:
+            if self.kind == "bypass" and all(slot is None for slot in settled):
+                settled[0] = self.fill
+            else:
+                assert settled[-1] is None, "buffer overflow"
+                settled[-1] = self.fill
+        self.slots = settled
+        self.fill = None
+        self.pop = False
 
 
 class Stream:
@@ -41,7 +106,7 @@ class Stream:
         self.read_pipe = [None] * READ_STAGES
         self.granted = None
         self.primed = False
-        self.buffer = deque()
+        self.buffer = Buffer(BUFFER_KIND)
         self.down_credits = LANDING_WORDS
         self.up_outstanding = 0
         self.up_credit_pulse = False
@@ -79,7 +144,7 @@ class Stream:
             return None
         if self.capture:
             if self.buffer:
-                return self.buffer[0] % BANKS
+                return self.buffer.head() % BANKS
             return None
         if not (self.active and running) or self.reads_issued:
             return None
@@ -89,7 +154,7 @@ class Stream:
 
     def may_send(self, running):
         return (not self.capture and self.active and running and self.primed
-                and len(self.buffer) > 0 and self.down_credits > 0)
+                and bool(self.buffer) and self.down_credits > 0)
 
     def may_credit(self, running):
         if not (self.capture and self.active and running):
@@ -162,6 +227,7 @@ def run_case(case):
     cycles = case["cycles"]
     streams = build_streams(case)
     arbiters = [Arbiter(len(streams)) for _ in range(BANKS)]
+    access_turn = [0] * blocks
     down_link = [None] * blocks
     up_link = [None] * blocks
     down_turn = [0] * blocks
@@ -175,17 +241,26 @@ def run_case(case):
             if cycle == stream.start:
                 stream.active = True
 
-        # request and arbitrate
+        # offer one request per block
         requests = [dict() for _ in range(BANKS)]
-        for stream in streams:
-            bank = stream.wants_bank(True)
-            if bank is not None:
-                requests[bank][stream.index] = True
+        offered = [None] * blocks
+        for block in range(blocks):
+            asking = [s for s in streams[2 * block:2 * block + 2] if s.wants_bank(True) is not None]
+            if len(asking) == 2:
+                reads = [s for s in asking if not s.capture]
+                offered[block] = reads[0] if len(reads) == 1 else asking[access_turn[block]]
+            elif asking:
+                offered[block] = asking[0]
+            if offered[block] is not None:
+                requests[offered[block].wants_bank(True)][offered[block].index] = True
+
+        # arbitrate between the offered streams at each bank
         grants = set()
         for bank in range(BANKS):
             winner = arbiters[bank].pick(requests[bank])
             if winner is not None:
                 grants.add(winner)
+                access_turn[winner // 2] = (winner % 2) ^ 1
                 if cycle >= window_start:
                     window_memory_words += 1
         for stream in streams:
@@ -332,6 +407,9 @@ def run_case(case):
             if credit_give[stream.index]:
                 stream.up_outstanding += 1
 
+        for stream in streams:
+            stream.buffer.settle()
+
         down_link = [None if s is None else s.fifo for s in down_send]
         up_link = [None if s is None else s.fifo for s in up_send]
 
@@ -361,18 +439,21 @@ def judge(case, result):
 
 
 def main():
-    global ENGINE_BUFFER_WORDS, LANDING_WORDS
+    global ENGINE_BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND
     parser = argparse.ArgumentParser(description="Cycle model of the transfer engine")
     parser.add_argument("--cases", type=Path, default=DEFAULT_CASES)
     parser.add_argument("--only", help="run the cases whose name contains this text")
     parser.add_argument("--buffer-words", type=int, default=ENGINE_BUFFER_WORDS)
     parser.add_argument("--landing-words", type=int, default=LANDING_WORDS)
+    parser.add_argument("--buffer", choices=("ring", "bubble", "bypass"), default=BUFFER_KIND,
+                        help="how a word reaches the head of the engine buffer")
     arguments = parser.parse_args()
 
     # set the depths under test
     ENGINE_BUFFER_WORDS = arguments.buffer_words
     LANDING_WORDS = arguments.landing_words
-    print(f"engine buffer {ENGINE_BUFFER_WORDS} words per stream, {LANDING_WORDS} landing words per FIFO")
+    BUFFER_KIND = arguments.buffer
+    print(f"engine buffer {ENGINE_BUFFER_WORDS} words per stream ({BUFFER_KIND}), {LANDING_WORDS} landing words per FIFO")
 
     cases = json.loads(arguments.cases.read_text())
     if arguments.only:

@@ -1,16 +1,16 @@
 Transfer engine cycle model
 ===========================
 
-The cycle model of the transfer engine was run to confirm the buffer depths
-before the RTL was fixed: four words of engine buffer per stream and two
-landing words per FIFO. The model follows the RTL pipeline cycle by cycle:
+The cycle model of the transfer engine confirms the buffer depths against the
+RTL pipeline: four words of engine buffer per stream and two landing words per
+FIFO. It follows the RTL cycle by cycle:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycle
-   * - request and round-robin grant at the bank
+   * - block offers one stream's request, round-robin grant at the bank
      - *t*
    * - grant register in the stream, registered selection at the bank, bank clock edge
      - *t* + 1
@@ -22,6 +22,12 @@ landing words per FIFO. The model follows the RTL pipeline cycle by cycle:
      - *t* + 5, *t* + 6
    * - credit pulse after the landing word moves into the FIFO, counted by the engine
      - one cycle after the move, usable one cycle later
+
+Each block offers the banks at most one request per cycle, so that it needs
+one set of access wires to the banks and one return path from them. When both
+of its streams ask, a read goes ahead of a write, and otherwise the stream that
+was not granted last is offered. Each bank is round-robin between the streams,
+so after a grant to one stream of a block its sibling comes first at that bank.
 
 A FIFO drains or fills one byte per cycle. A pattern FIFO starts to drain in the
 cycle after its first word has moved in, so an underrun counts only after the
@@ -60,7 +66,7 @@ Results
      - pass
      - 0
      - 0
-     - 9, 8, 4
+     - 9, 8, 5
      - 10.00
    * - aligned pattern, capture, mix
      - 6
@@ -81,28 +87,28 @@ Results
      - pass
      - 0
      - 0
-     - 1 to 3
+     - 1 to 4
      - 10.00
    * - random, seeds 1 to 3
      - 6
      - pass
      - 0
      - 0
-     - 2 to 4
+     - 3 to 6
      - 12.00
    * - random, seeds 1 to 3
      - 7
      - pass
      - 0
      - 0
-     - 2 to 5
+     - 3 to 7
      - 14.00
    * - circular lengths 8, 9, and 8 with 9
      - 5, 6, 7
      - pass
      - 0
      - 0
-     - 4 to 6
+     - 5 to 12
      - 2 per block
    * - circular length 1
      - 5, 6, 7
@@ -128,14 +134,37 @@ or two words keeps every stream on one or two banks, which then have to serve
 3 or 1.5 accesses per cycle at six blocks, so these lengths are refused at the
 start.
 
+Against the earlier pipeline, in which every stream asked the banks on its own,
+the longest waits of the aligned cases are the same or one cycle longer, those
+of the random cases up to two cycles longer and those of the circular cases up
+to seven cycles longer, which the buffers cover.
+
 Margin
 ------
 
-The options ``--buffer-words`` and ``--landing-words`` change the depths. With
-three buffer words, or with one landing word, ``aligned_capture_7`` overruns
-once. With two buffer words, the aligned capture cases overrun at every block
-count and two random cases underrun. Four buffer words and two landing words
-are the smallest depths that pass every case.
+The options ``--buffer-words`` and ``--landing-words`` change the depths. The
+results with smaller depths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depths
+     - Cases as expected
+     - Cases that fail
+   * - three buffer words
+     - 32 of 33
+     - ``aligned_capture_7`` overruns once
+   * - two buffer words
+     - 27 of 33
+     - the aligned capture cases overrun, three random cases underrun
+   * - one landing word
+     - 25 of 33
+     - six random cases underrun once or twice, ``aligned_capture_7`` and ``circular_9_7`` overrun once
+
+Four buffer words and two landing words are the smallest depths that pass every
+case. With the earlier pipeline one landing word failed four cases, so the
+block's single request costs some of the landing margin but none of the buffer
+margin.
 
 Pipeline changes from the model
 -------------------------------
@@ -148,8 +177,27 @@ a stream issues at most one access every two cycles. With that change the
 model gave one underrun in ``random_7_seed1``: the second read of a stream that
 had just started waited longer than the first word covered. The first word of
 each run is therefore held until the buffer is full (or holds the whole of a
-shorter one-shot stream), after which all cases pass again. The depths did not
-change.
+shorter one-shot stream), after which all cases pass again.
+
+The block's single request came with the reduction of the engine's size: one
+access per block and cycle lets the two streams share the access and return
+wires. Two simpler forms of it failed in the model. With a round-robin pointer
+that moved by blocks, two capture streams of one block that wanted the same
+bank were served once per round between them, and the aligned capture cases
+overran at every block count. With the two streams offered in turn every cycle,
+a stream could lose its turn at the bank in step with the round, and one stream
+of each block waited close to 2,000 cycles in ``circular_1_5``. A pointer that
+moves by streams, with the turn passed on only after a grant, has neither
+fault.
+
+The option ``--buffer`` selects how a word reaches the head of the engine
+buffer: ``ring`` as in the RTL, ``bubble`` for a buffer in which each word
+enters at the tail and moves one entry a cycle towards the head, and ``bypass``
+for the same with a word that finds the buffer empty entering at the head.
+Such a buffer needs no selection at its output. Both pass every case with the
+present pipeline, but the bubble buffer overran in ``aligned_capture_7`` while
+the banks were still offered one request per block with a pointer that moved
+by blocks.
 
 Not covered
 -----------

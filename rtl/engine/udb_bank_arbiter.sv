@@ -1,13 +1,13 @@
 // Bank arbiter
 
 module udb_bank_arbiter #(
-    parameter int REQUESTERS = 12
+    parameter int REQUESTERS = 6
 ) (
     input  logic                       clk,
     input  logic                       rst_n,
     input  logic                       scan_en,
     input  logic                       hold,
-    input  logic [REQUESTERS-1:0]      request,
+    input  logic [2*REQUESTERS-1:0]    request,
     input  logic [8*REQUESTERS-1:0]    request_row,
     input  logic [REQUESTERS-1:0]      request_write,
     input  logic [32*REQUESTERS-1:0]   request_data,
@@ -16,7 +16,7 @@ module udb_bank_arbiter #(
     input  logic [7:0]                 port_row,
     input  logic                       port_write,
     input  logic [31:0]                port_data,
-    output logic [REQUESTERS-1:0]      grant,
+    output logic [2*REQUESTERS-1:0]    grant,
     output logic                       port_grant,
     output logic                       access,
     output logic                       write,
@@ -24,25 +24,37 @@ module udb_bank_arbiter #(
     output logic [31:0]                write_data
 );
 
-    logic [REQUESTERS-1:0] priority_mask;
+    localparam int SOURCES = REQUESTERS + 1;
+    localparam int SELECT_BITS = (SOURCES > 8) ? 4 : (SOURCES > 4) ? 3 : (SOURCES > 2) ? 2 : 1;
+
+    logic [2*REQUESTERS-1:0] priority_mask;
+    logic [REQUESTERS-1:0] block_request;
     logic [REQUESTERS-1:0] masked;
     logic [REQUESTERS-1:0] first_masked;
     logic [REQUESTERS-1:0] first_any;
     logic [REQUESTERS-1:0] winner;
-    logic [REQUESTERS-1:0] above_winner;
-    logic                  streams_granted;
+    logic [2*REQUESTERS-1:0] above_winner;
+    logic                  requests_granted;
     logic                  mask_clock;
-    logic [REQUESTERS-1:0] selected;
-    logic                  port_selected;
     logic                  select_clock;
+    logic [SELECT_BITS-1:0] winner_index;
+    logic [SELECT_BITS-1:0] selected_index;
+    logic [41*SOURCES-1:0]  source_fields;
 
     // Pick the first request at or above the pointer, else the first one
-    assign masked = request & priority_mask;
+    // A requester is a block, which asks for at most one of its two streams
+    // at a time. The pointer moves by streams, so that after a grant to the
+    // first stream of a block the second comes first, as if each stream
+    // asked alone.
+    for (genvar index = 0; index < REQUESTERS; index++) begin : g_block
+        assign block_request[index] = |request[2*index +: 2];
+        assign masked[index] = |(request[2*index +: 2] & priority_mask[2*index +: 2]);
+    end
 
     always_comb begin
         for (int index = 0; index < REQUESTERS; index++) begin
             first_masked[index] = masked[index] & ~|(masked & ((REQUESTERS'(1) << index) - 1'b1));
-            first_any[index] = request[index] & ~|(request & ((REQUESTERS'(1) << index) - 1'b1));
+            first_any[index] = block_request[index] & ~|(block_request & ((REQUESTERS'(1) << index) - 1'b1));
         end
     end
 
@@ -50,19 +62,23 @@ module udb_bank_arbiter #(
 
     // Give the memory port the bank when idle or after its wait bound
     assign port_grant = port_request & ~hold & (port_urgent | ~|request);
-    assign streams_granted = ~hold & ~port_grant & |request;
-    assign grant = streams_granted ? winner : '0;
+    assign requests_granted = ~hold & ~port_grant & |request;
 
-    // Move the pointer past the winner
+    for (genvar index = 0; index < REQUESTERS; index++) begin : g_grant
+        assign grant[2*index +: 2] = request[2*index +: 2] & {2{requests_granted & winner[index]}};
+    end
+
+    // Move the pointer past the winning stream
     always_comb begin
         for (int index = 0; index < REQUESTERS; index++) begin
-            above_winner[index] = |(winner & ((REQUESTERS'(1) << index) - 1'b1));
+            above_winner[2*index] = |(winner & ((REQUESTERS'(1) << index) - 1'b1));
+            above_winner[2*index+1] = above_winner[2*index] | (winner[index] & request[2*index]);
         end
     end
 
     udb_clock_gate u_mask_gate (
         .clk_in      (clk),
-        .enable      (streams_granted),
+        .enable      (requests_granted),
         .test_enable (scan_en),
         .clk_out     (mask_clock)
     );
@@ -75,41 +91,51 @@ module udb_bank_arbiter #(
         end
     end
 
-    assign access = port_grant | streams_granted;
+    assign access = port_grant | requests_granted;
 
     // Register the winner
     // The fields are selected in the access cycle, from requesters that hold
     // them until their grant takes effect, so the selection is off the
     // arbitration path and delays the bank inputs against the bank clock.
+    always_comb begin
+        winner_index = SELECT_BITS'(REQUESTERS);
+        if (!port_grant) begin
+            winner_index = '0;
+            for (int index = 0; index < REQUESTERS; index++) begin
+                winner_index = winner_index | (winner[index] ? SELECT_BITS'(index) : '0);
+            end
+        end
+    end
+
     udb_clock_gate u_select_gate (
         .clk_in      (clk),
-        .enable      (access | port_selected | (|selected)),
+        .enable      (access),
         .test_enable (scan_en),
         .clk_out     (select_clock)
     );
 
     always_ff @(posedge select_clock or negedge rst_n) begin
         if (!rst_n) begin
-            selected <= '0;
-            port_selected <= 1'b0;
+            selected_index <= '0;
         end else begin
-            selected <= grant;
-            port_selected <= port_grant;
+            selected_index <= winner_index;
         end
     end
 
     // Select the access fields
-    always_comb begin
-        write = port_selected & port_write;
-        row = port_selected ? port_row : '0;
-        write_data = port_selected ? port_data : '0;
-        for (int index = 0; index < REQUESTERS; index++) begin
-            if (selected[index]) begin
-                write = write | request_write[index];
-                row = row | request_row[8*index +: 8];
-                write_data = write_data | request_data[32*index +: 32];
-            end
-        end
+    for (genvar index = 0; index < REQUESTERS; index++) begin : g_source
+        assign source_fields[41*index +: 41] = {request_write[index], request_row[8*index +: 8], request_data[32*index +: 32]};
     end
+
+    assign source_fields[41*REQUESTERS +: 41] = {port_write, port_row, port_data};
+
+    udb_select #(
+        .WIDTH  (41),
+        .INPUTS (SOURCES)
+    ) u_field_select (
+        .data   (source_fields),
+        .select (selected_index),
+        .out    ({write, row, write_data})
+    );
 
 endmodule

@@ -52,35 +52,41 @@ module udb_engine #(
 
     localparam int STREAMS = 2 * NUM_BLOCKS;
     localparam int BANKS = 8;
+    localparam int REGISTER_BITS = (STREAMS > 13) ? STREAMS : 13;
+    localparam int STREAM_BITS = (STREAMS > 8) ? 4 : (STREAMS > 4) ? 3 : (STREAMS > 2) ? 2 : 1;
 
     // Stream signals
     logic [STREAMS-1:0]    config_write;
     logic [STREAMS-1:0]    length_write;
-    logic [STREAMS-1:0]    status_write;
-    logic [STREAMS-1:0]    start_write;
-    logic [STREAMS-1:0]    stop_write;
-    logic [STREAMS-1:0]    status_pulse;
     logic [STREAMS-1:0]    start;
     logic [STREAMS-1:0]    stop;
-    logic [1:0]            status_clear;
-    logic                  control_clock;
+    logic [STREAMS-1:0]    status_clear;
     logic [13*STREAMS-1:0] config_value;
     logic [12*STREAMS-1:0] length_value;
     logic [5*STREAMS-1:0]  status_value;
     logic [16*STREAMS-1:0] count_value;
     logic [11*STREAMS-1:0] position_value;
+    logic [57*STREAMS-1:0] stream_fields;
+    logic [56:0]           selected_fields;
+    logic                  stream_listed;
     logic [STREAMS-1:0]    stream_idle;
     logic [STREAMS-1:0]    request;
     logic [STREAMS-1:0]    request_write;
     logic [11*STREAMS-1:0] request_address;
-    logic [32*STREAMS-1:0] request_data;
-    logic [8*STREAMS-1:0]  request_row;
+    logic [32*STREAMS-1:0] head_data;
     logic [STREAMS-1:0]    grant;
+    logic [STREAMS-1:0]    granted;
     logic [STREAMS-1:0]    send_ready;
-    logic [32*STREAMS-1:0] send_data;
     logic [STREAMS-1:0]    send;
     logic [STREAMS-1:0]    send_in_flight;
     logic [STREAMS-1:0]    up_valid;
+    logic [32*NUM_BLOCKS-1:0] return_data;
+
+    // Block access signals
+    logic [STREAMS-1:0]       offer;
+    logic [NUM_BLOCKS-1:0]    access_write;
+    logic [8*NUM_BLOCKS-1:0]  access_row;
+    logic [32*NUM_BLOCKS-1:0] access_data;
 
     // Bank signals
     logic [STREAMS-1:0]    bank_request [BANKS];
@@ -93,9 +99,12 @@ module udb_engine #(
 
     // Configuration port signals
     logic                  register_write;
+    logic                  start_write;
+    logic                  stop_write;
+    logic                  status_write;
     logic [7:0]            register_offset;
-    logic [31:0]           write_data;
-    logic [31:0]           register_read_data;
+    logic [REGISTER_BITS-1:0] register_data;
+    logic [15:0]           register_read_data;
     logic                  memory_request;
     logic                  memory_write;
     logic [10:0]           memory_address;
@@ -106,7 +115,9 @@ module udb_engine #(
     logic [NUM_BLOCKS-1:0] link_enable;
 
     // Configuration port
-    udb_engine_config u_config (
+    udb_engine_config #(
+        .REGISTER_BITS (REGISTER_BITS)
+    ) u_config (
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
@@ -119,8 +130,11 @@ module udb_engine #(
         .cfg_rdata          (cfg_rdata),
         .cfg_busy           (cfg_busy),
         .register_write     (register_write),
+        .start_write        (start_write),
+        .stop_write         (stop_write),
+        .status_write       (status_write),
         .register_offset    (register_offset),
-        .write_data         (write_data),
+        .register_data      (register_data),
         .register_read_data (register_read_data),
         .memory_request     (memory_request),
         .memory_write       (memory_write),
@@ -132,55 +146,43 @@ module udb_engine #(
     );
 
     // Decode stream register writes
+    // Starts, stops and status clears act one cycle after the commit, from
+    // the access registers, which hold until the access ends.
     for (genvar s = 0; s < STREAMS; s++) begin : g_decode
         logic selected;
 
-        assign selected = register_write & (register_offset[7:3] == 5'(s));
-        assign config_write[s] = selected & (register_offset[2:0] == 3'd0);
-        assign length_write[s] = selected & (register_offset[2:0] == 3'd1);
-        assign status_write[s] = selected & (register_offset[2:0] == 3'd2);
-        assign start_write[s] = register_write & (register_offset == 8'hF0) & write_data[s];
-        assign stop_write[s] = register_write & (register_offset == 8'hF1) & write_data[s];
-    end
-
-    // Register the control writes
-    // Starts, stops and status clears act one cycle after the commit, which
-    // keeps the register decode off the stream state paths.
-    udb_clock_gate u_control_gate (
-        .clk_in      (clk),
-        .enable      (register_write | (|status_pulse) | (|start) | (|stop)),
-        .test_enable (scan_en),
-        .clk_out     (control_clock)
-    );
-
-    always_ff @(posedge control_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            status_pulse <= '0;
-            start <= '0;
-            stop <= '0;
-            status_clear <= '0;
-        end else begin
-            status_pulse <= status_write;
-            start <= start_write;
-            stop <= stop_write;
-            status_clear <= write_data[2:1];
-        end
+        assign selected = register_offset[7:3] == 5'(s);
+        assign config_write[s] = register_write & selected & (register_offset[2:0] == 3'd0);
+        assign length_write[s] = register_write & selected & (register_offset[2:0] == 3'd1);
+        assign status_clear[s] = status_write & selected;
+        assign start[s] = start_write & register_data[s];
+        assign stop[s] = stop_write & register_data[s];
     end
 
     // Select the stream register to read
+    // The stream is chosen first, field by field, then the field.
+    udb_select #(
+        .WIDTH  (57),
+        .INPUTS (STREAMS)
+    ) u_stream_select (
+        .data   (stream_fields),
+        .select (register_offset[3+STREAM_BITS-1:3]),
+        .out    (selected_fields)
+    );
+
+    assign stream_listed = (register_offset[7:3] < 5'(STREAMS));
+
     always_comb begin
-        register_read_data = '0;
-        for (int s = 0; s < STREAMS; s++) begin
-            if (register_offset[7:3] == 5'(s)) begin
-                case (register_offset[2:0])
-                    3'd0: register_read_data = {19'd0, config_value[13*s +: 13]};
-                    3'd1: register_read_data = {20'd0, length_value[12*s +: 12]};
-                    3'd2: register_read_data = {27'd0, status_value[5*s +: 5]};
-                    3'd3: register_read_data = {16'd0, count_value[16*s +: 16]};
-                    3'd4: register_read_data = {21'd0, position_value[11*s +: 11]};
-                    default: register_read_data = '0;
-                endcase
-            end
+        case (register_offset[2:0])
+            3'd0: register_read_data = {3'd0, selected_fields[56:44]};
+            3'd1: register_read_data = {4'd0, selected_fields[43:32]};
+            3'd2: register_read_data = {11'd0, selected_fields[31:27]};
+            3'd3: register_read_data = selected_fields[26:11];
+            3'd4: register_read_data = {5'd0, selected_fields[10:0]};
+            default: register_read_data = '0;
+        endcase
+        if (!stream_listed) begin
+            register_read_data = '0;
         end
     end
 
@@ -204,7 +206,7 @@ module udb_engine #(
 
         assign up_valid[s] = xfr_up_valid[BLOCK] & (xfr_up_fifo[BLOCK] == 1'(FIFO));
         assign send_in_flight[s] = xfr_dn_valid[BLOCK] & (xfr_dn_fifo[BLOCK] == 1'(FIFO));
-        assign request_row[8*s +: 8] = request_address[11*s + 3 +: 8];
+        assign stream_fields[57*s +: 57] = {config_value[13*s +: 13], length_value[12*s +: 12], status_value[5*s +: 5], count_value[16*s +: 16], position_value[11*s +: 11]};
 
         udb_stream u_stream (
             .clk             (clk),
@@ -214,9 +216,9 @@ module udb_engine #(
             .length_write    (length_write[s]),
             .start           (start[s]),
             .stop            (stop[s]),
-            .write_data      (write_data[12:0]),
-            .clear_done      (clear_done[s] | (status_pulse[s] & status_clear[0])),
-            .clear_error     (clear_error[s] | (status_pulse[s] & status_clear[1])),
+            .write_data      (register_data[12:0]),
+            .clear_done      (clear_done[s] | (status_clear[s] & register_data[1])),
+            .clear_error     (clear_error[s] | (status_clear[s] & register_data[2])),
             .config_value    (config_value[13*s +: 13]),
             .length_value    (length_value[12*s +: 12]),
             .status_value    (status_value[5*s +: 5]),
@@ -231,11 +233,11 @@ module udb_engine #(
             .request         (request[s]),
             .request_write   (request_write[s]),
             .request_address (request_address[11*s +: 11]),
-            .request_data    (request_data[32*s +: 32]),
             .grant           (grant[s]),
-            .bank_read_data  (bank_read_data),
+            .granted         (granted[s]),
+            .return_data     (return_data[32*BLOCK +: 32]),
+            .head_data       (head_data[32*s +: 32]),
             .send_ready      (send_ready[s]),
-            .send_data       (send_data[32*s +: 32]),
             .send            (send[s]),
             .send_in_flight  (send_in_flight[s]),
             .down_credit     (xfr_dn_credit[s]),
@@ -246,58 +248,29 @@ module udb_engine #(
         );
     end
 
-    // Pattern links
-    for (genvar b = 0; b < NUM_BLOCKS; b++) begin : g_link
-        logic        valid;
-        logic        fifo;
-        logic [31:0] data;
-        logic        turn;
-        logic        choose_second;
-        logic        sending;
-        logic        link_clock;
-        logic        data_clock;
-
-        // Alternate between the two FIFOs when both are ready
-        assign choose_second = send_ready[2*b+1] & (~send_ready[2*b] | turn);
-        assign sending = send_ready[2*b] | send_ready[2*b+1];
-        assign send[2*b] = sending & ~choose_second;
-        assign send[2*b+1] = sending & choose_second;
-
-        udb_clock_gate u_link_gate (
-            .clk_in      (clk),
-            .enable      (sending | valid),
-            .test_enable (scan_en),
-            .clk_out     (link_clock)
+    // Block ports
+    for (genvar b = 0; b < NUM_BLOCKS; b++) begin : g_block
+        udb_block_link u_link (
+            .clk             (clk),
+            .rst_n           (rst_n),
+            .scan_en         (scan_en),
+            .request         (request[2*b +: 2]),
+            .request_write   (request_write[2*b +: 2]),
+            .request_address (request_address[22*b +: 22]),
+            .head_data       (head_data[64*b +: 64]),
+            .offer           (offer[2*b +: 2]),
+            .granted         (granted[2*b +: 2]),
+            .send_ready      (send_ready[2*b +: 2]),
+            .send            (send[2*b +: 2]),
+            .return_data     (return_data[32*b +: 32]),
+            .access_write    (access_write[b]),
+            .access_row      (access_row[8*b +: 8]),
+            .access_data     (access_data[32*b +: 32]),
+            .bank_read_data  (bank_read_data),
+            .link_valid      (xfr_dn_valid[b]),
+            .link_fifo       (xfr_dn_fifo[b]),
+            .link_data       (xfr_dn_data[32*b +: 32])
         );
-
-        udb_clock_gate u_data_gate (
-            .clk_in      (clk),
-            .enable      (sending),
-            .test_enable (scan_en),
-            .clk_out     (data_clock)
-        );
-
-        always_ff @(posedge link_clock or negedge rst_n) begin
-            if (!rst_n) begin
-                valid <= 1'b0;
-                fifo <= 1'b0;
-                turn <= 1'b0;
-            end else begin
-                valid <= sending;
-                if (sending) begin
-                    fifo <= choose_second;
-                    turn <= ~choose_second;
-                end
-            end
-        end
-
-        always_ff @(posedge data_clock) begin
-            data <= choose_second ? send_data[32*(2*b+1) +: 32] : send_data[32*(2*b) +: 32];
-        end
-
-        assign xfr_dn_valid[b] = valid;
-        assign xfr_dn_fifo[b] = fifo;
-        assign xfr_dn_data[32*b +: 32] = data;
 
         assign block_quiescent[b] = stream_idle[2*b] & stream_idle[2*b+1];
     end
@@ -305,20 +278,20 @@ module udb_engine #(
     // Bank arbiters and banks
     for (genvar k = 0; k < BANKS; k++) begin : g_bank
         for (genvar s = 0; s < STREAMS; s++) begin : g_request
-            assign bank_request[k][s] = request[s] & (request_address[11*s +: 3] == 3'(k));
+            assign bank_request[k][s] = offer[s] & (request_address[11*s +: 3] == 3'(k));
         end
 
         udb_bank_arbiter #(
-            .REQUESTERS (STREAMS)
+            .REQUESTERS (NUM_BLOCKS)
         ) u_arbiter (
             .clk           (clk),
             .rst_n         (rst_n),
             .scan_en       (scan_en),
             .hold          (mbist_active),
             .request       (bank_request[k]),
-            .request_row   (request_row),
-            .request_write (request_write),
-            .request_data  (request_data),
+            .request_row   (access_row),
+            .request_write (access_write),
+            .request_data  (access_data),
             .port_request  (memory_request & (memory_address[2:0] == 3'(k))),
             .port_urgent   (memory_urgent),
             .port_row      (memory_address[10:3]),

@@ -31,13 +31,15 @@ module udb_stream (
     output logic           request,
     output logic           request_write,
     output logic [10:0]    request_address,
-    output logic [31:0]    request_data,
     input  logic           grant,
-    input  logic [8*32-1:0] bank_read_data,
+    output logic           granted,
+    input  logic [31:0]    return_data,
+
+    // buffer head, for the pattern link and for memory writes
+    output logic [31:0]    head_data,
 
     // pattern link
     output logic           send_ready,
-    output logic [31:0]    send_data,
     input  logic           send,
     input  logic           send_in_flight,
     input  logic           down_credit,
@@ -53,43 +55,50 @@ module udb_stream (
 
     logic        config_clock;
     logic        length_clock;
-    logic        check_clock;
-    logic        start_allowed;
-    logic        circular_next;
-    logic [11:0] length_next;
     logic        stream_clock;
+    logic        run_clock;
+    logic        lap_clock;
+    logic        address_clock;
+    logic        position_clock;
+    logic        count_clock;
+    logic        load_address;
+    logic        take_base;
+    logic [11:0] position_next;
+    logic        start_allowed;
 
     logic        active;
     logic        run_capture;
     logic        run_circular;
     logic [10:0] run_base;
-    logic [10:0] run_last;
+    logic [11:0] run_length;
 
-    logic [10:0] next_offset;
-    logic [10:0] next_address;
-    logic [11:0] remaining;
+    logic [10:0] address;
+    logic [10:0] lap_count;
+    logic [11:0] lap_next;
+    logic        exhausted;
     logic [10:0] position;
     logic [15:0] count;
 
     logic [31:0] entry_data [DEPTH];
-    logic [10:0] entry_address [DEPTH];
     logic [DEPTH-1:0] counted;
+    logic [DEPTH-1:0] lap_end;
     logic [1:0]  read_pointer;
     logic [1:0]  write_pointer;
+    logic [1:0]  next_pointer;
     logic [2:0]  filled;
     logic [2:0]  reserved;
     logic        buffer_capture;
 
-    logic        granted;
     logic        primed;
     logic        ready_to_start;
     logic [1:0]  pipe_valid;
-    logic [2:0]  pipe_bank [2];
 
     logic [1:0]  down_credits;
     logic [1:0]  outstanding;
 
     logic        start_ok;
+    logic        lap_done;
+    logic        more_words;
     logic        read_request;
     logic        write_request;
     logic        read_grant;
@@ -100,14 +109,18 @@ module udb_stream (
     logic        pop;
     logic        move;
     logic        moved;
+    logic        at_last;
     logic        finish;
     logic        discard;
+    logic        old_words;
+    logic        old_pending;
+    logic        rebase;
     logic        in_flight;
     logic        paused;
     logic        quiescent;
     logic [31:0] fill_data;
     logic [2:0]  filled_next;
-    logic [3:0]  committed;
+    logic [2:0]  committed;
 
     // Configuration registers
     udb_clock_gate u_config_gate (
@@ -140,60 +153,74 @@ module udb_stream (
         end
     end
 
-    // Check the length when either register is written
-    // The check is kept in a register, so the start path carries no compare.
-    assign circular_next = config_write ? write_data[12] : config_value[12];
-    assign length_next = length_write ? write_data[11:0] : length_value;
-
-    udb_clock_gate u_check_gate (
-        .clk_in      (clk),
-        .enable      (config_write | length_write),
-        .test_enable (scan_en),
-        .clk_out     (check_clock)
-    );
-
-    always_ff @(posedge check_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            start_allowed <= 1'b0;
-        end else begin
-            start_allowed <= (length_next != 12'd0) && (length_next <= 12'd2048) && !(circular_next && (length_next < 12'd8));
-        end
-    end
-
+    // Check the length at the start
+    assign start_allowed = (length_value != 12'd0) & (~length_value[11] | (length_value[10:0] == 11'd0)) & ~(config_value[12] & (length_value[11:3] == 9'd0));
     assign start_ok = start & start_allowed;
+
+    // Last word of the lap
+    assign lap_next = {1'b0, lap_count} + 12'd1;
+    assign lap_done = (lap_next == run_length);
+    assign more_words = run_circular | ~exhausted;
 
     // Memory requests
     // A grant takes effect in the next cycle, in which the stream asks for
     // nothing, so the arbiter feeds no stream state in its own cycle.
-    assign read_request = active & ~run_capture & run & ~buffer_capture & (run_circular | (remaining != 12'd0)) & (reserved != 3'd4);
+    assign read_request = active & ~run_capture & run & ~buffer_capture & more_words & ~reserved[2];
     assign write_request = buffer_capture & (filled != 3'd0);
     assign request = (read_request | write_request) & ~granted;
     assign request_write = write_request;
-    assign request_address = write_request ? entry_address[read_pointer] : next_address;
-    assign request_data = entry_data[read_pointer];
+    assign request_address = address;
     assign read_grant = granted & ~write_request;
     assign write_grant = granted & write_request;
+
+    // Buffer head, for the link and for memory writes
+    udb_select #(
+        .WIDTH  (32),
+        .INPUTS (DEPTH)
+    ) u_head_select (
+        .data   ({entry_data[3], entry_data[2], entry_data[1], entry_data[0]}),
+        .select (read_pointer),
+        .out    (head_data)
+    );
 
     // Pattern words to the block
     // The first word of a run waits for a full buffer, or for the whole of a
     // shorter stream, so the block sees no gap while the other reads queue.
-    assign ready_to_start = (filled == 3'd4) | (~run_circular & (remaining == 12'd0) & ~granted & ~|pipe_valid);
+    assign ready_to_start = filled[2] | (~more_words & ~granted & ~|pipe_valid);
     assign send_ready = active & ~run_capture & link_enable & ~buffer_capture & (filled != 3'd0) & (down_credits != 2'd0) & (primed | ready_to_start);
-    assign send_data = entry_data[read_pointer];
 
     // Capture words and credits
-    assign accept = up_valid & active & run_capture & (run_circular | (remaining != 12'd0));
-    assign committed = {2'b00, outstanding} + {1'b0, filled};
-    assign give = active & run_capture & link_enable & (outstanding != 2'd2) & (committed < 4'd4) & (run_circular | (remaining > {10'd0, outstanding}));
+    assign accept = up_valid & active & run_capture & more_words;
+    assign committed = {1'b0, outstanding} + filled;
+    assign give = active & run_capture & link_enable & ~outstanding[1] & (committed < 3'd4) & (run_circular | (~exhausted & (~outstanding[0] | ~lap_done)));
 
     // Buffer bookkeeping
     assign discard = (start_ok | stop) & ~run_capture & ~buffer_capture;
     assign fill = (pipe_valid[1] & ~discard) | accept;
-    assign fill_data = accept ? up_data : bank_read_data[32*pipe_bank[1] +: 32];
+
+    udb_select #(
+        .WIDTH  (32),
+        .INPUTS (2)
+    ) u_fill_select (
+        .data   ({up_data, return_data}),
+        .select (run_capture),
+        .out    (fill_data)
+    );
+
     assign pop = send | write_grant;
     assign filled_next = discard ? 3'd0 : filled + {2'b00, fill} - {2'b00, pop};
+    assign position_next = {1'b0, position} + 12'd1;
+    assign at_last = (position_next == run_length);
     assign move = send | (write_grant & counted[read_pointer]);
-    assign finish = move & (position == run_last) & ~run_circular;
+    assign finish = move & at_last & ~run_circular;
+
+    // Write address after a capture word
+    // Words taken before a restart are not counted. After the last of them
+    // the address returns to the base of the new run.
+    assign next_pointer = read_pointer + 2'd1;
+    assign old_words = (filled > 3'd1) & ~counted[next_pointer];
+    assign rebase = lap_end[read_pointer] | (~counted[read_pointer] & ~old_words);
+    assign old_pending = accept | (buffer_capture & ~((filled == 3'd1) & write_grant));
 
     // Quiescence
     assign in_flight = granted | moved | (|pipe_valid) | send_in_flight | write_request | up_credit | ((outstanding != 2'd0) & up_pending) | up_valid;
@@ -213,7 +240,6 @@ module udb_stream (
     for (genvar index = 0; index < DEPTH; index++) begin : g_entry
         logic        entry_clock;
         logic [31:0] data;
-        logic [10:0] address;
 
         udb_clock_gate u_entry_gate (
             .clk_in      (clk),
@@ -224,11 +250,9 @@ module udb_stream (
 
         always_ff @(posedge entry_clock) begin
             data <= fill_data;
-            address <= next_address;
         end
 
         assign entry_data[index] = data;
-        assign entry_address[index] = address;
     end
 
     // Stream state
@@ -238,17 +262,9 @@ module udb_stream (
             done <= 1'b0;
             error <= 1'b0;
             primed <= 1'b0;
-            run_capture <= 1'b0;
-            run_circular <= 1'b0;
-            run_base <= '0;
-            run_last <= '0;
         end else begin
             if (start_ok) begin
                 active <= 1'b1;
-                run_capture <= config_value[11];
-                run_circular <= config_value[12];
-                run_base <= config_value[10:0];
-                run_last <= 11'(length_value - 12'd1);
             end else if (stop | finish) begin
                 active <= 1'b0;
             end
@@ -273,49 +289,106 @@ module udb_stream (
         end
     end
 
-    // Next word address
-    always_ff @(posedge stream_clock or negedge rst_n) begin
+    // Run settings, taken at the start
+    udb_clock_gate u_run_gate (
+        .clk_in      (clk),
+        .enable      (start_ok),
+        .test_enable (scan_en),
+        .clk_out     (run_clock)
+    );
+
+    always_ff @(posedge run_clock or negedge rst_n) begin
         if (!rst_n) begin
-            next_offset <= '0;
-            next_address <= '0;
-            remaining <= '0;
-        end else if (start_ok) begin
-            next_offset <= '0;
-            next_address <= config_value[10:0];
-            remaining <= length_value;
-        end else if (read_grant | accept) begin
-            if (next_offset == run_last) begin
-                next_offset <= '0;
-                next_address <= run_base;
-            end else begin
-                next_offset <= next_offset + 11'd1;
-                next_address <= next_address + 11'd1;
-            end
-            if (!run_circular) begin
-                remaining <= remaining - 12'd1;
-            end
+            run_capture <= 1'b0;
+            run_circular <= 1'b0;
+            run_base <= '0;
+            run_length <= '0;
+        end else begin
+            run_capture <= config_value[11];
+            run_circular <= config_value[12];
+            run_base <= config_value[10:0];
+            run_length <= length_value;
+        end
+    end
+
+    // Words issued in the lap
+    udb_clock_gate u_lap_gate (
+        .clk_in      (clk),
+        .enable      (start_ok | read_grant | accept),
+        .test_enable (scan_en),
+        .clk_out     (lap_clock)
+    );
+
+    always_ff @(posedge lap_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            lap_count <= '0;
+            exhausted <= 1'b0;
+        end else begin
+            lap_count <= (start_ok | lap_done) ? 11'd0 : lap_next[10:0];
+            exhausted <= ~start_ok & (exhausted | lap_done);
+        end
+    end
+
+    // Memory address
+    // A pattern stream holds the address of its next read, a capture stream
+    // that of the word at the head of its buffer.
+    assign load_address = start_ok & ~old_pending;
+    assign take_base = read_grant ? lap_done : rebase;
+
+    udb_clock_gate u_address_gate (
+        .clk_in      (clk),
+        .enable      (load_address | granted),
+        .test_enable (scan_en),
+        .clk_out     (address_clock)
+    );
+
+    always_ff @(posedge address_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            address <= '0;
+        end else if (load_address) begin
+            address <= config_value[10:0];
+        end else begin
+            address <= take_base ? run_base : address + 11'd1;
         end
     end
 
     // Words moved
     // The count follows one cycle after the move, off the link decision path.
-    always_ff @(posedge stream_clock or negedge rst_n) begin
+    udb_clock_gate u_position_gate (
+        .clk_in      (clk),
+        .enable      (start_ok | move),
+        .test_enable (scan_en),
+        .clk_out     (position_clock)
+    );
+
+    always_ff @(posedge position_clock or negedge rst_n) begin
         if (!rst_n) begin
             position <= '0;
-            moved <= 1'b0;
-            count <= '0;
-        end else if (start_ok) begin
-            position <= '0;
-            moved <= 1'b0;
+        end else begin
+            position <= (start_ok | at_last) ? 11'd0 : position_next[10:0];
+        end
+    end
+
+    udb_clock_gate u_count_gate (
+        .clk_in      (clk),
+        .enable      (start_ok | moved),
+        .test_enable (scan_en),
+        .clk_out     (count_clock)
+    );
+
+    always_ff @(posedge count_clock or negedge rst_n) begin
+        if (!rst_n) begin
             count <= '0;
         end else begin
-            if (move) begin
-                position <= (position == run_last) ? 11'd0 : position + 11'd1;
-            end
-            moved <= move;
-            if (moved) begin
-                count <= count + 16'd1;
-            end
+            count <= start_ok ? 16'd0 : count + 16'd1;
+        end
+    end
+
+    always_ff @(posedge stream_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            moved <= 1'b0;
+        end else begin
+            moved <= move & ~start_ok;
         end
     end
 
@@ -328,6 +401,7 @@ module udb_stream (
             reserved <= '0;
             buffer_capture <= 1'b0;
             counted <= '0;
+            lap_end <= '0;
         end else begin
             filled <= filled_next;
             if (discard) begin
@@ -351,6 +425,10 @@ module udb_stream (
             end else if (accept) begin
                 counted[write_pointer] <= 1'b1;
             end
+
+            if (accept) begin
+                lap_end[write_pointer] <= lap_done;
+            end
         end
     end
 
@@ -366,11 +444,6 @@ module udb_stream (
             granted <= grant;
             pipe_valid <= {pipe_valid[0], read_grant};
         end
-    end
-
-    always_ff @(posedge stream_clock) begin
-        pipe_bank[0] <= next_address[2:0];
-        pipe_bank[1] <= pipe_bank[0];
     end
 
     // Link credits
