@@ -254,3 +254,31 @@ run records in ``runs/``.
      - A read completes within 36 ``clk`` cycles of the synchronized request
        at 133 MHz, and ``spi_sck`` slows in proportion with a slower ``clk``.
      - ``spi``: one-word reads under full streaming load
+   * - R26
+     - The plan gives the chain 0.4 ns from ``lsb_carry_in`` to
+       ``msb_carry_out``, but the port buffers that every switching port
+       needs take about 0.29 ns at the slow corner, and a 480 um wide block
+       puts the whole width between the ``lsb_`` and ``msb_`` pins. The
+       first placed block missed by 0.23 ns on the carry and by 0.6 ns on
+       the zero chain.
+     - serious
+     - The block is 336 um wide and 707 um tall, each chain gets 0.6 ns pin
+       to pin, and the zero and compare chains take 0.5 ns from their last
+       block (whose flag input passes one gate) for their first, so every
+       chain of four blocks still closes within 5.75 ns. The zero detector
+       works on the operands without waiting for the carries.
+     - block placement and routing records, and the block's sign-off slack
+   * - R27
+     - A right shift of an arithmetic result across chained blocks takes
+       bit 7 of each block from ALU bit 0 of the block above, which waits
+       for the carry from below. The carry runs up to B3, the shifted bit
+       comes back down to B2, and the zero chain goes up again to the flag
+       in B3. By the block budgets this path takes about 7.4 ns against
+       6.4 ns, and the plan's group of four does not bound it.
+     - serious
+     - Still open. The chip's flat timing across the hierarchy reports the
+       real figure. If it misses, the shift-right chain must take the upper
+       neighbor's sum bit formed without the chain carry, or a chained
+       arithmetic right shift must be limited to two blocks, and the
+       specification changed to say so.
+     - flat timing across the hierarchy (the chain through a group of four)
