@@ -91,23 +91,41 @@ endef
 
 # Write a routed level's views at one corner, in a session of its own
 # The SDC is read without its set_driving_cell lines.
-# $(call orfs_views,DESIGN,FLOW_DIR,CORNER)
+# RESULTS (the results folder) may be left out for the base variant.
+# $(call orfs_views,DESIGN,FLOW_DIR,CORNER,RESULTS)
 define orfs_views
 	mkdir -p $(BUILD)/$(1)/views
-	grep -v set_driving_cell $(call orfs_results,$(1))/6_final.sdc > $(BUILD)/$(1)/views/$(1)_views.sdc
-	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(call orfs_results,$(1)) \
+	grep -v set_driving_cell $(or $(4),$(call orfs_results,$(1)))/6_final.sdc > $(BUILD)/$(1)/views/$(1)_views.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(or $(4),$(call orfs_results,$(1))) \
 	VIEW_CORNER=$(3) VIEW_SDC=$(BUILD)/$(1)/views/$(1)_views.sdc VIEW_OUT=$(BUILD)/$(1)/views \
 	$(LAYPNR) -exit -no_splash -threads $(NUM_CORES) $(2)/views.tcl 2>&1 | tee $(BUILD)/$(1)/views/$(3).log
 endef
 
+# Repair a routed level in place, as a flow variant of its own
+# The variant starts from the base variant's final database, wires and
+# constraints, runs SCRIPT, and then makes its own final report and GDS.
+# $(call orfs_eco,DESIGN,FLOW_DIR,VARIANT,SCRIPT)
+orfs_variant_results = $(abspath $(BUILD)/$(1))/results/ihp-sg13g2/$(1)/$(2)
+define orfs_eco
+	rm -rf $(call orfs_variant_results,$(1),$(3))
+	mkdir -p $(call orfs_variant_results,$(1),$(3))
+	cp $(call orfs_results,$(1))/6_final.odb $(call orfs_variant_results,$(1),$(3))/5_eco_in.odb
+	cp $(call orfs_results,$(1))/6_final.sdc $(call orfs_variant_results,$(1),$(3))/5_eco_in.sdc
+	cp $(call orfs_results,$(1))/6_final.spef $(call orfs_variant_results,$(1),$(3))/5_eco_in.spef
+	$(call orfs,$(1),$(2),FLOW_VARIANT=$(3) RUN_SCRIPT=$(abspath $(4)) RUN_LOG_NAME_STEM=5_eco run)
+	cp $(call orfs_variant_results,$(1),$(3))/6_1_fill.sdc $(call orfs_variant_results,$(1),$(3))/6_final.sdc
+	$(call orfs,$(1),$(2),FLOW_VARIANT=$(3) do-6_report do-gds)
+endef
+
 # Time a stage of a level at one corner
-# $(call layout_timing,DESIGN,FLOW_DIR,STAGE,CORNER,SDC)
+# RESULTS may be left out for the base variant.
+# $(call layout_timing,DESIGN,FLOW_DIR,STAGE,CORNER,SDC,RESULTS)
 define layout_timing
 	mkdir -p $(BUILD)/$(1)/timing
-	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$(call orfs_results,$(1))/$(3).odb \
-	TIMING_SDC=$(5) TIMING_CORNER=$(4) TIMING_OUT=$(abspath $(BUILD)/$(1)/timing/$(3)_$(4).txt) \
+	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$(or $(6),$(call orfs_results,$(1)))/$(3).odb \
+	TIMING_SDC=$(5) TIMING_CORNER=$(4) TIMING_OUT=$(abspath $(BUILD)/$(1)/timing/$(3)_$(4)$(if $(6),_$(notdir $(6))).txt) \
 	TIMING_TREE=$(if $(filter 3_place,$(3)),0,1) \
-	$(if $(filter 6_final,$(3)),TIMING_SPEF=$(call orfs_results,$(1))/6_final.spef) \
-	$(LAYPNR) -exit -no_splash $(2)/report_timing.tcl > $(BUILD)/$(1)/timing/$(3)_$(4).log
-	head -3 $(BUILD)/$(1)/timing/$(3)_$(4).txt
+	$(if $(filter 6_final,$(3)),TIMING_SPEF=$(or $(6),$(call orfs_results,$(1)))/6_final.spef) \
+	$(LAYPNR) -exit -no_splash $(2)/report_timing.tcl > $(BUILD)/$(1)/timing/$(3)_$(4)$(if $(6),_$(notdir $(6))).log
+	head -3 $(BUILD)/$(1)/timing/$(3)_$(4)$(if $(6),_$(notdir $(6))).txt
 endef
