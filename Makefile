@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test synth-block place-block cts-block route-block timing-block views-block early-block
+.PHONY: all test synth-block place-block cts-block route-block eco-block timing-block views-block early-block
 all: place-block
 
 # Block sources and results
@@ -35,17 +35,28 @@ route-block:
 	$(call orfs_def,udb_block,6_final)
 	$(call layout_picture,$(BLOCK_RESULTS)/6_final.def,runs/udb_block_routed.png)
 
-# Timing reports of the placed and routed block
+# Repair of the routed block
+# The ECO variant starts from the routed block and is the one that the
+# views and the sign-off take.
+BLOCK_FINAL = $(call orfs_variant_results,udb_block,eco)
+
+eco-block:
+	$(call orfs_eco,udb_block,flow/block,eco,flow/block/eco.tcl)
+	$(call layout_picture,$(BLOCK_FINAL)/6_final.def,runs/udb_block_routed.png)
+
+# Timing reports of the placed, routed and repaired block
 timing-block:
 	$(call layout_timing,udb_block,flow/block,3_place,slow,$(BLOCK_SDC))
 	$(call layout_timing,udb_block,flow/block,6_final,slow,$(BLOCK_SDC))
 	$(call layout_timing,udb_block,flow/block,6_final,fast,$(BLOCK_SDC))
+	$(call layout_timing,udb_block,flow/block,6_final,slow,$(BLOCK_SDC),$(BLOCK_FINAL))
+	$(call layout_timing,udb_block,flow/block,6_final,fast,$(BLOCK_SDC),$(BLOCK_FINAL))
 
 # Timing views for the chip, one corner to a session
 views-block:
-	$(call orfs_views,udb_block,flow/block,slow)
-	$(call orfs_views,udb_block,flow/block,typ)
-	$(call orfs_views,udb_block,flow/block,fast)
+	$(call orfs_views,udb_block,flow/block,slow,$(BLOCK_FINAL))
+	$(call orfs_views,udb_block,flow/block,typ,$(BLOCK_FINAL))
+	$(call orfs_views,udb_block,flow/block,fast,$(BLOCK_FINAL))
 
 # Sign-off of the constraints on the placed block
 # A placed block that stands is judged as it is, and one is placed only if

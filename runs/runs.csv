@@ -20,3 +20,5 @@ block_place_5,75d6fa4,block,place,-0.314,-0.779,0.243,,,,"outline 336 x 707 um, 
 block_route_5,75d6fa4,block,route,-0.244,-0.850,0.058,,0,,"flow's report, slow corner setup and fast corner hold with extracted parasitics; chain outputs and two landing bits"
 chip_place_4,75d6fa4,chip,place,0.968,0.000,-0.004,,,597870,"block outline 336 x 707 um, core 2,034.24 um, keep-out a tenth of the core; slow corner setup, ideal clocks; no scan yet"
 chip_place_4,75d6fa4,chip,place,0.229,0.000,-0.004,,,597870,"same layout, timed again with the GPIO input bound cut from 2.5 to 1.5 ns; the worst setup path is that bound"
+block_route_6,4cf7095,block,route,-0.08,,0.09,,0,,"chain budgets split by chain; flow's report before the ECO"
+block_eco_1,4cf7095,block,eco,0.031,0.0,0.092,,0,143730,"sign-off slack at all corners and both modes; flow's own report -0.035 slow"
