@@ -1,0 +1,208 @@
+UDB array chip own checks
+=========================
+
+Five scripts in ``scripts/`` measure the targets of the chip that sign-off
+does not judge: TopMetal2 spacing of wide lines, clock slew against the
+constraints' clock-path limit, flat timing of the chip with its blocks,
+power of the three workloads, and utilization of both levels. Each script
+prints its progress, ends with one ``PASS:`` or ``FAIL:`` line and exits
+with 1 on a failure. A missing input, a report that cannot be read or a
+measurement that finds nothing to measure is a failure.
+
+You run every script from the root of the checkout. The three timer
+scripts read both levels through ``scripts/levels.tcl``: the Liberty of the
+cells, pads and SRAM at one corner, the block's netlist, the chip's netlist,
+the chip's SPEF and the block's SPEF once for each block instance. Once both
+levels have a SPEF, a net driver without parasitics fails the check (tie
+cells aside). The inputs come from the environment (see `Settings`_), and
+their defaults are the sign-off outputs of both levels under
+``build/signoff/``.
+
+TopMetal2 spacing
+-----------------
+
+The kit's recommended rule TM2.bR keeps TopMetal2 lines 5 um apart where one
+of them is wider than 5 um and they run side by side for more than 50 um. The
+chip's power ring and straps are such lines, so the rule is checked on the
+chip's GDS:
+
+.. code-block:: sh
+
+   $PYTHON_EXE scripts/check_tm2_spacing.py build/udb_chip/results/ihp-sg13g2/udb_chip/base/6_final.gds
+
+The script flattens TopMetal2 (GDS layer 134, datatype 0) through the whole
+hierarchy, merges it, keeps the parts wider than 5 um as the kit's deck
+derives them, and measures the space from every TopMetal2 edge to those
+parts. Each violation is printed with the coordinates of both edges, the
+space and the parallel run. A file with no TopMetal2 fails.
+
+Note that the measurement is made without shielding. With shielding, the
+wide copy of a line hides that line's own edges, and two wide lines closer
+than 5 um are never reported. The rule as the kit's deck writes it (``sep``,
+shielded by default) found one of the three violations in the bad test
+layout below, and missed both pairs of wide lines.
+
+Clock slew
+----------
+
+``scripts/check_clock_slew.tcl`` reads both levels flat, in one session for
+each mode (``func``, ``shift``) and corner (slow, typical, fast), and reads
+the slew at every pin of the clock network: pads, buffers, inverters, clock
+gates, muxes and the clock pins of registers and memories. Each pin is held
+to the smallest ``set_max_transition`` clock-path limit of the clocks that
+reach it.
+
+.. code-block:: sh
+
+   sta -no_splash -exit scripts/check_clock_slew.tcl
+
+Where the constraints of a mode set no clock-path limit, the script says so,
+and passes only if the locked limits file sets no ``max_slew_ns``.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` times the chip with its blocks flat, the block's
+SPEF read with ``read_spef -path`` for every instance. Each mode and corner
+is timed in a session of its own.
+
+.. code-block:: sh
+
+   sta -no_splash -exit scripts/flat_timing.tcl
+
+The report ``build/checks/flat_timing.txt`` begins with a table of worst
+setup and hold slack for each mode and corner, beside the chip's own
+sign-off figures where its report exists, and then lists the five worst
+paths of each path group. The check passes when no slack is negative.
+
+Power of the workloads
+----------------------
+
+``scripts/power_workloads.py`` measures standard-cell power on the final
+netlists of both levels, with the activity of a gate-level simulation of the
+testbench.
+
+.. code-block:: sh
+
+   $PYTHON_EXE scripts/power_workloads.py
+
+It runs these steps:
+
+#. Build the cell models from the typical Liberty, and add models of the
+   clock gates, which the Liberty functions leave out.
+#. Build the testbench on both netlists under a top of its own
+   (``power_top``) in ``build/checks/power/``, with SAIF dumping.
+#. Run each workload (``+test=workload``, ``two_blocks``, ``idle``) once to
+   find its steady window (the ``FIGURE steady_from_ns`` and
+   ``steady_to_ns`` lines), and once more dumping that window alone. The
+   time before the window is then taken out of the SAIF, because the
+   simulator counts it as time at 0.
+#. Run ``scripts/power_workloads.tcl``, which reads both levels at the
+   typical corner with the functional constraints and each SAIF, and sums
+   the power of every cell but the SRAM macros (``RM_IHPSG13_*``) and the
+   pads (``sg13g2_IOPad*``).
+
+Cells count in the group of their module path (blocks, engine, channel,
+GPIO, rest). Synthesis and layout give new names to most gates and buffers,
+so such a cell takes the group of the cells that it drives. A flop is behind
+a clock gate when its clock pin is driven from an ``sg13g2_lgcp_1`` or
+``sg13g2_slgcp_1`` output through buffers, inverters or muxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Target
+   * - idle power over full-load power
+     - at most 15%
+   * - two-block power over full-load power
+     - at most 45%
+   * - fixed power (engine, channel and rest in the idle run) over
+       full-load power
+     - at most 7%
+   * - flops behind clock gates
+     - at least 90%
+
+A workload fails when fewer than 90% of its pins are annotated from the SAIF.
+The table of groups and results is written to
+``build/checks/power_workloads.txt``.
+
+Utilization
+-----------
+
+``scripts/check_utilization.tcl`` adds the standard-cell area of the block,
+once for every block instance in the chip, the chip's own standard cells and
+the SRAM macros, and divides the sum by the chip's core area, the keep-out
+corner included. Fill and decap cells, pads and bond pads are not counted.
+
+.. code-block:: sh
+
+   openroad -no_splash -exit scripts/check_utilization.tcl
+
+The core was sized for 48%, and the check passes within 3 points of it.
+
+Settings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Used by
+   * - ``CHECK_TOP_NETLIST``, ``CHECK_BLOCK_NETLIST``
+     - ``build/signoff/DESIGN/layout/final.v``
+     - slew, timing, power
+   * - ``CHECK_TOP_PARASITICS``, ``CHECK_BLOCK_PARASITICS``
+     - ``build/signoff/DESIGN/parasitics`` (``none`` for no SPEF)
+     - slew, timing, power
+   * - ``CHECK_MODES``, ``CHECK_CORNERS``
+     - ``func shift``, ``slow typ fast``
+     - slew, timing
+   * - ``CHECK_SDC_FUNC``, ``CHECK_SDC_SHIFT``
+     - ``constraints/udb_chip_MODE.sdc``
+     - slew, timing, power
+   * - ``CHECK_CHIP_DEF``, ``CHECK_BLOCK_DEF``
+     - ``build/DESIGN/results/ihp-sg13g2/DESIGN/base/6_final.def``
+     - utilization
+   * - ``CHECK_LIMITS``
+     - ``signoff/udb_chip.limits.toml``
+     - slew
+   * - ``CHECK_ACTIVITY``
+     - ``build/checks/power``
+     - power
+
+Bad inputs
+----------
+
+Each check was run on an input made to fail it, and failed as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Last lines
+   * - TopMetal2 spacing
+     - ``tests/cases/make_tm2_bad.py`` writes ``build/checks/tm2/tm2_bad.gds``
+       (a thin line 4 um beside a wide strap, and two rings with a wide strap
+       4.5 um inside) and a clean ``tm2_good.gds``
+     - ``FAIL: 3 TopMetal2 spacing violations in tm2_bad``, and ``PASS`` on
+       the clean layout
+   * - clock slew
+     - ``tests/cases/clock_slew_tight.sdc`` (10 ps on every clock path), as
+       ``CHECK_SDC_FUNC``
+     - ``FAIL: func/slow: ... clock pins over their slew limit``
+   * - flat timing
+     - ``tests/cases/flat_timing_short_period.sdc`` (``clk`` at 1 ns), as
+       ``CHECK_SDC_FUNC``
+     - ``FAIL: func/slow: negative slack``
+   * - power
+     - the block netlist of an earlier synthesis, with the SAIF of the
+       current one
+     - ``workload: 74.1% of 299550 pins annotated`` and ``FAIL: workload:
+       under 90% of the pins annotated``
+   * - utilization
+     - ``tests/cases/utilization_sparse.def`` (a 2,800 um core for six
+       blocks, eight banks and one buffer), as ``CHECK_CHIP_DEF``
+     - ``utilization 15.8%, target 48% within 3 points`` and ``FAIL``
