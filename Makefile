@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test synth-block place-block cts-block route-block eco-block timing-block views-block early-block
+.PHONY: all test synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -66,6 +66,22 @@ $(BLOCK_RESULTS)/3_place.def:
 
 early-block: $(BLOCK_RESULTS)/3_place.def
 	$(SIGNOFF) run signoff/udb_block.toml --early $(BLOCK_RESULTS)/3_place.def --out $(BUILD)/signoff_early_block
+
+# Floorplan and scan targets of the placed block
+FLOORPLAN_CHECK = $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl
+BLOCK_CHECK_ENV = LEVEL=block LEFS="$(TECH_LEF) $(STDCELL_LEF)" EXPECT_SCAN=1 \
+	SCAN_IN_PATTERN='scan_in*' SCAN_OUT_PATTERN='scan_out*' TOP_LAYER=Metal4
+
+check-floorplan-block: $(BLOCK_RESULTS)/3_place.def
+	$(BLOCK_CHECK_ENV) DEF=$< $(FLOORPLAN_CHECK)
+
+# Show that the check fails on a block with a pin on the wrong edge and a
+# cut chain
+check-floorplan-bad: $(BLOCK_RESULTS)/3_place.def
+	mkdir -p $(BUILD)/checks
+	DEF=$< LEFS="$(TECH_LEF) $(STDCELL_LEF)" BAD_DEF=$(BUILD)/checks/floorplan_bad.def \
+		$(OPENROAD) -exit -no_splash -no_init tests/cases/make_floorplan_bad.tcl
+	! $(BLOCK_CHECK_ENV) DEF=$(BUILD)/checks/floorplan_bad.def $(FLOORPLAN_CHECK)
 
 # Chip level
 TEST_EARLY = early-block

@@ -206,3 +206,24 @@ Each check was run on an input made to fail it, and failed as shown.
      - ``tests/cases/utilization_sparse.def`` (a 2,800 um core for six
        blocks, eight banks and one buffer), as ``CHECK_CHIP_DEF``
      - ``utilization 15.8%, target 48% within 3 points`` and ``FAIL``
+
+Floorplan and scan targets
+--------------------------
+
+``scripts/check_floorplan.tcl`` holds a placed or routed layout to the
+floorplan and scan targets of its level. For the block it checks that the
+utilization lies between 40% and 70%, that every ``lsb_`` pin is on the west
+edge, every ``msb_`` pin on the east edge and every other pin on the south
+(channel) edge on Metal2 to Metal4, that the supply pins are on TopMetal1,
+that every flop is a scan flop, that the two chains run from ``scan_in`` to
+``scan_out`` through every scan flop, and that no signal wire lies above
+Metal4. For the chip it checks the utilization against 48%, a square core,
+16 pads on each side, the blocks at R0 in the top row and R180 in the
+bottom row, the banks turned by 90 degrees, and an empty north-east tenth of
+the core. Run it with ``make check-floorplan-block``.
+
+``make check-floorplan-bad`` writes a copy of the placed block with
+``lsb_carry_in`` moved to the north edge and one chain cut
+(``tests/cases/make_floorplan_bad.tcl``). On that copy the check printed
+``FAIL pin_sides: ... {lsb_carry_in (north)}`` and ``FAIL scan_chains: 1 of
+2 chains, 586 of 1172 flops``, and exited with 1.
