@@ -84,10 +84,31 @@ check-floorplan-bad: $(BLOCK_RESULTS)/3_place.def
 	! $(BLOCK_CHECK_ENV) DEF=$(BUILD)/checks/floorplan_bad.def $(FLOORPLAN_CHECK)
 
 # Chip level
-TEST_EARLY = early-block
 -include flow/chip/chip.mk
 
+# Floorplan targets of the placed chip
+# The chip's chains pass through the pads and the blocks, so the scan flush
+# simulation checks them there.
+CHIP_CHECK_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(CHIP_MACRO_LEFS)
+
+check-floorplan-chip: $(CHIP_RESULTS)/3_place.def
+	LEVEL=chip LEFS="$(CHIP_CHECK_LEFS)" EXPECT_SCAN=0 SCAN_IN_PATTERN='' SCAN_OUT_PATTERN='' \
+		TOP_LAYER=Metal5 DEF=$< $(FLOORPLAN_CHECK)
+
+# Utilization of both levels over the placed chip's core
+check-utilization-placed: $(CHIP_RESULTS)/3_place.def
+	CHECK_CHIP_DEF=$< CHECK_BLOCK_DEF=$(BLOCK_FINAL)/6_final.def \
+		$(OPENROAD) -no_splash -exit scripts/check_utilization.tcl
+
+# Test command of the README, which CI runs
+# The block's views come from its routed and repaired layout, and the chip
+# is taken through placement on them.
 test:
-	$(SIGNOFF) run signoff/udb_block.toml --only design,bench
-	$(SIGNOFF) run signoff/udb_chip.toml --only design,bench
-	$(MAKE) $(TEST_EARLY)
+	$(SIGNOFF) run signoff/udb_block.toml --only lock,design,bench --out $(BUILD)/test/block
+	$(SIGNOFF) run signoff/udb_chip.toml --only lock,design,bench,mutants --out $(BUILD)/test/chip
+	$(MAKE) place-block check-floorplan-block early-block eqcheck-block
+	$(MAKE) cts-block route-block eco-block views-block
+	$(MAKE) place-chip check-floorplan-chip check-utilization-placed early-chip eqcheck-chip
+
+-include scripts/scan.mk
+-include tools/eqcheck.mk

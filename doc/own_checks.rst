@@ -217,10 +217,14 @@ edge, every ``msb_`` pin on the east edge and every other pin on the south
 (channel) edge on Metal2 to Metal4, that the supply pins are on TopMetal1,
 that every flop is a scan flop, that the two chains run from ``scan_in`` to
 ``scan_out`` through every scan flop, and that no signal wire lies above
-Metal4. For the chip it checks the utilization against 48%, a square core,
-16 pads on each side, the blocks at R0 in the top row and R180 in the
-bottom row, the banks turned by 90 degrees, and an empty north-east tenth of
-the core. Run it with ``make check-floorplan-block``.
+Metal4. For the chip it checks a square core, 16 pads on each side, the blocks
+at R0 in the top row and R180 in the bottom row, the banks turned by 90
+degrees, a placement blockage of at least a tenth of the core at its
+north-east corner with no instance on it, and no signal wire above Metal5.
+The chip's 48% utilization is held by ``scripts/check_utilization.tcl``
+and its chains by the scan flush simulation. Run it with ``make
+check-floorplan-block`` and ``make check-floorplan-chip``, and the
+utilization of the placed chip with ``make check-utilization-placed``.
 
 ``make check-floorplan-bad`` writes a copy of the placed block with
 ``lsb_carry_in`` moved to the north edge and one chain cut

@@ -128,9 +128,10 @@ if {$level eq "block"} {
 
     set expected_chains 2
 } else {
-    # Check utilization
-    report_rule utilization [expr {$utilization >= 43.0 && $utilization <= 53.0}] \
-        [format "%.1f%% (48 +/- 5)" $utilization]
+    # Report utilization with the blocks at their outlines
+    # The 48% target counts the blocks by their cell area, which
+    # scripts/check_utilization.tcl reads from both levels.
+    puts [format "utilization with block outlines: %.1f%%" $utilization]
 
     # Check the core is square
     set aspect [expr {double([$core dx]) / [$core dy]}]
@@ -166,27 +167,33 @@ if {$level eq "block"} {
     report_rule macro_orientation [expr {[llength $wrong_orientation] == 0 && $block_count >= 5 && $bank_count == 8}] \
         "$block_count blocks, $bank_count banks, wrong: $wrong_orientation"
 
-    # Check the keep-out corner is empty
-    set keepout_width [expr {round([$core dx] * sqrt(0.1))}]
-    set keepout_height [expr {round([$core dy] * sqrt(0.1))}]
-    set keepout_x [expr {[$core xMax] - $keepout_width}]
-    set keepout_y [expr {[$core yMax] - $keepout_height}]
-    set intruders {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isFiller]} {
-            continue
-        }
-        set type [[$inst getMaster] getType]
-        if {[string match "PAD*" $type] || [string match "CORNER*" $type]} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[$box xMax] > $keepout_x && [$box yMax] > $keepout_y && [$box xMin] < [$core xMax] && [$box yMin] < [$core yMax]} {
-            lappend intruders [$inst getName]
+    # Check the keep-out corner: a blockage at the north-east corner of the
+    # core, at least a tenth of it, with no instance on it
+    set keepout ""
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMax] >= [$core xMax] && [$box yMax] >= [$core yMax]} {
+            set keepout $box
         }
     }
-    report_rule keepout [expr {[llength $intruders] == 0}] \
-        "[llength $intruders] instances in the north-east tenth of the core: [lrange $intruders 0 4]"
+    if {$keepout eq ""} {
+        report_rule keepout 0 "no placement blockage at the north-east corner of the core"
+    } else {
+        set keepout_share [expr {double([$keepout xMax] - [$keepout xMin]) * ([$keepout yMax] - [$keepout yMin]) / ([$core dx] * double([$core dy]))}]
+        set intruders {}
+        foreach inst [$block getInsts] {
+            set type [[$inst getMaster] getType]
+            if {[string match "PAD*" $type] || [string match "CORNER*" $type]} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] && [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
+                lappend intruders [$inst getName]
+            }
+        }
+        report_rule keepout [expr {$keepout_share >= 0.095 && [llength $intruders] == 0}] \
+            [format "%.1f%% of the core, %d instances on it: %s" [expr {100.0 * $keepout_share}] [llength $intruders] [lrange $intruders 0 4]]
+    }
 
     # Check sixteen pads per side
     set sides {west 0 east 0 south 0 north 0}
