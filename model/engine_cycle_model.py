@@ -19,9 +19,15 @@ MEMORY_WORDS = 2048
 # t+1, macro edge at the end of t+1, read register in t+3, engine buffer entry
 # from t+4. The stream acts on its grant in t+1 and asks for nothing then.
 # Each block offers the banks one request a cycle, a read ahead of a write and
-# otherwise the stream that was not granted last. Each bank is round-robin
-# between the streams.
+# otherwise the stream that was not granted last. When the stream offered in
+# the last cycle lost its bank and both streams ask, the other one is offered.
+# Each bank is round-robin between the streams.
 READ_STAGES = 2
+
+# Capture producers push from the start of their stream ("start"), or from the
+# cycle the pattern FIFO of the same block starts to drain ("partner"), as with
+# an instruction that reads F0 and pushes into F1.
+PRODUCER = "start"
 
 DEFAULT_CASES = Path(__file__).resolve().parent.parent / "tests" / "cases" / "engine_model_cases.json"
 
@@ -168,6 +174,9 @@ class Stream:
     def producer_active(self, cycle):
         if not self.capture or cycle < self.start:
             return False
+        partner = self.partner
+        if PRODUCER == "partner" and not partner.capture and not partner.consumer_started:
+            return False
         return self.circular or self.producer_bytes < FIFO_BYTES * self.length
 
     def consumer_active(self):
@@ -219,6 +228,8 @@ def build_streams(case):
         length = lengths[index % len(lengths)]
         start = rng.randrange(case.get("start_spread", 1))
         streams.append(Stream(index, capture, case.get("circular", False), base, length, start))
+    for stream in streams:
+        stream.partner = streams[stream.index ^ 1]
     return streams
 
 
@@ -228,6 +239,7 @@ def run_case(case):
     streams = build_streams(case)
     arbiters = [Arbiter(len(streams)) for _ in range(BANKS)]
     access_turn = [0] * blocks
+    lost = [None] * blocks
     down_link = [None] * blocks
     up_link = [None] * blocks
     down_turn = [0] * blocks
@@ -248,7 +260,9 @@ def run_case(case):
             asking = [s for s in streams[2 * block:2 * block + 2] if s.wants_bank(True) is not None]
             if len(asking) == 2:
                 reads = [s for s in asking if not s.capture]
-                offered[block] = reads[0] if len(reads) == 1 else asking[access_turn[block]]
+                preferred = reads[0] if len(reads) == 1 else asking[access_turn[block]]
+                other = asking[1] if preferred is asking[0] else asking[0]
+                offered[block] = other if lost[block] is preferred else preferred
             elif asking:
                 offered[block] = asking[0]
             if offered[block] is not None:
@@ -263,6 +277,9 @@ def run_case(case):
                 access_turn[winner // 2] = (winner % 2) ^ 1
                 if cycle >= window_start:
                     window_memory_words += 1
+        for block in range(blocks):
+            stream = offered[block]
+            lost[block] = stream if stream is not None and stream.index not in grants else None
         for stream in streams:
             if stream.wants_bank(True) is not None and stream.index not in grants:
                 stream.wait += 1
@@ -439,7 +456,7 @@ def judge(case, result):
 
 
 def main():
-    global ENGINE_BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND
+    global ENGINE_BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, PRODUCER
     parser = argparse.ArgumentParser(description="Cycle model of the transfer engine")
     parser.add_argument("--cases", type=Path, default=DEFAULT_CASES)
     parser.add_argument("--only", help="run the cases whose name contains this text")
@@ -447,13 +464,17 @@ def main():
     parser.add_argument("--landing-words", type=int, default=LANDING_WORDS)
     parser.add_argument("--buffer", choices=("ring", "bubble", "bypass"), default=BUFFER_KIND,
                         help="how a word reaches the head of the engine buffer")
+    parser.add_argument("--producer", choices=("start", "partner"), default=PRODUCER,
+                        help="when a capture FIFO starts to fill: at its stream's start, or with the block's pattern FIFO")
     arguments = parser.parse_args()
 
     # set the depths under test
     ENGINE_BUFFER_WORDS = arguments.buffer_words
     LANDING_WORDS = arguments.landing_words
     BUFFER_KIND = arguments.buffer
-    print(f"engine buffer {ENGINE_BUFFER_WORDS} words per stream ({BUFFER_KIND}), {LANDING_WORDS} landing words per FIFO")
+    PRODUCER = arguments.producer
+    print(f"engine buffer {ENGINE_BUFFER_WORDS} words per stream ({BUFFER_KIND}), {LANDING_WORDS} landing words per FIFO, "
+          f"capture from the {'stream start' if PRODUCER == 'start' else 'pattern FIFO drain'}")
 
     cases = json.loads(arguments.cases.read_text())
     if arguments.only:

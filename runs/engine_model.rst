@@ -26,12 +26,16 @@ FIFO. It follows the RTL cycle by cycle:
 Each block offers the banks at most one request per cycle, so that it needs
 one set of access wires to the banks and one return path from them. When both
 of its streams ask, a read goes ahead of a write, and otherwise the stream that
-was not granted last is offered. Each bank is round-robin between the streams,
-so after a grant to one stream of a block its sibling comes first at that bank.
+was not granted last is offered. If the stream offered in the last cycle lost
+its bank, the other one is offered instead. Each bank is round-robin between
+the streams, so after a grant to one stream of a block its sibling comes first
+at that bank.
 
 A FIFO drains or fills one byte per cycle. A pattern FIFO starts to drain in the
 cycle after its first word has moved in, so an underrun counts only after the
-first word has landed. A capture FIFO fills from the cycle its stream starts.
+first word has landed. A capture FIFO fills from the cycle its stream starts,
+or with ``--producer partner`` from the cycle the pattern FIFO of the same block
+starts to drain, as when one instruction reads F0 and pushes into F1.
 
 Command
 -------
@@ -39,6 +43,7 @@ Command
 ::
 
    python3 model/engine_cycle_model.py
+   python3 model/engine_cycle_model.py --producer partner
 
 The cases are in ``tests/cases/engine_model_cases.json``. ``aligned`` cases
 start every stream in one cycle with every base on bank 0. ``random`` cases
@@ -87,14 +92,14 @@ Results
      - pass
      - 0
      - 0
-     - 1 to 4
+     - 2 to 6
      - 10.00
    * - random, seeds 1 to 3
      - 6
      - pass
      - 0
      - 0
-     - 3 to 6
+     - 3 to 4
      - 12.00
    * - random, seeds 1 to 3
      - 7
@@ -108,21 +113,21 @@ Results
      - pass
      - 0
      - 0
-     - 5 to 12
+     - 5 to 14
      - 2 per block
    * - circular length 1
      - 5, 6, 7
      - underrun
      - 11,619, 15,452, 19,257
      - 0
-     - 9, 11, 13
+     - 14, 18, 22
      - 4.00
    * - circular length 2
      - 5, 6, 7
      - underrun
      - 3,849, 7,766, 11,671
      - 0
-     - 9, 11, 13
+     - 12, 16, 20
      - 8.00
 
 All 33 cases came out as expected (``33 of 33 cases as expected``, exit code 0).
@@ -133,6 +138,10 @@ after which the streams stay spread one cycle apart. A circular stream of one
 or two words keeps every stream on one or two banks, which then have to serve
 3 or 1.5 accesses per cycle at six blocks, so these lengths are refused at the
 start.
+
+With ``--producer partner`` 32 of the 33 cases come out as expected.
+``circular_9_7`` underruns twice in stream 0, in cycles 85 and 86, before its
+buffer has filled for the first time. Five blocks have no underrun in any case.
 
 Against the earlier pipeline, in which every stream asked the banks on its own,
 the longest waits of the aligned cases are the same or one cycle longer, those
@@ -152,14 +161,16 @@ results with smaller depths are:
      - Cases as expected
      - Cases that fail
    * - three buffer words
-     - 32 of 33
-     - ``aligned_capture_7`` overruns once
+     - 31 of 33
+     - ``aligned_capture_7`` overruns once, ``circular_9_7`` underruns 24 times
    * - two buffer words
-     - 27 of 33
-     - the aligned capture cases overrun, three random cases underrun
-   * - one landing word
      - 25 of 33
-     - six random cases underrun once or twice, ``aligned_capture_7`` and ``circular_9_7`` overrun once
+     - the aligned capture cases overrun, five circular cases underrun and overrun
+   * - one landing word
+     - 21 of 33
+     - seven random cases underrun once or twice, ``aligned_capture_7`` overruns
+       once, and four circular cases with length 9 underrun (``circular_9_7``
+       also overruns)
 
 Four buffer words and two landing words are the smallest depths that pass every
 case. With the earlier pipeline one landing word failed four cases, so the
@@ -189,6 +200,15 @@ a stream could lose its turn at the bank in step with the round, and one stream
 of each block waited close to 2,000 cycles in ``circular_1_5``. A pointer that
 moves by streams, with the turn passed on only after a grant, has neither
 fault.
+
+The chip testbench then started all ten streams of five blocks in one cycle,
+each block reading F0 and pushing into F1 in one instruction, and every stream
+moved one word in six cycles. The streams walked the banks in one convoy, and a
+block's capture write to an idle bank waited behind its own pattern read at the
+busy one. The model showed the same 6.67 bytes per cycle once its capture FIFOs
+filled with the pattern FIFOs (``--producer partner``), and 24 of the 33 cases
+failed that way. Offering the other stream after a lost request breaks the
+convoy in the first lap, and the cases pass as given above.
 
 The option ``--buffer`` selects how a word reaches the head of the engine
 buffer: ``ring`` as in the RTL, ``bubble`` for a buffer in which each word

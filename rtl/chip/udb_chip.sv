@@ -45,6 +45,8 @@ module udb_chip #(
 
     // Clocks and resets
     logic rst_n_sync;
+    logic rst_n_async;
+    logic gates_open;
     logic trst_n;
     logic sck;
     logic tck;
@@ -265,6 +267,8 @@ module udb_chip #(
         .block_quiescent  (block_quiescent),
         .config_access    (config_access),
         .rst_n_sync       (rst_n_sync),
+        .rst_n_async      (rst_n_async),
+        .gates_open       (gates_open),
         .trst_n           (trst_n),
         .sck              (sck),
         .tck              (tck),
@@ -276,6 +280,7 @@ module udb_chip #(
     udb_spi u_spi (
         .clk                (clk_core),
         .rst_n              (rst_n_sync),
+        .rst_n_async        (rst_n_async),
         .test_mode          (test_mode_core),
         .scan_en            (scan_en_core),
         .sck                (sck),
@@ -296,7 +301,7 @@ module udb_chip #(
     ) u_regfile (
         .clk                (clk_core),
         .rst_n              (rst_n_sync),
-        .scan_en            (scan_en_core),
+        .scan_en            (gates_open),
         .request_toggle     (request_toggle),
         .request_write      (request_write),
         .request_address    (request_address),
@@ -332,7 +337,7 @@ module udb_chip #(
     ) u_control (
         .clk               (clk_core),
         .rst_n             (rst_n_sync),
-        .scan_en           (scan_en_core),
+        .scan_en           (gates_open),
         .cfg_valid         (control_valid),
         .cfg_write         (cfg_write),
         .cfg_last          (cfg_last),
@@ -360,7 +365,7 @@ module udb_chip #(
     ) u_channel (
         .clk           (clk_core),
         .rst_n         (rst_n_sync),
-        .scan_en       (scan_en_core),
+        .scan_en       (gates_open),
         .cfg_valid     (channel_valid),
         .cfg_write     (cfg_write),
         .cfg_last      (cfg_last),
@@ -376,7 +381,7 @@ module udb_chip #(
     udb_gpio u_gpio (
         .clk        (clk_core),
         .rst_n      (rst_n_sync),
-        .scan_en    (scan_en_core),
+        .scan_en    (gates_open),
         .cfg_valid  (gpio_valid),
         .cfg_write  (cfg_write),
         .cfg_last   (cfg_last),
@@ -394,7 +399,7 @@ module udb_chip #(
     udb_mbist u_mbist (
         .clk              (clk_core),
         .rst_n            (rst_n_sync),
-        .scan_en          (scan_en_core),
+        .scan_en          (gates_open),
         .start            (mbist_start),
         .tap_start_toggle (mbist_start_toggle),
         .mbist_active     (mbist_active),
@@ -413,7 +418,7 @@ module udb_chip #(
     udb_tap u_tap (
         .tck                (tck),
         .trst_n             (trst_n),
-        .rst_n              (rst_n_sync),
+        .rst_n              (rst_n_async),
         .scan_en            (scan_en_core),
         .tms                (jtag_tms_core),
         .tdi                (jtag_tdi_core),
@@ -467,7 +472,7 @@ module udb_chip #(
     ) u_engine (
         .clk               (clk_core),
         .rst_n             (rst_n_sync),
-        .scan_en           (scan_en_core),
+        .scan_en           (gates_open),
         .cfg_valid         (engine_valid),
         .cfg_write         (cfg_write),
         .cfg_last          (cfg_last),
@@ -540,7 +545,7 @@ module udb_chip #(
         udb_block u_block (
             .clk            (block_clock[b]),
             .rst_n          (rst_n_sync),
-            .scan_en        (scan_en_core),
+            .scan_en        (gates_open),
             .scan_in        (2'b00),
             .scan_out       (),
             .cfg_run        (run[b]),

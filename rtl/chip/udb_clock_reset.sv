@@ -14,6 +14,8 @@ module udb_clock_reset #(
     input  logic [NUM_BLOCKS-1:0] block_quiescent,
     input  logic [NUM_BLOCKS-1:0] config_access,
     output logic                  rst_n_sync,
+    output logic                  rst_n_async,
+    output logic                  gates_open,
     output logic                  trst_n,
     output logic                  sck,
     output logic                  tck,
@@ -28,6 +30,19 @@ module udb_clock_reset #(
         .test_mode  (test_mode),
         .rst_n_sync (rst_n_sync)
     );
+
+    // Open every clk gate while the reset is applied
+    // A simulator applies an asynchronous reset only on an edge of the reset
+    // or of the clock, and the synchronized reset can be low from the start
+    // without an edge. The clock edges through the open gates then clear
+    // every register, whatever state it started in.
+    assign gates_open = scan_en | ~rst_n_sync;
+
+    // Pad reset of the sck and tck registers
+    // Neither clock runs during the reset, and the pad reset always has an
+    // edge. These registers are clocked again only after the SPI hold-off or
+    // a TAP update, long after the release.
+    assign rst_n_async = rst_n | test_mode;
 
     // TAP reset acts without tck on assertion and release
     assign trst_n = jtag_trst_n | test_mode;
@@ -65,7 +80,7 @@ module udb_clock_reset #(
         udb_clock_gate u_root_gate (
             .clk_in      (clk),
             .enable      (block_clock_open[b]),
-            .test_enable (scan_en),
+            .test_enable (gates_open),
             .clk_out     (block_clock[b])
         );
     end

@@ -111,10 +111,14 @@ module udb_mbist (
                 end
             end
 
+            // Clear the fail bits when the first element ends, not at the
+            // start. The TAP takes done through a synchronizer and the fail
+            // bits without one, so done must fall long before the bits clear,
+            // or a read shows a pass for a run that has not happened. The
+            // first element only writes, so nothing is compared before.
             if (start_requested) begin
                 busy <= 1'b1;
                 done <= 1'b0;
-                fail <= 8'h00;
                 issuing <= 1'b1;
                 element <= 3'd0;
                 second_operation <= 1'b0;
@@ -138,6 +142,9 @@ module udb_mbist (
                     end else begin
                         element <= element + 3'd1;
                         position <= (element >= 3'd2) ? 8'hFF : 8'h00;
+                        if (element == 3'd0) begin
+                            fail <= 8'h00;
+                        end
                     end
                 end else if (last_operation) begin
                     position <= descending ? position - 8'd1 : position + 8'd1;

@@ -3,6 +3,7 @@
 module udb_spi (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        rst_n_async,
     input  logic        test_mode,
     input  logic        scan_en,
     input  logic        sck,
@@ -26,6 +27,7 @@ module udb_spi (
     logic        cs_n_sync;
     logic [1:0]  high_count;
     logic        port_enabled;
+    logic        frame_release;
     logic        frame_rst_n;
     logic [1:0]  phase;
     logic [4:0]  bit_count;
@@ -63,18 +65,25 @@ module udb_spi (
         if (!rst_n) begin
             high_count <= 2'd0;
             port_enabled <= 1'b0;
-        end else if (!cs_n_sync) begin
-            high_count <= 2'd0;
-        end else if (high_count == 2'd3) begin
-            port_enabled <= 1'b1;
+            frame_release <= 1'b0;
         end else begin
-            high_count <= high_count + 2'd1;
+            frame_release <= 1'b0;
+            if (!cs_n_sync) begin
+                high_count <= 2'd0;
+            end else if (high_count == 2'd3) begin
+                port_enabled <= 1'b1;
+            end else begin
+                high_count <= high_count + 2'd1;
+                frame_release <= (high_count == 2'd1) & ~port_enabled;
+            end
         end
     end
 
     // Frame reset. It is released only by cs_n falling, because port_enabled
-    // rises while cs_n is high.
-    assign frame_rst_n = test_mode | (~cs_n & port_enabled);
+    // rises while cs_n is high. The one-cycle release in the hold-off, while
+    // sck is still, gives the frame reset a falling edge after the chip reset,
+    // which a simulator needs to clear registers that start in any state.
+    assign frame_rst_n = test_mode | (~cs_n & port_enabled) | frame_release;
 
     // Frame logic
     assign next_word = {shift_in, mosi};
@@ -182,8 +191,8 @@ module udb_spi (
         .clk_out     (request_clock)
     );
 
-    always_ff @(posedge request_clock or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge request_clock or negedge rst_n_async) begin
+        if (!rst_n_async) begin
             request_toggle <= 1'b0;
         end else begin
             request_toggle <= ~request_toggle;
@@ -199,7 +208,7 @@ module udb_spi (
     // Acknowledge from the clk side
     udb_sync2 u_acknowledge_sync (
         .clk   (sck),
-        .rst_n (rst_n),
+        .rst_n (rst_n_async),
         .d     (acknowledge_toggle),
         .q     (acknowledge_sync)
     );

@@ -30,6 +30,9 @@ module udb_block_link (
 
     logic        access_turn;
     logic        granted_second;
+    logic        offered;
+    logic        lost;
+    logic        preferred_second;
     logic        pick_second;
     logic [1:0]  read;
     logic [2:0]  return_bank [2];
@@ -45,8 +48,14 @@ module udb_block_link (
     // access and return wires. A read goes ahead of a write, because a
     // capture stream has its landing words and credits to wait on. Otherwise
     // the stream that was not granted last is offered.
+    // A request that lost its bank in the last cycle lets the other stream
+    // go first. Streams that start together walk the banks in step, and a
+    // read held at a busy bank would otherwise keep the write behind it from
+    // a free bank until every stream is starved.
     assign read = request & ~request_write;
-    assign pick_second = request[1] & (~request[0] | (read[1] & ~read[0]) | (access_turn & ~(read[0] & ~read[1])));
+    assign preferred_second = request[1] & (~request[0] | (read[1] & ~read[0]) | (access_turn & ~(read[0] & ~read[1])));
+    assign lost = offered & ~|granted;
+    assign pick_second = preferred_second ^ (&request & lost & (granted_second == preferred_second));
     assign offer = request & {pick_second, ~pick_second};
 
     // Pass the turn after a grant
@@ -56,8 +65,10 @@ module udb_block_link (
         if (!rst_n) begin
             access_turn <= 1'b0;
             granted_second <= 1'b0;
+            offered <= 1'b0;
         end else begin
             granted_second <= pick_second;
+            offered <= |request;
             if (|granted) begin
                 access_turn <= ~granted[1];
             end
