@@ -52,27 +52,28 @@ set_output_delay {*}$outside -min 0.0 $registered_outputs
 # Chain between neighbours
 # Each chain of a four-block group must close within the 6.4 ns that a path
 # keeps after uncertainty, scan setup, derate and skew. The pin-to-pin
-# share is 0.6 ns, not the plan's 0.4 ns, because the input and output
-# buffers at the ports alone take about 0.29 ns at the slow corner. With the
+# share is 0.65 ns, not the plan's 0.4 ns, because the input and output
+# buffers at the ports alone take about 0.29 ns at the slow corner, and the
+# chain pins stand on opposite edges, 336 um apart. With the
 # neighbour gaps (0.15 ns in a row, 0.35 ns across the channel) the path
 # from B0 to the registers of B3 takes:
-#   carry: 2.4 out + 0.15 + 0.6 + 0.15 + 0.6 + 0.35 + 1.5 in = 5.75 ns
-#   zero and compare: 2.9 out + 0.15 + 0.6 + 0.15 + 0.6 + 0.35 + 1.0 in = 5.75 ns
+#   carry: 2.4 out + 0.15 + 0.65 + 0.15 + 0.65 + 0.35 + 1.5 in = 5.85 ns
+#   zero and compare: 2.9 out + 0.15 + 0.65 + 0.15 + 0.65 + 0.35 + 1.0 in = 5.85 ns
 # The zero output waits for the operands and the zero detector, and the
 # zero input only passes an AND gate to its flag, so the zero and compare
 # chains move 0.5 ns from their last block to their first. The carry into
-# a block arrives at 1.8 ns and its zero output is due at 2.9 ns, which is
-# the 1.1 ns that the chain allows a block between its carry in (2.55 ns
-# in B1) and its zero out (3.65 ns in B1).
+# a block arrives at 1.75 ns and its zero output is due at 2.9 ns, which is
+# the 1.15 ns that the chain allows a block between its carry in (2.55 ns
+# in B1) and its zero out (3.7 ns in B1).
 # The shift outputs carry ALU bit 7 and bit 0, due at 2.6 ns, and a shift
-# input arrives at 2.0 ns, which leaves 0.9 ns to the zero output.
+# input arrives at 1.95 ns, which leaves 0.95 ns to the zero output.
 set carry_inputs [get_ports {lsb_carry_in}]
 set shift_inputs [get_ports {lsb_shift_in msb_shift_in}]
 set flag_inputs [get_ports {lsb_zero_in lsb_eq0_in lsb_lt0_in lsb_eq1_in lsb_lt1_in}]
 set chain_inputs [concat $carry_inputs $shift_inputs $flag_inputs]
-set_input_delay {*}$outside -max 1.8 $carry_inputs
-set_input_delay {*}$outside -max 2.0 $shift_inputs
-set_input_delay {*}$outside -max 2.3 $flag_inputs
+set_input_delay {*}$outside -max 1.75 $carry_inputs
+set_input_delay {*}$outside -max 1.95 $shift_inputs
+set_input_delay {*}$outside -max 2.25 $flag_inputs
 set_input_delay {*}$outside -min 0.0 $chain_inputs
 
 # Outputs, with the 0.25 ns uncertainty taken out: 7.5 - 0.25 - 2.4 = 4.85
@@ -81,11 +82,8 @@ set_output_delay {*}$outside -max 4.65 [get_ports {msb_shift_out lsb_shift_out}]
 set_output_delay {*}$outside -max 4.35 [get_ports {msb_zero_out msb_eq0_out msb_lt0_out msb_eq1_out msb_lt1_out}]
 set_output_delay {*}$outside -min 0.0 [get_ports {msb_carry_out msb_shift_out lsb_shift_out msb_zero_out msb_eq0_out msb_lt0_out msb_eq1_out msb_lt1_out}]
 
-# Hold the chain inputs to their share up to the registers. The input delay
-# alone would give them over 5 ns, but in B3 they must close by 5.75 ns. The
-# bound counts from the clock edge, so it holds the arrival and the share
-# (1.8 + 1.5 for the carry, 2.3 + 1.0 for the flags, 2.0 + 1.5 for the
-# shifts), plus the 0.25 ns uncertainty and the 0.3 ns setup of a scan flop,
-# which the timer takes off it and the budget leaves out.
-set_max_delay [expr {3.3 + $setup_uncertainty + 0.3}] -from [concat $carry_inputs $flag_inputs] -to [all_registers]
-set_max_delay [expr {3.5 + $setup_uncertainty + 0.3}] -from $shift_inputs -to [all_registers]
+# The chain inputs' share up to the registers (1.5 ns for the carry and the
+# shifts, 1.0 ns for the flags) is not bounded here, since a maximum delay
+# would make the ports asynchronous. The block's timing views carry the
+# setup of these pins, so the chip's timing holds the whole chain.
+

@@ -76,7 +76,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.g_block[0].u_block",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=two_blocks",
+      "+test=idle",
+      "+test=chain",
+      "+test=gpio_latency",
+      "+test=spi",
+      "+test=jtag",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=circular",
+      "+test=tearing",
+      "+test=disable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,7 +24,7 @@ reason = "the flow swaps the flops for scan flops and stitches both chains after
 # Port budgets, as the constraints derive them
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 1.8]
+input_ns = [0.0, 1.75]
 output_ns = [0.0, 4.35]
 driver = "sg13g2_buf_4"
 load_ff = 15
@@ -37,23 +37,23 @@ output_ns = [0.0, 4.85]
 [[timing.port]]
 name = "*_shift_*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 1.95]
 output_ns = [0.0, 4.65]
 
 [[timing.port]]
 name = "lsb_zero_in"
 modes = ["func"]
-input_ns = [0.0, 2.3]
+input_ns = [0.0, 2.25]
 
 [[timing.port]]
 name = "lsb_eq*"
 modes = ["func"]
-input_ns = [0.0, 2.3]
+input_ns = [0.0, 2.25]
 
 [[timing.port]]
 name = "lsb_lt*"
 modes = ["func"]
-input_ns = [0.0, 2.3]
+input_ns = [0.0, 2.25]
 
 [[timing.port]]
 name = "cfg_*"

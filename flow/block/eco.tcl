@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 # Repair setup and hold in place
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
