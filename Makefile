@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff own-checks check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -99,6 +99,36 @@ check-floorplan-chip: $(CHIP_RESULTS)/3_place.def
 check-utilization-placed: $(CHIP_RESULTS)/3_place.def
 	CHECK_CHIP_DEF=$< CHECK_BLOCK_DEF=$(BLOCK_FINAL)/6_final.def \
 		$(OPENROAD) -no_splash -exit scripts/check_utilization.tcl
+
+# Whole sign-off
+# Both levels are rebuilt to GDS with their ECOs, signed off by the
+# command, block first, and then held to the project's own checks.
+PYTHON_EXE ?= python3
+
+signoff:
+	$(MAKE) place-block cts-block route-block eco-block views-block
+	$(MAKE) place-chip cts-chip route-chip eco-chip gds-chip
+	$(SIGNOFF) run signoff/udb_block.toml
+	$(SIGNOFF) run signoff/udb_chip.toml
+	$(MAKE) -k own-checks
+
+# The project's own checks on the signed-off layouts
+own-checks: scan-flush-block scan-flush-chip check-tm2 check-clock-slew check-flat-timing check-power check-utilization
+
+check-tm2:
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(BUILD)/udb_chip/final/udb_chip.gds
+
+check-clock-slew:
+	sta -no_splash -exit scripts/check_clock_slew.tcl
+
+check-flat-timing:
+	sta -no_splash -exit scripts/flat_timing.tcl
+
+check-power:
+	$(PYTHON_EXE) scripts/power_workloads.py
+
+check-utilization:
+	$(OPENROAD) -no_splash -exit scripts/check_utilization.tcl
 
 # Test command of the README, which CI runs
 # The block's views come from its routed and repaired layout, and the chip

@@ -22,3 +22,10 @@ chip_place_4,75d6fa4,chip,place,0.968,0.000,-0.004,,,597870,"block outline 336 x
 chip_place_4,75d6fa4,chip,place,0.229,0.000,-0.004,,,597870,"same layout, timed again with the GPIO input bound cut from 2.5 to 1.5 ns; the worst setup path is that bound"
 block_route_6,4cf7095,block,route,-0.08,,0.09,,0,,"chain budgets split by chain; flow's report before the ECO"
 block_eco_1,4cf7095,block,eco,0.031,0.0,0.092,,0,143730,"sign-off slack at all corners and both modes; flow's own report -0.035 slow"
+chip_synth_2,f6521aa,chip,synth,-1.364,-69.408,,,,435073,"20,609 cells, 4,745 registers, 217 clock gates, NUM_BLOCKS 5, smaller engine; estimate of synthesis, worst on the GPIO input bound"
+chip_place_5,f6521aa,chip,place,0.087,0.000,0.002,,,532160,"five blocks, core 1,878.24 um, scan swapped and stitched in eight chains; slow corner setup, ideal clocks"
+chip_route_1,f6521aa,chip,route,-4.932,-16.867,0.057,26927,250,596698,"first route: banks 10 um apart, Metal2/Metal3 adjustments 0.65/0.5; off-grid strap ends at the keep-out edge; shift constraints read over the functional ones after the tree, so the run was discarded"
+chip_route_2,f6521aa,chip,route,-4.485,-5.909,0.068,2584,0,579833,"banks 40 um apart, adjustments 0.35/0.3, keep-out snapped, builder's buffer distance; overflow 123 after repair; MISO and gpio[15:12] outputs miss"
+chip_eco_1,f6521aa,chip,eco,-4.493,-5.945,0.138,,0,594406,"shift hold -2.10 to +0.13 (1,205 buffers); partial sign-off: setup -0.29 (engine configuration), MISO -1.26, shift hold -3.41 at GPIO synchronizers, 2 clock nets over fanout 8, port skew 0.81 ns"
+block_eco_2,0ae37be,block,eco,0.035,0.0,0.083,,0,,"chain 0.65 ns pin to pin, no bound from the chain inputs to registers; sign-off slack at every corner and mode"
+block_signoff_1,4cf7095+,block,signoff,-0.023,-0.030,0.083,,0,,"whole sign-off: 25 checks pass; slack (-0.023 on a channel input) and mutants (22 of 30) fail"
