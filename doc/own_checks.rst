@@ -231,3 +231,93 @@ utilization of the placed chip with ``make check-utilization-placed``.
 (``tests/cases/make_floorplan_bad.tcl``). On that copy the check printed
 ``FAIL pin_sides: ... {lsb_carry_in (north)}`` and ``FAIL scan_chains: 1 of
 2 chains, 586 of 1172 flops``, and exited with 1.
+
+Scan shift and flush
+--------------------
+
+Sign-off does not follow the scan chains, so ``scripts/scan_flush.py``
+shifts them in a gate-level simulation of the final netlists. Run it from
+the root of the checkout through make:
+
+.. code-block:: sh
+
+   make scan-flush-block
+   make scan-flush-chip
+
+The block target takes the repaired block netlist (``SCAN_BLOCK_NETLIST``).
+The chip target takes the newest of the chip's repaired netlist, its
+routed netlist and its placed DEF (``SCAN_CHIP_NETLIST``), and links the
+block's netlist for every block instance. A DEF is first written out as
+Verilog by OpenROAD. The work folder is ``build/scan_sim/LEVEL/``, and
+``SCAN_THREADS`` (3) sets the compile jobs. The block takes about a minute,
+and the chip about 15 minutes, most of it in the four-state run.
+
+The script runs these steps:
+
+#. Build the cell models from the typical Liberty, add the models of the
+   clock gates, and give every flop and latch a random value 1 ns after
+   time 0.
+#. Read the netlists. An instance with the name of a net is not legal
+   Verilog and fails the check, and the check goes on with a copy in which
+   such instances are renamed, so the chains are still measured.
+#. Trace each chain backward from its output through buffers, inverters,
+   the ``test_mode`` muxes and the scan input (``SCD``) of every scan flop,
+   and at the chip through each block's segment. Each chain must begin on
+   its own input, must not invert, and the chains together must hold every
+   scan flop of the netlist and every block segment exactly once.
+#. Write a harness with ``test_mode`` and ``scan_en`` high and a stimulus of
+   three phases, each as long as the longest chain plus 64 cycles: a random
+   pattern, all zeros and all ones. At the chip the pattern enters on
+   ``gpio[7:0]`` and leaves on ``gpio[15:8]``. ``rst_n`` and
+   ``jtag_trst_n`` are held low, so the chains shift only if test mode holds
+   the resets inactive.
+#. Shift the stimulus in Verilator and in Icarus. The inputs change 1 ns
+   after each falling edge of ``clk`` and the outputs are sampled 1 ns
+   before each rising edge, so a chain of *n* flops repeats its input after
+   exactly *n* cycles, also where it begins with flops on the falling edge.
+#. Find for each chain the delay at which its output repeats its input over
+   the whole stimulus, and compare it with the traced length.
+
+At the chip the harness also checks in every cycle that the chip never
+enables the output of ``gpio[7:0]`` and, from the second cycle on, that it
+enables the output of ``gpio[15:8]``. At both levels a chain output must not
+be unknown from the second cycle on. Only the four-state run can show an
+unknown value, and because every flop starts from a random value, such a
+value is a fault of the netlist and not of the start state. Every missing
+netlist, failed compile or unfinished run is a failure.
+
+The last runs gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Chains and lengths
+     - Result
+   * - block
+     - ``eco/6_final.v``
+     - 2 chains of 586 flops, 1,172 scan flops
+     - ``PASS: 2 chains, 1172 scan bits, shifted and flushed`` in both
+       simulators
+   * - chip
+     - ``base/6_final.v`` (routed)
+     - 8 chains of 1,164 to 1,441 bits, 4,745 scan flops and 5 blocks of
+       1,172 bits
+     - every chain as long as traced and no pad or unknown-value error in
+       both simulators, but ``FAIL: 1 fault``, because five instances
+       (``root_gate_enable_clock_0`` to ``_4``) have the names of their
+       output nets
+
+The swapped chains below fail the check. ``make scan-flush-bad`` writes a
+copy of the block netlist in which the flop 100 places into chain 0 and the
+flop 400 places into chain 1 exchange their scan inputs
+(``tests/cases/make_scan_swap.py``), and requires the check to fail on it
+with these lines:
+
+.. code-block:: text
+
+   udb_block chain 0 to scan_out[0] starts on scan_in[1], not on scan_in[0]
+   verilator: scan_out[0] never repeats the pattern of scan_in[0], it repeats scan_in[1] after 886 cycles
+   icarus: scan_out[1] never repeats the pattern of scan_in[1], it repeats scan_in[0] after 286 cycles
+   FAIL: 6 faults
