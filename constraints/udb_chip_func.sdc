@@ -90,5 +90,6 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n jtag_trst_n}]
 set_max_delay 1.5 -ignore_clock_latency -from [get_ports {gpio[*]}] -to [get_clocks clk]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {gpio[*]}] -to [get_clocks tck]
 
-# irq is a level that the host reads at any time
-set_max_delay 7.5 -to [get_ports irq]
+# irq is a level that the host reads at any time, so it is bounded from
+# its register to the pin like a crossing, without the clock's latency
+set_max_delay 7.5 -ignore_clock_latency -to [get_ports irq]

@@ -19,7 +19,10 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 
 # Tester drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A GPIO pin is an inout port, on which the timer would have the tester's
+# buffer drive the 10 pF output load as well. Its edge is given directly.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk rst_n spi_sck spi_cs_n spi_mosi jtag_tck jtag_tms jtag_tdi jtag_trst_n test_mode scan_en}]
+set_input_transition 0.5 [get_ports {gpio[*]}]
 set_load 10.0 [all_outputs]
 
 # Tester timing

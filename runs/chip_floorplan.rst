@@ -1,14 +1,16 @@
 Chip floorplan
 ==============
 
-The chip is a square core inside a ring of 64 pads. The core holds six
+The chip is a square core inside a ring of 64 pads. The core holds five
 blocks in two rows facing a horizontal channel, the eight banks in facing
 pairs in the south-east, the keep-out corner in the north-east, and the
-shared logic in the space left. You rebuild it with ``make place-chip``. The
-scripts read the number of ``udb_block`` instances and the macros' outlines
-from the database, so they follow ``NUM_BLOCKS`` and a new block outline
-without edits. The core side is the one setting that you change by hand,
-as derived below.
+shared logic in the space left, most of it under B0, where the bottom row
+has no block, and between the banks and the keep-out corner. You rebuild
+it with ``make place-chip``. The scripts read the number of ``udb_block``
+instances and the macros' outlines from the database, so they follow
+``NUM_BLOCKS`` and a new block outline without edits. The core side is the
+one setting that you change by hand (``CHIP_CORE_SIDE`` in
+``flow/chip/config.mk``), as derived below.
 
 Core size
 ---------
@@ -23,21 +25,21 @@ both levels after scan, clock tree and repair, and the banks:
      - Area (um2)
      - Source
    * - chip standard cells
-     - 747,200
-     - 560,920 from synthesis, 88,800 for 6,117 scan flops (14.5 um2
+     - 579,457
+     - 435,073 from synthesis, 68,803 for 4,745 scan flops (14.5 um2
        each), then 15% for tree and repair
-   * - block cells, six copies
-     - 842,700
-     - 140,456 each, the block's routed cell area
+   * - block cells, five copies
+     - 717,830
+     - 143,566 each, the block's routed cell area
    * - banks
-     - 395,900
+     - 395,904
      - 8 x 49,488
    * - total
-     - 1,985,800
+     - 1,693,191
      -
 
-At 48% this needs a core of 4.137 mm2, a side of 2,034 um, which rounds up
-to 2,034.24 um (a whole number of sites).
+At 48% this needs a core of 3.527 mm2, a side of 1,878.2 um, which rounds
+up to 1,878.24 um (a whole number of sites).
 
 The outlines give a second bound, which must not exceed the first. A row
 of three 336 um blocks is 3 x 336 + 2 x 20 = 1,048 um wide. The bank pairs
@@ -46,16 +48,15 @@ two pairs with 40 um between them take 615 um, and 40 um of room is kept
 at the west and east core edges and between the rows and the banks. That
 gives 40 + 1,048 + 40 + 615 + 40 = 1,783 um, so utilization decides.
 Upright, the rows take 40 + 706.86 + 200 + 706.86 = 1,654 um, which leaves
-380 um under the bottom row for the SPI port, the register file, the TAP,
-MBIST and the clock and reset control.
+about 220 um under the bottom row.
 
 Die size
 --------
 
 Between the die edge and the core lie 70 um for the seal ring, 70 um of
 bond pads, the 180 um pad cells, and 50 um for the core ring and the wires
-to the pad pins, 370.08 um in all. The die is 2,034.24 + 2 x 370.08 =
-2,774.40 um square.
+to the pad pins, 370.08 um in all. The die is 1,878.24 + 2 x 370.08 =
+2,618.40 um square.
 
 Pads
 ----
@@ -99,35 +100,38 @@ the die's lower left corner at the origin.
    * - B0, B1, B2
      - R0
      - 409.92, 765.60, 1,121.76
-     - 1,655.64
-   * - B3, B4, B5
+     - 1,496.88
+   * - B3, B4
      - R180
-     - 1,121.76, 765.60, 409.92
-     - 748.44
+     - 1,121.76, 765.60
+     - 589.68
    * - banks 0, 2 (pair 0, west side)
      - R90
-     - 1,749.12
-     - 408.24, 835.38
+     - 1,593.12
+     - 408.24, 865.62
    * - banks 1, 3 (pair 0, east side)
      - R270
-     - 1,917.60
-     - 408.24, 835.38
+     - 1,761.60
+     - 408.24, 865.62
    * - banks 4, 6 (pair 1, west side)
      - R90
-     - 2,076.48
-     - 408.24, 835.38
+     - 1,920.48
+     - 408.24, 865.62
    * - banks 5, 7 (pair 1, east side)
      - R270
-     - 2,245.44
-     - 408.24, 835.38
+     - 2,089.44
+     - 408.24, 865.62
 
-Neighbors in a row stand 20 um apart, and B2 stands above B3 across the
-200 um channel. The keep-out corner runs from (1,692.34, 1,823.04) to the
-core's north-east corner (2,404.32, 2,404.08), 10.0% of the core. Its width
-is held to 35% of the core side so that the pads beside it are supplies. A
-placement blockage and a routing blockage on every layer keep cells,
-signal wires and straps out of it. The engine is left to the placer, which
-puts it between the banks, the channel's east end and the keep-out.
+Neighbors in a row stand 20 um apart, and B2 stands above B3 and B1 above
+B4 across the 200 um channel. The two banks on each side of a pair stand
+40 um apart, so that wires can cross between them; 10 um overflowed in
+global routing (chip routing run record). The keep-out corner runs from
+(1,590.72, 1,708.56) to the core's north-east corner (2,248.32, 2,245.32),
+10.0% of the core. Its width is held to 35% of the core side so that the
+pads beside it are supplies, and its edges are snapped to the rows. A placement blockage and a routing blockage on
+every layer keep cells, signal wires and straps out of it. The engine is
+left to the placer, which puts it between the banks, the channel's east end
+and the keep-out.
 
 Near the pads
 -------------

@@ -72,9 +72,52 @@ corner held to a tenth of the core.
      - 0.000
      - -0.004
      - 597,870
+   * - 5, five blocks, smaller engine, scan, 1,878.24 um core
+     - 0.087
+     - 0.000
+     - 0.002
+     - 532,160
 
 Setup is at the slow corner and hold at the worst corner; hold is repaired
 only after the clock tree. The cell area counts the chip's standard cells.
+
+The fifth run takes five blocks, the smaller engine and the core of the
+chip floorplan run record, and the flops are scan flops stitched into
+eight chains before the repair (chip scan run record). Its worst setup
+path is the 1.5 ns bound from ``gpio[23]`` to its first synchronizer
+stage. Its named paths, with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arrival (ns)
+     - Slack (ns)
+   * - channel: ``g_block[2]`` to ``g_block[0]`` through a line
+     - 3.507
+     - 0.317
+   * - chain between blocks: ``g_block[0]`` to ``g_block[3]``
+     - 4.664
+     - 1.942
+   * - bank read: bank 3 to its read register
+     - 5.738
+     - 1.102
+   * - bank inputs, hold: ``A_DIN`` of bank 7, before hold repair
+     - 0.917
+     - 0.040
+   * - MISO: falling ``spi_sck`` to ``spi_miso``
+     - 4.593
+     - 1.157
+   * - GPIO input: pad to the first synchronizer stage (``gpio[23]``)
+     - 1.009
+     - 0.087
+   * - GPIO output: output register to the pin (``gpio[9]``)
+     - 6.714
+     - 5.036
+
+Ideal clocks leave out the clock latency, which is 4 to 5.5 ns in the
+flow's sessions and about 2.5 ns in sign-off's, so the MISO and GPIO output
+figures are far too kind here (chip routing run record).
 
 Named paths
 -----------
@@ -131,6 +174,5 @@ project's own proof.
 Open
 ----
 
-The chip's scan chains are not yet swapped or stitched, so the area has
-no scan flops and the shift mode has no chains to time. The clock tree,
-routing, IR drop and the full sign-off have not been run.
+IR drop and the full sign-off have not been run. The clock tree, routing
+and the partial sign-off are in the chip routing run record.

@@ -25,10 +25,19 @@ Result
      - 6,117
      - 194
      - 560,920
+   * - flat, to layout (``NUM_BLOCKS`` 5, smaller engine)
+     - 20,609
+     - 4,745
+     - 217
+     - 435,073
 
-The area is that of the standard cells alone. The estimate of synthesis
-misses the clock by 1.48 ns, in the engine's bank arbiters (from the fill
-count of stream 1 to the priority mask of banks 4 to 6).
+The area is that of the standard cells alone. At six blocks the estimate
+of synthesis missed the clock by 1.48 ns, in the engine's bank arbiters
+(from the fill count of stream 1 to the priority mask of banks 4 to 6).
+With five blocks and the smaller engine the worst estimate is -1.36 ns, on
+the 1.5 ns bound from a GPIO pad to its first synchronizer stage, which
+synthesis cannot place. The layout puts those stages in front of their
+pads (chip floorplan run record).
 
 Cells by module
 ---------------
@@ -142,5 +151,4 @@ choice is about twice that size. The engine alone holds 21,000 to 29,000
 cells, three quarters of the shared logic, and 4,666 of its 6,117 registers
 at six blocks. Its stream buffers, configuration and bank arbiters grow with
 the number of streams, which is why each block adds about 4,600 cells to the
-chip besides its own 5,708. The layout runs below take the RTL's default of
-six blocks until the choice is made.
+chip besides its own 5,708. The layout takes the RTL's default of five blocks.

@@ -1,6 +1,6 @@
 # UDB chip, top level
 include = "signoff/udb_chip.limits.toml"
-design = "tb/design.json"
+design = "design.json"
 
 [[mode]]
 name = "func"
@@ -10,10 +10,12 @@ sdc = ["constraints/udb_chip_func.sdc"]
 name = "shift"
 sdc = ["constraints/udb_chip_shift.sdc"]
 
+# The repaired variant of the routed chip, and its layout with the block,
+# the banks, the pads, the seal ring and fill merged in
 [files]
 synth = "build/udb_chip/synth/udb_chip.v"
-def = "build/udb_chip/results/ihp-sg13g2/udb_chip/base/6_final.def"
-gds = "build/udb_chip/results/ihp-sg13g2/udb_chip/base/6_final.gds"
+def = "$final/6_final.def"
+gds = "build/udb_chip/final/udb_chip.gds"
 
 # Pad cells at every corner
 [[corner]]
@@ -32,8 +34,126 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[macro]]
 name = "udb_block"
 lef = "$views/udb_block.lef"
-gds = "build/udb_block/results/ihp-sg13g2/udb_block/base/6_final.gds"
+gds = "build/udb_block/results/ihp-sg13g2/udb_block/eco/6_final.gds"
 lib = { slow = "$views/udb_block_slow.lib", typical = "$views/udb_block_typ.lib", fast = "$views/udb_block_fast.lib" }
+
+# Pad cells, corners and I/O fillers come from one LEF, and the bond pads
+# outside them from another, both the flow's platform's
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
+# Scan is added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches eight chains after global placement, from gpio[7:0] to gpio[15:8] through a mux on test_mode ahead of each output pad"
+
+# Crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.busy", "u_mbist.done", "u_regfile.acknowledge_toggle", "u_spi.request_toggle", "u_tap.mbist_start_toggle"]
+reason = "toggles of the SPI word handshake and the TAP's MBIST start, and the MBIST status bits that the TAP reads, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gpio"]
+to = ["u_gpio.g_sync[*].u_sync.first_stage"]
+gated_by = ["u_tap.instruction", "u_boundary_scan.update_out", "u_boundary_scan.update_enable"]
+reason = "each GPIO pin into its own two-stage synchronizer; the pad returns the level on the pin, which EXTEST (an instruction held still) takes from the boundary-scan update stage"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.instruction", "u_boundary_scan.update_out", "u_boundary_scan.update_enable"]
+to = ["u_gpio.g_sync[*].u_sync.first_stage"]
+reason = "in EXTEST the pad returns the level that the update stage drives, and the GPIO synchronizers take it like any pin level"
+
+[[crossing]]
+scheme = "other"
+from = ["gpio", "spi_cs_n"]
+to = ["u_boundary_scan.cells"]
+modes = ["shift"]
+reason = "in scan test the boundary-scan cells are scan flops clocked from clk, and the pins are tester inputs timed against clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_spi.u_cs_sync.first_stage"]
+reason = "the chip select pin into the synchronizer of the port's hold-off counter"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_reset_sync.first_stage", "u_clock_reset.u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the chip reset is asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi.request_toggle", "u_spi.u_acknowledge_sync.first_stage", "u_spi.u_acknowledge_sync.q", "u_tap.mbist_start_toggle"]
+reason = "the toggles of the sck and tck domains take the pad reset directly, because neither clock runs during the reset; they are clocked only after the SPI hold-off or a TAP update, long after the release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.request_write", "u_spi.request_address", "u_spi.request_data"]
+to = ["u_regfile.access_write", "u_regfile.access_address", "u_regfile.access_data"]
+reason = "the request word is held from its toggle until the next request, and the register file takes it only after the synchronized toggle has changed"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regfile.read_word"]
+to = ["u_spi.miso", "u_spi.shift_out"]
+reason = "the register file holds the read word from its acknowledge onward, and the SPI port loads it at least seven sck periods after the request, by the frame's timing (interface, SPI register port)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_mbist.fail"]
+to = ["u_tap.status_shift"]
+reason = "the fail bits hold still from the end of a run; the host reads them only after the synchronized done and busy bits show the run ended (interface, Memory BIST)"
+
+[[crossing]]
+scheme = "other"
+from = ["clk", "rst_n", "gpio", "spi_cs_n", "spi_mosi", "spi_sck", "u_control.irq", "u_gpio.g_group[*].g_pad[*].enable_register", "u_gpio.g_group[*].g_pad[*].out_register", "u_spi.miso"]
+to = ["u_boundary_scan.cells"]
+modes = ["func"]
+reason = "boundary-scan capture samples the pins and the core's pad drivers at the pace of tck, as IEEE 1149.1 intends for SAMPLE and EXTEST; a value caught while it changes is a valid sample"
+
+[[crossing]]
+scheme = "other"
+from = ["u_boundary_scan.update_out", "u_boundary_scan.update_enable", "u_boundary_scan.update_miso", "u_boundary_scan.update_miso_enable"]
+to = ["gpio", "spi_miso"]
+reason = "in EXTEST the update stage drives the pins, which the tester reads at the pace of tck"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.instruction"]
+to = ["gpio", "spi_miso"]
+reason = "the instruction changes only in Update-IR, and the pins follow the update stage only while EXTEST stands"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n", "u_spi.frame_release", "u_spi.port_enabled"]
+reason = "asynchronous resets of the TAP and of the SPI frame logic: jtag_trst_n acts without tck and is released at least 50 ns before a tck edge, and the frame reset is released only by spi_cs_n falling, at least 24 ns before the first sck edge, while the hold-off registers of the clk domain stand still (interface, Resets and SPI register port)"
+
+# Output pads drive the board
+[[timing.macro_pin]]
+name = ["g_gpio_pad*.u_pad.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_jtag_tdo.u_cell/pad", "u_pad_irq.u_cell/pad"]
+reason = "the pads' Liberty limits of capacitance and slew lie below the 5 to 10 pF board loads that the specification gives, while their delay tables reach 30 pF"
+
+# Supply feed points: the core ring's straps into the pad ring next to
+# each VDD and VSS pad (the ring reaches the pad ring on the west and east
+# sides only, so the north and south pads feed through the pad ring)
+[power]
+sources.VDD = [["TopMetal2", 315.04, 809.00], ["TopMetal2", 2303.16, 1897.99], ["TopMetal2", 2303.16, 2195.99], ["TopMetal2", 315.04, 381.00], ["TopMetal2", 2303.16, 381.00]]
+sources.VSS = [["TopMetal2", 332.54, 1254.65], ["TopMetal2", 2285.66, 1980.65], ["TopMetal2", 2285.66, 2222.66], ["TopMetal2", 332.54, 407.65], ["TopMetal2", 2285.66, 407.65]]
 
 [vars]
 views = "build/udb_block/views"
+final = "build/udb_chip/results/ihp-sg13g2/udb_chip/eco"

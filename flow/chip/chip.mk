@@ -1,6 +1,6 @@
 # UDB chip: synthesis, layout and early sign-off
 
-.PHONY: synth-chip place-chip cts-chip route-chip early-chip
+.PHONY: synth-chip place-chip cts-chip route-chip eco-chip gds-chip early-chip
 
 CHIP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/chip/*.sv))
 CHIP_SDC = constraints/udb_chip_func.sdc
@@ -45,14 +45,56 @@ place-chip: $(CHIP_RESULTS)/1_2_yosys.v
 	$(call layout_timing,udb_chip,flow/chip,3_place,slow,$(CHIP_SDC))
 	$(call layout_timing,udb_chip,flow/chip,3_place,fast,$(CHIP_SDC))
 
-cts-chip: place-chip
+# The tree and routing go on from the layout that stands
+cts-chip:
 	$(call orfs,udb_chip,flow/chip,cts)
 	$(call orfs_def,udb_chip,4_cts)
+	$(call layout_timing,udb_chip,flow/chip,4_cts,slow,$(CHIP_SDC))
+	$(call layout_timing,udb_chip,flow/chip,4_cts,fast,$(CHIP_SDC))
 
-route-chip: cts-chip
+route-chip:
 	$(call orfs,udb_chip,flow/chip,finish)
 	$(call orfs_def,udb_chip,6_final)
 	$(call layout_picture,$(CHIP_RESULTS)/6_final.def,runs/udb_chip_routed.png,$(CHIP_PICTURE_LEFS),2)
+	$(call layout_timing,udb_chip,flow/chip,6_final,slow,$(CHIP_SDC))
+	$(call layout_timing,udb_chip,flow/chip,6_final,fast,$(CHIP_SDC))
+
+# Timing repair of the routed chip, as the variant that sign-off takes
+# Hold in shift and then timing in function are repaired in two sessions,
+# each with its own constraints alone.
+CHIP_FINAL = $(call orfs_variant_results,udb_chip,eco)
+
+eco-chip:
+	rm -rf $(CHIP_FINAL)
+	mkdir -p $(CHIP_FINAL)
+	cp $(CHIP_RESULTS)/6_final.odb $(CHIP_FINAL)/5_eco_in.odb
+	cp $(CHIP_RESULTS)/6_final.sdc $(CHIP_FINAL)/5_eco_in.sdc
+	cp $(CHIP_RESULTS)/6_final.spef $(CHIP_FINAL)/5_eco_in.spef
+	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco_shift.tcl) RUN_LOG_NAME_STEM=5_eco_shift run)
+	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco.tcl) RUN_LOG_NAME_STEM=5_eco run)
+	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco do-6_report do-gds)
+	$(call layout_picture,$(CHIP_FINAL)/6_final.def,runs/udb_chip_routed.png,$(CHIP_PICTURE_LEFS),2)
+	$(call layout_timing,udb_chip,flow/chip,6_final,slow,$(CHIP_SDC),$(CHIP_FINAL))
+	$(call layout_timing,udb_chip,flow/chip,6_final,fast,$(CHIP_SDC),$(CHIP_FINAL))
+
+# Layout for sign-off: the kit's seal ring on the die edge, the kit's metal
+# fill, an own Activ fill, and the kit's density rules
+CHIP_LAYOUT = $(BUILD)/udb_chip/final
+CHIP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CHIP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+
+gds-chip:
+	mkdir -p $(CHIP_LAYOUT)
+	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(CHIP_FINAL)/6_final.def) && \
+	$(CHIP_KLAYOUT) klayout -n sg13g2 -zz -r $(CHIP_KIT_SCRIPTS)/scripts/sealring.py \
+		-rd width=$$side -rd height=$$side -rd input=$(CHIP_FINAL)/6_final.gds -rd output=$(abspath $(CHIP_LAYOUT))/udb_chip_sealed.gds
+	$(CHIP_KLAYOUT) klayout -n sg13g2 -zz -r $(CHIP_KIT_SCRIPTS)/scripts/filler.py \
+		-rd output_file=$(abspath $(CHIP_LAYOUT))/udb_chip_metal_fill.gds -rd no_activ $(abspath $(CHIP_LAYOUT))/udb_chip_sealed.gds
+	python3 flow/chip/fill.py $(CHIP_LAYOUT)/udb_chip_metal_fill.gds $(CHIP_LAYOUT)/udb_chip.gds
+	rm -rf $(CHIP_LAYOUT)/density
+	cd $(CHIP_KIT_SCRIPTS)/drc && $(CHIP_KLAYOUT) python3 run_drc.py --path=$(abspath $(CHIP_LAYOUT))/udb_chip.gds \
+		--topcell=udb_chip --density_only --density_thr=$(NUM_CORES) --run_dir=$(abspath $(CHIP_LAYOUT))/density \
+		2>&1 | tee $(abspath $(CHIP_LAYOUT))/density.log
 
 # Sign-off of the constraints on the placed chip
 early-chip: place-chip

@@ -21,7 +21,8 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
 export CHIP_BLOCK_VIEWS ?= $(PROJECT_ROOT)/build/udb_block/views
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(CHIP_BLOCK_VIEWS)/udb_block.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export CHIP_BLOCK_LAYOUT ?= $(PROJECT_ROOT)/build/udb_block/results/ihp-sg13g2/udb_block/eco/6_final.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(CHIP_BLOCK_LAYOUT)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CHIP_BLOCK_VIEWS)/udb_block_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CHIP_BLOCK_VIEWS)/udb_block_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(CHIP_BLOCK_VIEWS)/udb_block_typ.lib
@@ -40,12 +41,13 @@ export CORNERS = slow fast
 # run record. The pad ring needs 320 um from the die edge (seal ring 70,
 # bond pads 70, pad cells 180), and the core ring and the pad pins take the
 # next 50 um.
-export CHIP_CORE_SIDE ?= 2034.24
+export CHIP_CORE_SIDE ?= 1878.24
 export CHIP_CORE_OFFSET = 370.08
 export CHIP_DIE_SIDE = $(shell echo "$(CHIP_CORE_SIDE) + 2 * $(CHIP_CORE_OFFSET)" | bc)
 export DIE_AREA = 0 0 $(CHIP_DIE_SIDE) $(CHIP_DIE_SIDE)
 export CORE_AREA = $(CHIP_CORE_OFFSET) $(CHIP_CORE_OFFSET) $(shell echo "$(CHIP_CORE_OFFSET) + $(CHIP_CORE_SIDE)" | bc) $(shell echo "$(CHIP_CORE_OFFSET) + $(CHIP_CORE_SIDE)" | bc)
 export FOOTPRINT_TCL = $(CHIP_FLOW)/pad_ring.tcl
+export POST_FLOORPLAN_TCL = $(CHIP_FLOW)/scan_swap.tcl
 export MAKE_TRACKS = $(CHIP_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/macro_place.tcl
@@ -60,17 +62,40 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.6
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CHIP_FLOW)/placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(CHIP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(CHIP_FLOW)/resize.tcl
 export OR_SEED = 11
 
+# Scan
+# Each block holds two chains of this length (block flow's stitch log),
+# which the chip's chains take in as segments.
+export CHIP_BLOCK_CHAIN_LENGTH = 586
+
 # Clock tree
+# The tree is built without repair. The hook takes the banks' clocks early,
+# reads the constraints again and repairs both modes. A buffer distance of
+# 100 um strung 13 buffers along the 2 mm from the clk pad to the west
+# pads, so the tree builder picks its own.
+# The registers of the GPIO pins stand on all four sides, and sign-off
+# holds those on port paths within 0.5 ns of their mean, so the tree's skew
+# is bounded as well. CTS_ARGS replaces the flow's own options.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.4
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHIP_FLOW)/clock_tree.tcl
+export CHIP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/udb_chip_shift.sdc
+export CHIP_BANK_CLOCK_LEAD = 0.8
+
+# Routing
+# Diodes beside the blocks' pins go in ahead of global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/antenna_cells.tcl
 
 # Repair
-# The banks' inputs need about 0.9 ns of hold at the slow corner.
+# The banks' inputs need about 0.9 ns of hold at the slow corner. Sign-off's
+# extraction put the engine's configuration paths 0.3 ns later than the
+# flow's, so setup is repaired with 0.2 ns in hand.
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.2
 export TNS_END_PERCENT = 100
 
 # Fill

@@ -5,7 +5,7 @@ set ::edge_room 40.0
 set ::block_gap 20.0
 set ::channel_height 200.0
 set ::bank_pin_channel 50.0
-set ::bank_gap 10.0
+set ::bank_gap 40.0
 set ::keepout_room 30.0
 
 set ::chip_block [ord::get_db_block]
@@ -82,12 +82,13 @@ set rows_east [expr {[lindex $column_x end] + $block_width}]
 # Keep-out corner
 # North-east of the top row, a tenth of the core, no wider than about a
 # third of the core so that the north and east pads beside it can be
-# supplies. Placement and routing blockages on every layer keep cells and
+# supplies. Its edges are snapped to the rows, since the straps that it cuts
+# would otherwise end off the manufacturing grid. Placement and routing blockages on every layer keep cells and
 # signal wires out, and the grid leaves it bare.
 set core_area [expr {($::core_x1 - $::core_x0) * ($::core_y1 - $::core_y0)}]
 set keepout_width [expr {min($::core_x1 - $rows_east - $::keepout_room, 0.35 * ($::core_x1 - $::core_x0))}]
 set keepout_height [expr {0.1 * $core_area / $keepout_width}]
-set ::keepout [list [expr {$::core_x1 - $keepout_width}] [expr {$::core_y1 - $keepout_height}] $::core_x1 $::core_y1]
+set ::keepout [list [snap_x [expr {$::core_x1 - $keepout_width}]] [snap_y [expr {$::core_y1 - $keepout_height}]] $::core_x1 $::core_y1]
 lassign $::keepout kx0 ky0 kx1 ky1
 odb::dbBlockage_create $::chip_block [expr {round($kx0 * $::dbu)}] [expr {round($ky0 * $::dbu)}] \
     [expr {round($kx1 * $::dbu)}] [expr {round($ky1 * $::dbu)}]

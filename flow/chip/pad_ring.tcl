@@ -99,3 +99,4 @@ connect_by_abutment
 # Place bond pads outside the pad cells
 place_bondpad -bond $::env(IO_BONDPAD_NAME) [concat $west_pads $east_pads $north_pads $south_pads] -offset "5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]"
 remove_io_rows
+source $::env(CHIP_FLOW)/bond_pins.tcl

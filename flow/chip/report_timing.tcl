@@ -65,6 +65,13 @@ section channel
 report_checks -path_delay max -through [macro_pins $blocks chn_out*] -through [macro_pins $blocks chn_in*] \
     -digits 3 -fields {fanout cap slew} >> $out
 
+# Chain between neighbours: a block's chain output into the next block
+section chain
+report_checks -path_delay max -through [macro_pins $blocks msb_*_out] -through [macro_pins $blocks lsb_*_in] \
+    -digits 3 -fields {fanout cap slew} >> $out
+report_checks -path_delay max -through [macro_pins $blocks lsb_shift_out] -through [macro_pins $blocks msb_shift_in] \
+    -digits 3 >> $out
+
 # Bank read: the macro's clock to its wrapper's read register
 section bank_read
 report_checks -path_delay max -through [macro_pins $banks A_DOUT*] -digits 3 -fields {fanout cap slew} >> $out

@@ -1,0 +1,111 @@
+# After the clock tree
+
+set ::clock_tree_built 1
+read_sdc $::env(CHIP_SDC)
+estimate_parasitics -placement
+
+set ::tree_block [ord::get_db_block]
+
+source $::env(CHIP_FLOW)/netlist.tcl
+
+proc ::tree_loads {net} {
+    llength [lmap iterm [$net getITerms] { if {[$iterm getIoType] eq "INPUT"} { set iterm } else continue }]
+}
+
+proc ::tree_arrival {iterm} {
+    get_property [get_pins [$iterm getName]] arrival_max_rise
+}
+
+# Move a clock pin to the net of an earlier tree level
+# Walk up the tree through buffers and inverter pairs and take the net
+# whose arrival at the slow corner lies nearest the wanted lead, among
+# those with room for one more load under the fanout limit of 8.
+proc ::take_clock_early {iterm lead} {
+    set own [::tree_arrival $iterm]
+    set target [expr {$own - $lead}]
+    set best NULL
+    set best_error Inf
+    set best_arrival $own
+    set inverted 0
+    set net [$iterm getNet]
+    for {set level 0} {$level < 30} {incr level} {
+        set driver [::driver_of $net]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            break
+        }
+        set input [$cell findITerm A]
+        set net [$input getNet]
+        set arrival [::tree_arrival $input]
+        if {!$inverted && [::tree_loads $net] < 8 && abs($arrival - $target) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - $target)}]
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq "NULL"} {
+        puts "clock_tree: no earlier net for [$iterm getName]"
+        return
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "clock_tree: %s from %.3f to %.3f ns, on %s" [$iterm getName] $own $best_arrival [$best getName]]
+}
+
+# Take the banks' clocks early
+# Each bank input needs up to 0.93 ns of hold at the slow corner against a
+# clock-to-output of about 0.35 ns, so the gate in front of each bank is
+# clocked about 0.8 ns ahead of the registers that drive the bank.
+foreach inst [$::tree_block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match *u_bank.u_bank_gate.u_cell $name]} {
+        ::take_clock_early [$inst findITerm CLK] $::env(CHIP_BANK_CLOCK_LEAD)
+    }
+}
+
+# Put each block's root gate and its enable registers on one branch
+# The gate is clocked early by the block's own insertion delay, and its
+# enable registers must see the same edge as the gate. They hang on the
+# gate's clock net behind a delay cell, which keeps them within the skew
+# that sign-off allows for registers on port paths in shift, where every
+# register is one.
+foreach inst [$::tree_block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_clock_reset\.g_block\[(\d+)\]\.u_root_gate\.u_cell$} $name -> index]} continue
+    set gate_net [[$inst findITerm CLK] getNet]
+    set tap_net $gate_net
+    if {[::tree_loads $tap_net] >= 8} {
+        set tap_net [[[[::driver_of $gate_net] getInst] findITerm A] getNet]
+    }
+    set registers {}
+    foreach other [$::tree_block getInsts] {
+        if {[string match "u_clock_reset.g_block\\\[$index\\\].request_history*" [string map {\\ {}} [$other getName]]]} {
+            lappend registers [$other findITerm CLK]
+        }
+    }
+    set delay [odb::dbInst_create $::tree_block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] root_gate_enable_clock_$index]
+    set branch [odb::dbNet_create $::tree_block root_gate_enable_clock_$index]
+    $branch setSigType CLOCK
+    [$delay findITerm A] connect $tap_net
+    [$delay findITerm X] connect $branch
+    $delay setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+    $delay setPlacementStatus PLACED
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    puts "clock_tree: root gate $index on [$gate_net getName], its [llength $registers] enable registers behind [$delay getName] on [$tap_net getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup and hold in function
+# Hold in shift is repaired on the routed chip, in a session of its own,
+# because the shift constraints cannot be taken back out of this one.
+repair_timing_helper
+detailed_placement
+check_placement -verbose
