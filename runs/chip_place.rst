@@ -77,15 +77,21 @@ corner held to a tenth of the core.
      - 0.000
      - 0.002
      - 532,160
+   * - 6, as 5, with the block's new views
+     - 0.003
+     - 0.000
+     - 0.002
+     - 533,272
 
 Setup is at the slow corner and hold at the worst corner; hold is repaired
 only after the clock tree. The cell area counts the chip's standard cells.
 
 The fifth run takes five blocks, the smaller engine and the core of the
 chip floorplan run record, and the flops are scan flops stitched into
-eight chains before the repair (chip scan run record). Its worst setup
-path is the 1.5 ns bound from ``gpio[23]`` to its first synchronizer
-stage. Its named paths, with ideal clocks:
+eight chains before the repair (chip scan run record). The sixth is the
+same layout made again after the block's views changed, and is the one
+that goes on to the clock tree. Its worst setup path is the channel from
+``g_block[1]`` to ``g_block[0]``. Its named paths, with ideal clocks:
 
 .. list-table::
    :header-rows: 1
@@ -93,27 +99,27 @@ stage. Its named paths, with ideal clocks:
    * - Path
      - Arrival (ns)
      - Slack (ns)
-   * - channel: ``g_block[2]`` to ``g_block[0]`` through a line
-     - 3.507
-     - 0.317
+   * - channel: ``g_block[1]`` to ``g_block[0]`` through a line
+     - 3.948
+     - 0.003
    * - chain between blocks: ``g_block[0]`` to ``g_block[3]``
-     - 4.664
-     - 1.942
+     - 3.396
+     - 0.683
    * - bank read: bank 3 to its read register
-     - 5.738
-     - 1.102
+     - 5.736
+     - 1.106
    * - bank inputs, hold: ``A_DIN`` of bank 7, before hold repair
-     - 0.917
-     - 0.040
+     - 0.922
+     - 0.041
    * - MISO: falling ``spi_sck`` to ``spi_miso``
-     - 4.593
-     - 1.157
+     - 4.559
+     - 1.191
    * - GPIO input: pad to the first synchronizer stage (``gpio[23]``)
      - 1.009
      - 0.087
-   * - GPIO output: output register to the pin (``gpio[9]``)
-     - 6.714
-     - 5.036
+   * - GPIO output: output register to the pin (``gpio[11]``)
+     - 6.605
+     - 5.145
 
 Ideal clocks leave out the clock latency, which is 4 to 5.5 ns in the
 flow's sessions and about 2.5 ns in sign-off's, so the MISO and GPIO output

@@ -168,9 +168,9 @@ in function.
 The cell area counts the chip's standard cells and diodes, without fill.
 With the blocks' cells and the banks it fills 48.5% of the core; with the
 blocks' and banks' outlines, 62%. After the ECO the one failing endpoint in
-function is ``spi_miso``. In shift the worst setup is -1.76 ns (``jtag_tdo``
-and ``spi_miso``) and the worst hold -4.35 ns, at the GPIO synchronizers'
-first stages.
+function is ``spi_miso``. In shift the flow's timer puts the worst setup at
+-1.76 ns (``jtag_tdo`` and ``spi_miso``, which sign-off passes) and the
+worst hold at -4.35 ns, at the GPIO synchronizers' first stages.
 
 Named paths
 -----------
@@ -209,19 +209,141 @@ buffer to drive it.
      - 11.698
      - 0.052
 
+Layout
+------
+
+``make gds-chip`` takes the repaired chip's GDS, in which the flow has
+merged the block's, the banks', the pads' and the bond pads' layouts, and
+adds three things in the top cell: the kit's seal ring on the die edge
+(``sealring.py``), the kit's fill of Metal1 to TopMetal2 (``filler.py``
+with ``no_activ``, about 5 minutes), and an Activ fill of its own
+(``flow/chip/fill.py``), 3.4 um squares on a 5 um pitch outside every cell,
+which took 35 s for 0.45 mm2. The kit's own Activ fill does not finish in
+useful time on this die. The kit's density rules then run on the result
+(``build/udb_chip/final/density``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Before fill
+     - After fill
+   * - Activ, global (35% at least)
+     - 29.3%
+     - pass
+   * - GatPoly, global (15% at least)
+     - 11.4%
+     - 11.4%, fails
+   * - Metal1 to Metal5, global (35% at least)
+     - 12.9 to 30.3%
+     - pass
+   * - Metal1 to Metal5, any 800 um window (25% at least)
+     - 95 windows under
+     - 33 windows under, on Metal2 to Metal5
+
+The windows that stay under lie over the blocks, whose own routing leaves
+no room for the kit's 1 um fill squares and whose layout carries no fill of
+its own. GatPoly has no room either: outside the cells the Activ fill takes
+the free space, and inside the rows the n-well edges leave none.
+
+Partial sign-off
+----------------
+
+``signoff run signoff/udb_chip.toml --only
+slack,clocks,electrical,grid,routing,antenna`` on the repaired chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - What fails
+   * - antenna
+     - pass
+     -
+   * - grid
+     - pass
+     -
+   * - clocks
+     - pass
+     -
+   * - routing
+     - pass
+     -
+   * - slack
+     - fail
+     - setup in function at the slow corner, -0.027 ns from
+       ``u_gpio.g_sync[30]`` to ``chn_in[38]`` of ``g_block[0]``;
+       ``spi_miso``, -0.80 ns; hold in shift, -2.66, -1.70 and -1.16 ns at
+       the slow, typical and fast corners, at the 72 endpoints behind the
+       signal input pads
+   * - electrical
+     - fail
+     - 34 output pad pins carry 10.35 pF, the board's 10 pF and the bond
+       pad's own, over the 10 pF that their delay tables reach
+
+Sign-off's worst slacks by mode and corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func
+     - -0.804
+     - 0.439
+     - 0.706
+     - 0.223
+     - 0.104
+     - 0.045
+   * - shift
+     - 0.700
+     - 4.369
+     - 6.020
+     - -2.662
+     - -1.701
+     - -1.157
+
+Its clock latency is 2.62 ns and its clock skew 1.51 ns, over 3.30 m of
+signal wire.
+
+The first repaired layout also failed routing, because the flow put the
+signal ports on TopMetal2 over the bond pads; ``flow/chip/bond_pins.tcl``
+now moves them to Metal5, within the bond pad. It also had two clock nets
+over the fanout limit and the GPIO registers 0.81 ns from their mean, which
+the delay cells at the root gates and ``-max_skew`` mended.
+
+Sign-off's clock latencies are about 2 ns shorter than the flow's, because
+its extraction gives the pad's input 0.23 pF where the flow's gives
+1.9 pF. Its MISO path from the falling edge at the pin: 0.25 ns for the
+board's buffer, 0.79 ns in the input pad, 0.96 ns of ``sck`` tree, 0.68 ns
+in the register and its mux, and 3.88 ns in the output pad into 5.3 pF,
+6.55 ns against the 5.75 ns that the budget leaves after uncertainty.
+
 Open
 ----
 
-* MISO misses its 6 ns budget. Sign-off's own timing is the one that
-  counts; in the partial sign-off of the first repaired layout it missed
-  by 1.26 ns, of which 3.87 ns are the output pad into 5.3 pF and 1.40 ns
-  the ``sck`` tree. The register already stands in front of the pad.
+* MISO misses its 6 ns budget by 0.80 ns in sign-off. The register
+  already stands in front of the pad, and the output pad alone takes
+  3.88 ns; a shorter ``sck`` tree to this one register would break the
+  skew bound on the port registers of ``sck``.
+* The 10 pF board load of the specification fills the output pads' delay
+  tables exactly, so the bond pad's own load puts every output pad over
+  them. The load or the limit needs another look.
+* One channel path from a GPIO synchronizer into a block misses by
+  0.027 ns in sign-off, which the flow's extraction does not see.
 * Hold in shift at the GPIO synchronizers' first stages, and at the chains'
   first flops, which hang on the same pad nets, cannot be met together
   with the 1.5 ns bound from the pin in function while the clock reaches
   those registers 2.5 ns or more after its pin. The shift constraints'
   minimum input delay of 0 ns is the tester's; a later tester edge, or a
   clock that reaches the pad registers early, would settle it.
-* In shift, ``spi_miso`` and ``jtag_tdo`` miss the tester's 10 ns by
-  1.8 ns, from falling-edge registers.
 * Global routing leaves 561 tracks of overflow after repair.
+* GatPoly density is 11.4% against 15%, and 33 windows of Metal2 to
+  Metal5 over the blocks stay under 25%. The block's layout needs fill of
+  its own, or denser routing layers.

@@ -29,3 +29,8 @@ chip_route_2,f6521aa,chip,route,-4.485,-5.909,0.068,2584,0,579833,"banks 40 um a
 chip_eco_1,f6521aa,chip,eco,-4.493,-5.945,0.138,,0,594406,"shift hold -2.10 to +0.13 (1,205 buffers); partial sign-off: setup -0.29 (engine configuration), MISO -1.26, shift hold -3.41 at GPIO synchronizers, 2 clock nets over fanout 8, port skew 0.81 ns"
 block_eco_2,0ae37be,block,eco,0.035,0.0,0.083,,0,,"chain 0.65 ns pin to pin, no bound from the chain inputs to registers; sign-off slack at every corner and mode"
 block_signoff_1,4cf7095+,block,signoff,-0.023,-0.030,0.083,,0,,"whole sign-off: 25 checks pass; slack (-0.023 on a channel input) and mutants (22 of 30) fail"
+chip_place_6,f6521aa,chip,place,0.003,0.000,0.002,,,533272,"block's new views; same floorplan and chains; worst setup is the channel from g_block[1] to g_block[0]; slow corner setup, ideal clocks"
+chip_cts_1,f6521aa,chip,cts,-0.839,-0.839,0.100,,,557021,"builder's buffer distance, -max_skew 0.4, 18 levels; bank gates 0.71 to 0.90 ns early; root gates' enable registers behind a delay cell on the gate's net; only spi_miso misses"
+chip_route_3,f6521aa,chip,route,-4.059,-4.170,0.087,561,0,577970,"overflow 2,837 after 30 extra passes, 561 after repair; 1,055 diodes at block pins; router 0 violations, antenna 0"
+chip_eco_2,f6521aa,chip,eco,-4.068,-4.068,0.137,,0,595687,"shift hold in its own session, input pad nets left alone (1,119 buffers); ports on Metal5; partial sign-off: antenna, grid, clocks, routing pass; setup -0.027 (gpio sync to chn_in), MISO -0.80, shift hold -2.66 at 72 pad endpoints, pad pin load 10.35 pF over the 10 pF tables"
+chip_gds_1,3326bb1,chip,gds,-4.068,-4.068,0.137,561,0,595687,"seal ring, kit metal fill, own Activ fill (0.452 mm2); density: Activ and Metal1-5 global pass, GatPoly 11.4% under 15%, 33 windows of Metal2-5 over the blocks under 25%"

@@ -88,7 +88,7 @@ foreach inst [$::tree_block getInsts] {
         }
     }
     set delay [odb::dbInst_create $::tree_block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] root_gate_enable_clock_$index]
-    set branch [odb::dbNet_create $::tree_block root_gate_enable_clock_$index]
+    set branch [odb::dbNet_create $::tree_block root_gate_enable_branch_$index]
     $branch setSigType CLOCK
     [$delay findITerm A] connect $tap_net
     [$delay findITerm X] connect $branch
