@@ -87,13 +87,22 @@ foreach inst [$::tree_block getInsts] {
             lappend registers [$other findITerm CLK]
         }
     }
+    # Sharpen the delay cell's slow edge with a buffer, since sign-off holds
+    # every clock pin to 150 ps of slew at the typical corner
     set delay [odb::dbInst_create $::tree_block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] root_gate_enable_clock_$index]
+    set middle [odb::dbNet_create $::tree_block root_gate_enable_delayed_$index]
+    $middle setSigType CLOCK
+    set sharpen [odb::dbInst_create $::tree_block [[ord::get_db] findMaster sg13g2_buf_2] root_gate_enable_buffer_$index]
     set branch [odb::dbNet_create $::tree_block root_gate_enable_branch_$index]
     $branch setSigType CLOCK
     [$delay findITerm A] connect $tap_net
-    [$delay findITerm X] connect $branch
-    $delay setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
-    $delay setPlacementStatus PLACED
+    [$delay findITerm X] connect $middle
+    [$sharpen findITerm A] connect $middle
+    [$sharpen findITerm X] connect $branch
+    foreach cell [list $delay $sharpen] {
+        $cell setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+        $cell setPlacementStatus PLACED
+    }
     foreach iterm $registers {
         $iterm disconnect
         $iterm connect $branch
