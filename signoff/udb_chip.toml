@@ -37,21 +37,16 @@ lef = "$views/udb_block.lef"
 gds = "build/udb_block/results/ihp-sg13g2/udb_block/eco/6_final.gds"
 lib = { slow = "$views/udb_block_slow.lib", typical = "$views/udb_block_typ.lib", fast = "$views/udb_block_fast.lib" }
 
-# Pad cells, corners and I/O fillers come from one LEF, and the bond pads
-# outside them from another, both the flow's platform's
-[[macro]]
-name = "sg13g2_IOPadIn"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-
-[[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+# Pad cells, corners, I/O fillers and bond pads are the kit's own, from the
+# flow's platform beside its standard cells
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
 # Scan is added by the layout flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = []
+ports = ["g_block*.u_block/scan_in*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches eight chains after global placement, from gpio[7:0] to gpio[15:8] through a mux on test_mode ahead of each output pad"
 
