@@ -845,6 +845,116 @@ module udb_chip_tb;
         default_streaming_layout(8);
         configure_gated_blocks();
         run_streaming(16'h0003, "two_blocks", 0);
+        check_overrun();
+        check_capture_pair();
+        check_pattern_f1();
+    endtask
+
+    // Both FIFOs capture with no stream until both landing registers are full
+    task automatic check_overrun();
+        bit [31:0] words [$];
+        bit [31:0] value;
+        $display("[two_blocks] overrun of both capture FIFOs");
+        chip_reset(20.0);
+
+        // Show F0 empty, F0 full, F1 empty and F1 full on macrocells 0 to 3 of every block, and run DYN0
+        words = '{32'h3B3A_3938, 32'h0, 32'h0, 32'h1, 32'h2, 32'h4, 32'h8};
+        spi_write(ADDRESS_ALL_BLOCKS + 16'(WORD_PAL0_INPUT), words);
+        spi_write_word(ADDRESS_ALL_BLOCKS + 16'(WORD_PAL0_OR), 32'h0804_0201);
+        words = '{32'h0777_0000, 32'h0098_7630};
+        spi_write(ADDRESS_ALL_BLOCKS + 16'(WORD_MCFG), words);
+        spi_write_word(ADDRESS_RUN, all_ones(num_blocks));
+        for (int b = 0; b < num_blocks; b++) begin
+            spi_read_word(block_address(b, WORD_STATUS), value);
+            check_equal($sformatf("block %0d empty and full status of empty FIFOs", b), value[3:0], 4'h5);
+        end
+        spi_write_word(ADDRESS_ALL_BLOCKS + 16'(WORD_DYN), 32'h0000_8206);
+        spi_write_word(ADDRESS_RUN, 32'h0);
+        for (int b = 0; b < num_blocks; b++) begin
+            spi_read_word(block_address(b, WORD_STATUS), value);
+            check_equal($sformatf("block %0d FIFO fields of STATUS after the overrun", b), value & 32'h7FFF_0000, 32'h544A_0000);
+            check_equal($sformatf("block %0d empty and full status of full FIFOs", b), value[3:0], 4'hA);
+        end
+        spi_write_word(block_address(0, WORD_STATUS), 32'h000A_0000);
+        spi_read_word(block_address(0, WORD_STATUS), value);
+        check_equal("FIFO fields of STATUS after clearing the overruns", value & 32'h7FFF_0000, 32'h5440_0000);
+    endtask
+
+    // Capture streams from both FIFOs of one block share its link
+    task automatic check_capture_pair();
+        bit [31:0] first [$];
+        bit [31:0] second [$];
+        $display("[two_blocks] capture streams from both FIFOs of block 0");
+        chip_reset(20.0);
+        spi_write_word(block_address(0, WORD_DYN), 32'h0000_8206);
+        spi_write_word(block_address(0, WORD_DCFG), 32'h0000_0030);
+        configure_stream(0, 32'h0800 | 32'h600, 16);
+        configure_stream(1, 32'h0800 | 32'h644, 16);
+        spi_write_word(ADDRESS_STREAM_START, 32'h3);
+        spi_write_word(ADDRESS_RUN, 32'h1);
+        wait_cycles(100);
+        spi_write_word(ADDRESS_RUN, 32'h0);
+        expect_word("STREAM_STATUS of the F0 capture", stream_address(0, STREAM_STATUS), 32'h0A);
+        expect_word("STREAM_STATUS of the F1 capture", stream_address(1, STREAM_STATUS), 32'h0A);
+        spi_read(16'h600, 8, first);
+        spi_read(16'h644, 8, second);
+
+        // Every push went to both FIFOs, and A0 counts up by one per push
+        foreach (first[k]) begin
+            bit [31:0] expected;
+            for (int j = 0; j < 4; j++)
+                expected[8 * j +: 8] = first[0][7:0] + 8'(4 * k + j);
+            check_equal($sformatf("F0 captured word %0d", k), first[k], expected);
+            check_equal($sformatf("F1 captured word %0d", k), second[k], expected);
+        end
+    endtask
+
+    // F1 in the pattern direction feeds a running sum, while F0 holds credits of a capture stream
+    task automatic check_pattern_f1();
+        bit [31:0] words [$];
+        bit [31:0] value;
+        bit [7:0] sum;
+        $display("[two_blocks] pattern words through F1");
+        chip_reset(20.0);
+        words.delete();
+        sum = 0;
+        for (int k = 0; k < 8; k++) begin
+            words.push_back(random_word());
+            for (int j = 0; j < 4; j++)
+                sum += words[k][8 * j +: 8];
+        end
+        write_memory_words(16'h680, words);
+        words = '{random_word(), random_word(), random_word(), random_word()};
+        write_memory_words(16'h6C0, words);
+
+        // Add F1 into A0 once F1 has been full
+        words = '{gate_input_word(), 32'h0, 32'h0, 32'h0000_0001, 32'h0000_0002};
+        spi_write(block_address(0, WORD_PAL0_INPUT), words);
+        spi_write_word(block_address(0, WORD_PAL0_OR), 32'h0000_0003);
+        words = '{32'h0770_0000, 32'h0000_0900, 32'h0};
+        spi_write(block_address(0, WORD_MCFG), words);
+        spi_write_word(block_address(0, WORD_DYN + 1), 32'h0000_025C);
+
+        // Give F0 capture credits that it must never use in the pattern direction
+        configure_stream(0, 32'h0800 | 32'h6E0, 8);
+        spi_write_word(ADDRESS_RUN, 32'h1);
+        spi_write_word(ADDRESS_STREAM_START, 32'h1);
+        wait_cycles(40);
+        expect_word("STREAM_COUNT of a capture stream on a pattern FIFO", stream_address(0, STREAM_COUNT), 32'h0);
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h1);
+
+        configure_stream(0, 32'h6C0, 4);
+        configure_stream(1, 32'h680, 8);
+        spi_write_word(ADDRESS_STREAM_START, 32'h3);
+        wait_cycles(300);
+        spi_write_word(ADDRESS_RUN, 32'h0);
+        expect_word("STREAM_STATUS of the F1 pattern", stream_address(1, STREAM_STATUS), 32'h0A);
+        spi_read_word(stream_address(0, STREAM_STATUS), value);
+        check_equal("STREAM_STATUS of the F0 pattern", value & 32'h7, 32'h1);
+        spi_read(block_address(0, WORD_DREG), 2, words);
+        check_equal("A0 after summing the F1 pattern", words[0], {24'h0, sum});
+        check_equal("FIFO fields of STATUS after the F1 pattern", words[1] & 32'h7FFF_0000, 32'h1044_0000);
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h1);
     endtask
 
     task automatic test_idle();
@@ -983,9 +1093,9 @@ module udb_chip_tb;
     endfunction
 
     task automatic chain_case(input int spans [$], input string layout);
-        bit [31:0] words [$];
-        bit [31:0] value;
         int kind [16];
+        bit [31:0] dcfg_of [16];
+        bit [31:0] operands [16];
         for (int b = 0; b < num_blocks; b++)
             kind[b] = 0;
         for (int k = 0; k < spans.size(); k += 2) begin
@@ -1011,11 +1121,20 @@ module udb_chip_tb;
                 dcfg |= 32'h40;
             if (layout == "boundary" && (b == 4 || b == 3))
                 dcfg = 32'h4F;
-            dcfg |= 32'h0054_3200;
+            dcfg_of[b] = dcfg;
+            operands[b] = chain_operands(kind[b]);
+        end
+        chain_run(kind, dcfg_of, operands, layout);
+    endtask
+
+    // Run every block once on the DYN word that kind selects and compare with the model
+    task automatic chain_run(input int kind [16], input bit [31:0] dcfg_of [16], input bit [31:0] operands [16], input string layout);
+        bit [31:0] words [$];
+        for (int b = 0; b < num_blocks; b++) begin
             words.delete();
             words.push_back({5'h0, 3'd2, 1'b0, 3'd1, 1'b0, 3'd0, 8'h00, 5'h0, 3'(kind[b])});
-            words.push_back(dcfg);
-            words.push_back(chain_operands(kind[b]));
+            words.push_back(dcfg_of[b] | 32'h0054_3200);
+            words.push_back(operands[b]);
             block_write_burst(b, WORD_MCFG, words);
         end
         spi_write_word(ADDRESS_RUN, all_ones(num_blocks));
@@ -1053,6 +1172,50 @@ module udb_chip_tb;
                 chain_case(spans, "upper");
             end
         end
+        chain_mixed();
+    endtask
+
+    // Blocks 1 to 3 take a carry and a shift bit of 1 from below, with and without their own chains
+    task automatic chain_mixed();
+        bit [31:0] words [$];
+        int kind [16];
+        bit [31:0] dcfg_of [16];
+        bit [31:0] operands [16];
+        bit [15:0] table_words [8];
+        table_words = '{16'h4004, 16'h4006, 16'h4105, 16'h4003, 16'h4084, 16'h4106, 16'h4087, 16'h4107};
+        foreach (table_words[k])
+            words.push_back({16'h0, table_words[k]});
+        broadcast_burst(WORD_DYN, words);
+        for (int b = 0; b < num_blocks; b++) begin
+            kind[b] = 0;
+            dcfg_of[b] = 0;
+            operands[b] = random_word();
+        end
+
+        // Increment and subtract to zero with a carry in, and a logic operation on the carry chain
+        $display("[chain] mixed operations on one carry");
+        operands[0] = 32'h0081_00FF;
+        kind[1] = 1;
+        operands[1][7:0] = 8'hFF;
+        kind[2] = 2;
+        dcfg_of[2] = 32'h1;
+        operands[2][23:16] = operands[2][7:0];
+        kind[3] = 3;
+        dcfg_of[3] = 32'h1;
+        chain_run(kind, dcfg_of, operands, "mixed carry");
+
+        // Shift-left chain, and shifts to zero with a carry in
+        $display("[chain] mixed shifts on one carry");
+        kind[1] = 4;
+        dcfg_of[1] = 32'h3;
+        operands[1] = {operands[1][31:24], 8'h50, operands[1][15:8], 8'hC0};
+        kind[2] = 5;
+        dcfg_of[2] = 32'h0;
+        operands[2][7:0] = 8'hFF;
+        kind[3] = 6;
+        dcfg_of[3] = 32'h3;
+        operands[3][7:0] = 8'h00;
+        chain_run(kind, dcfg_of, operands, "mixed shifts");
     endtask
 
     // GPIO input to GPIO output through one PAL array
@@ -1111,6 +1274,79 @@ module udb_chip_tb;
         check($realtime - 0.01 - start <= 5.0 * period_ns,
               $sformatf("gpio[%0d] to gpio[%0d] took %0.2f ns", from, to, $realtime - 0.01 - start));
     endtask
+
+    // Every channel line into both PAL arrays, at 1 and at 0
+    task automatic check_pal_lines();
+        bit [31:0] words [$];
+        bit [31:0] value;
+        $display("[gpio_latency] every channel line into both PAL arrays");
+        chip_reset(20.0);
+
+        // Put a GPIO input on every line
+        for (int l = 0; l < 48; l++) begin
+            int found;
+            found = -1;
+            for (int select = 15; select >= 0; select--)
+                if (fabric.line_source(l, select) >= 12 * num_blocks)
+                    found = select;
+            check(found >= 0, $sformatf("no GPIO source reaches line %0d", l));
+            fabric.line_select[l] = 4'(found);
+        end
+        write_lines();
+
+        // Macrocell m is 1 while its three inputs agree
+        for (int w = WORD_PAL0_INPUT; w <= WORD_PAL1_OR; w++) begin
+            int local_word;
+            local_word = (w < WORD_PAL1_INPUT) ? w - WORD_PAL0_INPUT : w - WORD_PAL1_INPUT;
+            if (local_word < 3)
+                value = pal_line_word(w < WORD_PAL1_INPUT, 0, local_word);
+            else if (local_word < 7)
+                value = 32'h7 << (3 * (local_word - 3));
+            else if (local_word < 11)
+                value = 32'h7_0000 << (3 * (local_word - 7));
+            else
+                value = 32'h8844_2211;
+            words.push_back(value);
+        end
+        spi_write(ADDRESS_ALL_BLOCKS + 16'(WORD_PAL0_INPUT), words);
+        spi_write_word(ADDRESS_RUN, all_ones(num_blocks));
+        gpio_drive_enable = 32'hFFFF_FFFF;
+        for (int offset = 0; offset < 4; offset++) begin
+            if (offset > 0) begin
+                words.delete();
+                for (int w = 0; w < 3; w++)
+                    words.push_back(pal_line_word(1, offset, w));
+                spi_write(ADDRESS_ALL_BLOCKS + 16'(WORD_PAL0_INPUT), words);
+                words.delete();
+                for (int w = 0; w < 3; w++)
+                    words.push_back(pal_line_word(0, offset, w));
+                spi_write(ADDRESS_ALL_BLOCKS + 16'(WORD_PAL1_INPUT), words);
+            end
+
+            // Read every block in the first setting, block 0 alone in the others
+            for (int level = 0; level < 2; level++) begin
+                gpio_drive = level ? 32'hFFFF_FFFF : 32'h0;
+                for (int b = 0; b < ((offset == 0) ? num_blocks : 1); b++) begin
+                    spi_read_word(block_address(b, WORD_STATUS), value);
+                    check_equal($sformatf("block %0d macrocells with lines %0d to %0d in PAL0 and %0d to %0d in PAL1 at %0d",
+                                          b, 12 * offset, 12 * offset + 11, 12 * ((offset + 2) % 4), 12 * ((offset + 2) % 4) + 11, level),
+                                value[7:0], 8'hFF);
+                end
+            end
+        end
+        spi_write_word(ADDRESS_RUN, 32'h0);
+        gpio_drive_enable = 0;
+    endtask
+
+    // Select lines 12 k to 12 k + 11 in PAL0 (first) or lines 12 (k + 2) up in PAL1
+    function automatic bit [31:0] pal_line_word(bit first, int offset, int word);
+        bit [31:0] value;
+        int base;
+        base = first ? 12 * offset : 12 * ((offset + 2) % 4);
+        for (int j = 0; j < 4; j++)
+            value[8 * j +: 8] = 8'(base + 4 * word + j);
+        return value;
+    endfunction
 
     task automatic test_gpio_latency();
         int inputs [8];
@@ -1200,6 +1436,7 @@ module udb_chip_tb;
             end
         end
         gpio_drive_enable = 0;
+        check_pal_lines();
     endtask
 
     // SPI register port
@@ -1244,6 +1481,11 @@ module udb_chip_tb;
             words.push_back(random_word() & 32'h0000_0FFF);
             spi_write(stream_address(s, 0), words);
             stream_words[s] = words;
+        end
+        for (int s = 2; s < 2 * num_blocks - 1; s++) begin
+            spi_read(stream_address(s, 0), 2, words);
+            check_equal($sformatf("STREAM_CONFIG %0d", s), words[0] & 32'h1FFF, stream_words[s][0]);
+            check_equal($sformatf("STREAM_LENGTH %0d", s), words[1] & 32'h0FFF, stream_words[s][1]);
         end
         checked_streams = '{0, 1, 2 * num_blocks - 1};
         foreach (checked_streams[k]) begin
@@ -1619,6 +1861,13 @@ module udb_chip_tb;
 
         $display("[resets] rst_n alone at 20 ns");
         spi_write_word(ADDRESS_SCRATCH, 32'h0000_FFFF);
+
+        // Run block 0 on all-ones words, so every decoded field holds 1 at the reset
+        words.delete();
+        for (int w = 0; w < 35; w++)
+            words.push_back(32'hFFFF_FFFF);
+        spi_write(block_address(0, 0), words);
+        spi_write_word(ADDRESS_RUN, 32'h1);
         spi_write_word(block_address(0, WORD_DREG), 32'h1234_5678);
         spi_write_word(ADDRESS_LINE, 32'h1111_1111);
         spi_write_word(ADDRESS_GPIO, 32'h0101_0101);
@@ -1635,8 +1884,22 @@ module udb_chip_tb;
         expect_word("line select after rst_n", ADDRESS_LINE, 32'h0);
         expect_word("GPIO select after rst_n", ADDRESS_GPIO, 32'h0);
         expect_word("STREAM_CONFIG after rst_n", stream_address(3, STREAM_CONFIG), 32'h0);
+        expect_word("RUN after rst_n", ADDRESS_RUN, 32'h0);
+        spi_read(block_address(0, 0), 36, words);
+        foreach (words[w])
+            check_equal($sformatf("block 0 word %0d after rst_n", w), words[w], 32'h0);
         jtag_shift_dr(9, 128'h155, data_out);
         check_equal("BYPASS kept through rst_n", data_out[8:0], 9'h0AA);
+
+        // Check that the first running cycle executes the cleared instruction register
+        $display("[resets] first running cycle after rst_n");
+        spi_write_word(block_address(0, WORD_DYN), 32'h0000_0222);
+        spi_write_word(block_address(0, WORD_DREG), 32'h5533_11AA);
+        spi_write_word(ADDRESS_RUN, 32'h1);
+        spi_write_word(ADDRESS_RUN, 32'h0);
+        expect_word("DREG after A0 or D1 from the first running cycle", block_address(0, WORD_DREG), 32'h5533_11FF);
+        spi_write_word(block_address(0, WORD_DYN), 32'h0);
+        words.delete();
 
         $display("[resets] jtag_trst_n alone at 20 ns");
         jtag_reset_pulse(20.0);
@@ -1676,13 +1939,13 @@ module udb_chip_tb;
             write_lines();
             gpio_drive[0] = 1'b1;
             gpio_drive_enable = 32'h1;
-            spi_write_word(ADDRESS_GPIO + 16'h0005, 32'(line_of[0]));
-            spi_write_word(ADDRESS_GPIO + 16'h000D, 32'h0000_0010);
+            spi_write_word(ADDRESS_GPIO + 16'h0005, 32'h0101_0101 * line_of[0]);
+            spi_write_word(ADDRESS_GPIO + 16'h000D, 32'h1010_1010);
         end
         spi_write_word(ADDRESS_RUN, 32'h1);
         spi_write_word(ADDRESS_STREAM_START, 32'h3);
         wait_cycles(300);
-        check(gpio[20] === 1'b1, "gpio[20] not driven high before the reset");
+        check(gpio[23:20] === 4'hF, "gpio[23:20] not driven high before the reset");
         jtag_load(INSTRUCTION_IDCODE);
         for (int w = 0; w < 8; w++)
             words.push_back(32'h0000_4000 + w);
@@ -1693,7 +1956,8 @@ module udb_chip_tb;
                 #(2500.0);
                 rst_n_drive = 1'b0;
                 #(5.0);
-                check(floating(20), "gpio[20] driven during rst_n");
+                for (int g = 20; g < 24; g++)
+                    check(floating(g), $sformatf("gpio[%0d] driven during rst_n", g));
                 #(15.0);
                 rst_n_drive = 1'b1;
             end
