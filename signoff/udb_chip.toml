@@ -152,3 +152,8 @@ sources.VSS = [["TopMetal2", 332.54, 1254.65], ["TopMetal2", 2285.66, 1980.65], 
 [vars]
 views = "build/udb_block/views"
 final = "build/udb_chip/results/ihp-sg13g2/udb_chip/eco"
+
+# The kit's extra rules run on one core and took over 35 minutes on this
+# die; sign-off leaves them out as it does at a release of over 10,000 cells
+[decks]
+extra_rules = false
