@@ -34,3 +34,7 @@ chip_cts_1,f6521aa,chip,cts,-0.839,-0.839,0.100,,,557021,"builder's buffer dista
 chip_route_3,f6521aa,chip,route,-4.059,-4.170,0.087,561,0,577970,"overflow 2,837 after 30 extra passes, 561 after repair; 1,055 diodes at block pins; router 0 violations, antenna 0"
 chip_eco_2,f6521aa,chip,eco,-4.068,-4.068,0.137,,0,595687,"shift hold in its own session, input pad nets left alone (1,119 buffers); ports on Metal5; partial sign-off: antenna, grid, clocks, routing pass; setup -0.027 (gpio sync to chn_in), MISO -0.80, shift hold -2.66 at 72 pad endpoints, pad pin load 10.35 pF over the 10 pF tables"
 chip_gds_1,3326bb1,chip,gds,-4.068,-4.068,0.137,561,0,595687,"seal ring, kit metal fill, own Activ fill (0.452 mm2); density: Activ and Metal1-5 global pass, GatPoly 11.4% under 15%, 33 windows of Metal2-5 over the blocks under 25%"
+chip_place_5,e9f9b99,chip,place,0.085,0.000,-0.115,,,,"rebuilt from the present RTL (NUM_BLOCKS 5, engine and reset fixes), block views of 0ae37be; slow corner, ideal clocks"
+chip_cts_2,e9f9b99,chip,cts,-1.467,-2.082,0.275,,,,"flow's session; spi_miso alone misses (the flow gives the input pads 1.9 pF)"
+chip_route_4,e9f9b99,chip,route,-4.647,-4.895,0.235,1126,0,,"flow's session with extracted parasitics; spi_miso alone misses"
+chip_eco_3,e9f9b99,chip,eco,-4.645,-4.704,0.362,,0,,"flow's session; fast corner setup +0.658, hold +0.138; router 0 violations; GDS with seal ring and fill, density fails M2 to M5 windows over the blocks and GatPoly"
