@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff own-checks check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff handoff own-checks check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -111,6 +111,19 @@ signoff:
 	$(SIGNOFF) run signoff/udb_block.toml
 	$(SIGNOFF) run signoff/udb_chip.toml
 	$(MAKE) -k own-checks
+	$(MAKE) handoff
+
+# Hand-off views of both levels, gathered from their final layouts
+HANDOFF = $(BUILD)/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)/udb_block $(HANDOFF)/udb_chip
+	cp $(BLOCK_FINAL)/6_final.gds $(BLOCK_FINAL)/6_final.v $(BLOCK_FINAL)/6_final.spef $(HANDOFF)/udb_block/
+	cp $(BUILD)/udb_block/views/udb_block.lef $(BUILD)/udb_block/views/udb_block_*.lib $(HANDOFF)/udb_block/
+	cp constraints/udb_block_func.sdc constraints/udb_block_shift.sdc $(HANDOFF)/udb_block/
+	cp $(BUILD)/udb_chip/final/udb_chip.gds $(CHIP_FINAL)/6_final.v $(CHIP_FINAL)/6_final.spef $(HANDOFF)/udb_chip/
+	cp constraints/udb_chip_func.sdc constraints/udb_chip_shift.sdc $(HANDOFF)/udb_chip/
+	ls -l $(HANDOFF)/udb_block $(HANDOFF)/udb_chip
 
 # The project's own checks on the signed-off layouts
 own-checks: scan-flush-block scan-flush-chip check-tm2 check-clock-slew check-flat-timing check-power check-utilization

@@ -45,8 +45,8 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/pla
 
 # Scan is added by the layout flow
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["g_block*.u_block/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "g_block*.u_block/scan_in*" = 0 }
+ports = []
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches eight chains after global placement, from gpio[7:0] to gpio[15:8] through a mux on test_mode ahead of each output pad"
 
