@@ -38,3 +38,6 @@ chip_place_5,e9f9b99,chip,place,0.085,0.000,-0.115,,,,"rebuilt from the present 
 chip_cts_2,e9f9b99,chip,cts,-1.467,-2.082,0.275,,,,"flow's session; spi_miso alone misses (the flow gives the input pads 1.9 pF)"
 chip_route_4,e9f9b99,chip,route,-4.647,-4.895,0.235,1126,0,,"flow's session with extracted parasitics; spi_miso alone misses"
 chip_eco_3,e9f9b99,chip,eco,-4.645,-4.704,0.362,,0,,"flow's session; fast corner setup +0.658, hold +0.138; router 0 violations; GDS with seal ring and fill, density fails M2 to M5 windows over the blocks and GatPoly"
+block_signoff_2,0ae37be,block,signoff,0.035,0.0,0.083,,0,139921,"whole sign-off: 26 checks pass; mutants 25 of 30 (pending); IR 0.010%; power 0.70 mW in the workload"
+chip_signoff_1,e9f9b99,chip,signoff,-1.427,,-2.490,,6 rules,601143,"whole sign-off: 22 pass; size, slack (spi_miso, shift hold at pads), clocks, electrical, drc (fill, NW.b1), levels open; IR 0.143%; power 13.48 mW"
+chip_signoff_2,6d5f90e,chip,rtl+equiv,,,,,,,"rtl and equiv again with the blocks' scan inputs held at 0: both pass"
