@@ -104,13 +104,15 @@ proc read_levels {corner} {
 
     # Refuse drivers without parasitics once both levels have them
     # Tie cells (outputs L_HI and L_LO) can drive a net that has no wire in
-    # the SPEF, and a constant needs none.
+    # the SPEF, and a constant needs none. The chip's ports and the pad
+    # cells' pad pins drive only the wire between bond pad and pad cell,
+    # which the board's load stands for.
     if {$top_spef ne "" && $block_spef ne ""} {
         with_output_to_variable text {report_parasitic_annotation -report_unannotated}
         set missing {}
         foreach line [split $text "\n"] {
             set pin [string trim $line]
-            if {$pin ne "" && ![string match Found* $pin] && ![regexp {/L_(HI|LO)$} $pin]} {
+            if {$pin ne "" && ![string match Found* $pin] && ![regexp {/L_(HI|LO)$} $pin] && [string first / $pin] >= 0 && ![string match */pad $pin]} {
                 lappend missing $pin
             }
         }

@@ -40,6 +40,13 @@ module sg13g2_slgcp_1 (GATE, SCE, CLK, GCLK);
 endmodule
 """
 
+# Bond pads, which stand in the final netlist as cells of metal alone
+BOND_PAD_MODEL = """
+module bondpad_70x70 (pad);
+    inout pad;
+endmodule
+"""
+
 # The bench under a top that dumps the activity of one window
 # The bench itself writes no file, so the dump starts here at the window's
 # first time and the run ends at its last.
@@ -122,6 +129,7 @@ def main():
             os.path.join(folder, "cells.log"))
         with open(cells, "a") as handle:
             handle.write(CLOCK_GATE_MODELS)
+            handle.write(BOND_PAD_MODEL)
         wrapper = os.path.join(folder, "power_top.sv")
         with open(wrapper, "w") as handle:
             handle.write(WRAPPER)
