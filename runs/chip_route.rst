@@ -22,7 +22,7 @@ two things before the repair:
   arrival lies nearest 0.8 ns ahead of its own at the slow corner, among
   nets with room under the fanout limit of 8. The banks' inputs need 0.78
   to 0.93 ns of hold at the slow corner against about 0.35 ns of
-  clock-to-output, which the lead covers. The eight gates came 0.71 to
+  clock-to-output, which the early clock covers. The eight gates came 0.71 to
   0.90 ns early.
 * It hangs the three enable registers of each block's root gate on the
   gate's own clock net, behind a ``sg13g2_dlygate4sd1_1``, so that the gate
