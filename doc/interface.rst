@@ -177,7 +177,7 @@ writes.
      - control
    * - ``0x2100`` to ``0x2105``
      - channel line selects
-   * - ``0x2200`` to ``0x2211``
+   * - ``0x2200`` to ``0x2212``
      - GPIO
    * - ``0x2300 + 8 * s + w``
      - stream *s*, stream word *w* (0 to 4)
@@ -275,9 +275,13 @@ GPIO
 ~~~~
 
 ``gpio[g]`` in the input direction passes a two-stage synchronizer, whose
-output is channel source 12 *N* + *g*. Each output has a register loaded on
-every cycle from a 6-bit line select (0 to 47 picks that line, 48 to 63 gives
-0), and an output-enable register loaded from the enable mode.
+output is channel source 12 *N* + *g*. The synchronizers of a group of four
+pads run only while the group's bit in ``GPIO_INPUT_ENABLE`` is set. While it
+is clear they hold their last values (0 after reset), so a line or a read of
+``0x2210`` sees that value. Set the bit for every group whose inputs you use,
+at least three cycles before the inputs are needed. Each output has a register
+that follows a 6-bit line select (0 to 47 picks that line, 48 to 63 gives 0)
+in every cycle, and an output-enable register that follows the enable mode.
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +303,10 @@ every cycle from a 6-bit line select (0 to 47 picks that line, 48 to 63 gives
    * - ``0x2211``
      - output registers ``gpio[31:0]``
      - read
+   * - ``0x2212``
+     - ``GPIO_INPUT_ENABLE``: bit *w* (0 to 7) runs the synchronizers of
+       ``gpio[4w + 3 : 4w]``
+     - read, write
 
 A GPIO input reaches a GPIO output through one PAL array in five ``clk``
 cycles counted at the pins: two synchronizer stages, a macrocell register and

@@ -20,6 +20,7 @@ module udb_chip_tb;
     localparam bit [15:0] ADDRESS_GPIO = 16'h2200;
     localparam bit [15:0] ADDRESS_GPIO_INPUTS = 16'h2210;
     localparam bit [15:0] ADDRESS_GPIO_OUTPUTS = 16'h2211;
+    localparam bit [15:0] ADDRESS_GPIO_INPUT_ENABLE = 16'h2212;
     localparam bit [15:0] ADDRESS_STREAM = 16'h2300;
     localparam bit [15:0] ADDRESS_STREAM_START = 16'h23F0;
     localparam bit [15:0] ADDRESS_STREAM_STOP = 16'h23F1;
@@ -555,6 +556,7 @@ module udb_chip_tb;
             words.push_back(value);
         end
         spi_write(ADDRESS_GPIO, words);
+        spi_write_word(ADDRESS_GPIO_INPUT_ENABLE, {24'h0, fabric.gpio_input_enable});
     endtask
 
     // Put each source on a line of its own; fails when no assignment is found
@@ -1224,6 +1226,7 @@ module udb_chip_tb;
         int sources [$];
         int line_of [$];
         bit [31:0] words [$];
+        fabric.gpio_input_enable = 8'hFF;
         foreach (inputs[m])
             sources.push_back(12 * num_blocks + inputs[m]);
         for (int m = 0; m < 8; m++)
@@ -1293,6 +1296,8 @@ module udb_chip_tb;
             fabric.line_select[l] = 4'(found);
         end
         write_lines();
+        fabric.gpio_input_enable = 8'hFF;
+        spi_write_word(ADDRESS_GPIO_INPUT_ENABLE, 32'hFF);
 
         // Macrocell m is 1 while its three inputs agree
         for (int w = WORD_PAL0_INPUT; w <= WORD_PAL1_OR; w++) begin
@@ -1421,6 +1426,7 @@ module udb_chip_tb;
             else
                 fabric.gpio_enable_config[4] = 6'h10;
             fabric.gpio_enable_config[5] = 6'h10;
+            fabric.gpio_input_enable = 8'hFF;
             write_gpio();
             for (int trial = 0; trial < 4; trial++) begin
                 gpio_drive[0] = trial[0];
@@ -1475,6 +1481,9 @@ module udb_chip_tb;
         spi_read(ADDRESS_GPIO, 16, words);
         foreach (words[w])
             check_equal($sformatf("GPIO word %0d", w), words[w] & 32'h3F3F_3F3F, expected[w]);
+        value = random_word();
+        spi_write_word(ADDRESS_GPIO_INPUT_ENABLE, value);
+        expect_word("GPIO input enable", ADDRESS_GPIO_INPUT_ENABLE, value & 32'hFF);
         for (int s = 0; s < 2 * num_blocks; s++) begin
             words.delete();
             words.push_back(random_word() & 32'h0000_0FFF);
@@ -1520,7 +1529,7 @@ module udb_chip_tb;
         bit [15:0] addresses [$];
         $display("[spi] unlisted addresses and read-only registers");
         addresses = '{16'h0800, 16'h1000 + 16'(64 * num_blocks), 16'h1024, 16'h103F,
-                      16'h2009, 16'h2106, 16'h2212, 16'h2305, 16'h23F2, 16'hFFFF};
+                      16'h2009, 16'h2106, 16'h2213, 16'h2305, 16'h23F2, 16'hFFFF};
         foreach (addresses[k]) begin
             spi_write_word(addresses[k], 32'hFFFF_FFFF);
             expect_word("unlisted address", addresses[k], 32'h0);
@@ -1871,6 +1880,7 @@ module udb_chip_tb;
         spi_write_word(block_address(0, WORD_DREG), 32'h1234_5678);
         spi_write_word(ADDRESS_LINE, 32'h1111_1111);
         spi_write_word(ADDRESS_GPIO, 32'h0101_0101);
+        spi_write_word(ADDRESS_GPIO_INPUT_ENABLE, 32'hFF);
         spi_write_word(stream_address(3, STREAM_CONFIG), 32'h0000_0123);
         jtag_idle_from_reset();
         jtag_load(INSTRUCTION_BYPASS);
@@ -1883,6 +1893,7 @@ module udb_chip_tb;
         expect_word("DREG after rst_n", block_address(0, WORD_DREG), 32'h0);
         expect_word("line select after rst_n", ADDRESS_LINE, 32'h0);
         expect_word("GPIO select after rst_n", ADDRESS_GPIO, 32'h0);
+        expect_word("GPIO input enable after rst_n", ADDRESS_GPIO_INPUT_ENABLE, 32'h0);
         expect_word("STREAM_CONFIG after rst_n", stream_address(3, STREAM_CONFIG), 32'h0);
         expect_word("RUN after rst_n", ADDRESS_RUN, 32'h0);
         spi_read(block_address(0, 0), 36, words);
@@ -1939,6 +1950,7 @@ module udb_chip_tb;
             write_lines();
             gpio_drive[0] = 1'b1;
             gpio_drive_enable = 32'h1;
+            spi_write_word(ADDRESS_GPIO_INPUT_ENABLE, 32'h1);
             spi_write_word(ADDRESS_GPIO + 16'h0005, 32'h0101_0101 * line_of[0]);
             spi_write_word(ADDRESS_GPIO + 16'h000D, 32'h1010_1010);
         end
@@ -2165,6 +2177,7 @@ module udb_chip_tb;
             fabric.gpio_out_select[g] = (g < 8) ? 6'h3F : 6'(line_of[g]);
             fabric.gpio_enable_config[g] = (g < 8) ? 6'h00 : 6'h10;
         end
+        fabric.gpio_input_enable = {6'h3F, 2'(random_range(1, 3))};
 
         for (int b = lower; b <= lower + 1; b++) begin
             words.delete();
@@ -2425,6 +2438,7 @@ module udb_chip_tb;
         sources.push_back(12 * num_blocks);
         check(route_sources(sources, line_of), "no routing for the arm line");
         write_lines();
+        spi_write_word(ADDRESS_GPIO_INPUT_ENABLE, 32'h1);
         gpio_drive = 0;
         gpio_drive_enable = 32'h1;
         words = '{{8'(SELECT_ZERO), 8'(SELECT_MACROCELL), 8'(SELECT_STATUS), 8'(line_of[0])},

@@ -8,6 +8,7 @@ class udb_fabric_model;
     bit [3:0] line_select [48];
     bit [5:0] gpio_out_select [32];
     bit [5:0] gpio_enable_config [32];
+    bit [7:0] gpio_input_enable;
 
     bit [31:0] gpio_sync_first;
     bit [31:0] gpio_sync;
@@ -35,6 +36,7 @@ class udb_fabric_model;
             gpio_out_select[g] = 0;
             gpio_enable_config[g] = 0;
         end
+        gpio_input_enable = 0;
         gpio_sync_first = 0;
         gpio_sync = 0;
         gpio_out = 0;
@@ -81,6 +83,10 @@ class udb_fabric_model;
     endfunction
 
     function void write_gpio_word(int word, bit [31:0] value);
+        if (word == 18) begin
+            gpio_input_enable = value[7:0];
+            return;
+        end
         for (int j = 0; j < 4; j++) begin
             if (word < 8)
                 gpio_out_select[4 * word + j] = value[8 * j +: 6];
@@ -173,8 +179,13 @@ class udb_fabric_model;
                 3: gpio_enable[g] = present_lines[config_value[3:0] + 16];
             endcase
         end
-        gpio_sync = gpio_sync_first;
-        gpio_sync_first = pad_values;
+        // Synchronizers of disabled groups hold their values
+        for (int g = 0; g < 32; g++) begin
+            if (gpio_input_enable[g / 4]) begin
+                gpio_sync[g] = gpio_sync_first[g];
+                gpio_sync_first[g] = pad_values[g];
+            end
+        end
     endfunction
 
     // Pin values seen from outside: driven bits and their enables

@@ -23,6 +23,9 @@ module udb_gpio (
     logic [31:0] read_word;
     logic [5:0]  out_select [32];
     logic [5:0]  enable_setting [32];
+    logic        input_enable_clock;
+    logic [7:0]  input_enable;
+    logic [7:0]  input_clock;
 
     udb_config_port u_port (
         .clk          (clk),
@@ -39,10 +42,36 @@ module udb_gpio (
         .read_word    (read_word)
     );
 
+    // Input enable of each group of four pads
+    udb_clock_gate u_input_enable_gate (
+        .clk_in      (clk),
+        .enable      (write_enable && cfg_addr == 5'd18),
+        .test_enable (scan_en),
+        .clk_out     (input_enable_clock)
+    );
+
+    always_ff @(posedge input_enable_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            input_enable <= 8'h00;
+        end else begin
+            input_enable <= write_word[7:0];
+        end
+    end
+
+    // Gates of the input synchronizers, one for each group
+    for (genvar w = 0; w < 8; w++) begin : g_input
+        udb_clock_gate u_input_gate (
+            .clk_in      (clk),
+            .enable      (input_enable[w]),
+            .test_enable (scan_en),
+            .clk_out     (input_clock[w])
+        );
+    end
+
     // Input synchronizers
     for (genvar g = 0; g < 32; g++) begin : g_sync
         udb_sync2 u_sync (
-            .clk   (clk),
+            .clk   (input_clock[g / 4]),
             .rst_n (rst_n),
             .d     (pad_in[g]),
             .q     (sync_in[g])
@@ -54,9 +83,10 @@ module udb_gpio (
         logic       select_clock;
         logic       enable_clock;
         logic       group_clock;
-        logic [3:0] used;
-        logic       in_use;
-        logic       in_use_before;
+        logic [3:0] out_next;
+        logic [3:0] enable_next;
+        logic [3:0] out_current;
+        logic [3:0] enable_current;
 
         // Write-opened gates of the two words
         udb_clock_gate u_select_gate (
@@ -95,52 +125,40 @@ module udb_gpio (
 
             assign out_select[4 * w + j] = select_register;
             assign enable_setting[4 * w + j] = enable_register;
-
-            // A pad is in use while its output select names a line or its mode is not input
-            assign used[j] = out_select[4 * w + j] < 6'd48 || enable_setting[4 * w + j][5:4] != 2'd0;
         end
 
-        assign in_use = |used;
+        // Next values of the output and output-enable registers
+        for (genvar j = 0; j < 4; j++) begin : g_next
+            logic [5:0] line_select;
+            logic [3:0] enable_line;
+            logic [1:0] mode;
 
-        // Keep the gate open one cycle longer, so an unused group settles at 0
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                in_use_before <= 1'b0;
-            end else begin
-                in_use_before <= in_use;
+            assign line_select = out_select[4 * w + j];
+            assign enable_line = enable_setting[4 * w + j][3:0];
+            assign mode = enable_setting[4 * w + j][5:4];
+
+            assign out_next[j] = (line_select < 6'd48) ? lines[line_select] : 1'b0;
+
+            always_comb begin
+                case (mode)
+                    2'd0: enable_next[j] = 1'b0;
+                    2'd1: enable_next[j] = 1'b1;
+                    2'd2: enable_next[j] = lines[6'(enable_line)];
+                    default: enable_next[j] = lines[6'(enable_line) + 6'd16];
+                endcase
             end
         end
 
+        // Clock the group's registers only in cycles where one of them changes
         udb_clock_gate u_group_gate (
             .clk_in      (clk),
-            .enable      (in_use | in_use_before),
+            .enable      ((out_next != out_current) || (enable_next != enable_current)),
             .test_enable (scan_en),
             .clk_out     (group_clock)
         );
 
         // Output and output-enable registers beside the pads
         for (genvar j = 0; j < 4; j++) begin : g_pad
-            logic [5:0] line_select;
-            logic [3:0] enable_line;
-            logic [1:0] mode;
-            logic       out_next;
-            logic       enable_next;
-
-            assign line_select = out_select[4 * w + j];
-            assign enable_line = enable_setting[4 * w + j][3:0];
-            assign mode = enable_setting[4 * w + j][5:4];
-
-            assign out_next = (line_select < 6'd48) ? lines[line_select] : 1'b0;
-
-            always_comb begin
-                case (mode)
-                    2'd0: enable_next = 1'b0;
-                    2'd1: enable_next = 1'b1;
-                    2'd2: enable_next = lines[6'(enable_line)];
-                    default: enable_next = lines[6'(enable_line) + 6'd16];
-                endcase
-            end
-
             logic out_register;
             logic enable_register;
 
@@ -149,11 +167,13 @@ module udb_gpio (
                     out_register <= 1'b0;
                     enable_register <= 1'b0;
                 end else begin
-                    out_register <= out_next;
-                    enable_register <= enable_next;
+                    out_register <= out_next[j];
+                    enable_register <= enable_next[j];
                 end
             end
 
+            assign out_current[j] = out_register;
+            assign enable_current[j] = enable_register;
             assign out[4 * w + j] = out_register;
             assign out_enable[4 * w + j] = enable_register;
         end
@@ -174,6 +194,8 @@ module udb_gpio (
             read_word = sync_in;
         end else if (cfg_addr == 5'd17) begin
             read_word = out;
+        end else if (cfg_addr == 5'd18) begin
+            read_word = {24'h0, input_enable};
         end
     end
 

@@ -108,7 +108,7 @@ module udb_regfile #(
     assign is_broadcast = access_address[15:6] == 10'h078 && access_write;
     assign is_control = access_address[15:4] == 12'h200;
     assign is_channel = access_address[15:3] == 13'h0420 && access_address[2:0] < 3'd6;
-    assign is_gpio = access_address[15:5] == 11'h110 && access_address[4:0] < 5'h12;
+    assign is_gpio = access_address[15:5] == 11'h110 && access_address[4:0] < 5'h13;
     assign is_stream = access_address[15:8] == 8'h23
         && ((access_address[7:3] < 5'(STREAMS) && access_address[2:0] < 3'd5) || access_address[7:1] == 7'h78);
 

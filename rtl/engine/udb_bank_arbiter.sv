@@ -97,9 +97,11 @@ module udb_bank_arbiter #(
     // The fields are selected in the access cycle, from requesters that hold
     // them until their grant takes effect, so the selection is off the
     // arbitration path and delays the bank inputs against the bank clock.
+    // Between accesses the selection rests on the memory port, whose fields
+    // stay still, so the requesters' traffic does not reach the bank inputs.
     always_comb begin
         winner_index = SELECT_BITS'(REQUESTERS);
-        if (!port_grant) begin
+        if (requests_granted) begin
             winner_index = '0;
             for (int index = 0; index < REQUESTERS; index++) begin
                 winner_index = winner_index | (winner[index] ? SELECT_BITS'(index) : '0);
@@ -109,14 +111,14 @@ module udb_bank_arbiter #(
 
     udb_clock_gate u_select_gate (
         .clk_in      (clk),
-        .enable      (access),
+        .enable      (access || selected_index != SELECT_BITS'(REQUESTERS)),
         .test_enable (scan_en),
         .clk_out     (select_clock)
     );
 
     always_ff @(posedge select_clock or negedge rst_n) begin
         if (!rst_n) begin
-            selected_index <= '0;
+            selected_index <= SELECT_BITS'(REQUESTERS);
         end else begin
             selected_index <= winner_index;
         end

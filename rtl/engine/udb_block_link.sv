@@ -31,6 +31,8 @@ module udb_block_link (
     logic        access_turn;
     logic        granted_second;
     logic        offered;
+    logic        offered_before;
+    logic        access_clock;
     logic        lost;
     logic        preferred_second;
     logic        pick_second;
@@ -58,17 +60,27 @@ module udb_block_link (
     assign pick_second = preferred_second ^ (&request & lost & (granted_second == preferred_second));
     assign offer = request & {pick_second, ~pick_second};
 
+    // Clock the access registers from a request until its read has returned
+    udb_clock_gate u_access_gate (
+        .clk_in      (clk),
+        .enable      (|request | offered | offered_before),
+        .test_enable (scan_en),
+        .clk_out     (access_clock)
+    );
+
     // Pass the turn after a grant
     // The turn moves in the cycle after the grant, in which the granted
     // stream asks for nothing, so the late grant does not reach it.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge access_clock or negedge rst_n) begin
         if (!rst_n) begin
             access_turn <= 1'b0;
             granted_second <= 1'b0;
             offered <= 1'b0;
+            offered_before <= 1'b0;
         end else begin
             granted_second <= pick_second;
             offered <= |request;
+            offered_before <= offered;
             if (|granted) begin
                 access_turn <= ~granted[1];
             end
@@ -86,7 +98,7 @@ module udb_block_link (
     );
 
     // Bank of each read, two cycles on to its return
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clock) begin
         return_bank[0] <= granted_second ? request_address[13:11] : request_address[2:0];
         return_bank[1] <= return_bank[0];
     end

@@ -229,6 +229,9 @@ module udb_stream (
     assign quiescent = ~active | (paused & idle);
     assign clock_open = (active & run) | in_flight | start | stop | clear_done | clear_error | down_credit;
 
+    // Stream gate, ahead of the entry, run, lap, address, position and count
+    // gates. Each of their enables implies clock_open, so an idle stream
+    // stops its whole subtree here.
     udb_clock_gate u_stream_gate (
         .clk_in      (clk),
         .enable      (clock_open),
@@ -242,7 +245,7 @@ module udb_stream (
         logic [31:0] data;
 
         udb_clock_gate u_entry_gate (
-            .clk_in      (clk),
+            .clk_in      (stream_clock),
             .enable      (fill & (write_pointer == 2'(index))),
             .test_enable (scan_en),
             .clk_out     (entry_clock)
@@ -291,7 +294,7 @@ module udb_stream (
 
     // Run settings, taken at the start
     udb_clock_gate u_run_gate (
-        .clk_in      (clk),
+        .clk_in      (stream_clock),
         .enable      (start_ok),
         .test_enable (scan_en),
         .clk_out     (run_clock)
@@ -313,7 +316,7 @@ module udb_stream (
 
     // Words issued in the lap
     udb_clock_gate u_lap_gate (
-        .clk_in      (clk),
+        .clk_in      (stream_clock),
         .enable      (start_ok | read_grant | accept),
         .test_enable (scan_en),
         .clk_out     (lap_clock)
@@ -336,7 +339,7 @@ module udb_stream (
     assign take_base = read_grant ? lap_done : rebase;
 
     udb_clock_gate u_address_gate (
-        .clk_in      (clk),
+        .clk_in      (stream_clock),
         .enable      (load_address | granted),
         .test_enable (scan_en),
         .clk_out     (address_clock)
@@ -355,7 +358,7 @@ module udb_stream (
     // Words moved
     // The count follows one cycle after the move, off the link decision path.
     udb_clock_gate u_position_gate (
-        .clk_in      (clk),
+        .clk_in      (stream_clock),
         .enable      (start_ok | move),
         .test_enable (scan_en),
         .clk_out     (position_clock)
@@ -370,7 +373,7 @@ module udb_stream (
     end
 
     udb_clock_gate u_count_gate (
-        .clk_in      (clk),
+        .clk_in      (stream_clock),
         .enable      (start_ok | moved),
         .test_enable (scan_en),
         .clk_out     (count_clock)
