@@ -6,6 +6,7 @@ set ::block_gap 20.0
 set ::channel_height 200.0
 set ::bank_pin_channel 50.0
 set ::bank_gap 40.0
+set ::bank_halo 3.0
 set ::keepout_room 30.0
 
 set ::chip_block [ord::get_db_block]
@@ -123,3 +124,18 @@ foreach bank $banks index [lsort -integer [lmap bank $banks { lindex [regexp -al
     set y [expr {$::core_y0 + $::edge_room + $level * ($bank_height + $::bank_gap)}]
     place_fixed $bank [snap_x $x] [snap_y $y] [expr {$side ? "R270" : "R90"}]
 }
+
+# Bank halo
+# On one long side the banks' NWell reaches 0.225 um past their outline,
+# and a standard cell's NWell reaches 0.24 um past its own, so the rows
+# beside it came 1.715 um from the bank's NWell against the 1.8 um of
+# NW.b1. A hard blockage around every bank keeps cells and fill cells out,
+# as in the keep-out corner; the flow's soft blockages around the macros
+# hold only in global placement.
+foreach bank $banks {
+    set box [$bank getBBox]
+    set halo [expr {round($::bank_halo * $::dbu)}]
+    odb::dbBlockage_create $::chip_block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+puts [format "macro_place: %d banks kept %.1f um clear of cells" [llength $banks] $::bank_halo]
