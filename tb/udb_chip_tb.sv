@@ -1334,6 +1334,28 @@ module udb_chip_tb;
                 end
             end
         end
+
+        // Rotate both arrays by one line at a time, so that every input takes every line
+        $display("[gpio_latency] every channel line on every PAL input of block 0");
+        for (int rotation = 1; rotation < 48; rotation++) begin
+            if (rotation % 12 == 0)
+                continue;
+            words.delete();
+            for (int w = 0; w < 3; w++)
+                words.push_back(pal_rotated_word(rotation, w));
+            spi_write(block_address(0, WORD_PAL0_INPUT), words);
+            words.delete();
+            for (int w = 0; w < 3; w++)
+                words.push_back(pal_rotated_word(rotation + 24, w));
+            spi_write(block_address(0, WORD_PAL1_INPUT), words);
+            for (int level = 0; level < 2; level++) begin
+                gpio_drive = level ? 32'hFFFF_FFFF : 32'h0;
+                spi_read_word(block_address(0, WORD_STATUS), value);
+                check_equal($sformatf("block 0 macrocells with PAL0 from line %0d and PAL1 from line %0d at %0d",
+                                      rotation, (rotation + 24) % 48, level),
+                            value[7:0], 8'hFF);
+            end
+        end
         spi_write_word(ADDRESS_RUN, 32'h0);
         gpio_drive_enable = 0;
     endtask
@@ -1345,6 +1367,14 @@ module udb_chip_tb;
         base = first ? 12 * offset : 12 * ((offset + 2) % 4);
         for (int j = 0; j < 4; j++)
             value[8 * j +: 8] = 8'(base + 4 * word + j);
+        return value;
+    endfunction
+
+    // Select lines from first_line up, wrapping at 48
+    function automatic bit [31:0] pal_rotated_word(int first_line, int word);
+        bit [31:0] value;
+        for (int j = 0; j < 4; j++)
+            value[8 * j +: 8] = 8'((first_line + 4 * word + j) % 48);
         return value;
     endfunction
 
