@@ -175,6 +175,7 @@ module udb_chip_tb;
     bit checks_armed = 0;
     bit extest_active = 0;
     int spi_gap_ns = 60;
+    bit clock_running = 1;
     longint spi_edge_cycle = 0;
     bit spi_sample_floating = 0;
     longint spi_address_cycle = 0;
@@ -212,7 +213,7 @@ module udb_chip_tb;
             spi_half_ns = period_ns * 5.34 / 2.0;
         forever begin
             #(period_ns / 2.0);
-            clk = ~clk;
+            clk = clock_running ? ~clk : 1'b0;
         end
     end
 
@@ -1882,6 +1883,25 @@ module udb_chip_tb;
 
     // Resets alone, together, in traffic and across the SPI word crossing
 
+    // Run block 0 on all-ones words, so every decoded field holds 1 at the reset
+    task automatic run_all_ones();
+        bit [31:0] words [$];
+        for (int w = 0; w < 35; w++)
+            words.push_back(32'hFFFF_FFFF);
+        spi_write(block_address(0, 0), words);
+        spi_write_word(ADDRESS_RUN, 32'h1);
+    endtask
+
+    // Check that the first running cycle executes the cleared instruction register
+    task automatic check_first_running_cycle(input string when);
+        spi_write_word(block_address(0, WORD_DYN), 32'h0000_0222);
+        spi_write_word(block_address(0, WORD_DREG), 32'h5533_11AA);
+        spi_write_word(ADDRESS_RUN, 32'h1);
+        spi_write_word(ADDRESS_RUN, 32'h0);
+        expect_word({"DREG after A0 or D1 from the first running cycle", when}, block_address(0, WORD_DREG), 32'h5533_11FF);
+        spi_write_word(block_address(0, WORD_DYN), 32'h0);
+    endtask
+
     task automatic test_resets();
         bit [31:0] value;
         bit [31:0] words [$];
@@ -1892,12 +1912,7 @@ module udb_chip_tb;
         $display("[resets] rst_n alone at 20 ns");
         spi_write_word(ADDRESS_SCRATCH, 32'h0000_FFFF);
 
-        // Run block 0 on all-ones words, so every decoded field holds 1 at the reset
-        words.delete();
-        for (int w = 0; w < 35; w++)
-            words.push_back(32'hFFFF_FFFF);
-        spi_write(block_address(0, 0), words);
-        spi_write_word(ADDRESS_RUN, 32'h1);
+        run_all_ones();
         spi_write_word(block_address(0, WORD_DREG), 32'h1234_5678);
         spi_write_word(ADDRESS_LINE, 32'h1111_1111);
         spi_write_word(ADDRESS_GPIO, 32'h0101_0101);
@@ -1921,14 +1936,8 @@ module udb_chip_tb;
         jtag_shift_dr(9, 128'h155, data_out);
         check_equal("BYPASS kept through rst_n", data_out[8:0], 9'h0AA);
 
-        // Check that the first running cycle executes the cleared instruction register
         $display("[resets] first running cycle after rst_n");
-        spi_write_word(block_address(0, WORD_DYN), 32'h0000_0222);
-        spi_write_word(block_address(0, WORD_DREG), 32'h5533_11AA);
-        spi_write_word(ADDRESS_RUN, 32'h1);
-        spi_write_word(ADDRESS_RUN, 32'h0);
-        expect_word("DREG after A0 or D1 from the first running cycle", block_address(0, WORD_DREG), 32'h5533_11FF);
-        spi_write_word(block_address(0, WORD_DYN), 32'h0);
+        check_first_running_cycle("");
         words.delete();
 
         $display("[resets] jtag_trst_n alone at 20 ns");
@@ -1956,6 +1965,42 @@ module udb_chip_tb;
             end
         join
         expect_word("scratch register after both resets", ADDRESS_SCRATCH, 32'hAA);
+
+        // Every register must clear without a clock edge. A release in function
+        // mode opens every clock gate for the two synchronizer edges, so leave the
+        // reset in test mode, where the gates follow scan_en alone.
+        $display("[resets] rst_n with clk stopped, released in test mode");
+        words.delete();
+        for (int w = 0; w < 16; w++)
+            words.push_back(32'h3F3F_3F3F);
+        spi_write(ADDRESS_GPIO, words);
+        words = '{6{32'hFFFF_FFFF}};
+        spi_write(ADDRESS_LINE, words);
+        run_all_ones();
+        @(negedge clk);
+        clock_running = 0;
+        #(period_ns);
+        pulse_reset(20.0);
+        test_mode_drive = 1'b1;
+        #(period_ns);
+        clock_running = 1;
+        wait_cycles(4);
+        @(negedge clk);
+        test_mode_drive = 1'b0;
+        wait_cycles(4);
+        #(1.0);
+        expect_word("RUN after rst_n with clk stopped", ADDRESS_RUN, 32'h0);
+        spi_read(block_address(0, 0), 36, words);
+        foreach (words[w])
+            check_equal($sformatf("block 0 word %0d after rst_n with clk stopped", w), words[w], 32'h0);
+        spi_read(ADDRESS_GPIO, 16, words);
+        foreach (words[w])
+            check_equal($sformatf("GPIO word %0d after rst_n with clk stopped", w), words[w], 32'h0);
+        spi_read(ADDRESS_LINE, 6, words);
+        foreach (words[w])
+            check_equal($sformatf("line select word %0d after rst_n with clk stopped", w), words[w], 32'h0);
+        check_first_running_cycle(" after rst_n with clk stopped");
+        words.delete();
 
         $display("[resets] rst_n in mid-traffic");
         default_streaming_layout(8);
