@@ -52,18 +52,29 @@ proc clear_soft_blockages {box} {
 
 # Move a box along the core edge until it clears the hard blockages (the
 # keep-out corner): down for a box on the west or east edge, west for one
-# on the north or south edge
+# on the north or south edge. A blockage that stops short of the core edge
+# (a bank halo) only trims the box's inner side.
 proc clear_hard_blockages {box upright} {
+    lassign [box_of [$::chip_block getCoreArea]] core_x0 core_y0 core_x1 core_y1
     foreach blockage [$::chip_block getBlockages] {
         if {[$blockage isSoft]} continue
         set shape [box_of [$blockage getBBox]]
         if {![overlaps $box $shape]} continue
         lassign $box x0 y0 x1 y1
-        if {$upright} {
-            set shift [expr {$y1 - [lindex $shape 1]}]
+        lassign $shape u0 v0 u1 v1
+        if {$upright && $x1 == $core_x1 && $u1 < $x1} {
+            set box [list $u1 $y0 $x1 $y1]
+        } elseif {$upright && $x0 == $core_x0 && $u0 > $x0} {
+            set box [list $x0 $y0 $u0 $y1]
+        } elseif {!$upright && $y1 == $core_y1 && $v1 < $y1} {
+            set box [list $x0 $v1 $x1 $y1]
+        } elseif {!$upright && $y0 == $core_y0 && $v0 > $y0} {
+            set box [list $x0 $y0 $x1 $v0]
+        } elseif {$upright} {
+            set shift [expr {$y1 - $v0}]
             set box [list $x0 [expr {$y0 - $shift}] $x1 [expr {$y1 - $shift}]]
         } else {
-            set shift [expr {$x1 - [lindex $shape 0]}]
+            set shift [expr {$x1 - $u0}]
             set box [list [expr {$x0 - $shift}] $y0 [expr {$x1 - $shift}] $y1]
         }
     }
