@@ -1,4 +1,4 @@
-"""Activ fill of the chip layout"""
+"""Front-end fill of the chip layout"""
 
 import sys
 import time
@@ -12,10 +12,14 @@ started = time.time()
 # shapes, and clearance to the layer's own shapes. The kit's filler script
 # fills the metals; Activ is filled here in squares of the kit's size,
 # outside every cell, because the kit's own Activ fill takes hours on this
-# die.
+# die. Each square is crossed by a GatPoly bar with 0.3 um end caps, which
+# stays 2 um from every cell outline, clear of the cells' GatPoly,
+# contacts, implants and NWell by more than the 1.1 um of GFil.d and
+# GFil.e.
 FILL = [
     ("Activ", (1, 0), (3.4, 3.4), 1.6, 1.1),
 ]
+GATPOLY_BAR = (4.0, 2.4)
 FILL_DATATYPE = 22
 SEAL_ROOM = 75.0
 OUTLINE_ROOM = 1.5
@@ -53,13 +57,18 @@ for name, (layer, datatype), (width, height), gap, clearance in FILL:
     cell = layout.create_cell(f"fill_{name}")
     cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(
         db.Box(um(gap / 2), um(gap / 2), um(gap / 2 + width), um(gap / 2 + height)))
+    bar_length, bar_width = GATPOLY_BAR
+    cell.shapes(layout.layer(5, FILL_DATATYPE)).insert(
+        db.Box(um((width + gap - bar_length) / 2), um((height + gap - bar_width) / 2),
+               um((width + gap + bar_length) / 2), um((height + gap + bar_width) / 2)))
     pitch = db.Box(0, 0, um(width + gap), um(height + gap))
     top.fill_region(room, cell.cell_index(), pitch, die.p1)
 
     # Count what the fill cells, placed as arrays, add
-    added = db.Region(top.begin_shapes_rec(layout.layer(layer, FILL_DATATYPE)))
-    print(f"fill: {name:9s} {added.count():8d} shapes, {added.area() * layout.dbu ** 2 / 1e6:.3f} mm2, "
-          f"{time.time() - started:.0f} s")
+    for fill_layer in (layer, 5):
+        added = db.Region(top.begin_shapes_rec(layout.layer(fill_layer, FILL_DATATYPE)))
+        print(f"fill: {fill_layer:3d}/{FILL_DATATYPE} {added.count():8d} shapes, "
+              f"{added.area() * layout.dbu ** 2 / 1e6:.3f} mm2, {time.time() - started:.0f} s")
 
 layout.write(target)
 print(f"fill: wrote {target}")
