@@ -78,7 +78,8 @@ eco-chip:
 	$(call layout_timing,udb_chip,flow/chip,6_final,fast,$(CHIP_SDC),$(CHIP_FINAL))
 
 # Layout for sign-off: the kit's seal ring on the die edge, the kit's metal
-# fill, an own Activ fill, and the kit's density rules
+# fill, an own front-end fill and metal fill of the gaps that the kit's
+# leaves over the blocks and banks, and the kit's density rules
 CHIP_LAYOUT = $(BUILD)/udb_chip/final
 CHIP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CHIP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -90,7 +91,7 @@ gds-chip:
 		-rd width=$$side -rd height=$$side -rd input=$(CHIP_FINAL)/6_final.gds -rd output=$(abspath $(CHIP_LAYOUT))/udb_chip_sealed.gds
 	$(CHIP_KLAYOUT) klayout -n sg13g2 -zz -r $(CHIP_KIT_SCRIPTS)/scripts/filler.py \
 		-rd output_file=$(abspath $(CHIP_LAYOUT))/udb_chip_metal_fill.gds -rd no_activ $(abspath $(CHIP_LAYOUT))/udb_chip_sealed.gds
-	python3 flow/chip/fill.py $(CHIP_LAYOUT)/udb_chip_metal_fill.gds $(CHIP_LAYOUT)/udb_chip.gds
+	python3 flow/chip/fill.py $(CHIP_LAYOUT)/udb_chip_metal_fill.gds $(CHIP_LAYOUT)/udb_chip.gds $(NUM_CORES)
 	rm -rf $(CHIP_LAYOUT)/density
 	cd $(CHIP_KIT_SCRIPTS)/drc && $(CHIP_KLAYOUT) python3 run_drc.py --path=$(abspath $(CHIP_LAYOUT))/udb_chip.gds \
 		--topcell=udb_chip --density_only --density_thr=$(NUM_CORES) --run_dir=$(abspath $(CHIP_LAYOUT))/density \
