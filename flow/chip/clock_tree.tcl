@@ -70,9 +70,9 @@ foreach inst [$::tree_block getInsts] {
 # Put each block's root gate and its enable registers on one branch
 # The gate is clocked early by the block's own insertion delay, and its
 # enable registers must see the same edge as the gate. They hang on the
-# gate's clock net behind a delay cell, which keeps them within the skew
-# that sign-off allows for registers on port paths in shift, where every
-# register is one.
+# gate's clock net behind a buffer and a delay cell, which keep them within
+# the skew that sign-off allows for registers on port paths in shift, where
+# every register is one.
 foreach inst [$::tree_block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {![regexp {^u_clock_reset\.g_block\[(\d+)\]\.u_root_gate\.u_cell$} $name -> index]} continue
@@ -87,22 +87,31 @@ foreach inst [$::tree_block getInsts] {
             lappend registers [$other findITerm CLK]
         }
     }
-    # Sharpen the delay cell's slow edge with a buffer, since sign-off holds
-    # every clock pin to 150 ps of slew at the typical corner
-    set delay [odb::dbInst_create $::tree_block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] root_gate_enable_clock_$index]
-    set middle [odb::dbNet_create $::tree_block root_gate_enable_delayed_$index]
+    if {![llength $registers]} continue
+    # Drive the wire to the registers with a buffer beside the gate and put
+    # the delay cell beside the registers, since sign-off holds every clock
+    # pin to 150 ps of slew at the typical corner. Behind the delay cell at
+    # the gate, a buffer had to drive up to 600 um to the registers (223 ps).
+    set buffer [odb::dbInst_create $::tree_block [[ord::get_db] findMaster sg13g2_buf_4] root_gate_enable_buffer_$index]
+    set middle [odb::dbNet_create $::tree_block root_gate_enable_buffered_$index]
     $middle setSigType CLOCK
-    set sharpen [odb::dbInst_create $::tree_block [[ord::get_db] findMaster sg13g2_buf_2] root_gate_enable_buffer_$index]
+    set delay [odb::dbInst_create $::tree_block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] root_gate_enable_clock_$index]
     set branch [odb::dbNet_create $::tree_block root_gate_enable_branch_$index]
     $branch setSigType CLOCK
-    [$delay findITerm A] connect $tap_net
-    [$delay findITerm X] connect $middle
-    [$sharpen findITerm A] connect $middle
-    [$sharpen findITerm X] connect $branch
-    foreach cell [list $delay $sharpen] {
-        $cell setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
-        $cell setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm X] connect $middle
+    [$delay findITerm A] connect $middle
+    [$delay findITerm X] connect $branch
+    $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    set x 0
+    set y 0
+    foreach iterm $registers {
+        set x [expr {$x + [[[$iterm getInst] getBBox] xMin] / [llength $registers]}]
+        set y [expr {$y + [[[$iterm getInst] getBBox] yMin] / [llength $registers]}]
     }
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
     foreach iterm $registers {
         $iterm disconnect
         $iterm connect $branch
