@@ -118,6 +118,8 @@ foreach inst [$::tree_block getInsts] {
     }
     puts "clock_tree: root gate $index on [$gate_net getName], its [llength $registers] enable registers behind [$delay getName] on [$tap_net getName]"
 }
+
+source $::env(CHIP_FLOW)/sck_tree.tcl
 detailed_placement
 estimate_parasitics -placement
 
