@@ -9,35 +9,81 @@ set ::clock_tree_built 1
 read_sdc $::env(CHIP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_eco_in.spef
-}
+
+# Time on the extracted wires
+source $::env(CHIP_FLOW)/eco_nets.tcl
+read_spef_without_ports $::env(RESULTS_DIR)/5_eco_in.spef $::env(RESULTS_DIR)/5_eco_ports_bare.spef
 puts "eco_shift: before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Note each instance's master and place before the repair
-source $::env(CHIP_FLOW)/eco_nets.tcl
 set chip_block [ord::get_db_block]
 set places [eco_snapshot $chip_block]
 
-# Pad the shift paths in place
-# The nets behind the signal input pads stay untouched: the tester's
-# inputs come 0 ns after clk at its pin, and delay enough for hold there
-# would break the 1.5 ns bound from a GPIO pin to its synchronizer and the
-# other pin budgets in function. Those hold misses are left to the report.
+# Signal input pads, with the nets behind them
+# scan_en and test_mode drive the scan enables and test muxes, which the
+# repair may buffer.
+set pad_ports {}
 set pad_nets {}
 foreach inst [$chip_block getInsts] {
     if {[[$inst getMaster] getName] ni {sg13g2_IOPadIn sg13g2_IOPadInOut16mA}} continue
     if {[string match *u_pad_scan_en* [$inst getName]] || [string match *u_pad_test_mode* [$inst getName]]} continue
+    lappend pad_ports [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName]
     lappend pad_nets [[$inst findITerm p2c] getNet]
 }
-foreach net $pad_nets {
-    $net setDoNotTouch 1
-}
+
+# Pad the pins that sample a pad in shift
+# The tester's inputs come 0 ns after clk at its pin and meet the whole
+# clock latency. Delay cells go in front of each sampling pin that misses,
+# beside it, until hold is met at both corners with the flow's margin. The
+# synchronizer first stages stay as they are, because delay there would
+# break the 1.5 ns bound from a GPIO pin in function, and so do the chain
+# heads' scan inputs (SCD), which that bound covers as well. Both are left
+# to the report. A boundary-scan capture has a bound of 7.5 ns from its pin
+# and gets at most six cells.
 remove_fillers
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set margin $::env(HOLD_SLACK_MARGIN)
+set microns [expr {double([$chip_block getDbUnitsPerMicron])}]
+set delay_cell sg13g2_dlygate4sd3_1
+set loads {}
+foreach end [sta::find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port] || [get_full_name [get_property $end startpoint]] ni $pad_ports} continue
+    set name [get_full_name $pin]
+    if {[string match *first_stage* $name] || [get_property $pin lib_pin_name] eq "SCD"} {
+        puts [format "eco_shift: leaving %s from %s at %.3f ns" $name [get_full_name [get_property $end startpoint]] [get_property $end slack]]
+        continue
+    }
+    lappend loads $pin
+}
+set padded 0
+foreach pin $loads {
+    set name [get_full_name $pin]
+    set before [get_property $pin slack_min]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set count 0
+    while {[get_property $pin slack_min] < $margin && $count < 6} {
+        incr count
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name shift_hold_delay -net_name shift_hold \
+            -location [lmap coordinate [$inst getLocation] { expr {$coordinate / $microns} }]
+        incr padded
+    }
+    puts [format "eco_shift: %s from %.3f to %.3f ns behind %d delay cells" $name $before [get_property $pin slack_min] $count]
+}
+puts "eco_shift: [llength $loads] pins padded with $padded delay cells"
+
+# Repair the rest in place, the nets behind the signal input pads aside
+# A net that was under dont_touch before keeps it.
+set held {}
 foreach net $pad_nets {
+    if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+repair_timing -hold -hold_margin $margin
+foreach net $held {
     $net setDoNotTouch 0
 }
 detailed_placement
