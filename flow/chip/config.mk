@@ -93,9 +93,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/antenna_cells.tcl
 # Repair
 # The banks' inputs need about 0.9 ns of hold at the slow corner. Sign-off's
 # extraction put the engine's configuration paths 0.3 ns later than the
-# flow's, so setup is repaired with 0.2 ns in hand.
+# flow's, so setup is repaired with 0.2 ns in hand. Into the banks it put
+# them up to 0.65 ns later, so the ECO repairs the bank inputs with 0.6 ns
+# more.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
+export CHIP_BANK_SETUP_MARGIN = 0.6
 export TNS_END_PERCENT = 100
 
 # Fill

@@ -9,10 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CHIP_SDC)
 set_propagated_clock [all_clocks]
 
-# Scan_en is held at 0 by case analysis, under which sign-off drops the
-# shift input checks of the scan flops; this session's timer keeps them, so
-# they are switched off here to the same end
-set_disable_timing -from CLK -to SCD [get_lib_cells {*/sg13g2_sdfrbpq_1 */sg13g2_sdfrbpq_2}]
+# The scan inputs keep their checks, although scan_en is held at 0 by case
+# analysis: sign-off times them too, and a chain head fed from a GPIO pad
+# falls under the 1.5 ns bound from that pin.
 
 proc report_mode {title} {
     puts "eco: $title"
@@ -22,20 +21,42 @@ proc report_mode {title} {
 }
 
 # Time on the extracted wires
-foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_eco_in.spef
-}
+source $::env(CHIP_FLOW)/eco_nets.tcl
+read_spef_without_ports $::env(RESULTS_DIR)/5_eco_in.spef $::env(RESULTS_DIR)/5_eco_ports_bare.spef
 report_mode "function, before"
 
 # Note each instance's master and place before the repair
-source $::env(CHIP_FLOW)/eco_nets.tcl
 set places [eco_snapshot $chip_block]
 
 # Repair setup and hold in place
-# Pin swaps are left out, so that no routed cone is rebuilt.
+# Pin swaps are left out, so that no routed cone is rebuilt. The bank
+# inputs are repaired against CHIP_BANK_SETUP_MARGIN more setup uncertainty
+# at the banks' clock pins, because sign-off times the engine's long wires
+# into them later than this session does. That is taken back before the
+# constraints are written.
+set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist" *] -filter "name == A_CLK"]
+set_clock_uncertainty -setup [expr {0.25 + $::env(CHIP_BANK_SETUP_MARGIN)}] $bank_clocks
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_clock_uncertainty -setup $bank_clocks
+
+# Mend drivers over their capacitance limit
+# Repair in place does not look at the limits, and one buffer from the
+# tree stage's repair drove 365 fF against its 300. The port nets are
+# held, since the pads drive the board's load by their tables.
+set held {}
+foreach bterm [$chip_block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+repair_design
+foreach net $held {
+    $net setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 
