@@ -25,13 +25,15 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
+set out $::env(TIMING_OUT)
 if {[info exists ::env(TIMING_SPEF)]} {
-    read_spef $::env(TIMING_SPEF)
+    source [file dirname [info script]]/eco_nets.tcl
+    read_spef_without_ports $::env(TIMING_SPEF) $out.spef
+    file delete $out.spef
 } else {
     estimate_parasitics -placement
 }
 
-set out $::env(TIMING_OUT)
 puts "report_timing: writing $out"
 
 proc section {title} {
