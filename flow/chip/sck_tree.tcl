@@ -127,7 +127,7 @@ puts "sck_tree: [llength $buffers] tree buffers removed between [$sck_pad getNam
 # Put the rest of the sck tree behind one small buffer
 # The mux then sees two small inputs, which is worth about 20 ps on MISO.
 set mux_net [[$sck_mux findITerm X] getNet]
-set tree_feed [::new_cell sg13g2_buf_2 sck_tree_feed]
+set tree_feed [::new_cell sg13g2_buf_1 sck_tree_feed]
 set tree_net [::new_net sck_tree_root CLOCK]
 foreach iterm [$mux_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -185,7 +185,7 @@ set old_driver [::driver_of $old_clock]
 if {$old_driver eq "NULL" || ![string match sg13g2_inv_* [[[$old_driver getInst] getMaster] getName]]} {
     error "sck_tree: [$miso_register getName] is not clocked through an inverter"
 }
-set clock_inverter [::new_cell sg13g2_inv_1 miso_clock_inverter]
+set clock_inverter [::new_cell sg13g2_inv_2 miso_clock_inverter]
 set miso_clock [::new_net miso_clock CLOCK]
 [$clock_inverter findITerm A] connect $mux_net
 [$clock_inverter findITerm Y] connect $miso_clock
@@ -234,11 +234,13 @@ set pad_net_out [::new_net miso_pad_input]
 [$second_stage findITerm Y] connect $pad_net_out
 $pad_input connect $pad_net_out
 
-# Size for the light loads
-# With the cells side by side the mux and the register see under 10 fF,
-# where the smallest drive is the fastest.
+# Size for the loads
+# With the cells side by side the clock mux and the register see under
+# 10 fF, where the smallest drive is the fastest. The boundary-scan mux
+# drives the inv_4 and gains 13 ps as mux2_2.
 ::smallest_drive $sck_mux
 ::smallest_drive $miso_register
+$scan_mux swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
 
 # Place the path in the first row beside the spi_sck pad, towards spi_miso
 # Both pads stand on the south side. Detailed placement then finds legal
