@@ -41,10 +41,12 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_clock_uncertainty -setup $bank_clocks
 
-# Mend drivers over their capacitance limit
+# Mend drivers near their capacitance limit
 # Repair in place does not look at the limits, and one buffer from the
-# tree stage's repair drove 365 fF against its 300. The port nets are
-# held, since the pads drive the board's load by their tables.
+# tree stage's repair drove 365 fF against its 300. A register also came
+# out at 321 fF once its net was routed again, so 15% of each limit is
+# kept in hand. The port nets are held, since the pads drive the board's
+# load by their tables.
 set held {}
 foreach bterm [$chip_block getBTerms] {
     set net [$bterm getNet]
@@ -53,7 +55,7 @@ foreach bterm [$chip_block getBTerms] {
         lappend held $net
     }
 }
-repair_design
+repair_design -cap_margin 15
 foreach net $held {
     $net setDoNotTouch 0
 }
