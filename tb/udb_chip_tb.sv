@@ -1474,6 +1474,96 @@ module udb_chip_tb;
         end
         gpio_drive_enable = 0;
         check_pal_lines();
+        check_output_enables();
+    endtask
+
+    // Put GPIO input g on a free line from low to high; returns -1 when none can carry it
+    function automatic int gpio_line(int g, int low, int high);
+        for (int l = low; l <= high; l++)
+            for (int select = 0; select < 16; select++)
+                if (fabric.line_source(l, select) == 12 * num_blocks + g) begin
+                    fabric.line_select[l] = 4'(select);
+                    return l;
+                end
+        return -1;
+    endfunction
+
+    task automatic check_output_enables();
+        int low_line;
+        int high_line;
+        bit [31:0] words [$];
+        bit [31:0] bench_pins;
+        $display("[gpio_latency] output enable modes 0 and 1 on every pad");
+        chip_reset(20.0);
+
+        // Carry gpio[0] on a line below 16 and gpio[31] on a line from 16 to 31
+        low_line = gpio_line(0, 0, 15);
+        high_line = gpio_line(31, 16, 31);
+        check(low_line >= 0 && high_line >= 0, "no lines for the output enable sweep");
+        if (low_line < 0 || high_line < 0)
+            return;
+        write_lines();
+        bench_pins = 32'h8000_0001;
+        gpio_drive = bench_pins;
+        gpio_drive_enable = bench_pins;
+
+        // Pads 0 to 15 output the line of gpio[31], pads 16 to 31 that of gpio[0]
+        for (int g = 0; g < 32; g++) begin
+            fabric.gpio_out_select[g] = 6'((g < 16) ? high_line : low_line);
+            fabric.gpio_enable_config[g] = 0;
+        end
+        fabric.gpio_input_enable = 8'h81;
+        write_gpio();
+        wait_cycles(8);
+        for (int g = 1; g < 31; g++)
+            check(floating(g), $sformatf("gpio[%0d] driven with every enable in mode 0", g));
+
+        // Enable one pad at a time, so that nothing else in its group changes
+        for (int g = 0; g < 32; g++) begin
+            if (bench_pins[g]) begin
+                gpio_drive_enable[g] = 1'b0;
+                wait_cycles(4);
+            end
+            spi_write_word(ADDRESS_GPIO + 16'(8 + g / 4), 32'h10 << (8 * (g % 4)));
+            wait_cycles(8);
+            check(gpio[g] === 1'b1, $sformatf("gpio[%0d] not driven in enable mode 1", g));
+            for (int h = 0; h < 32; h++)
+                if (h != g && !gpio_drive_enable[h])
+                    check(floating(h), $sformatf("gpio[%0d] driven while only gpio[%0d] is enabled", h, g));
+            spi_write_word(ADDRESS_GPIO + 16'(8 + g / 4), 32'h0);
+            wait_cycles(8);
+            check(floating(g), $sformatf("gpio[%0d] still driven after its enable returned to mode 0", g));
+            gpio_drive_enable = bench_pins;
+        end
+
+        // Enable pads 1 to 15 from the line of gpio[0] and pads 16 to 30 from that of gpio[31]
+        $display("[gpio_latency] output enable modes 2 and 3 on gpio[30:1]");
+        words.delete();
+        for (int w = 0; w < 8; w++) begin
+            bit [31:0] value;
+            value = 0;
+            for (int j = 0; j < 4; j++) begin
+                int g;
+                g = 4 * w + j;
+                if (g >= 1 && g < 16)
+                    fabric.gpio_enable_config[g] = 6'h20 | 6'(low_line);
+                else if (g >= 16 && g < 31)
+                    fabric.gpio_enable_config[g] = 6'h30 | 6'(high_line - 16);
+                value[8 * j +: 6] = fabric.gpio_enable_config[g];
+            end
+            words.push_back(value);
+        end
+        spi_write(ADDRESS_GPIO + 16'h8, words);
+        for (int phase = 0; phase < 3; phase++) begin
+            gpio_drive = {phase != 2, 30'h0, phase != 0};
+            wait_cycles(6);
+            for (int g = 1; g < 31; g++)
+                if (phase == 1)
+                    check(gpio[g] === 1'b1, $sformatf("gpio[%0d] not driven while its enable line is 1", g));
+                else if ((g < 16) == (phase == 0))
+                    check(floating(g), $sformatf("gpio[%0d] driven while its enable line is 0", g));
+        end
+        gpio_drive_enable = 0;
     endtask
 
     // SPI register port
