@@ -1644,6 +1644,19 @@ module udb_chip_tb;
         for (int b = 1; b < num_blocks; b++)
             expect_word($sformatf("broadcast DYN7 in block %0d", b), block_address(b, 7), expected[7]);
         expect_word("broadcast range", ADDRESS_ALL_BLOCKS, 32'h0);
+
+        // Read every word of every block after one broadcast burst
+        $display("[spi] configuration words of every block");
+        words.delete();
+        for (int w = 0; w < 35; w++)
+            words.push_back(random_word() & udb_block_model::word_mask(w));
+        spi_write(ADDRESS_ALL_BLOCKS, words);
+        expected = words;
+        for (int b = 0; b < num_blocks; b++) begin
+            spi_read(block_address(b, 0), 35, words);
+            foreach (words[w])
+                check_equal($sformatf("block %0d word %0d after a broadcast", b, w), words[w] & udb_block_model::word_mask(w), expected[w]);
+        end
     endtask
 
     task automatic check_unlisted();
