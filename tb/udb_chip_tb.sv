@@ -2494,6 +2494,7 @@ module udb_chip_tb;
         bit [31:0] value;
         int flag_total;
         int count;
+        int last;
         chip_reset(20.0);
         $display("[circular] lengths 8 and 9 from bank 0");
         default_streaming_layout(8);
@@ -2537,21 +2538,23 @@ module udb_chip_tb;
         expect_word("STREAM_STATUS after STREAM_STOP", stream_address(4, STREAM_STATUS), 32'h08);
         expect_word("STREAM_STATUS after STREAM_STOP", stream_address(6, STREAM_STATUS), 32'h08);
 
+        // Stream the last block alone, as the last requester of every arbiter
+        last = num_blocks - 1;
         default_streaming_layout(16);
-        configure_streaming_block(0);
-        spi_write_word(ADDRESS_RUN, 32'h1);
-        spi_write_word(ADDRESS_STREAM_START, 32'h3);
+        configure_streaming_block(last);
+        spi_write_word(ADDRESS_RUN, 32'h1 << last);
+        spi_write_word(ADDRESS_STREAM_START, 32'h3 << (2 * last));
         wait_cycles(800);
-        spi_read_word(stream_address(1, STREAM_COUNT), value);
+        spi_read_word(stream_address(2 * last + 1, STREAM_COUNT), value);
         count = value[15:0];
         check(count > 150, $sformatf("capture count %0d before the restart", count));
-        spi_write_word(ADDRESS_STREAM_START, 32'h2);
-        spi_read_word(stream_address(1, STREAM_COUNT), value);
+        spi_write_word(ADDRESS_STREAM_START, 32'h2 << (2 * last));
+        spi_read_word(stream_address(2 * last + 1, STREAM_COUNT), value);
         check(value[15:0] < 80, $sformatf("capture count %0d after a restart, before %0d", value[15:0], count));
-        spi_write_word(ADDRESS_STREAM_STOP, 32'h3);
-        spi_read_word(stream_address(0, STREAM_STATUS), value);
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h3 << (2 * last));
+        spi_read_word(stream_address(2 * last, STREAM_STATUS), value);
         check(!value[0], $sformatf("pattern stream active after STREAM_STOP (0x%02h)", value));
-        wait_quiescent(32'h3, "after STREAM_STOP");
+        wait_quiescent(32'h3 << (2 * last), "after STREAM_STOP");
         spi_write_word(ADDRESS_RUN, 32'h0);
     endtask
 
