@@ -1131,12 +1131,13 @@ module udb_chip_tb;
     endtask
 
     // Run every block once on the DYN word that kind selects and compare with the model
-    task automatic chain_run(input int kind [16], input bit [31:0] dcfg_of [16], input bit [31:0] operands [16], input string layout);
+    task automatic chain_run(input int kind [16], input bit [31:0] dcfg_of [16], input bit [31:0] operands [16], input string layout,
+                             input bit [31:0] status_selects = 32'h0054_3200);
         bit [31:0] words [$];
         for (int b = 0; b < num_blocks; b++) begin
             words.delete();
             words.push_back({5'h0, 3'd2, 1'b0, 3'd1, 1'b0, 3'd0, 8'h00, 5'h0, 3'(kind[b])});
-            words.push_back(dcfg_of[b] | 32'h0054_3200);
+            words.push_back(dcfg_of[b] | status_selects);
             words.push_back(operands[b]);
             block_write_burst(b, WORD_MCFG, words);
         end
@@ -1176,6 +1177,27 @@ module udb_chip_tb;
             end
         end
         chain_mixed();
+        chain_compare();
+    endtask
+
+    // Hold every register and compare equal bytes of all ones or all zeros, where
+    // each bit of A and D alone decides the less-than flags
+    task automatic chain_compare();
+        bit [31:0] words [$];
+        int kind [16];
+        bit [31:0] dcfg_of [16];
+        bit [31:0] operands [16];
+        words.push_back({16'h0, INSTRUCTION_HOLD});
+        broadcast_burst(WORD_DYN, words);
+        for (int pass = 0; pass < 2; pass++) begin
+            $display("[chain] compare flags on equal bytes, pass %0d", pass);
+            for (int b = 0; b < num_blocks; b++) begin
+                kind[b] = 0;
+                dcfg_of[b] = (pass == 1 && b > 0) ? 32'h8 : 32'h0;
+                operands[b] = ((b + pass) % 2 == 1) ? 32'hFFFF_FFFF : 32'h0;
+            end
+            chain_run(kind, dcfg_of, operands, "equal bytes", 32'h0032_1000);
+        end
     endtask
 
     // Blocks 1 to 3 take a carry and a shift bit of 1 from below, with and without their own chains
