@@ -1131,12 +1131,13 @@ module udb_chip_tb;
     endtask
 
     // Run every block once on the DYN word that kind selects and compare with the model
-    task automatic chain_run(input int kind [16], input bit [31:0] dcfg_of [16], input bit [31:0] operands [16], input string layout);
+    task automatic chain_run(input int kind [16], input bit [31:0] dcfg_of [16], input bit [31:0] operands [16], input string layout,
+                             input bit [31:0] status_selects = 32'h0054_3200);
         bit [31:0] words [$];
         for (int b = 0; b < num_blocks; b++) begin
             words.delete();
             words.push_back({5'h0, 3'd2, 1'b0, 3'd1, 1'b0, 3'd0, 8'h00, 5'h0, 3'(kind[b])});
-            words.push_back(dcfg_of[b] | 32'h0054_3200);
+            words.push_back(dcfg_of[b] | status_selects);
             words.push_back(operands[b]);
             block_write_burst(b, WORD_MCFG, words);
         end
@@ -1176,6 +1177,27 @@ module udb_chip_tb;
             end
         end
         chain_mixed();
+        chain_compare();
+    endtask
+
+    // Hold every register and compare equal bytes of all ones or all zeros, where
+    // each bit of A and D alone decides the less-than flags
+    task automatic chain_compare();
+        bit [31:0] words [$];
+        int kind [16];
+        bit [31:0] dcfg_of [16];
+        bit [31:0] operands [16];
+        words.push_back({16'h0, INSTRUCTION_HOLD});
+        broadcast_burst(WORD_DYN, words);
+        for (int pass = 0; pass < 2; pass++) begin
+            $display("[chain] compare flags on equal bytes, pass %0d", pass);
+            for (int b = 0; b < num_blocks; b++) begin
+                kind[b] = 0;
+                dcfg_of[b] = (pass == 1 && b > 0) ? 32'h8 : 32'h0;
+                operands[b] = ((b + pass) % 2 == 1) ? 32'hFFFF_FFFF : 32'h0;
+            end
+            chain_run(kind, dcfg_of, operands, "equal bytes", 32'h0032_1000);
+        end
     endtask
 
     // Blocks 1 to 3 take a carry and a shift bit of 1 from below, with and without their own chains
@@ -1474,6 +1496,96 @@ module udb_chip_tb;
         end
         gpio_drive_enable = 0;
         check_pal_lines();
+        check_output_enables();
+    endtask
+
+    // Put GPIO input g on a free line from low to high; returns -1 when none can carry it
+    function automatic int gpio_line(int g, int low, int high);
+        for (int l = low; l <= high; l++)
+            for (int select = 0; select < 16; select++)
+                if (fabric.line_source(l, select) == 12 * num_blocks + g) begin
+                    fabric.line_select[l] = 4'(select);
+                    return l;
+                end
+        return -1;
+    endfunction
+
+    task automatic check_output_enables();
+        int low_line;
+        int high_line;
+        bit [31:0] words [$];
+        bit [31:0] bench_pins;
+        $display("[gpio_latency] output enable modes 0 and 1 on every pad");
+        chip_reset(20.0);
+
+        // Carry gpio[0] on a line below 16 and gpio[31] on a line from 16 to 31
+        low_line = gpio_line(0, 0, 15);
+        high_line = gpio_line(31, 16, 31);
+        check(low_line >= 0 && high_line >= 0, "no lines for the output enable sweep");
+        if (low_line < 0 || high_line < 0)
+            return;
+        write_lines();
+        bench_pins = 32'h8000_0001;
+        gpio_drive = bench_pins;
+        gpio_drive_enable = bench_pins;
+
+        // Pads 0 to 15 output the line of gpio[31], pads 16 to 31 that of gpio[0]
+        for (int g = 0; g < 32; g++) begin
+            fabric.gpio_out_select[g] = 6'((g < 16) ? high_line : low_line);
+            fabric.gpio_enable_config[g] = 0;
+        end
+        fabric.gpio_input_enable = 8'h81;
+        write_gpio();
+        wait_cycles(8);
+        for (int g = 1; g < 31; g++)
+            check(floating(g), $sformatf("gpio[%0d] driven with every enable in mode 0", g));
+
+        // Enable one pad at a time, so that nothing else in its group changes
+        for (int g = 0; g < 32; g++) begin
+            if (bench_pins[g]) begin
+                gpio_drive_enable[g] = 1'b0;
+                wait_cycles(4);
+            end
+            spi_write_word(ADDRESS_GPIO + 16'(8 + g / 4), 32'h10 << (8 * (g % 4)));
+            wait_cycles(8);
+            check(gpio[g] === 1'b1, $sformatf("gpio[%0d] not driven in enable mode 1", g));
+            for (int h = 0; h < 32; h++)
+                if (h != g && !gpio_drive_enable[h])
+                    check(floating(h), $sformatf("gpio[%0d] driven while only gpio[%0d] is enabled", h, g));
+            spi_write_word(ADDRESS_GPIO + 16'(8 + g / 4), 32'h0);
+            wait_cycles(8);
+            check(floating(g), $sformatf("gpio[%0d] still driven after its enable returned to mode 0", g));
+            gpio_drive_enable = bench_pins;
+        end
+
+        // Enable pads 1 to 15 from the line of gpio[0] and pads 16 to 30 from that of gpio[31]
+        $display("[gpio_latency] output enable modes 2 and 3 on gpio[30:1]");
+        words.delete();
+        for (int w = 0; w < 8; w++) begin
+            bit [31:0] value;
+            value = 0;
+            for (int j = 0; j < 4; j++) begin
+                int g;
+                g = 4 * w + j;
+                if (g >= 1 && g < 16)
+                    fabric.gpio_enable_config[g] = 6'h20 | 6'(low_line);
+                else if (g >= 16 && g < 31)
+                    fabric.gpio_enable_config[g] = 6'h30 | 6'(high_line - 16);
+                value[8 * j +: 6] = fabric.gpio_enable_config[g];
+            end
+            words.push_back(value);
+        end
+        spi_write(ADDRESS_GPIO + 16'h8, words);
+        for (int phase = 0; phase < 3; phase++) begin
+            gpio_drive = {phase != 2, 30'h0, phase != 0};
+            wait_cycles(6);
+            for (int g = 1; g < 31; g++)
+                if (phase == 1)
+                    check(gpio[g] === 1'b1, $sformatf("gpio[%0d] not driven while its enable line is 1", g));
+                else if ((g < 16) == (phase == 0))
+                    check(floating(g), $sformatf("gpio[%0d] driven while its enable line is 0", g));
+        end
+        gpio_drive_enable = 0;
     endtask
 
     // SPI register port
@@ -1554,6 +1666,19 @@ module udb_chip_tb;
         for (int b = 1; b < num_blocks; b++)
             expect_word($sformatf("broadcast DYN7 in block %0d", b), block_address(b, 7), expected[7]);
         expect_word("broadcast range", ADDRESS_ALL_BLOCKS, 32'h0);
+
+        // Read every word of every block after one broadcast burst
+        $display("[spi] configuration words of every block");
+        words.delete();
+        for (int w = 0; w < 35; w++)
+            words.push_back(random_word() & udb_block_model::word_mask(w));
+        spi_write(ADDRESS_ALL_BLOCKS, words);
+        expected = words;
+        for (int b = 0; b < num_blocks; b++) begin
+            spi_read(block_address(b, 0), 35, words);
+            foreach (words[w])
+                check_equal($sformatf("block %0d word %0d after a broadcast", b, w), words[w] & udb_block_model::word_mask(w), expected[w]);
+        end
     endtask
 
     task automatic check_unlisted();
@@ -2391,6 +2516,7 @@ module udb_chip_tb;
         bit [31:0] value;
         int flag_total;
         int count;
+        int last;
         chip_reset(20.0);
         $display("[circular] lengths 8 and 9 from bank 0");
         default_streaming_layout(8);
@@ -2434,21 +2560,23 @@ module udb_chip_tb;
         expect_word("STREAM_STATUS after STREAM_STOP", stream_address(4, STREAM_STATUS), 32'h08);
         expect_word("STREAM_STATUS after STREAM_STOP", stream_address(6, STREAM_STATUS), 32'h08);
 
+        // Stream the last block alone, as the last requester of every arbiter
+        last = num_blocks - 1;
         default_streaming_layout(16);
-        configure_streaming_block(0);
-        spi_write_word(ADDRESS_RUN, 32'h1);
-        spi_write_word(ADDRESS_STREAM_START, 32'h3);
+        configure_streaming_block(last);
+        spi_write_word(ADDRESS_RUN, 32'h1 << last);
+        spi_write_word(ADDRESS_STREAM_START, 32'h3 << (2 * last));
         wait_cycles(800);
-        spi_read_word(stream_address(1, STREAM_COUNT), value);
+        spi_read_word(stream_address(2 * last + 1, STREAM_COUNT), value);
         count = value[15:0];
         check(count > 150, $sformatf("capture count %0d before the restart", count));
-        spi_write_word(ADDRESS_STREAM_START, 32'h2);
-        spi_read_word(stream_address(1, STREAM_COUNT), value);
+        spi_write_word(ADDRESS_STREAM_START, 32'h2 << (2 * last));
+        spi_read_word(stream_address(2 * last + 1, STREAM_COUNT), value);
         check(value[15:0] < 80, $sformatf("capture count %0d after a restart, before %0d", value[15:0], count));
-        spi_write_word(ADDRESS_STREAM_STOP, 32'h3);
-        spi_read_word(stream_address(0, STREAM_STATUS), value);
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h3 << (2 * last));
+        spi_read_word(stream_address(2 * last, STREAM_STATUS), value);
         check(!value[0], $sformatf("pattern stream active after STREAM_STOP (0x%02h)", value));
-        wait_quiescent(32'h3, "after STREAM_STOP");
+        wait_quiescent(32'h3 << (2 * last), "after STREAM_STOP");
         spi_write_word(ADDRESS_RUN, 32'h0);
     endtask
 
