@@ -14,17 +14,25 @@ proc ::is_repeater {inst} {
     regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]
 }
 
-# Collect the buffers below a net and the pins that they feed
-proc ::tree_below {net buffers_name sinks_name} {
+# Collect the buffers and inverters below a net and the pins that they
+# feed, with the number of inversions in front of each pin
+proc ::tree_below {net buffers_name sinks_name {inversions 0}} {
     upvar $buffers_name buffers $sinks_name sinks
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
             lappend buffers $inst
-            ::tree_below [[$inst findITerm X] getNet] buffers sinks
+            ::tree_below [[$inst findITerm X] getNet] buffers sinks $inversions
+        } elseif {[string match sg13g2_inv_* $master]} {
+            lappend buffers $inst
+            ::tree_below [[$inst findITerm Y] getNet] buffers sinks [expr {$inversions + 1}]
         } else {
             lappend sinks $iterm
+            if {$inversions % 2} {
+                error "sck_tree: [$inst getName]/[[$iterm getMTerm] getName] sees spi_sck inverted"
+            }
         }
     }
 }
@@ -98,14 +106,15 @@ foreach iterm $sinks {
     }
 }
 if {$mux_input eq "NULL"} {
-    error "sck_tree: no clock mux on the spi_sck pad"
+    error "sck_tree: no clock mux on the spi_sck pad, whose tree feeds [lmap iterm $sinks { [[$iterm getInst] getMaster] getName }]"
 }
 set sck_mux [$mux_input getInst]
 foreach iterm $sinks {
     $iterm disconnect
 }
 foreach buffer $buffers {
-    set net [[$buffer findITerm X] getNet]
+    set output [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]
+    set net [[$buffer findITerm $output] getNet]
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
 }
@@ -179,16 +188,33 @@ if {$miso_register eq "NULL"} {
 }
 puts "sck_tree: MISO register [$miso_register getName], boundary-scan mux [$scan_mux getName], [llength $repeaters] repeaters to the pad"
 
-# Clock the register from the mux through one inverter of its own
+# Clock the register through a select of its own
+# The register takes the falling edge, so its clock is the inverse of the
+# mux output. One a22oi gives that inverse of the same selection in one
+# stage, where the mux and an inverter took two: A1 and A2 pass spi_sck
+# while the select is low, B1 and B2 the test clock while it is high.
 set old_clock [[$miso_register findITerm CLK] getNet]
 set old_driver [::driver_of $old_clock]
 if {$old_driver eq "NULL" || ![string match sg13g2_inv_* [[[$old_driver getInst] getMaster] getName]]} {
     error "sck_tree: [$miso_register getName] is not clocked through an inverter"
 }
-set clock_inverter [::new_cell sg13g2_inv_2 miso_clock_inverter]
+set test_input [expr {[$mux_input getMTerm] eq [[$sck_mux getMaster] findMTerm A0] ? "A1" : "A0"}]
+if {$test_input ne "A1"} {
+    error "sck_tree: spi_sck is not on A0 of [$sck_mux getName]"
+}
+set select_net [[$sck_mux findITerm S] getNet]
+set test_clock_net [[$sck_mux findITerm A1] getNet]
+set select_inverter [::new_cell sg13g2_inv_1 miso_clock_select_inverter]
+set select_low [::new_net miso_clock_select_low]
+[$select_inverter findITerm A] connect $select_net
+[$select_inverter findITerm Y] connect $select_low
+set clock_select [::new_cell sg13g2_a22oi_1 miso_clock_select]
 set miso_clock [::new_net miso_clock CLOCK]
-[$clock_inverter findITerm A] connect $mux_net
-[$clock_inverter findITerm Y] connect $miso_clock
+[$clock_select findITerm A1] connect $pad_net
+[$clock_select findITerm A2] connect $select_low
+[$clock_select findITerm B1] connect $test_clock_net
+[$clock_select findITerm B2] connect $select_net
+[$clock_select findITerm Y] connect $miso_clock
 [$miso_register findITerm CLK] disconnect
 [$miso_register findITerm CLK] connect $miso_clock
 ::prune_tree $old_clock
@@ -208,9 +234,10 @@ foreach iterm [$miso_net getITerms] {
 [$fanout_delay findITerm A] connect $miso_net
 [$fanout_delay findITerm X] connect $fanout_net
 
-# Drive the pad through one inverter pair
-# The pair takes the long wire to the pad, which costs the inv_8 far less
-# than it would cost the mux or the register.
+# Drive the pad through a NAND-NAND select
+# The boundary-scan mux and an inverter pair took three stages. Two NAND
+# gates make the same selection, and the second, at drive 2, takes the
+# long wire to the pad.
 foreach repeater $repeaters {
     set net [[$repeater findITerm A] getNet]
     odb::dbInst_destroy $repeater
@@ -224,23 +251,41 @@ $pad_input disconnect
 if {$old_net ne "NULL" && $old_net ne [[$scan_mux findITerm X] getNet] && [llength [$old_net getITerms]] == 0} {
     odb::dbNet_destroy $old_net
 }
-set first_stage [::new_cell sg13g2_inv_4 miso_pad_driver_1]
-set second_stage [::new_cell sg13g2_inv_8 miso_pad_driver_2]
-set between [::new_net miso_pad_driven]
+set core_input [expr {[::driver_of [[$scan_mux findITerm A0] getNet]] ne "NULL" && [[::driver_of [[$scan_mux findITerm A0] getNet]] getInst] eq $miso_register ? "A0" : "A1"}]
+set scan_input [expr {$core_input eq "A0" ? "A1" : "A0"}]
+set core_net [[$scan_mux findITerm $core_input] getNet]
+set scan_net [[$scan_mux findITerm $scan_input] getNet]
+set scan_select [[$scan_mux findITerm S] getNet]
+set old_output [[$scan_mux findITerm X] getNet]
+odb::dbInst_destroy $scan_mux
+if {[llength [$old_output getITerms]] == 0} {
+    odb::dbNet_destroy $old_output
+}
+set scan_select_inverter [::new_cell sg13g2_inv_1 miso_scan_select_inverter]
+set scan_select_low [::new_net miso_scan_select_low]
+[$scan_select_inverter findITerm A] connect $scan_select
+[$scan_select_inverter findITerm Y] connect $scan_select_low
+set core_nand [::new_cell sg13g2_nand2_1 miso_core_nand]
+set scan_nand [::new_cell sg13g2_nand2_1 miso_scan_nand]
+set output_nand [::new_cell sg13g2_nand2_2 miso_output_nand]
+set core_term [::new_net miso_core_term]
+set scan_term [::new_net miso_scan_term]
 set pad_net_out [::new_net miso_pad_input]
-[$first_stage findITerm A] connect [[$scan_mux findITerm X] getNet]
-[$first_stage findITerm Y] connect $between
-[$second_stage findITerm A] connect $between
-[$second_stage findITerm Y] connect $pad_net_out
+[$core_nand findITerm A] connect $core_net
+[$core_nand findITerm B] connect [expr {$core_input eq "A0" ? $scan_select_low : $scan_select}]
+[$core_nand findITerm Y] connect $core_term
+[$scan_nand findITerm A] connect $scan_net
+[$scan_nand findITerm B] connect [expr {$core_input eq "A0" ? $scan_select : $scan_select_low}]
+[$scan_nand findITerm Y] connect $scan_term
+[$output_nand findITerm A] connect $core_term
+[$output_nand findITerm B] connect $scan_term
+[$output_nand findITerm Y] connect $pad_net_out
 $pad_input connect $pad_net_out
 
 # Size for the loads
-# With the cells side by side the clock mux and the register see under
-# 10 fF, where the smallest drive is the fastest. The boundary-scan mux
-# drives the inv_4 and gains 13 ps as mux2_2.
-::smallest_drive $sck_mux
+# With the cells side by side the register sees under 10 fF, where the
+# smallest drive is the fastest.
 ::smallest_drive $miso_register
-$scan_mux swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
 
 # Place the path in the first row beside the spi_sck pad, towards spi_miso
 # Both pads stand on the south side. Detailed placement then finds legal
@@ -251,14 +296,14 @@ lassign [::pin_center [$sck_pad findITerm p2c]] pin_x pin_y
 set target_x [lindex [::pin_center [$miso_pad findITerm c2p]] 0]
 set direction [expr {$target_x > $pin_x ? 1 : -1}]
 set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
-set path [list $sck_mux $clock_inverter $miso_register $scan_mux $first_stage $second_stage]
+set path [list $clock_select $miso_register $core_nand $output_nand]
 ::place_row $path $x [$core yMin] $direction
-::place_row [lsearch -all -inline -not [list $sample $tree_feed $fanout_delay] NULL] $x [expr {[$core yMin] + $row_height}] $direction
+::place_row [lsearch -all -inline -not [list $sck_mux $select_inverter $scan_nand $scan_select_inverter $sample $tree_feed $fanout_delay] NULL] $x [expr {[$core yMin] + $row_height}] $direction
 
 # Keep repair off the path
 foreach cell $path {
     $cell setDoNotTouch 1
 }
-foreach net [list $pad_net $mux_net $miso_clock $miso_net [[$scan_mux findITerm X] getNet] $between $pad_net_out] {
+foreach net [list $pad_net $miso_clock $miso_net $core_term $pad_net_out] {
     $net setDoNotTouch 1
 }
