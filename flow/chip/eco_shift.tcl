@@ -37,9 +37,9 @@ foreach inst [$chip_block getInsts] {
 # The tester's inputs come 0 ns after clk at its pin and meet the whole
 # clock latency. Delay cells go in front of each sampling pin that misses,
 # beside it, until hold is met at both corners with the flow's margin. The
-# synchronizer first stages stay as they are, because delay there would
-# break the 1.5 ns bound from a GPIO pin in function, and are left to the
-# report. A boundary-scan capture and a chain head's scan input have a
+# GPIO synchronizer first stages stay as they are, because delay there
+# would break the 1.5 ns bound from a GPIO pin in function, and are left
+# to the report. A boundary-scan capture and a chain head's scan input have a
 # bound of 7.5 ns from their pin and get at most six cells.
 remove_fillers
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -50,7 +50,7 @@ foreach end [sta::find_timing_paths -path_delay min -from [all_inputs] -group_pa
     set pin [$end pin]
     if {[$pin is_top_level_port] || [get_full_name [get_property $end startpoint]] ni $pad_ports} continue
     set name [get_full_name $pin]
-    if {[string match *first_stage* $name] && [get_property $pin lib_pin_name] eq "D"} {
+    if {[string match u_gpio.g_sync*first_stage* $name] && [get_property $pin lib_pin_name] eq "D"} {
         puts [format "eco_shift: leaving %s from %s at %.3f ns" $name [get_full_name [get_property $end startpoint]] [get_property $end slack]]
         continue
     }
