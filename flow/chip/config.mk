@@ -95,10 +95,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/antenna_cells.tcl
 # extraction put the engine's configuration paths 0.3 ns later than the
 # flow's, so setup is repaired with 0.2 ns in hand. Into the banks it put
 # them up to 0.65 ns later, so the ECO repairs the bank inputs with 0.6 ns
-# more.
+# more, and into the GPIO group gates 0.4 ns later, which get 0.5 ns more.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
 export CHIP_BANK_SETUP_MARGIN = 0.6
+export CHIP_GPIO_SETUP_MARGIN = 0.5
 export TNS_END_PERCENT = 100
 
 # Fill

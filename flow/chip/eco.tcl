@@ -32,20 +32,26 @@ set places [eco_snapshot $chip_block]
 # Pin swaps are left out, so that no routed cone is rebuilt. The bank
 # inputs are repaired against CHIP_BANK_SETUP_MARGIN more setup uncertainty
 # at the banks' clock pins, because sign-off times the engine's long wires
-# into them later than this session does. That is taken back before the
-# constraints are written.
+# into them later than this session does. The channel lines into the GPIO
+# output registers and their group gates get CHIP_GPIO_SETUP_MARGIN for
+# the same reason: sign-off read one of those gates 0.4 ns later than this
+# session. Both are taken back before the constraints are written.
 set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist" *] -filter "name == A_CLK"]
 set_clock_uncertainty -setup [expr {0.25 + $::env(CHIP_BANK_SETUP_MARGIN)}] $bank_clocks
+set gpio_clocks [get_pins -of_objects [get_cells {u_gpio.g_group*.u_group_gate.u_cell u_gpio.g_group*.g_pad*.out_register* u_gpio.g_group*.g_pad*.enable_register*}] -filter "name == CLK"]
+set_clock_uncertainty -setup [expr {0.25 + $::env(CHIP_GPIO_SETUP_MARGIN)}] $gpio_clocks
+puts "eco: [llength $bank_clocks] bank and [llength $gpio_clocks] GPIO clock pins repaired with extra setup margin"
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_clock_uncertainty -setup $bank_clocks
+unset_clock_uncertainty -setup $gpio_clocks
 
-# Mend drivers near their capacitance limit
+# Mend drivers near their capacitance and slew limits
 # Repair in place does not look at the limits, and one buffer from the
 # tree stage's repair drove 365 fF against its 300. A register also came
-# out at 321 fF once its net was routed again, so 15% of each limit is
-# kept in hand. The port nets are held, since the pads drive the board's
+# out at 321 fF once its net was routed again, and a bank's A_MEN at 2%
+# over its slew limit, so 15% of each limit is kept in hand. The port nets are held, since the pads drive the board's
 # load by their tables.
 set held {}
 foreach bterm [$chip_block getBTerms] {
@@ -55,7 +61,7 @@ foreach bterm [$chip_block getBTerms] {
         lappend held $net
     }
 }
-repair_design -cap_margin 15
+repair_design -cap_margin 15 -slew_margin 15
 foreach net $held {
     $net setDoNotTouch 0
 }

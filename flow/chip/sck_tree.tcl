@@ -287,18 +287,23 @@ $pad_input connect $pad_net_out
 # smallest drive is the fastest.
 ::smallest_drive $miso_register
 
-# Place the path in the first row beside the spi_sck pad, towards spi_miso
-# Both pads stand on the south side. Detailed placement then finds legal
-# sites nearby.
+# Place the path in the first row beside the spi_miso pad
+# Both pads stand on the south side. The spi_sck pad's output drives the
+# wire between them, since an input pad's delay hardly grows with its load
+# while the NAND that drives the MISO pad would lose about 0.1 ns on it. The
+# sck mux and the cells off the path stay beside the spi_sck pad. Detailed
+# placement then finds legal sites nearby.
 set core [$::tree_block getCoreArea]
 set row_height [[$sck_mux getMaster] getHeight]
-lassign [::pin_center [$sck_pad findITerm p2c]] pin_x pin_y
-set target_x [lindex [::pin_center [$miso_pad findITerm c2p]] 0]
-set direction [expr {$target_x > $pin_x ? 1 : -1}]
-set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
-set path [list $clock_select $miso_register $core_nand $output_nand]
-::place_row $path $x [$core yMin] $direction
-::place_row [lsearch -all -inline -not [list $sck_mux $select_inverter $scan_nand $scan_select_inverter $sample $tree_feed $fanout_delay] NULL] $x [expr {[$core yMin] + $row_height}] $direction
+lassign [::pin_center [$sck_pad findITerm p2c]] sck_x sck_y
+lassign [::pin_center [$miso_pad findITerm c2p]] miso_x miso_y
+set towards_sck [expr {$sck_x > $miso_x ? 1 : -1}]
+set path [list $output_nand $core_nand $miso_register $clock_select]
+set x [expr {min(max($miso_x, [$core xMin]), [$core xMax])}]
+::place_row $path $x [$core yMin] $towards_sck
+::place_row [list $select_inverter $scan_nand $scan_select_inverter $fanout_delay] $x [expr {[$core yMin] + $row_height}] $towards_sck
+set x [expr {min(max($sck_x, [$core xMin]), [$core xMax])}]
+::place_row [lsearch -all -inline -not [list $sck_mux $sample $tree_feed] NULL] $x [$core yMin] [expr {-$towards_sck}]
 
 # Keep repair off the path
 foreach cell $path {
