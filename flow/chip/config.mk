@@ -100,6 +100,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
 export CHIP_BANK_SETUP_MARGIN = 0.6
 export CHIP_GPIO_SETUP_MARGIN = 0.5
+# Sign-off read two scan shift paths 0.12 ns shorter at the fast corner
+# than the flow, so the shift ECO keeps 0.2 ns of hold in hand, which the
+# 40 ns shift period can spare.
+export CHIP_SHIFT_HOLD_MARGIN = 0.2
 export TNS_END_PERCENT = 100
 
 # Fill

@@ -36,13 +36,13 @@ foreach inst [$chip_block getInsts] {
 # Pad the pins that sample a pad in shift
 # The tester's inputs come 0 ns after clk at its pin and meet the whole
 # clock latency. Delay cells go in front of each sampling pin that misses,
-# beside it, until hold is met at both corners with the flow's margin. The
+# beside it, until hold is met at both corners with CHIP_SHIFT_HOLD_MARGIN. The
 # GPIO synchronizer first stages stay as they are, because delay there
 # would break the 1.5 ns bound from a GPIO pin in function, and are left
 # to the report. A boundary-scan capture and a chain head's scan input have a
 # bound of 7.5 ns from their pin and get at most six cells.
 remove_fillers
-set margin $::env(HOLD_SLACK_MARGIN)
+set margin $::env(CHIP_SHIFT_HOLD_MARGIN)
 set microns [expr {double([$chip_block getDbUnitsPerMicron])}]
 set delay_cell sg13g2_dlygate4sd3_1
 set loads {}
