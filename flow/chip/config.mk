@@ -100,6 +100,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
 export CHIP_BANK_SETUP_MARGIN = 0.6
 export CHIP_GPIO_SETUP_MARGIN = 0.5
+# Sign-off read one channel line into a block 0.22 ns later than the flow,
+# so the ECO repairs setup with 0.35 ns in hand.
+export CHIP_ECO_SETUP_MARGIN = 0.35
 # Sign-off read two scan shift paths 0.12 ns shorter at the fast corner
 # than the flow, so the shift ECO keeps 0.2 ns of hold in hand, which the
 # 40 ns shift period can spare.

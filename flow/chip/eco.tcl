@@ -42,7 +42,7 @@ set gpio_clocks [get_pins -of_objects [get_cells {u_gpio.g_group*.u_group_gate.u
 set_clock_uncertainty -setup [expr {0.25 + $::env(CHIP_GPIO_SETUP_MARGIN)}] $gpio_clocks
 puts "eco: [llength $bank_clocks] bank and [llength $gpio_clocks] GPIO clock pins repaired with extra setup margin"
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(CHIP_ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_clock_uncertainty -setup $bank_clocks
 unset_clock_uncertainty -setup $gpio_clocks
@@ -64,6 +64,17 @@ foreach bterm [$chip_block getBTerms] {
 repair_design -cap_margin 15 -slew_margin 15
 foreach net $held {
     $net setDoNotTouch 0
+}
+
+# Buffer each bank's memory enable at its pin
+# The enable register also feeds the bank gate and the activity status,
+# and sign-off read the slew at A_MEN 23% above this session's figure.
+set microns [expr {double([$chip_block getDbUnitsPerMicron])}]
+foreach bank [get_cells -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist" *] {
+    set pin [get_pins -of_objects $bank -filter "name == A_MEN"]
+    set box [[[sta::sta_to_db_inst $bank] findITerm A_MEN] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2 / $microns}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -buffer_name bank_enable_buffer -net_name bank_enable -location $location
 }
 detailed_placement
 check_placement -verbose

@@ -234,9 +234,9 @@ foreach iterm [$miso_net getITerms] {
 [$fanout_delay findITerm A] connect $miso_net
 [$fanout_delay findITerm X] connect $fanout_net
 
-# Drive the pad through an a22oi select and one inverter
-# The boundary-scan mux and an inverter pair took three stages. An a22oi
-# makes the inverse of the same selection in one, and an inv_8 takes the
+# Drive the pad through a NAND-NAND select
+# The boundary-scan mux and an inverter pair took three stages. Two NAND
+# gates make the same selection, and the second, at drive 2, takes the
 # long wire to the pad.
 foreach repeater $repeaters {
     set net [[$repeater findITerm A] getNet]
@@ -265,17 +265,21 @@ set scan_select_inverter [::new_cell sg13g2_inv_1 miso_scan_select_inverter]
 set scan_select_low [::new_net miso_scan_select_low]
 [$scan_select_inverter findITerm A] connect $scan_select
 [$scan_select_inverter findITerm Y] connect $scan_select_low
-set output_select [::new_cell sg13g2_a22oi_1 miso_output_select]
-set pad_driver [::new_cell sg13g2_inv_8 miso_pad_driver]
-set core_term [::new_net miso_output_low]
+set core_nand [::new_cell sg13g2_nand2_1 miso_core_nand]
+set scan_nand [::new_cell sg13g2_nand2_1 miso_scan_nand]
+set output_nand [::new_cell sg13g2_nand2_2 miso_output_nand]
+set core_term [::new_net miso_core_term]
+set scan_term [::new_net miso_scan_term]
 set pad_net_out [::new_net miso_pad_input]
-[$output_select findITerm A1] connect $core_net
-[$output_select findITerm A2] connect [expr {$core_input eq "A0" ? $scan_select_low : $scan_select}]
-[$output_select findITerm B1] connect $scan_net
-[$output_select findITerm B2] connect [expr {$core_input eq "A0" ? $scan_select : $scan_select_low}]
-[$output_select findITerm Y] connect $core_term
-[$pad_driver findITerm A] connect $core_term
-[$pad_driver findITerm Y] connect $pad_net_out
+[$core_nand findITerm A] connect $core_net
+[$core_nand findITerm B] connect [expr {$core_input eq "A0" ? $scan_select_low : $scan_select}]
+[$core_nand findITerm Y] connect $core_term
+[$scan_nand findITerm A] connect $scan_net
+[$scan_nand findITerm B] connect [expr {$core_input eq "A0" ? $scan_select : $scan_select_low}]
+[$scan_nand findITerm Y] connect $scan_term
+[$output_nand findITerm A] connect $core_term
+[$output_nand findITerm B] connect $scan_term
+[$output_nand findITerm Y] connect $pad_net_out
 $pad_input connect $pad_net_out
 
 # Size for the loads
@@ -284,17 +288,17 @@ $pad_input connect $pad_net_out
 ::smallest_drive $miso_register
 
 # Place the path in the first row beside the spi_sck pad, towards spi_miso
-# Both pads stand on the south side. The inv_8 takes the wire to the
-# spi_miso pad. Detailed placement then finds legal sites nearby.
+# Both pads stand on the south side. Detailed placement then finds legal
+# sites nearby.
 set core [$::tree_block getCoreArea]
 set row_height [[$sck_mux getMaster] getHeight]
 lassign [::pin_center [$sck_pad findITerm p2c]] pin_x pin_y
 set target_x [lindex [::pin_center [$miso_pad findITerm c2p]] 0]
 set direction [expr {$target_x > $pin_x ? 1 : -1}]
 set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
-set path [list $clock_select $miso_register $output_select $pad_driver]
+set path [list $clock_select $miso_register $core_nand $output_nand]
 ::place_row $path $x [$core yMin] $direction
-::place_row [lsearch -all -inline -not [list $sck_mux $select_inverter $scan_select_inverter $fanout_delay $sample $tree_feed] NULL] $x [expr {[$core yMin] + $row_height}] $direction
+::place_row [lsearch -all -inline -not [list $sck_mux $select_inverter $scan_nand $scan_select_inverter $sample $tree_feed $fanout_delay] NULL] $x [expr {[$core yMin] + $row_height}] $direction
 
 # Keep repair off the path
 foreach cell $path {
