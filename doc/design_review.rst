@@ -7,8 +7,9 @@ plan step by step (area and pin counts against the floorplan, timing budgets
 across boundaries and corners, clock and power plans, and the design's own
 hazards), recomputed its budgets, and kept only faults that a case could show.
 Findings R1 to R13 come from that review and R14 to R19 from a second reading
-of the plan. R20 onwards came up while the budgets of the specification were
-derived. Every fix is part of the specification.
+of the plan. R20 to R27 came up while the budgets of the specification were
+derived, and R28 onwards from the sign-off runs of the layout. Every fix is
+part of the specification.
 
 The last column names the testbench run (``+test=NAME``), the timing report or
 the sign-off run that covers the finding. Whether it passed is recorded in the
@@ -282,3 +283,36 @@ run records in ``runs/``.
        arithmetic right shift must be limited to two blocks, and the
        specification changed to say so.
      - flat timing across the hierarchy (the chain through a group of four)
+   * - R28
+     - The MISO budget leaves out the test clock mux and the boundary-scan
+       mux, and the tree that the clock tree builder puts on ``sck`` takes
+       1.4 ns to the MISO register. The first sign-off of the chip missed
+       MISO by 1.43 ns.
+     - serious
+     - The layout's clock script gives the register a clock select of its
+       own on the ``spi_sck`` pad and a NAND select in place of the
+       boundary-scan mux. The path is still about 0.03 ns short, and stays
+       open.
+     - sign-off slack, ``output_setup`` at the slow corner
+   * - R29
+     - After reset every GPIO output select names line 0, so all 32 output
+       registers and their gates ran in every workload, the 32
+       synchronizers ran on the free clock, and each bank arbiter passed
+       the links' words to its bank's inputs between accesses. Two blocks
+       drew 48.8% of full-load power against 45%.
+     - serious
+     - A ``GPIO_INPUT_ENABLE`` register for the synchronizers, GPIO output
+       gates that open only on a change, an arbiter select that rests on
+       the still SPI port, and gates for the links' access registers and
+       below each stream gate.
+     - the project's power check of the three workloads
+   * - R30
+     - With the tester's inputs 0 ns after ``clk`` at its pin in ``shift``,
+       every register that samples a pad misses hold by the clock latency,
+       up to 2.5 ns, and the 1.5 ns bound from a GPIO pin covered the chain
+       heads' scan inputs as well as the synchronizers.
+     - serious
+     - The bound covers the synchronizers' first stages alone, and the shift
+       ECO pads every other sampling pin. The 32 GPIO synchronizer first
+       stages stay open, since their bound leaves no room for the delay.
+     - sign-off slack, ``hold`` in ``shift``
