@@ -1,6 +1,6 @@
 # UDB chip: synthesis, layout and early sign-off
 
-.PHONY: synth-chip place-chip cts-chip route-chip eco-chip gds-chip early-chip
+.PHONY: synth-chip place-chip cts-chip route-chip eco-chip eco-extracted-chip gds-chip early-chip
 
 CHIP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/chip/*.sv))
 CHIP_SDC = constraints/udb_chip_func.sdc
@@ -72,6 +72,11 @@ eco-chip:
 	cp $(CHIP_RESULTS)/6_final.spef $(CHIP_FINAL)/5_eco_in.spef
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco_shift.tcl) RUN_LOG_NAME_STEM=5_eco_shift run)
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco.tcl) RUN_LOG_NAME_STEM=5_eco run)
+	$(MAKE) eco-extracted-chip
+
+# A last setup repair of the function ECO's layout on its own extraction
+eco-extracted-chip:
+	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco_extracted.tcl) RUN_LOG_NAME_STEM=5_eco_extracted run)
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco do-6_report do-gds)
 	$(call layout_picture,$(CHIP_FINAL)/6_final.def,runs/udb_chip_routed.png,$(CHIP_PICTURE_LEFS),2)
 	$(call layout_timing,udb_chip,flow/chip,6_final,slow,$(CHIP_SDC),$(CHIP_FINAL))

@@ -103,6 +103,9 @@ export CHIP_GPIO_SETUP_MARGIN = 0.5
 # Sign-off read one channel line into a block 0.22 ns later than the flow,
 # so the ECO repairs setup with 0.35 ns in hand.
 export CHIP_ECO_SETUP_MARGIN = 0.35
+# The last repair, on a fresh extraction, keeps 0.15 ns for the 12% more
+# capacitance of sign-off's slow corner.
+export CHIP_EXTRACTED_SETUP_MARGIN = 0.15
 # Sign-off read two scan shift paths 0.12 ns shorter at the fast corner
 # than the flow, so the shift ECO keeps 0.2 ns of hold in hand, which the
 # 40 ns shift period can spare.

@@ -1,0 +1,63 @@
+# Routed chip ECO on a fresh extraction
+
+# Runs after the function ECO (flow/chip/eco.tcl), on its database. That
+# session times the nets it routes again on the router's estimate, and
+# sign-off then read a long channel line into a GPIO group gate 0.95 ns
+# later than it. Here the whole layout is extracted again and the last
+# setup misses are repaired on the wires as routed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set chip_block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(CHIP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(CHIP_FLOW)/eco_nets.tcl
+
+proc report_mode {title} {
+    puts "eco_extracted: $title"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+}
+
+# Extract the routed layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_extracted.spef
+read_spef_without_ports $::env(RESULTS_DIR)/6_1_extracted.spef $::env(RESULTS_DIR)/6_1_extracted_ports_bare.spef
+report_mode "before"
+
+# Repair setup in place
+# The margin covers the 12% more capacitance of sign-off's slow corner.
+set places [eco_snapshot $chip_block]
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(CHIP_EXTRACTED_SETUP_MARGIN) -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# Route the nets of new, resized or moved instances again
+set touched [eco_touched_nets $chip_block $places]
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco_extracted: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 -verbose 1
+if {[repair_antennas]} {
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -droute_end_iter 64 -verbose 1
+}
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Report on the routed estimate and write the patched database
+estimate_parasitics -global_routing
+report_mode "after"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
