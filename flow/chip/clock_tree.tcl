@@ -120,6 +120,9 @@ foreach inst [$::tree_block getInsts] {
 }
 
 source $::env(CHIP_FLOW)/sck_tree.tcl
+
+# Remove the leaf buffers that the moves above left without loads
+::remove_idle_repeaters [ord::get_db_block]
 detailed_placement
 estimate_parasitics -placement
 
