@@ -107,7 +107,7 @@ PYTHON_EXE ?= python3
 
 signoff:
 	$(MAKE) place-block cts-block route-block eco-block views-block
-	$(MAKE) place-chip cts-chip route-chip eco-chip gds-chip
+	$(MAKE) place-chip cts-chip route-chip eco-chip eco-signoff-chip gds-chip
 	$(SIGNOFF) run signoff/udb_block.toml
 	$(SIGNOFF) run signoff/udb_chip.toml
 	$(MAKE) -k own-checks

@@ -1,6 +1,6 @@
 # UDB chip: synthesis, layout and early sign-off
 
-.PHONY: synth-chip place-chip cts-chip route-chip eco-chip eco-extracted-chip gds-chip early-chip
+.PHONY: synth-chip place-chip cts-chip route-chip eco-chip eco-extracted-chip eco-signoff-chip gds-chip early-chip
 
 CHIP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/chip/*.sv))
 CHIP_SDC = constraints/udb_chip_func.sdc
@@ -74,7 +74,14 @@ eco-chip:
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco.tcl) RUN_LOG_NAME_STEM=5_eco run)
 	$(MAKE) eco-extracted-chip
 
-# A last setup repair of the function ECO's layout on its own extraction
+# A last setup repair on sign-off's extraction of the repaired layout
+CHIP_ECO_PARASITICS = $(BUILD)/chip_eco_parasitics
+
+eco-signoff-chip:
+	$(SIGNOFF) run signoff/udb_chip.toml --only parasitics --out $(CHIP_ECO_PARASITICS)
+	CHIP_EXTRACTED_SPEF=$(abspath $(CHIP_ECO_PARASITICS))/parasitics/slow_1p08V_125C.spef $(MAKE) eco-extracted-chip
+
+# A last setup repair of the function ECO's layout on a fresh extraction
 eco-extracted-chip:
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco_extracted.tcl) RUN_LOG_NAME_STEM=5_eco_extracted run)
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco do-6_report do-gds)
