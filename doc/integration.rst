@@ -7,14 +7,14 @@ ring. Everything seen at the pads, ports and registers is specified in the
 UDB array chip interface, and the floorplan, budgets and clocking in the UDB
 array chip specification.
 
-Items marked *planned* do not exist yet in the repository.
-
 Hand-off views
 --------------
 
 Every view is built by ``make`` from a clean checkout into ``build/``, which
-is never committed. ``RESULTS`` below stands for
-``build/DESIGN/results/ihp-sg13g2/DESIGN/base``.
+is never committed, and ``make handoff`` gathers the final ones of both
+levels into ``build/handoff``. ``FINAL`` below stands for
+``build/DESIGN/results/ihp-sg13g2/DESIGN/eco``, the repaired layout that
+sign-off reads.
 
 .. list-table::
    :header-rows: 1
@@ -27,42 +27,50 @@ is never committed. ``RESULTS`` below stands for
      - ``build/udb_block/synth/udb_block.v``
      - ``build/udb_chip/synth/udb_chip.v``
      - ``synth-block``, ``synth-chip``
-   * - placed and routed layout (DEF)
-     - ``RESULTS/6_final.def``
-     - ``RESULTS/6_final.def``
-     - ``route-block``, ``route-chip``
+   * - placed, routed and repaired layout (DEF)
+     - ``FINAL/6_final.def``
+     - ``FINAL/6_final.def``
+     - ``eco-block``, ``eco-signoff-chip``
    * - GDS
-     - ``RESULTS/6_final.gds``
-     - ``RESULTS/6_final.gds`` with seal ring and fill (*planned*)
-     - ``route-block``, ``route-chip``
+     - ``FINAL/6_final.gds``
+     - ``build/udb_chip/final/udb_chip.gds``, with seal ring and fill
+     - ``eco-block``, ``gds-chip``
    * - LEF abstract
-     - ``build/udb_block/views/udb_block.lef`` (*planned*)
+     - ``build/udb_block/views/udb_block.lef``
      - not needed
      - ``views-block``
    * - Liberty at slow, typical and fast
-     - ``build/udb_block/views/udb_block_{slow,typ,fast}.lib`` (*planned*)
+     - ``build/udb_block/views/udb_block_{slow,typ,fast}.lib``
      - not needed
      - ``views-block``
    * - final netlist
-     - ``RESULTS/6_final.v``
-     - ``RESULTS/6_final.v``
-     - ``route-block``, ``route-chip``
-   * - SPEF at the slow and fast corners
-     - *planned*
-     - *planned*
-     - ``signoff``
+     - ``FINAL/6_final.v``
+     - ``FINAL/6_final.v``
+     - ``eco-block``, ``eco-signoff-chip``
+   * - SPEF
+     - ``FINAL/6_final.spef``
+     - ``FINAL/6_final.spef``
+     - ``eco-block``, ``eco-signoff-chip``
    * - SDC, ``func`` mode
      - ``constraints/udb_block_func.sdc``
      - ``constraints/udb_chip_func.sdc``
      - in the repository
    * - SDC, ``shift`` mode
      - ``constraints/udb_block_shift.sdc``
-     - ``constraints/udb_chip_shift.sdc`` (*planned*)
+     - ``constraints/udb_chip_shift.sdc``
      - in the repository
 
 Until the block's views exist, the chip flow uses an abstract of the block's
 outline and ports made from its RTL, so the chip can be floorplanned and
 placed early. Timing of the chip on that abstract is not meaningful.
+
+Software notes
+--------------
+
+After reset every GPIO input synchronizer is stopped and reads 0. Set the
+bits of ``GPIO_INPUT_ENABLE`` (``0x2212``) for the groups of four pads whose
+inputs you use, at least three cycles before you need them, and leave the
+others clear to save power.
 
 Block pins
 ----------

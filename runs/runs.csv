@@ -41,3 +41,9 @@ chip_eco_3,e9f9b99,chip,eco,-4.645,-4.704,0.362,,0,,"flow's session; fast corner
 block_signoff_2,0ae37be,block,signoff,0.035,0.0,0.083,,0,139921,"whole sign-off: 26 checks pass; mutants 25 of 30 (pending); IR 0.010%; power 0.70 mW in the workload"
 chip_signoff_1,e9f9b99,chip,signoff,-1.427,,-2.490,,6 rules,601143,"whole sign-off: 22 pass; size, slack (spi_miso, shift hold at pads), clocks, electrical, drc (fill, NW.b1), levels open; IR 0.143%; power 13.48 mW"
 chip_signoff_2,6d5f90e,chip,rtl+equiv,,,,,,,"rtl and equiv again with the blocks' scan inputs held at 0: both pass"
+chip_place_7,e146d3d,chip,place,0.049,0.000,-0.072,,,,"RTL of 393029a (GPIO input enable, change-gated GPIO outputs, arbiter select at rest, link and nested stream gates); bank halos; the east GPIO boxes failed detailed placement until trimmed against the halos (commit e146d3d); slow corner, ideal clocks"
+chip_timing_6,bb05df5,chip,eco,-0.392,,-2.900,,0,,"partial sign-off (slack, clocks, electrical, size): MISO -0.030 with the a22oi clock select and NAND drive; a channel line into GPIO group 3's gate -0.392; bank 3 A_MEN slew 2% over; shift hold at the 32 GPIO synchronizers and 2 chain paths at fast"
+chip_timing_8,f3fdb11,chip,eco,-0.132,,-2.887,,0,,"partial sign-off: MISO -0.132 with the a22oi and inv_8 drive; GPIO gates repaired with 0.5 ns more; a channel line into block 3 -0.021; bank 0 A_MEN slew 4.6% over; shift hold only at the 32 GPIO synchronizers"
+block_signoff_3,0ae37be,block,signoff,0.035,0.0,0.083,,0,139921,"whole sign-off with the bench of 4c50fec: SIGNOFF PASS, 28 checks; mutants 28 of 30; IR 0.010%; power 0.70 mW"
+chip_signoff_3,b7a53f0,chip,signoff,-0.488,,-2.902,,0,671517,"whole sign-off: 27 pass; slack fails on a channel line into GPIO group 3's gate (-0.488, timed on the router's estimate in the ECO), MISO -0.034 and shift hold at the 32 GPIO synchronizers open; size 19,363 and pad capacitance open; DRC with density and NW.b1 clean; LVS clean; IR 0.154%; power 11.27 mW; mutants 28 of 30"
+chip_signoff_4,70ceae3,chip,signoff,-0.034,,-2.899,,0,671575,"whole sign-off after the ECO session on sign-off's SPEF: 27 pass, none fail; slack open on MISO -0.034 and shift hold at the 32 GPIO synchronizers; size 19,363 and pad capacitance open; function setup met on every register path; DRC, LVS clean; IR 0.151%; power 11.23 mW"

@@ -13,35 +13,46 @@ block (`udb_block`) is hardened once and placed five times by the chip
 
 ## Status
 
-The design is not signed off. The block passes every check of its whole
-sign-off but the mutants (25 of 30 caught against 26). The chip is routed,
-with GDS, seal ring and fill, and passes 22 checks of its whole sign-off,
-among them the testbench, mutants, gate simulation of every run on the final
-netlist, LVS, crossings, IR drop and both goals; it is open on `spi_miso`
-timing, hold in scan shift at the pad inputs, pad capacitance, metal density
-over the blocks, cell count and the two-block power ratio. The block layout
-comes from commit 0ae37be and the chip layout from e9f9b99; the sign-off and
-check runs were made at commit cdffd39 and later, as `runs/runs.csv` and
-`runs/signoff.rst` record. Every open item stands in `signoff/pending` with
-its figure and cause. The RTL is not frozen.
+The block (`udb_block`) is signed off: its whole sign-off passes all 28
+checks (run `block_signoff_3`). The chip (`udb_chip`) is not signed off.
+Its whole sign-off (run `chip_signoff_4`) passes every check but three,
+which stay open with their figures and causes in `signoff/pending`:
+
+- slack: `spi_miso` misses its 6 ns from `spi_sck` falling by 0.034 ns at
+  the slow corner, the best of three layouts of its path, and the 32 GPIO
+  synchronizer first stages miss hold in scan shift by up to 2.90 ns,
+  because their 1.5 ns bound from the pin in function leaves no room for
+  the delay. Function setup and hold and shift setup are met at every
+  corner, and so is hold at every other pad input in shift.
+- electrical: the output pads drive the specification's 10 pF and their
+  bond pad (10.35 pF), beyond the 10 pF range of their delay tables.
+- size: 19,363 logic cells at synthesis against 18,000 (1.6 times the
+  planned 12,000).
+
+The RTL is frozen at commit 393029a. Every later RTL change needs a reason
+from a report, a review or a failing test. The block layout comes from
+commit 0ae37be and the chip layout from commit 70ceae3; the sign-off and
+check runs were made at that commit and after, as `runs/runs.csv` and
+`runs/signoff.rst` record. The power ratios below are the project's own
+checks on that layout (`runs/own_checks.rst`).
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip +0.41 ns at typical, -1.43 ns at slow (`spi_miso` alone) | block_signoff_2, chip_signoff_1 |
-| Hold, every corner and mode | slack >= 0 | block +0.083 ns; chip +0.11 ns in `func`, -2.49 ns in `shift` at 72 pad inputs | block_signoff_2, chip_signoff_1 |
-| Scan shift at 25 MHz, setup | slack >= 0 | chip +0.70 ns | chip_signoff_1 |
-| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | testbench workload run, chip_signoff_1 goals |
+| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip met on every register path, `spi_miso` -0.034 ns (open) | block_signoff_3, chip_signoff_4 |
+| Hold, every corner and mode | slack >= 0 | block +0.083 ns; chip met in `func` (+0.044 ns at fast), `shift` -2.90 ns at the 32 GPIO synchronizers (open) | block_signoff_3, chip_signoff_4 |
+| Scan shift at 25 MHz, setup | slack >= 0 | chip +0.56 ns | chip_signoff_4 |
+| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | testbench workload run, chip_signoff_4 goals |
 | No SRAM bank enabled in an idle cycle | none | none (idle run reads `BANK_ACTIVITY` and `CLOCK_STATUS` as 0) | testbench idle run |
-| Idle standard-cell power | <= 15% of full load | 12.4% (5.34 of 42.99 mW) | own power check (runs/own_checks.rst) |
-| Two-block standard-cell power | <= 45% of full load | 48.8% (20.97 mW), open | own power check (runs/own_checks.rst) |
-| Flops behind clock gates | >= 90% | 98.1% (10,407 of 10,610 in the two-block run) | own power check (runs/own_checks.rst) |
-| Static IR drop at 1.25 x full load, per rail | <= 2% (0.4% block, 1.2% chip) | 0.153% at the workload's power (block 0.010%, chip 0.143%), 0.19% scaled to 1.25 times | block_signoff_2, chip_signoff_1 |
-| MBIST on every bank and TAP IDCODE, final netlist | pass | pass (gate simulation of every run on the final netlist) | chip_signoff_1 gatesim |
-| GDS with seal ring and fill | density rules met | GDS built; Metal2 to Metal5 windows over the blocks and GatPoly density fail | chip_signoff_1 drc |
-| DRC and LVS | clean | block clean; chip LVS clean, DRC open on fill and NW.b1 | block_signoff_2, chip_signoff_1 |
+| Idle standard-cell power | <= 15% of full load | IDLE_RATIO | own power check (runs/own_checks.rst) |
+| Two-block standard-cell power | <= 45% of full load | TWO_RATIO | own power check (runs/own_checks.rst) |
+| Flops behind clock gates | >= 90% | GATED_RATIO | own power check (runs/own_checks.rst) |
+| Static IR drop at 1.25 x full load, per rail | <= 2% (0.4% block, 1.2% chip) | 0.151% at the workload's power (block 0.010%, chip 0.151%), 0.19% scaled to 1.25 times | block_signoff_3, chip_signoff_4 |
+| MBIST on every bank and TAP IDCODE, final netlist | pass | pass (gate simulation of every run on the final netlist) | chip_signoff_4 gatesim |
+| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | chip_signoff_4 drc |
+| DRC and LVS | clean | clean at both levels | block_signoff_3, chip_signoff_4 |
 | TopMetal2 spacing of wide lines | 5 um | clean | own TopMetal2 check |
-| Utilization of both levels over the core | 48% | 48.2% | own utilization check |
-| Instances | about 30,000 | 46,880 placed at the sign-off count (5,906 a block and 20,609 shared at synthesis) | chip_signoff_1, first synthesis |
+| Utilization of both levels over the core | 48% | 47.8% | own utilization check |
+| Instances | about 30,000 | 47,238 placed (5,794 a block and 20,766 shared at synthesis) | chip_signoff_4 |
 
 ## Using the repository
 
