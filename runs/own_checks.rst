@@ -2,8 +2,9 @@ Project's own checks on the signed-off layouts
 ==============================================
 
 The project's own checks were run on the layouts of the whole sign-off
-(runs ``block_signoff_2`` and ``chip_signoff_1``), reading the netlists and
-parasitics that the sign-off command wrote under ``build/signoff/``.
+(runs ``block_signoff_3`` and ``chip_signoff_4``), reading the netlists and
+parasitics that the sign-off command wrote under ``build/signoff/``. The
+chip's scan run read the same layout's netlist from the flow.
 
 .. list-table::
    :header-rows: 1
@@ -16,46 +17,54 @@ parasitics that the sign-off command wrote under ``build/signoff/``.
      - PASS, 203 lines wider than 5 um, no pair closer than 5 um over 50 um
    * - utilization of both levels over the chip core
      - ``make check-utilization``
-     - PASS, 48.2% (718,648 um2 of blocks, the chip's cells and 395,908 um2
-       of banks over 3,521,475 um2)
+     - PASS, 47.8% of the 3,521,475 um2 core (blocks, the chip's cells and
+       the banks)
    * - clock-pin slew
      - ``make check-clock-slew``
      - PASS, no constraint of either mode sets a clock-path slew limit, and
        the limits set none
    * - flat timing across the levels
      - ``make check-flat-timing``
-     - FAIL where the chip's own run fails (``spi_miso`` and shift hold at
-       the pads), within 30 ps of it in setup
+     - FAIL: where the chip's own run fails (``spi_miso`` and shift hold at
+       the GPIO synchronizers), and also on a block output into a GPIO gate
+       (-0.232 ns at slow) and on engine hold paths (-0.014 ns at fast),
+       which the chip's own run times through the block's views
    * - scan shift and flush
      - ``make scan-flush-block scan-flush-chip``
-     - PASS, 2 chains of 586 bits in the block, 8 chains of 10,610 bits in
+     - PASS, 2 chains of 586 bits in the block, 8 chains of 10,615 bits in
        the chip, no contention or X on the scan pads
    * - floorplan and scan targets
      - ``make check-floorplan-block check-floorplan-chip``
      - PASS at both levels
    * - power of the three workloads
      - ``make check-power``
-     - FAIL, idle 12.4% and flops behind gates 98.1% meet their targets,
-       two blocks 48.8% and fixed power 7.6% do not
+     - PASS, idle 6.3%, two blocks 43.9%, fixed power 4.9% and flops
+       behind gates 99.2%
 
 Flat timing
 -----------
 
 The flat run reads the chip's netlist and the block's netlist for each of
-the five instances, with each level's parasitics. Its worst slacks agree
-with the chip's own run (``own_`` columns) to within 30 ps in setup. Hold
-differs by up to 90 ps at the slow corner in function because the flat run
-also sees the paths inside the blocks, whose own hold slack is +0.083 ns.
+the five instances, with each level's parasitics. In shift and at the
+typical and fast corners in function its setup agrees with the chip's own
+run (``own_`` columns) within 0.1 ns. It differs in two places. At the slow
+corner a path from a macrocell register inside block 0 through the channel
+to GPIO group 3's gate misses by 0.232 ns, where the chip's own run, which
+times the block through its Liberty view, meets it. At the fast corner two
+engine paths of the chip miss hold by 0.014 ns and 0.002 ns, where the
+chip's own run reads +0.044 ns. The flat run loads the block's clock pin
+with its real tree, which moves the chip's clock arrivals by a few tens of
+picoseconds. Both stay open in ``signoff/pending`` under ``flat_timing``.
 
 .. code-block:: text
 
    mode     corner     setup_ns      hold_ns own_setup_ns  own_hold_ns
-   func     slow         -1.454        0.302       -1.427        0.390
-   func     typ           0.405        0.172        0.408        0.219
-   func     fast          0.685        0.091        0.687        0.111
-   shift    slow          0.556       -2.511        0.699       -2.490
-   shift    typ           4.224       -1.653        4.274       -1.635
-   shift    fast          5.977       -1.153        5.991       -1.137
+   func     slow         -0.232        0.302       -0.034        0.451
+   func     typ           0.523        0.098        0.524        0.193
+   func     fast          0.760       -0.014        0.761        0.044
+   shift    slow          0.469       -2.962        0.562       -2.899
+   shift    typ           4.156       -1.885        4.221       -1.853
+   shift    fast          6.028       -1.313        6.065       -1.285
 
 Power of the three workloads
 ----------------------------
@@ -68,21 +77,18 @@ annotated. Figures are in mW.
 .. code-block:: text
 
    group          workload   two_blocks         idle
-   blocks           17.537        7.020        0.017
-   engine           21.627       10.508        2.387
-   channel           0.406        0.236        0.060
-   gpio              2.241        2.180        2.058
-   rest              1.180        1.020        0.819
-   total            42.990       20.965        5.341
-   idle over full load            12.4% (target <= 15%)
-   two blocks over full load      48.8% (target <= 45%)
-   fixed power over full load      7.6% (target <= 7%)
-   flops behind clock gates       98.1% (target >= 90%)
+   blocks           17.540        7.020        0.017
+   engine           22.924        9.915        1.496
+   channel           0.516        0.306        0.027
+   gpio              0.738        0.678        0.546
+   rest              0.964        0.808        0.589
+   total            42.683       18.727        2.675
+   idle over full load             6.3% (target <= 15%)
+   two blocks over full load      43.9% (target <= 45%)
+   fixed power over full load      4.9% (target <= 7%)
+   flops behind clock gates       99.2% (target >= 90%)
 
-The idle run meets its target, but two blocks take 48.8% of full load
-against 45%, and the power that runs whatever the load is 7.6% against 7%.
-The engine keeps 2.4 mW in the idle run and 10.5 mW with two blocks, half
-of its full-load power for a fifth of the streams, and the GPIO logic takes
-about 2.1 mW in every workload, because its synchronizers run ungated and
-the bench leaves GPIO groups in use while idle. These two are where the
-fixed share must come from.
+Every power target is met. On the layout of ``chip_signoff_1``, before the
+RTL change that ``runs/chip_closure.rst`` describes, idle was 12.4%, two
+blocks 48.8% (20.97 of 42.99 mW) and the fixed share 7.6%. The engine's
+idle power fell from 2.39 to 1.50 mW and the GPIO's from 2.06 to 0.55 mW.

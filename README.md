@@ -43,9 +43,9 @@ checks on that layout (`runs/own_checks.rst`).
 | Scan shift at 25 MHz, setup | slack >= 0 | chip +0.56 ns | chip_signoff_4 |
 | Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | testbench workload run, chip_signoff_4 goals |
 | No SRAM bank enabled in an idle cycle | none | none (idle run reads `BANK_ACTIVITY` and `CLOCK_STATUS` as 0) | testbench idle run |
-| Idle standard-cell power | <= 15% of full load | IDLE_RATIO | own power check (runs/own_checks.rst) |
-| Two-block standard-cell power | <= 45% of full load | TWO_RATIO | own power check (runs/own_checks.rst) |
-| Flops behind clock gates | >= 90% | GATED_RATIO | own power check (runs/own_checks.rst) |
+| Idle standard-cell power | <= 15% of full load | 6.3% (2.68 of 42.68 mW) | own power check (runs/own_checks.rst) |
+| Two-block standard-cell power | <= 45% of full load | 43.9% (18.73 mW) | own power check (runs/own_checks.rst) |
+| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | own power check (runs/own_checks.rst) |
 | Static IR drop at 1.25 x full load, per rail | <= 2% (0.4% block, 1.2% chip) | 0.151% at the workload's power (block 0.010%, chip 0.151%), 0.19% scaled to 1.25 times | block_signoff_3, chip_signoff_4 |
 | MBIST on every bank and TAP IDCODE, final netlist | pass | pass (gate simulation of every run on the final netlist) | chip_signoff_4 gatesim |
 | GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | chip_signoff_4 drc |
