@@ -8,7 +8,7 @@ root-gate enable registers, metal and GatPoly density, NW.b1, pad
 capacitance and its cell count, and both levels were short of mutants. This
 record covers the RTL change that the power run called for, the layout
 changes, and the runs that checked them. The final figures are those of
-run ``chip_signoff_3`` in ``runs/signoff.rst``.
+run ``chip_signoff_4`` in ``runs/signoff.rst``.
 
 Power
 -----
@@ -69,18 +69,26 @@ uncertainty.
 ``flow/chip/sck_tree.tcl`` now rebuilds the path after the tree is built.
 The tree buffers between the pad and the mux are removed. The register
 takes its falling-edge clock from an ``sg13g2_a22oi_1`` that makes the
-mux's selection and its inverse in one stage, and an ``sg13g2_a22oi_1``
-with an ``sg13g2_inv_8`` replaces the boundary-scan mux and the inverter
-pair. Every cell is found by query from the two ports and kept from repair.
+mux's selection and its inverse in one stage, and a NAND-NAND select
+(``sg13g2_nand2_1``, ``sg13g2_nand2_2``) replaces the boundary-scan mux and
+the inverter pair. Every cell is found by query from the two ports and kept
+from repair. Three layouts were tried in partial sign-off runs: the mux and
+an inverter on the clock with an inverter pair after the mux (-0.103 ns),
+the present one (-0.030 ns), and an ``sg13g2_a22oi_1`` with an
+``sg13g2_inv_8`` as the select and pad driver (-0.132 ns, the a22oi took
+0.31 ns into the inv_8). The register beside the ``spi_miso`` pad instead of
+the ``spi_sck`` pad lost 0.08 ns in the flow, since the wire from the
+core's first row to the pad pin stays and the register's own load grew.
 
 .. code-block:: text
 
-   step                               chip_signoff_1   after
-   board buffer and input pad               1.03        1.04
-   clock path to the register               1.59        0.17
-   register clock-to-output                 0.36        0.40
-   boundary-scan select and drivers         0.32        see runs/signoff.rst
-   output pad into 5.34 pF                  3.87        3.88
+   step                               chip_signoff_1   chip_signoff_4
+   board buffer and input pad               1.03             1.04
+   clock path to the register               1.59             0.17
+   register clock-to-output                 0.36             0.41
+   boundary-scan select and drivers         0.32             0.29
+   output pad into 5.34 pF                  3.87             3.88
+   slack against 5.75 ns                   -1.43            -0.034
 
 The other sck registers stay on the tree behind the mux. The MISO register
 is clocked about 0.6 ns ahead of their mean, inside sign-off's bound for
@@ -119,7 +127,19 @@ Other items
 * Sign-off read the channel lines into the new GPIO group gates up to
   0.4 ns later than the flow, and one bank's ``A_MEN`` 2% over its slew
   limit. The function ECO repairs the GPIO registers and gates with 0.5 ns
-  more setup in hand and keeps 15% of each slew and capacitance limit.
+  more setup in hand and 0.35 ns in general, keeps 15% of each slew and
+  capacitance limit, and buffers each bank's ``A_MEN`` at its pin.
+* Sign-off then still read one long channel line into GPIO group 3's gate
+  0.488 ns late (run ``chip_signoff_3``), which the flow's own extraction
+  read on time. A last ECO session (``flow/chip/eco_extracted.tcl``, target
+  ``eco-signoff-chip``) takes sign-off's SPEF of the slow corner from a
+  parasitics-only run, repairs setup with 0.15 ns in hand and routes the
+  touched nets again. It mended that path in 29 nets. The layout of
+  ``chip_signoff_4`` had two such sessions, the first on the SPEF of
+  ``chip_signoff_3``. The second also removed eight leaf buffers of the
+  clock tree that the bank clock moves had left without loads, whose open
+  outputs the project's timing and power checks had refused; the clock
+  tree script now removes them itself.
 * NW.b1: the 222 markers were the banks' own NWell, which reaches 0.225 um
   past their outline, against the first standard cell of each row, 1.715 um
   away. A hard placement blockage 3 um around every bank keeps cells out.
@@ -145,3 +165,7 @@ Open
   own 0.35 pF exceed the range of the output pads' tables (10 pF).
 * Cell count: 19,363 logic cells at synthesis against 18,000.
 * Hold in shift at the 32 GPIO synchronizer first stages, as above.
+* ``spi_miso`` setup, 0.034 ns short, as above.
+* Flat timing across the levels finds 0.23 ns more on a path from inside
+  block 0 into a GPIO gate than the chip's run through the block's views
+  (``runs/own_checks.rst``).

@@ -29,6 +29,11 @@ which stay open with their figures and causes in `signoff/pending`:
 - size: 19,363 logic cells at synthesis against 18,000 (1.6 times the
   planned 12,000).
 
+The project's own checks pass but flat timing across the levels, which
+also finds a path from inside block 0 into a GPIO gate 0.232 ns late that
+the chip's run through the block's views meets, and two engine hold paths
+0.014 ns short at the fast corner (`runs/own_checks.rst`).
+
 The RTL is frozen at commit 393029a. Every later RTL change needs a reason
 from a report, a review or a failing test. The block layout comes from
 commit 0ae37be and the chip layout from commit 70ceae3; the sign-off and
