@@ -29,7 +29,7 @@ which stay open with their figures and causes in `signoff/pending`:
 - size: 19,363 logic cells at synthesis against 18,000 (1.6 times the
   planned 12,000).
 
-The project's own checks pass but flat timing across the levels, which
+The project's own checks pass, except flat timing across the levels, which
 also finds a path from inside block 0 into a GPIO gate 0.232 ns late that
 the chip's run through the block's views meets, and two engine hold paths
 0.014 ns short at the fast corner (`runs/own_checks.rst`).
