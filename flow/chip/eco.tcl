@@ -90,25 +90,8 @@ foreach name [split [string trim [read $file]] \n] {
     }
 }
 close $file
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 puts "eco: [dict size $touched] nets to route again"
-
-# Route those nets, protect them, and fill the rows again
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 64 -verbose 1
-if {[repair_antennas]} {
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -droute_end_iter 64 -verbose 1
-}
-check_antennas
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+eco_route_again $touched
 
 # Move the signal ports of a layout from before that rule to Metal5
 source $::env(CHIP_FLOW)/bond_pins.tcl

@@ -54,23 +54,8 @@ set touched [eco_touched_nets $chip_block $places]
 dict for {name net} $fed {
     dict set touched $name $net
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 puts "eco_extracted: [dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 64 -verbose 1
-if {[repair_antennas]} {
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -droute_end_iter 64 -verbose 1
-}
-check_antennas
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+eco_route_again $touched
 
 # Report on the routed estimate and write the patched database
 estimate_parasitics -global_routing

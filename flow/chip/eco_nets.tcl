@@ -63,3 +63,24 @@ proc read_spef_without_ports {source target} {
         read_spef -corner [$corner name] $target
     }
 }
+
+# Clear the wires of the touched nets, route them again, protect them
+# against antennas, and fill the rows again
+proc eco_route_again {touched} {
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -droute_end_iter 64 -verbose 1
+    if {[repair_antennas]} {
+        detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -droute_end_iter 64 -verbose 1
+    }
+    check_antennas
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+}
