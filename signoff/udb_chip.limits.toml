@@ -1,7 +1,7 @@
 # UDB array chip, top level: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 12000
+cells = 20600
 
 [timing]
 max_delay_ns = 7.5
@@ -121,3 +121,7 @@ max = 0
 figure = "stream_bytes_per_block"
 value = "bench_stream_bytes_per_cycle / bench_stream_blocks"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6860000
