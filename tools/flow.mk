@@ -71,12 +71,25 @@ define orfs_start
 	cp $(2) $(call orfs_results,$(1))/1_2_yosys.sdc
 endef
 
-# Write a stage's layout as DEF, for signoff and pictures
-# $(call orfs_def,DESIGN,STAGE)
+# Write a stage's layout as DEF, for signoff, extraction and pictures
+# RESULTS (the results folder) may be left out for the base variant.
+# $(call orfs_def,DESIGN,STAGE,RESULTS)
 define orfs_def
-	cd $(call orfs_results,$(1)) && \
+	cd $(or $(3),$(call orfs_results,$(1))) && \
 	printf 'read_lef $(TECH_LEF)\nread_lef $(STDCELL_LEF)\nread_db $(2).odb\nwrite_def $(2).def\n' > write_def_$(2).tcl && \
 	$(LAYPNR) -exit -no_splash write_def_$(2).tcl
+endef
+
+# Extract a stage's DEF at the sign-off RC corners
+# The extraction runs in openroad, the engine that sign-off extracts with,
+# and writes STAGE_nominal.spef, STAGE_slow.spef and STAGE_fast.spef beside
+# the DEF. MACRO_LEFS are the views of pads, banks and blocks.
+# $(call extract_corners,RESULTS,STAGE,MACRO_LEFS)
+define extract_corners
+	EXTRACT_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(3)" EXTRACT_DEF=$(1)/$(2).def \
+	EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_OUT=$(1)/$(2) \
+	$(OPENROAD) -exit -no_splash -threads 1 $(CURDIR)/flow/extract.tcl > $(1)/$(2)_extract.log
+	tail -3 $(1)/$(2)_extract.log
 endef
 
 # Draw a DEF as a PNG with openroad
@@ -97,13 +110,15 @@ define orfs_views
 	mkdir -p $(BUILD)/$(1)/views
 	grep -v set_driving_cell $(or $(4),$(call orfs_results,$(1)))/6_final.sdc > $(BUILD)/$(1)/views/$(1)_views.sdc
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(or $(4),$(call orfs_results,$(1))) \
+	VIEW_SPEF=$(or $(4),$(call orfs_results,$(1)))/6_final_$(if $(filter typ,$(3)),nominal,$(3)).spef \
 	VIEW_CORNER=$(3) VIEW_SDC=$(BUILD)/$(1)/views/$(1)_views.sdc VIEW_OUT=$(BUILD)/$(1)/views \
 	$(LAYPNR) -exit -no_splash -threads $(NUM_CORES) $(2)/views.tcl 2>&1 | tee $(BUILD)/$(1)/views/$(3).log
 endef
 
 # Repair a routed level in place, as a flow variant of its own
-# The variant starts from the base variant's final database, wires and
-# constraints, runs SCRIPT, and then makes its own final report and GDS.
+# The variant starts from the base variant's final database, constraints
+# and extractions, runs SCRIPT, makes its own final report and GDS, and is
+# extracted again.
 # $(call orfs_eco,DESIGN,FLOW_DIR,VARIANT,SCRIPT)
 orfs_variant_results = $(abspath $(BUILD)/$(1))/results/ihp-sg13g2/$(1)/$(2)
 define orfs_eco
@@ -111,21 +126,27 @@ define orfs_eco
 	mkdir -p $(call orfs_variant_results,$(1),$(3))
 	cp $(call orfs_results,$(1))/6_final.odb $(call orfs_variant_results,$(1),$(3))/5_eco_in.odb
 	cp $(call orfs_results,$(1))/6_final.sdc $(call orfs_variant_results,$(1),$(3))/5_eco_in.sdc
-	cp $(call orfs_results,$(1))/6_final.spef $(call orfs_variant_results,$(1),$(3))/5_eco_in.spef
+	cp $(call orfs_results,$(1))/6_final_slow.spef $(call orfs_variant_results,$(1),$(3))/5_eco_in_slow.spef
+	cp $(call orfs_results,$(1))/6_final_fast.spef $(call orfs_variant_results,$(1),$(3))/5_eco_in_fast.spef
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(3) RUN_SCRIPT=$(abspath $(4)) RUN_LOG_NAME_STEM=5_eco run)
 	cp $(call orfs_variant_results,$(1),$(3))/6_1_fill.sdc $(call orfs_variant_results,$(1),$(3))/6_final.sdc
 	$(call orfs,$(1),$(2),FLOW_VARIANT=$(3) do-6_report do-gds)
+	$(call orfs_def,$(1),6_final,$(call orfs_variant_results,$(1),$(3)))
+	$(call extract_corners,$(call orfs_variant_results,$(1),$(3)),6_final)
 endef
 
 # Time a stage of a level at one corner
-# RESULTS may be left out for the base variant.
+# A routed stage is timed on that corner's extraction. RESULTS may be left
+# out for the base variant. The report's name carries _shift for the shift
+# mode's constraints.
 # $(call layout_timing,DESIGN,FLOW_DIR,STAGE,CORNER,SDC,RESULTS)
+timing_name = $(3)_$(4)$(if $(findstring shift,$(5)),_shift)$(if $(6),_$(notdir $(6)))
 define layout_timing
 	mkdir -p $(BUILD)/$(1)/timing
 	PLATFORM_DIR=$(PLATFORM_DIR) TIMING_DB=$(or $(6),$(call orfs_results,$(1)))/$(3).odb \
-	TIMING_SDC=$(5) TIMING_CORNER=$(4) TIMING_OUT=$(abspath $(BUILD)/$(1)/timing/$(3)_$(4)$(if $(6),_$(notdir $(6))).txt) \
+	TIMING_SDC=$(5) TIMING_CORNER=$(4) TIMING_OUT=$(abspath $(BUILD)/$(1)/timing/$(timing_name).txt) \
 	TIMING_TREE=$(if $(filter 3_place,$(3)),0,1) \
-	$(if $(filter 6_final,$(3)),TIMING_SPEF=$(or $(6),$(call orfs_results,$(1)))/6_final.spef) \
-	$(LAYPNR) -exit -no_splash $(2)/report_timing.tcl > $(BUILD)/$(1)/timing/$(3)_$(4)$(if $(6),_$(notdir $(6))).log
-	head -3 $(BUILD)/$(1)/timing/$(3)_$(4)$(if $(6),_$(notdir $(6))).txt
+	$(if $(filter 6_final,$(3)),TIMING_SPEF=$(or $(6),$(call orfs_results,$(1)))/6_final_$(4).spef) \
+	$(LAYPNR) -exit -no_splash $(2)/report_timing.tcl > $(BUILD)/$(1)/timing/$(timing_name).log
+	head -3 $(BUILD)/$(1)/timing/$(timing_name).txt
 endef
