@@ -2,13 +2,14 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff handoff own-checks check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff handoff own-checks extract-block check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
 # The design file lists the block's sources once it exists.
 BLOCK_RTL = $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/udb_block.json"))["files"]))' 2>/dev/null),rtl/lib/udb_clock_gate.sv $(sort $(wildcard rtl/block/*.sv)))
 BLOCK_SDC = constraints/udb_block_func.sdc
+BLOCK_SHIFT_SDC = constraints/udb_block_shift.sdc
 BLOCK_RESULTS = $(call orfs_results,udb_block)
 
 $(eval $(call synthesis_rule,udb_block,$(BLOCK_RTL),$(BLOCK_SDC)))
@@ -33,6 +34,10 @@ cts-block:
 route-block:
 	$(call orfs,udb_block,flow/block,finish)
 	$(call orfs_def,udb_block,6_final)
+	$(MAKE) extract-block
+
+extract-block:
+	$(call extract_corners,$(BLOCK_RESULTS),6_final)
 	$(call layout_picture,$(BLOCK_RESULTS)/6_final.def,runs/udb_block_routed.png)
 
 # Repair of the routed block
@@ -51,6 +56,8 @@ timing-block:
 	$(call layout_timing,udb_block,flow/block,6_final,fast,$(BLOCK_SDC))
 	$(call layout_timing,udb_block,flow/block,6_final,slow,$(BLOCK_SDC),$(BLOCK_FINAL))
 	$(call layout_timing,udb_block,flow/block,6_final,fast,$(BLOCK_SDC),$(BLOCK_FINAL))
+	$(call layout_timing,udb_block,flow/block,6_final,slow,$(BLOCK_SHIFT_SDC),$(BLOCK_FINAL))
+	$(call layout_timing,udb_block,flow/block,6_final,fast,$(BLOCK_SHIFT_SDC),$(BLOCK_FINAL))
 
 # Timing views for the chip, one corner to a session
 views-block:
@@ -107,7 +114,7 @@ PYTHON_EXE ?= python3
 
 signoff:
 	$(MAKE) place-block cts-block route-block eco-block views-block
-	$(MAKE) place-chip cts-chip route-chip eco-chip eco-signoff-chip gds-chip
+	$(MAKE) place-chip cts-chip route-chip eco-chip gds-chip
 	$(SIGNOFF) run signoff/udb_block.toml
 	$(SIGNOFF) run signoff/udb_chip.toml
 	$(MAKE) -k own-checks

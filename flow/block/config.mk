@@ -51,9 +51,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_FLOW)/clock_tree.tcl
 
 # Repair
-# Sign-off's own extraction at the slow corner put the PAL paths from
-# chn_in 0.2 ns later than the flow's, so setup is repaired with 0.15 ns in
-# hand.
+# Setup is repaired on global-route estimates with 0.15 ns in hand, because
+# extraction at the slow corner put the PAL paths from chn_in 0.2 ns later
+# than those estimates. The routed block's ECO times on the extraction at
+# sign-off's RC corners.
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100

@@ -1,14 +1,17 @@
 # Routed block ECO
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_in.odb 5_eco_in.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_eco_in.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Time against the tree and the extracted wires
+# Time against the tree and each corner's extraction
+# The extraction is read ahead of the constraints, so that the port
+# budgets count from the register that sign-off takes as the mean.
+source [file dirname $::env(BLOCK_FLOW)]/parasitics.tcl
+read_corner_parasitics $::env(RESULTS_DIR)/5_eco_in
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
-foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $::env(RESULTS_DIR)/5_eco_in.spef
-}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -11,17 +11,19 @@ read_liberty $platform/lib/[dict get {
 } $::env(TIMING_CORNER)]
 read_db $::env(TIMING_DB)
 
-# Constraints as sign-off reads them
-set ::clock_tree_built $::env(TIMING_TREE)
-read_sdc $::env(TIMING_SDC)
-if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
+# Read the wires, then the constraints, as sign-off does
+# The port budgets then count from the register that sign-off takes as
+# the mean.
 source $platform/setRC.tcl
 if {[info exists ::env(TIMING_SPEF)]} {
     read_spef $::env(TIMING_SPEF)
 } else {
     estimate_parasitics -placement
+}
+set ::clock_tree_built $::env(TIMING_TREE)
+read_sdc $::env(TIMING_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
 }
 
 set out $::env(TIMING_OUT)
@@ -31,6 +33,8 @@ report_worst_slack -min -digits 3 >> $out
 report_tns -digits 3 >> $out
 report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $out
 report_checks -path_delay max -digits 3 -fields {fanout cap slew} >> $out
+source [file dirname [file dirname [info script]]]/endpoints.tcl
+write_endpoint_slacks $out.ends 100000
 
 # Chain paths
 report_checks -path_delay max -from [all_registers] -to [get_ports msb_carry_out] -digits 3 >> $out

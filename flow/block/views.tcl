@@ -1,7 +1,7 @@
 # Abstract and timing view of the routed block at one corner
 
-# Run with VIEW_CORNER (slow, typ or fast), VIEW_SDC and VIEW_OUT set. Only the one corner's Liberty is read: with
-# several loaded, every view gets the slow corner's clock to output.
+# Run with VIEW_CORNER (slow, typ or fast), VIEW_SPEF (that corner's extraction), VIEW_SDC and VIEW_OUT set. Only the
+# one corner's Liberty is read: with several loaded, every view gets the slow corner's clock to output.
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set corner $::env(VIEW_CORNER)
@@ -18,7 +18,7 @@ read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
+read_spef $::env(VIEW_SPEF)
 
 # The chip's tree reaches the clock pin, so the model starts there
 set_clock_latency -source 0 [all_clocks]

@@ -1,9 +1,10 @@
 # UDB chip: synthesis, layout and early sign-off
 
-.PHONY: synth-chip place-chip cts-chip route-chip eco-chip eco-extracted-chip eco-signoff-chip gds-chip early-chip
+.PHONY: synth-chip place-chip cts-chip route-chip extract-chip eco-chip eco-extracted-chip timing-chip gds-chip early-chip
 
 CHIP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/chip/*.sv))
 CHIP_SDC = constraints/udb_chip_func.sdc
+CHIP_SHIFT_SDC = constraints/udb_chip_shift.sdc
 CHIP_RESULTS = $(call orfs_results,udb_chip)
 CHIP_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHIP_SRAM_NAME = RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -55,39 +56,49 @@ cts-chip:
 route-chip:
 	$(call orfs,udb_chip,flow/chip,finish)
 	$(call orfs_def,udb_chip,6_final)
+	$(MAKE) extract-chip
 	$(call layout_picture,$(CHIP_RESULTS)/6_final.def,runs/udb_chip_routed.png,$(CHIP_PICTURE_LEFS),2)
 	$(call layout_timing,udb_chip,flow/chip,6_final,slow,$(CHIP_SDC))
 	$(call layout_timing,udb_chip,flow/chip,6_final,fast,$(CHIP_SDC))
 
 # Timing repair of the routed chip, as the variant that sign-off takes
 # Hold in shift and then timing in function are repaired in two sessions,
-# each with its own constraints alone.
+# each with its own constraints alone, on the routed chip's extraction.
+# A third session repairs what the rerouting left, on a new extraction.
 CHIP_FINAL = $(call orfs_variant_results,udb_chip,eco)
+CHIP_EXTRACT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	$(CHIP_SRAM)/lef/$(CHIP_SRAM_NAME).lef $(CHIP_BLOCK_VIEWS)/udb_block.lef
+
+extract-chip:
+	$(call extract_corners,$(CHIP_RESULTS),6_final,$(CHIP_EXTRACT_LEFS))
 
 eco-chip:
 	rm -rf $(CHIP_FINAL)
 	mkdir -p $(CHIP_FINAL)
 	cp $(CHIP_RESULTS)/6_final.odb $(CHIP_FINAL)/5_eco_in.odb
 	cp $(CHIP_RESULTS)/6_final.sdc $(CHIP_FINAL)/5_eco_in.sdc
-	cp $(CHIP_RESULTS)/6_final.spef $(CHIP_FINAL)/5_eco_in.spef
+	cp $(CHIP_RESULTS)/6_final_slow.spef $(CHIP_FINAL)/5_eco_in_slow.spef
+	cp $(CHIP_RESULTS)/6_final_fast.spef $(CHIP_FINAL)/5_eco_in_fast.spef
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco_shift.tcl) RUN_LOG_NAME_STEM=5_eco_shift run)
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco.tcl) RUN_LOG_NAME_STEM=5_eco run)
 	$(MAKE) eco-extracted-chip
 
-# A last setup repair on sign-off's extraction of the repaired layout
-CHIP_ECO_PARASITICS = $(BUILD)/chip_eco_parasitics
-
-eco-signoff-chip:
-	$(SIGNOFF) run signoff/udb_chip.toml --only parasitics --out $(CHIP_ECO_PARASITICS)
-	CHIP_EXTRACTED_SPEF=$(abspath $(CHIP_ECO_PARASITICS))/parasitics/slow_1p08V_125C.spef $(MAKE) eco-extracted-chip
-
-# A last setup repair of the function ECO's layout on a fresh extraction
+# A repair of the function ECO's layout on its own extraction
 eco-extracted-chip:
+	$(call orfs_def,udb_chip,6_1_fill,$(CHIP_FINAL))
+	$(call extract_corners,$(CHIP_FINAL),6_1_fill,$(CHIP_EXTRACT_LEFS))
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco_extracted.tcl) RUN_LOG_NAME_STEM=5_eco_extracted run)
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco do-6_report do-gds)
+	$(call extract_corners,$(CHIP_FINAL),6_final,$(CHIP_EXTRACT_LEFS))
 	$(call layout_picture,$(CHIP_FINAL)/6_final.def,runs/udb_chip_routed.png,$(CHIP_PICTURE_LEFS),2)
+	$(MAKE) timing-chip
+
+# Timing of the repaired chip in both modes at both corners
+timing-chip:
 	$(call layout_timing,udb_chip,flow/chip,6_final,slow,$(CHIP_SDC),$(CHIP_FINAL))
 	$(call layout_timing,udb_chip,flow/chip,6_final,fast,$(CHIP_SDC),$(CHIP_FINAL))
+	$(call layout_timing,udb_chip,flow/chip,6_final,slow,$(CHIP_SHIFT_SDC),$(CHIP_FINAL))
+	$(call layout_timing,udb_chip,flow/chip,6_final,fast,$(CHIP_SHIFT_SDC),$(CHIP_FINAL))
 
 # Layout for sign-off: the kit's seal ring on the die edge, the kit's metal
 # fill, an own front-end fill and metal fill of the gaps that the kit's

@@ -53,6 +53,7 @@ export FASTROUTE_TCL = $(CHIP_FLOW)/global_route.tcl
 export MACRO_PLACEMENT_TCL = $(CHIP_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(CHIP_FLOW)/power_grid.tcl
+export POST_PDN_TCL = $(CHIP_FLOW)/supply_straps.tcl
 export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -91,25 +92,15 @@ export CHIP_BANK_CLOCK_LEAD = 0.8
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/antenna_cells.tcl
 
 # Repair
-# The banks' inputs need about 0.9 ns of hold at the slow corner. Sign-off's
-# extraction put the engine's configuration paths 0.3 ns later than the
-# flow's, so setup is repaired with 0.2 ns in hand. Into the banks it put
-# them up to 0.65 ns later, so the ECO repairs the bank inputs with 0.6 ns
-# more, and into the GPIO group gates 0.4 ns later, which get 0.5 ns more.
+# Setup is repaired on placement and global-route estimates with 0.2 ns in
+# hand, because extraction put the engine's configuration paths 0.3 ns
+# later than those estimates. The routed chip's ECO sessions time on the
+# extraction at sign-off's RC corners and keep 0.1 ns of setup, for the
+# nets that they route again. Hold keeps 0.1 ns everywhere, which the
+# banks' inputs need at the slow corner and the shift ECO takes as well.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
-export CHIP_BANK_SETUP_MARGIN = 0.6
-export CHIP_GPIO_SETUP_MARGIN = 0.5
-# Sign-off read one channel line into a block 0.22 ns later than the flow,
-# so the ECO repairs setup with 0.35 ns in hand.
-export CHIP_ECO_SETUP_MARGIN = 0.35
-# The last repair, on a fresh extraction, keeps 0.15 ns for the 12% more
-# capacitance of sign-off's slow corner.
-export CHIP_EXTRACTED_SETUP_MARGIN = 0.15
-# Sign-off read two scan shift paths 0.12 ns shorter at the fast corner
-# than the flow, so the shift ECO keeps 0.2 ns of hold in hand, which the
-# 40 ns shift period can spare.
-export CHIP_SHIFT_HOLD_MARGIN = 0.2
+export CHIP_ECO_SETUP_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # Fill

@@ -2,12 +2,11 @@
 
 # Runs after the shift session (flow/chip/eco_shift.tcl), on its database,
 # with the functional constraints alone.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_shift.odb 5_eco_in.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_eco_shift.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set chip_block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(CHIP_SDC)
-set_propagated_clock [all_clocks]
 
 # The scan inputs keep their checks, although scan_en is held at 0 by case
 # analysis: sign-off times them too, and a chain head fed from a GPIO pad
@@ -20,32 +19,26 @@ proc report_mode {title} {
     report_tns -digits 3
 }
 
-# Time on the extracted wires
+# Time on each corner's extraction
+# The extraction is read ahead of the constraints, so that the port
+# budgets count from the register that sign-off takes as the mean. The
+# shift session's new cells keep the estimates of their wires.
 source $::env(CHIP_FLOW)/eco_nets.tcl
-read_spef_without_ports $::env(RESULTS_DIR)/5_eco_in.spef $::env(RESULTS_DIR)/5_eco_ports_bare.spef
+source [file dirname $::env(CHIP_FLOW)]/parasitics.tcl
+read_corner_parasitics $::env(RESULTS_DIR)/5_eco_in
+set ::clock_tree_built 1
+read_sdc $::env(CHIP_SDC)
+set_propagated_clock [all_clocks]
 report_mode "function, before"
 
 # Note each instance's master and place before the repair
 set places [eco_snapshot $chip_block]
 
 # Repair setup and hold in place
-# Pin swaps are left out, so that no routed cone is rebuilt. The bank
-# inputs are repaired against CHIP_BANK_SETUP_MARGIN more setup uncertainty
-# at the banks' clock pins, because sign-off times the engine's long wires
-# into them later than this session does. The channel lines into the GPIO
-# output registers and their group gates get CHIP_GPIO_SETUP_MARGIN for
-# the same reason: sign-off read one of those gates 0.4 ns later than this
-# session. Both are taken back before the constraints are written.
-set bank_clocks [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist" *] -filter "name == A_CLK"]
-set_clock_uncertainty -setup [expr {0.25 + $::env(CHIP_BANK_SETUP_MARGIN)}] $bank_clocks
-set gpio_clocks [get_pins -of_objects [get_cells {u_gpio.g_group*.u_group_gate.u_cell u_gpio.g_group*.g_pad*.out_register* u_gpio.g_group*.g_pad*.enable_register*}] -filter "name == CLK"]
-set_clock_uncertainty -setup [expr {0.25 + $::env(CHIP_GPIO_SETUP_MARGIN)}] $gpio_clocks
-puts "eco: [llength $bank_clocks] bank and [llength $gpio_clocks] GPIO clock pins repaired with extra setup margin"
+# Pin swaps are left out, so that no routed cone is rebuilt.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(CHIP_ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-unset_clock_uncertainty -setup $bank_clocks
-unset_clock_uncertainty -setup $gpio_clocks
 
 # Mend drivers near their capacitance and slew limits
 # Repair in place does not look at the limits, and one buffer from the

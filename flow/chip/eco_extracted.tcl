@@ -1,16 +1,15 @@
 # Routed chip ECO on a fresh extraction
 
-# Runs after the function ECO (flow/chip/eco.tcl), on its database. Sign-off
-# read a long channel line into a GPIO group gate 0.95 ns later than that
-# session. Here the last setup misses are repaired on a fresh extraction of
-# the wires as routed.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+# Runs after the function ECO (flow/chip/eco.tcl), on its database and on
+# each corner's extraction of it, and repairs what the rerouting of the
+# touched nets left.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set chip_block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(CHIP_SDC)
-set_propagated_clock [all_clocks]
 source $::env(CHIP_FLOW)/eco_nets.tcl
+source [file dirname $::env(CHIP_FLOW)]/parasitics.tcl
 
 proc report_mode {title} {
     puts "eco_extracted: $title"
@@ -19,27 +18,21 @@ proc report_mode {title} {
     report_tns -digits 3
 }
 
-# Extract the routed layout, or take sign-off's extraction of it
-# The flow's own extraction read the late channel line on time, so the
-# sign-off target hands this session sign-off's SPEF of the slow corner.
-if {[info exists ::env(CHIP_EXTRACTED_SPEF)] && $::env(CHIP_EXTRACTED_SPEF) ne ""} {
-    set spef $::env(CHIP_EXTRACTED_SPEF)
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/6_1_extracted.spef
-    write_spef $spef
-}
-puts "eco_extracted: parasitics from $spef"
-read_spef_without_ports $spef $::env(RESULTS_DIR)/6_1_extracted_ports_bare.spef
+# Time on each corner's extraction
+# The extraction is read ahead of the constraints, so that the port
+# budgets count from the register that sign-off takes as the mean.
+read_corner_parasitics $::env(RESULTS_DIR)/6_1_fill
+set ::clock_tree_built 1
+read_sdc $::env(CHIP_SDC)
+set_propagated_clock [all_clocks]
 report_mode "before"
 
-# Repair setup in place
-# The margin covers the 12% more capacitance of sign-off's slow corner.
+# Repair setup and hold in place
 set places [eco_snapshot $chip_block]
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(CHIP_EXTRACTED_SETUP_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $::env(CHIP_ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Remove clock buffers left without loads
 # Moving the bank gates to earlier taps of the tree left the leaf buffers

@@ -5,14 +5,17 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_eco_in.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Time on each corner's extraction
+# The extraction is read ahead of the constraints, so that the port
+# budgets count from the register that sign-off takes as the mean.
+source $::env(CHIP_FLOW)/eco_nets.tcl
+source [file dirname $::env(CHIP_FLOW)]/parasitics.tcl
+read_corner_parasitics $::env(RESULTS_DIR)/5_eco_in
 set ::clock_tree_built 1
 read_sdc $::env(CHIP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Time on the extracted wires
-source $::env(CHIP_FLOW)/eco_nets.tcl
-read_spef_without_ports $::env(RESULTS_DIR)/5_eco_in.spef $::env(RESULTS_DIR)/5_eco_ports_bare.spef
 puts "eco_shift: before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -36,23 +39,33 @@ foreach inst [$chip_block getInsts] {
 # Pad the pins that sample a pad in shift
 # The tester's inputs come 0 ns after clk at its pin and meet the whole
 # clock latency. Delay cells go in front of each sampling pin that misses,
-# beside it, until hold is met at both corners with CHIP_SHIFT_HOLD_MARGIN. The
-# GPIO synchronizer first stages stay as they are, because delay there
-# would break the 1.5 ns bound from a GPIO pin in function, and are left
-# to the report. A boundary-scan capture and a chain head's scan input have a
-# bound of 7.5 ns from their pin and get at most six cells.
+# beside it, until hold is met at both corners with HOLD_SLACK_MARGIN.
+# A boundary-scan capture and a chain head's scan input have a bound of
+# 7.5 ns from their pin and get at most six cells. A GPIO synchronizer's
+# first stage has a bound of 1.5 ns in function, so its delay goes in front
+# of the test-mode input of its select, which only shift times.
 remove_fillers
-set margin $::env(CHIP_SHIFT_HOLD_MARGIN)
+set margin $::env(HOLD_SLACK_MARGIN)
 set microns [expr {double([$chip_block getDbUnitsPerMicron])}]
 set delay_cell sg13g2_dlygate4sd3_1
+set test_inputs {}
+foreach pin [get_pins -quiet u_gpio.g_sync*.u_test_select.u_cell/A1] {
+    if {[regexp {g_sync\[([0-9]+)\]} [get_full_name $pin] -> index]} {
+        dict set test_inputs $index $pin
+    }
+}
+puts "eco_shift: [dict size $test_inputs] GPIO test-mode select inputs"
 set loads {}
 foreach end [sta::find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
     set pin [$end pin]
     if {[$pin is_top_level_port] || [get_full_name [get_property $end startpoint]] ni $pad_ports} continue
     set name [get_full_name $pin]
     if {[string match u_gpio.g_sync*first_stage* $name] && [get_property $pin lib_pin_name] eq "D"} {
-        puts [format "eco_shift: leaving %s from %s at %.3f ns" $name [get_full_name [get_property $end startpoint]] [get_property $end slack]]
-        continue
+        if {![regexp {g_sync\[([0-9]+)\]} $name -> index] || ![dict exists $test_inputs $index]} {
+            puts [format "eco_shift: leaving %s from %s at %.3f ns, no test-mode select" $name [get_full_name [get_property $end startpoint]] [get_property $end slack]]
+            continue
+        }
+        set pin [dict get $test_inputs $index]
     }
     lappend loads $pin
 }
@@ -62,7 +75,8 @@ foreach pin $loads {
     set before [get_property $pin slack_min]
     set inst [sta::sta_to_db_inst [$pin instance]]
     set count 0
-    while {[get_property $pin slack_min] < $margin && $count < 6} {
+    set most [expr {[string match *u_test_select* $name] ? 16 : 6}]
+    while {[get_property $pin slack_min] < $margin && $count < $most} {
         incr count
         insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] -buffer_name shift_hold_delay -net_name shift_hold \
             -location [lmap coordinate [$inst getLocation] { expr {$coordinate / $microns} }]

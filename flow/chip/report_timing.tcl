@@ -18,22 +18,22 @@ read_liberty ${sram}_[dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corn
 read_liberty $::env(CHIP_BLOCK_VIEWS)/udb_block_$corner.lib
 read_db $::env(TIMING_DB)
 
-# Read the constraints as sign-off does
+# Read the wires, then the constraints, as sign-off does
+# The port budgets then count from the register that sign-off takes as
+# the mean.
+source $platform/setRC.tcl
+if {[info exists ::env(TIMING_SPEF)]} {
+    read_spef $::env(TIMING_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 set ::clock_tree_built $::env(TIMING_TREE)
 read_sdc $::env(TIMING_SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-source $platform/setRC.tcl
-set out $::env(TIMING_OUT)
-if {[info exists ::env(TIMING_SPEF)]} {
-    source [file dirname [info script]]/eco_nets.tcl
-    read_spef_without_ports $::env(TIMING_SPEF) $out.spef
-    file delete $out.spef
-} else {
-    estimate_parasitics -placement
-}
 
+set out $::env(TIMING_OUT)
 puts "report_timing: writing $out"
 
 proc section {title} {
@@ -61,6 +61,8 @@ report_tns -digits 3 >> $out
 report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $out
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 >> $out
 report_checks -path_delay max -from [get_clocks clk] -to [get_clocks clk] -digits 3 -fields {fanout cap slew} >> $out
+source [file dirname [file dirname [info script]]]/endpoints.tcl
+write_endpoint_slacks $out.ends 100000
 
 # Channel: a block's source through a line mux to the lines of every block
 section channel
