@@ -108,3 +108,9 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Power and IR drop at full load: the workload run's steady window, with
+# every block and bank active
+[power]
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -140,14 +140,16 @@ reason = "asynchronous resets of the TAP and of the SPI frame logic: jtag_trst_n
 # Output pads drive the board
 [[timing.macro_pin]]
 name = ["g_gpio_pad*.u_pad.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_jtag_tdo.u_cell/pad", "u_pad_irq.u_cell/pad"]
-reason = "the pads' Liberty limits of capacitance and slew lie below the 5 to 10 pF board loads that the specification gives, while their delay tables reach 30 pF"
+reason = "the pads' Liberty limits of capacitance and slew lie below the 5 to 10 pF board loads that the specification gives; the delay tables of the GPIO pads (sg13g2_IOPadInOut16mA) and of the MISO and TDO pads (sg13g2_IOPadTriOut30mA) end at 10 pF, and those of the irq pad (sg13g2_IOPadOut16mA) at 15 pF"
 
-# Supply feed points: the core ring's straps into the pad ring next to
-# each VDD and VSS pad (the ring reaches the pad ring on the west and east
-# sides only, so the north and south pads feed through the pad ring)
+# Supply feed points: each core supply pad's own strap to the core ring,
+# at the pad's end (the floorplan log prints them)
 [power]
-sources.VDD = [["TopMetal2", 315.04, 809.00], ["TopMetal2", 2303.16, 1897.99], ["TopMetal2", 2303.16, 2195.99], ["TopMetal2", 315.04, 381.00], ["TopMetal2", 2303.16, 381.00]]
-sources.VSS = [["TopMetal2", 332.54, 1254.65], ["TopMetal2", 2285.66, 1980.65], ["TopMetal2", 2285.66, 2222.66], ["TopMetal2", 332.54, 407.65], ["TopMetal2", 2285.66, 407.65]]
+# full load: the workload run's steady window, every block and bank active
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+sources.VDD = [["TopMetal1", 318.50, 737.00], ["TopMetal1", 2299.50, 1826.00], ["TopMetal2", 1584.00, 2299.50], ["TopMetal2", 2068.00, 2299.50], ["TopMetal2", 374.00, 318.50], ["TopMetal2", 2068.00, 318.50]]
+sources.VSS = [["TopMetal2", 318.50, 1246.50], ["TopMetal2", 2299.50, 1972.00], ["TopMetal1", 1705.00, 2299.50], ["TopMetal1", 2189.00, 2299.50], ["TopMetal1", 495.00, 318.50], ["TopMetal1", 2189.00, 318.50]]
 
 [vars]
 views = "build/udb_block/views"
