@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff handoff own-checks extract-block check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff handoff own-checks extract-block update-views check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -65,6 +65,12 @@ views-block:
 	$(call orfs_views,udb_block,flow/block,typ,$(BLOCK_FINAL))
 	$(call orfs_views,udb_block,flow/block,fast,$(BLOCK_FINAL))
 
+# Copy the block's views into the committed hand-off views
+update-views:
+	mkdir -p views/udb_block
+	cp $(BUILD)/udb_block/views/udb_block.lef $(BUILD)/udb_block/views/udb_block_slow.lib \
+		$(BUILD)/udb_block/views/udb_block_typ.lib $(BUILD)/udb_block/views/udb_block_fast.lib views/udb_block/
+
 # Sign-off of the constraints on the placed block
 # A placed block that stands is judged as it is, and one is placed only if
 # none stands, so the check leaves a routed block in place.
@@ -121,14 +127,22 @@ signoff:
 	$(MAKE) handoff
 
 # Hand-off views of both levels, gathered from their final layouts
+# Each corner's SPEF is the flow's extraction at sign-off's RC corner, the
+# typical one at nominal RC.
 HANDOFF = $(BUILD)/handoff
 
-handoff:
+handoff: views-chip
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/udb_block $(HANDOFF)/udb_chip
-	cp $(BLOCK_FINAL)/6_final.gds $(BLOCK_FINAL)/6_final.v $(BLOCK_FINAL)/6_final.spef $(HANDOFF)/udb_block/
+	cp $(BLOCK_FINAL)/6_final.gds $(HANDOFF)/udb_block/udb_block.gds
+	cp $(BLOCK_FINAL)/6_final.v $(HANDOFF)/udb_block/udb_block.v
+	$(foreach corner,slow typ fast,cp $(BLOCK_FINAL)/6_final_$(if $(filter typ,$(corner)),nominal,$(corner)).spef $(HANDOFF)/udb_block/udb_block_$(corner).spef && ) true
 	cp $(BUILD)/udb_block/views/udb_block.lef $(BUILD)/udb_block/views/udb_block_*.lib $(HANDOFF)/udb_block/
 	cp constraints/udb_block_func.sdc constraints/udb_block_shift.sdc $(HANDOFF)/udb_block/
-	cp $(BUILD)/udb_chip/final/udb_chip.gds $(CHIP_FINAL)/6_final.v $(CHIP_FINAL)/6_final.spef $(HANDOFF)/udb_chip/
+	cp $(BUILD)/udb_chip/final/udb_chip.gds $(HANDOFF)/udb_chip/udb_chip.gds
+	cp $(CHIP_FINAL)/6_final.v $(HANDOFF)/udb_chip/udb_chip.v
+	$(foreach corner,slow typ fast,cp $(CHIP_FINAL)/6_final_$(if $(filter typ,$(corner)),nominal,$(corner)).spef $(HANDOFF)/udb_chip/udb_chip_$(corner).spef && ) true
+	cp $(BUILD)/udb_chip/views/udb_chip.lef $(BUILD)/udb_chip/views/udb_chip_*.lib $(HANDOFF)/udb_chip/
 	cp constraints/udb_chip_func.sdc constraints/udb_chip_shift.sdc $(HANDOFF)/udb_chip/
 	ls -l $(HANDOFF)/udb_block $(HANDOFF)/udb_chip
 

@@ -114,3 +114,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [power]
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+# The committed hand-off views (make update-views copies them from a build)
+[[rebuilt]]
+committed = "views/udb_block/udb_block.lef"
+built = "build/udb_block/views/udb_block.lef"
+
+[[rebuilt]]
+committed = "views/udb_block/udb_block_*.lib"
+built = "build/udb_block/views/udb_block_*.lib"

@@ -1,6 +1,6 @@
 # UDB chip: synthesis, layout and early sign-off
 
-.PHONY: synth-chip place-chip cts-chip route-chip extract-chip eco-chip eco-extracted-chip timing-chip gds-chip early-chip
+.PHONY: synth-chip place-chip cts-chip route-chip extract-chip eco-chip views-chip eco-extracted-chip timing-chip gds-chip early-chip
 
 CHIP_RTL ?= $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/chip/*.sv))
 CHIP_SDC = constraints/udb_chip_func.sdc
@@ -99,6 +99,17 @@ timing-chip:
 	$(call layout_timing,udb_chip,flow/chip,6_final,fast,$(CHIP_SDC),$(CHIP_FINAL))
 	$(call layout_timing,udb_chip,flow/chip,6_final,slow,$(CHIP_SHIFT_SDC),$(CHIP_FINAL))
 	$(call layout_timing,udb_chip,flow/chip,6_final,fast,$(CHIP_SHIFT_SDC),$(CHIP_FINAL))
+
+# Hand-off views of the repaired chip, one corner to a session
+CHIP_VIEWS = $(BUILD)/udb_chip/views
+
+views-chip:
+	mkdir -p $(CHIP_VIEWS)
+	$(foreach corner,slow typ fast,PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(corner) VIEW_DB=$(CHIP_FINAL)/6_final.odb \
+		VIEW_SPEF=$(CHIP_FINAL)/6_final_$(if $(filter typ,$(corner)),nominal,$(corner)).spef VIEW_SDC=$(CHIP_SDC) \
+		VIEW_BLOCK_VIEWS=$(CHIP_BLOCK_VIEWS) VIEW_OUT=$(CHIP_VIEWS) \
+		$(LAYPNR) -exit -no_splash -threads $(NUM_CORES) flow/chip/views.tcl > $(CHIP_VIEWS)/$(corner).log && ) true
+	ls -l $(CHIP_VIEWS)
 
 # Layout for sign-off: the kit's seal ring on the die edge, the kit's metal
 # fill, an own front-end fill and metal fill of the gaps that the kit's
