@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff handoff own-checks check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff handoff own-checks check-tm2 check-clock-slew check-flat-timing check-power check-utilization check-pinout check-pinout-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -126,7 +126,7 @@ handoff:
 	ls -l $(HANDOFF)/udb_block $(HANDOFF)/udb_chip
 
 # The project's own checks on the signed-off layouts
-own-checks: scan-flush-block scan-flush-chip check-tm2 check-clock-slew check-flat-timing check-power check-utilization
+own-checks: scan-flush-block scan-flush-chip check-tm2 check-clock-slew check-flat-timing check-power check-utilization check-pinout
 
 check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(BUILD)/udb_chip/final/udb_chip.gds
@@ -142,6 +142,24 @@ check-power:
 
 check-utilization:
 	$(OPENROAD) -no_splash -exit scripts/check_utilization.tcl
+
+# Pinout table of the integration notes against the pads of the final layout
+PINOUT_DEF ?= $(CHIP_FINAL)/6_final.def
+PINOUT_CHECK = $(PYTHON_EXE) scripts/check_pinout.py --def $(PINOUT_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef
+
+check-pinout:
+	$(PINOUT_CHECK) doc/integration.rst
+
+# Show that the check fails on a table with the rows of spi_sck and
+# spi_miso swapped
+PINOUT_SWAP = $(BUILD)/checks/pinout_swap
+
+check-pinout-bad:
+	mkdir -p $(PINOUT_SWAP)
+	$(PYTHON_EXE) tests/cases/make_pinout_swap.py doc/integration.rst $(PINOUT_SWAP)/integration.rst
+	! $(PINOUT_CHECK) $(PINOUT_SWAP)/integration.rst | tee $(PINOUT_SWAP)/check.log
+	grep -q 'DIFF spi_miso: table south 4' $(PINOUT_SWAP)/check.log
+	grep -q 'DIFF spi_sck: table south 5' $(PINOUT_SWAP)/check.log
 
 # Test command of the README, which CI runs
 # The block's views come from its routed and repaired layout, and the chip

@@ -36,6 +36,10 @@ chip's scan run read the same layout's netlist from the flow.
    * - floorplan and scan targets
      - ``make check-floorplan-block check-floorplan-chip``
      - PASS at both levels
+   * - chip pinout against the layout
+     - ``make check-pinout``
+     - PASS on the layout of ``chip_signoff_4`` (sign-off's ``final.def``):
+       all 64 pads agree with the notes' table in side, index, centre and cell
    * - power of the three workloads
      - ``make check-power``
      - PASS, idle 6.3%, two blocks 43.9%, fixed power 4.9% and flops
