@@ -111,15 +111,36 @@ def trim_saif(path, from_ns):
 def main():
     parser = argparse.ArgumentParser(description="power of the three workloads on the final netlists")
     parser.add_argument("--out", default="build/checks/power")
-    parser.add_argument("--top-netlist", default="build/signoff/udb_chip/layout/final.v")
-    parser.add_argument("--block-netlist", default="build/signoff/udb_block/layout/final.v")
+    parser.add_argument("--signoff", default="build/signoff", help="sign-off runs of both levels")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--block-netlist")
     parser.add_argument("--reuse", action="store_true", help="keep the activity of an earlier run")
+    parser.add_argument("--activity", help="folder of that activity (default: --out)")
+    parser.add_argument("--report", help="also write the power report to this file")
+    parser.add_argument("--run", help="run name for the report")
+    parser.add_argument("--commit", help="commit of the layouts for the report")
     arguments = parser.parse_args()
     folder = os.path.join(ROOT, arguments.out)
     os.makedirs(folder, exist_ok=True)
-    for netlist in (arguments.top_netlist, arguments.block_netlist):
+    top_netlist = arguments.top_netlist or os.path.join(arguments.signoff, "udb_chip", "layout", "final.v")
+    block_netlist = arguments.block_netlist or os.path.join(arguments.signoff, "udb_block", "layout", "final.v")
+    for netlist in (top_netlist, block_netlist):
         if not os.path.isfile(os.path.join(ROOT, netlist)):
             fail(f"missing netlist {netlist}")
+    activity = os.path.join(ROOT, arguments.activity) if arguments.activity else folder
+    if arguments.activity and not arguments.reuse:
+        fail("--activity needs --reuse")
+
+    # Refuse activity that is older than the netlists
+    if arguments.reuse:
+        newest = max(os.path.getmtime(os.path.join(ROOT, netlist)) for netlist in (top_netlist, block_netlist))
+        for workload in WORKLOADS:
+            dump = os.path.join(activity, f"{workload}.saif")
+            if not os.path.isfile(dump):
+                fail(f"no activity {dump} to reuse")
+            if os.path.getmtime(dump) < newest:
+                fail(f"{dump} is older than the netlists")
+            print(f"reusing {dump}", flush=True)
 
     if not arguments.reuse:
         # Write the cell models and the dumping top
@@ -138,7 +159,7 @@ def main():
         # The testbench is a large coroutine that takes the compiler many
         # minutes to optimize, so the C++ is compiled with little optimization.
         pads = [f"{KIT}/sg13g2_io/verilog/sg13g2_io.v"]
-        sources = [*SRAM_MODELS, cells, *pads, arguments.block_netlist, arguments.top_netlist, *BENCH, wrapper]
+        sources = [*SRAM_MODELS, cells, *pads, block_netlist, top_netlist, *BENCH, wrapper]
         bench = os.path.join(folder, "netlist", "bench")
         run(["verilator", *VERILATOR_OPTIONS, "-j", "2", "--Mdir", os.path.dirname(bench), "-o", "bench",
              *sources], os.path.join(folder, "build.log"))
@@ -164,11 +185,26 @@ def main():
             trim_saif(dump, window["from"])
 
     # Report power with the timer
-    environment = dict(os.environ, CHECK_ACTIVITY=folder, CHECK_TOP_NETLIST=arguments.top_netlist,
-                       CHECK_BLOCK_NETLIST=arguments.block_netlist)
+    environment = dict(os.environ, CHECK_ACTIVITY=activity, CHECK_POWER_TABLES=folder,
+                       CHECK_TOP_NETLIST=top_netlist, CHECK_BLOCK_NETLIST=block_netlist,
+                       CHECK_TOP_PARASITICS=os.path.join(arguments.signoff, "udb_chip", "parasitics"),
+                       CHECK_BLOCK_PARASITICS=os.path.join(arguments.signoff, "udb_block", "parasitics"))
     script = os.path.join(ROOT, "scripts", "power_workloads.tcl")
     result = subprocess.run(["sta", "-no_splash", "-exit", script], cwd=ROOT, env=environment)
-    sys.exit(result.returncode)
+    if not arguments.report:
+        sys.exit(result.returncode)
+
+    # Write the report from the timer's tables, whatever the check found
+    command = [sys.executable, os.path.join(ROOT, "scripts", "power_report.py"), "--tables", folder,
+               "--activity", activity, "--top-netlist", top_netlist, "--block-netlist", block_netlist,
+               "--signoff", arguments.signoff,
+               "--output", arguments.report]
+    if arguments.run:
+        command += ["--run", arguments.run]
+    if arguments.commit:
+        command += ["--commit", arguments.commit]
+    report = subprocess.run(command, cwd=ROOT)
+    sys.exit(result.returncode or report.returncode)
 
 
 if __name__ == "__main__":

@@ -5,6 +5,7 @@ source [file join [file dirname [file normalize [info script]]] levels.tcl]
 set workloads {workload two_blocks idle}
 set groups {blocks engine channel gpio rest}
 set activity [file normalize [setting CHECK_ACTIVITY $::check_out/power]]
+set tables [file normalize [setting CHECK_POWER_TABLES $activity]]
 set idle_limit 15.0
 set two_block_limit 45.0
 set fixed_limit 7.0
@@ -14,7 +15,7 @@ set gated_target 90.0
 if {[setting CHECK_SCENE_WORKLOAD] eq ""} {
     set scenes {}
     foreach workload $workloads {
-        file delete -force $activity/$workload.power
+        file delete -force $tables/$workload.power $tables/$workload.instances.tsv
         lappend scenes [dict create CHECK_SCENE_WORKLOAD $workload]
     }
     set failed [run_scenes [info script] $scenes]
@@ -22,7 +23,7 @@ if {[setting CHECK_SCENE_WORKLOAD] eq ""} {
         check_fail "power not measured for $failed"
     }
     foreach workload $workloads {
-        set handle [open $activity/$workload.power]
+        set handle [open $tables/$workload.power]
         set power($workload) [read $handle]
         close $handle
     }
@@ -171,11 +172,24 @@ proc spread_groups {neighbours_name} {
     }
 }
 
+# Write the power of every leaf instance, macros and pads included
+set scene [sta::cmd_scene]
+set leaves [get_cells -hierarchical -filter "is_hierarchical == 0"]
+set table [open $tables/$workload.instances.tsv w]
+puts $table [join {instance cell internal_w switching_w leakage_w total_w} \t]
+foreach instance $leaves {
+    set figures [sta::instance_power $instance $scene]
+    set total_of([get_full_name $instance]) [lindex $figures 3]
+    puts $table [join [list [string map {\\ {}} [get_full_name $instance]] [get_property $instance ref_name] {*}$figures] \t]
+}
+close $table
+puts "$workload: wrote the power of [llength $leaves] instances to $tables/$workload.instances.tsv"
+
 set cells {}
 set group_of [dict create]
 set drivers_of [dict create]
 set loads_of [dict create]
-foreach instance [get_cells -hierarchical -filter "is_hierarchical == 0"] {
+foreach instance $leaves {
     set cell [get_property $instance ref_name]
     if {[string match RM_IHPSG13_* $cell] || [string match sg13g2_IOPad* $cell]} {
         continue
@@ -201,9 +215,8 @@ set power [dict create total 0.0]
 foreach group $::groups {
     dict set power $group 0.0
 }
-set scene [sta::cmd_scene]
 foreach instance $cells {
-    set total [lindex [sta::instance_power $instance $scene] 3]
+    set total $total_of([get_full_name $instance])
     dict set power [dict get $group_of [get_full_name $instance]] [expr {[dict get $power [dict get $group_of [get_full_name $instance]]] + $total}]
     dict set power total [expr {[dict get $power total] + $total}]
 }
@@ -257,9 +270,14 @@ if {$flop_count == 0} {
     check_fail "$workload: no flop found"
 }
 dict set power gated_pct [expr {100.0 * $gated_count / $flop_count}]
+dict set power gated_count $gated_count
+dict set power flop_count $flop_count
+dict set power annotated_pct $annotated_pct
+dict set power pin_count $pin_count
 puts [format "%s: %d of %d flops behind clock gates" $workload $gated_count $flop_count]
 
-set handle [open $activity/$workload.power w]
+file mkdir $tables
+set handle [open $tables/$workload.power w]
 puts $handle $power
 close $handle
 puts [format "PASS: %s: standard-cell power %.3f mW" $workload [expr {[dict get $power total] * 1e3}]]
