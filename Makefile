@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff handoff own-checks check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff handoff own-checks check-tm2 check-clock-slew check-flat-timing check-power doc-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -139,6 +139,12 @@ check-flat-timing:
 
 check-power:
 	$(PYTHON_EXE) scripts/power_workloads.py
+
+# Power report of the final layouts, written to doc/power.rst
+# POWER_REPORT_OPTIONS can name the run and the layouts' commit (--run,
+# --commit) and reuse the activity of check-power (--reuse).
+doc-power:
+	$(PYTHON_EXE) scripts/power_workloads.py --report doc/power.rst $(POWER_REPORT_OPTIONS)
 
 check-utilization:
 	$(OPENROAD) -no_splash -exit scripts/check_utilization.tcl
