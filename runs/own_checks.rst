@@ -40,6 +40,10 @@ chip's scan run read the same layout's netlist from the flow.
      - ``make check-power``
      - PASS, idle 6.3%, two blocks 43.9%, fixed power 4.9% and flops
        behind gates 99.2%
+   * - power by group, idle bank cycles and IR drop of both levels
+     - ``make doc-power``
+     - written as the power report (run ``power_1``), every target met,
+       no bank enabled in the 3,999 idle cycles
 
 Flat timing
 -----------
@@ -87,6 +91,17 @@ annotated. Figures are in mW.
    two blocks over full load      43.9% (target <= 45%)
    fixed power over full load      4.9% (target <= 7%)
    flops behind clock gates       99.2% (target >= 90%)
+
+The check also writes the timer's power of every instance of each workload
+beside its summary, and prints a line for each. ``make doc-power`` runs the
+same check and then writes the power report (Power of the final layouts) from
+those tables, with a group for each block, the banks, the clock tree above
+the root gates and each shared module. Run ``power_1`` made it on this layout
+from the activity of the check above, with the same totals. Of the 2.68 mW
+of idle, 2.01 mW is the clock tree above the root gates. The sign-off's IR
+drop of both levels was taken at the mean power of the whole workload run
+(11.23 mW at the chip), not over its steady window, so the report also gives
+an estimate at full load (0.63% at the chip, 0.78% at 1.25 times).
 
 Every power target is met. On the layout of ``chip_signoff_1``, before the
 RTL change that ``runs/chip_closure.rst`` describes, idle was 12.4%, two
