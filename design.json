@@ -13,6 +13,7 @@
     "rtl/lib/udb_pad_vss.sv",
     "rtl/lib/udb_reset_sync.sv",
     "rtl/lib/udb_sync2.sv",
+    "rtl/lib/udb_test_select.sv",
     "rtl/block/udb_alu.sv",
     "rtl/block/udb_block.sv",
     "rtl/block/udb_block_config.sv",

@@ -43,6 +43,7 @@
       "rtl/lib/udb_pad_vss.sv",
       "rtl/lib/udb_reset_sync.sv",
       "rtl/lib/udb_sync2.sv",
+      "rtl/lib/udb_test_select.sv",
       "rtl/engine/udb_bank.sv",
       "rtl/engine/udb_bank_arbiter.sv",
       "rtl/engine/udb_block_link.sv",

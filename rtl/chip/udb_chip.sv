@@ -382,6 +382,7 @@ module udb_chip #(
         .clk        (clk_core),
         .rst_n      (rst_n_sync),
         .scan_en    (gates_open),
+        .test_mode  (test_mode_core),
         .cfg_valid  (gpio_valid),
         .cfg_write  (cfg_write),
         .cfg_last   (cfg_last),

@@ -4,6 +4,7 @@ module udb_gpio (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        test_mode,
     input  logic        cfg_valid,
     input  logic        cfg_write,
     input  logic        cfg_last,
@@ -69,11 +70,23 @@ module udb_gpio (
     end
 
     // Input synchronizers
+    // The first stage takes its pin through a select that test_mode turns to
+    // a second copy of the pin. The shift ECO puts the delay cells for scan
+    // hold on that copy alone, so the direct path keeps its 1.5 ns bound.
     for (genvar g = 0; g < 32; g++) begin : g_sync
+        logic first_stage_in;
+
+        udb_test_select u_test_select (
+            .data_func   (pad_in[g]),
+            .data_test   (pad_in[g]),
+            .select_test (test_mode),
+            .data_out    (first_stage_in)
+        );
+
         udb_sync2 u_sync (
             .clk   (input_clock[g / 4]),
             .rst_n (rst_n),
-            .d     (pad_in[g]),
+            .d     (first_stage_in),
             .q     (sync_in[g])
         );
     end
