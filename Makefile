@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff handoff own-checks check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff handoff own-checks check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad test-gpio-select test-gpio-select-bad
 all: place-block
 
 # Block sources and results
@@ -143,12 +143,36 @@ check-power:
 check-utilization:
 	$(OPENROAD) -no_splash -exit scripts/check_utilization.tcl
 
+# GPIO test select bench
+# The bench forces one pin of each select apart from the pad and checks that
+# the first synchronizer stage takes A1 in test mode and A0 in function mode.
+# It needs Verilator, which keeps a forced input pin apart from its net.
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+GPIO_SELECT_RTL = rtl/lib/udb_clock_gate.sv rtl/lib/udb_sync2.sv rtl/chip/udb_config_port.sv rtl/chip/udb_gpio.sv
+GPIO_SELECT_WRAPPER ?= rtl/lib/udb_test_select.sv
+GPIO_SELECT_OUT ?= $(BUILD)/gpio_select
+
+test-gpio-select:
+	@mkdir -p $(GPIO_SELECT_OUT)
+	verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+		--Mdir $(GPIO_SELECT_OUT)/obj --top-module udb_gpio_select_tb -o bench \
+		$(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
+		$(GPIO_SELECT_WRAPPER) $(GPIO_SELECT_RTL) tb/udb_gpio_select_tb.sv > $(GPIO_SELECT_OUT)/build.log 2>&1
+	$(GPIO_SELECT_OUT)/obj/bench 2>&1 | tee $(GPIO_SELECT_OUT)/run.log
+	grep -qx 'BENCH PASS' $(GPIO_SELECT_OUT)/run.log
+
+# Show that the bench fails on a select whose test_mode sense is turned over
+test-gpio-select-bad:
+	! $(MAKE) test-gpio-select GPIO_SELECT_WRAPPER=tests/cases/udb_test_select_inverted.sv GPIO_SELECT_OUT=$(BUILD)/gpio_select_bad
+	grep -q 'Error.*gpio_select' $(BUILD)/gpio_select_bad/run.log
+
 # Test command of the README, which CI runs
 # The block's views come from its routed and repaired layout, and the chip
 # is taken through placement on them.
 test:
 	$(SIGNOFF) run signoff/udb_block.toml --only lock,design,bench --out $(BUILD)/test/block
 	$(SIGNOFF) run signoff/udb_chip.toml --only lock,design,bench,mutants --out $(BUILD)/test/chip
+	$(MAKE) test-gpio-select
 	$(MAKE) place-block check-floorplan-block early-block eqcheck-block
 	$(MAKE) cts-block route-block eco-block views-block
 	$(MAKE) place-chip check-floorplan-chip check-utilization-placed early-chip eqcheck-chip
