@@ -83,12 +83,15 @@ set_false_path -from [get_clocks tck] -to [get_ports spi_miso]
 # jtag_trst_n is its recovery against tck.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n jtag_trst_n}]
 
-# A GPIO input reaches its first synchronizer stage within 1.5 ns, and the
-# flow holds each output register within 6 ns of its pin, so a GPIO round
-# trip stays within five periods counted at the pins. The scan inputs of
-# the chain heads on the same pad nets, which function mode never selects,
-# and a boundary-scan capture get the full period, which leaves them room
-# for the delay cells that shift-mode hold needs.
+# A GPIO input reaches its first synchronizer stage within 1.5 ns, through
+# the A0 pin of the stage's test select, and the flow holds each output
+# register within 6 ns of its pin, so a GPIO round trip stays within five
+# periods counted at the pins. The select's A1 pin, which carries the
+# delay cells for hold in shift, is cut off here by the case analysis of
+# test_mode. The scan inputs of the chain heads on the same pad nets,
+# which function mode never selects, and a boundary-scan capture get the
+# full period, which leaves them room for the delay cells that shift-mode
+# hold needs.
 set gpio_first_stages [get_pins {u_gpio.g_sync*.u_sync.first_stage*/D}]
 set_max_delay 1.5 -ignore_clock_latency -from [get_ports {gpio[*]}] -to $gpio_first_stages
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {gpio[*]}] -to [get_clocks clk]
