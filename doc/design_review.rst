@@ -316,3 +316,20 @@ run records in ``runs/``.
        ECO pads every other sampling pin. The 32 GPIO synchronizer first
        stages stay open, since their bound leaves no room for the delay.
      - sign-off slack, ``hold`` in ``shift``
+   * - R31
+     - With the tester's inputs 0 ns after ``clk`` at its pin in ``shift``,
+       the 32 GPIO synchronizer first stages miss hold by the clock latency,
+       -2.90 ns at the slow corner and -1.29 ns at the fast corner in the
+       chip's sign-off (``chip_signoff_4``). The 1.5 ns bound from the pin
+       in ``func``, which the five-cycle GPIO latency sets, leaves no room
+       for delay cells on the same path.
+     - serious
+     - Each first stage takes its pin through a test select
+       (``udb_test_select``, an ``sg13g2_mux2_1``) whose select is
+       ``test_mode``. A0 carries the pin directly and keeps the 1.5 ns bound
+       in ``func``. A1 carries a second copy of the pin, which the shift ECO
+       pads with delay cells, and case analysis leaves only that path in
+       ``shift``.
+     - the GPIO select bench (``make test-gpio-select``), ``gpio_latency``,
+       and sign-off slack, ``hold`` in ``shift``, after the next layout
+       (still to be run)
