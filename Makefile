@@ -157,7 +157,8 @@ test-gpio-select:
 	verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 		--Mdir $(GPIO_SELECT_OUT)/obj --top-module udb_gpio_select_tb -o bench \
 		$(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
-		$(GPIO_SELECT_WRAPPER) $(GPIO_SELECT_RTL) tb/udb_gpio_select_tb.sv > $(GPIO_SELECT_OUT)/build.log 2>&1
+		$(GPIO_SELECT_WRAPPER) $(GPIO_SELECT_RTL) tb/udb_gpio_select_tb.sv > $(GPIO_SELECT_OUT)/build.log 2>&1 \
+		|| { tail -n 20 $(GPIO_SELECT_OUT)/build.log; exit 1; }
 	$(GPIO_SELECT_OUT)/obj/bench 2>&1 | tee $(GPIO_SELECT_OUT)/run.log
 	grep -qx 'BENCH PASS' $(GPIO_SELECT_OUT)/run.log
 
