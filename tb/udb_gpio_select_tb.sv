@@ -6,6 +6,7 @@ module udb_gpio_select_tb;
 
     localparam real PERIOD_NS = 7.5;
     localparam int CYCLES = 64;
+    localparam bit [4:0] ADDRESS_INPUT_ENABLE = 5'd18;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -133,7 +134,7 @@ module udb_gpio_select_tb;
         $display("[gpio_select] reset, every input group enabled");
         repeat (2) @(negedge clk);
         rst_n = 1'b1;
-        config_write(5'd18, 32'h0000_00FF);
+        config_write(ADDRESS_INPUT_ENABLE, 32'h0000_00FF);
         repeat (3) @(negedge clk);
 
         run_case(1'b0, 1'b0, 1'b0, "function mode, both pins on the pad");
