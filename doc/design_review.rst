@@ -333,3 +333,55 @@ run records in ``runs/``.
      - the GPIO select bench (``make test-gpio-select``), ``gpio_latency``,
        and sign-off slack, ``hold`` in ``shift``, after the next layout
        (still to be run)
+   * - R32
+     - The flow read one extraction, at nominal RC, at every corner, while
+       sign-off extracts the slow corner at maximum RC and the fast corner
+       at minimum RC (12% more and 12% less capacitance). The ECO then
+       needed 0.6 ns more setup into the banks, 0.5 ns into the GPIO group
+       gates and a stage that fed sign-off's own SPEF back into the flow,
+       and still read one channel line into GPIO group 3's gate on time
+       that sign-off read 0.49 ns late.
+     - serious
+     - The flow extracts every routed stage in the engine and with the rules
+       that sign-off uses, writes each corner's copy with its capacitance
+       spread, and times, repairs and writes views from those. The
+       per-group margins and the stage that ran sign-off are gone. Each
+       port budget now counts from the same register as in sign-off,
+       because the extraction is read ahead of the constraints.
+     - the correlation table of flow against sign-off slack in
+       ``runs/correlation.rst``
+   * - R33
+     - The block's timing views came from its nominal extraction, so the
+       slow view's outputs came about 0.2 ns early, and the flat run missed
+       by 0.232 ns a path from a block-0 macrocell through the channel to
+       GPIO group 3's gate that the chip's run through the views met.
+     - serious
+     - Each corner's view is written in a session of its own from that
+       corner's extraction (maximum RC for the slow view, minimum RC for
+       the fast one).
+     - the project's flat timing check
+   * - R34
+     - Sign-off's power, and so the IR drop, was the average over the whole
+       bench (11.2 mW), about a quarter of the full-load power of 42.7 mW,
+       so the drop limits were judged at a quarter load.
+     - serious
+     - Sign-off's power window at both levels is the full-load run's steady
+       window, as the bench prints it.
+     - sign-off ``power`` and ``ir`` at both levels
+   * - R35
+     - Five feed points a rail stood for six VDD and six VSS pads, and the
+       north and south pads reached the core ring only through the pad
+       ring, whose resistance the IR analysis does not see.
+     - serious
+     - Each core supply pad joins its own ring by a strap of its own, drawn
+       by the floorplan's supply strap script, and each is a feed point of
+       the IR analysis.
+     - sign-off ``ir`` and ``grid`` of the chip
+   * - R36
+     - The reason given for the output pads' load beyond their limits said
+       their delay tables reach 30 pF. Only ``sg13g2_IOPadOut30mA`` does.
+       The GPIO, MISO and TDO pads end at 10 pF.
+     - minor
+     - The reasons say so, and the README states that the GPIO output
+       timing at 10.35 pF lies beyond the tables.
+     - sign-off ``electrical``, open

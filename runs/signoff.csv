@@ -5,18 +5,18 @@ udb_block,bench_steady_to_ns,269960
 udb_block,bench_stream_blocks,5
 udb_block,bench_stream_bytes_per_cycle,10
 udb_block,bench_stream_underruns,0
-udb_block,cell_area_um2,139921
+udb_block,cell_area_um2,139928
 udb_block,core_area_um2,228252
 udb_block,die_area_um2,237505
 udb_block,excepted_endpoints,0
 udb_block,exceptions,0
-udb_block,hold_slack_ns,0.083355
+udb_block,hold_slack_ns,0.09005
 udb_block,period_ns,7.5
-udb_block,power_mw,0.698502
-udb_block,setup_slack_ns,0.035162
+udb_block,power_mw,3.35341
+udb_block,setup_slack_ns,0.035377
 udb_block,synth_cells,5794
 udb_block,timed_endpoints,9710
-udb_block,wire_length_um,415139
+udb_block,wire_length_um,415107
 udb_chip,bench_cycles,63793
 udb_chip,bench_steady_from_ns,187399
 udb_chip,bench_steady_to_ns,269960
