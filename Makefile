@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff handoff own-checks extract-block update-views check-tm2 check-clock-slew check-flat-timing check-power doc-power check-utilization check-pinout check-pinout-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff handoff own-checks extract-block update-views check-tm2 check-clock-slew check-flat-timing check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -119,11 +119,12 @@ check-utilization-placed: $(CHIP_RESULTS)/3_place.def
 PYTHON_EXE ?= python3
 
 signoff:
-	$(MAKE) place-block cts-block route-block eco-block views-block
+	$(MAKE) place-block cts-block route-block eco-block views-block timing-block
 	$(MAKE) place-chip cts-chip route-chip eco-chip gds-chip
 	$(SIGNOFF) run signoff/udb_block.toml
 	$(SIGNOFF) run signoff/udb_chip.toml
 	$(MAKE) -k own-checks
+	$(MAKE) doc-power POWER_REPORT_OPTIONS="--reuse --run signoff --commit $$(git rev-parse --short HEAD)"
 	$(MAKE) handoff
 
 # Hand-off views of both levels, gathered from their final layouts
@@ -147,7 +148,7 @@ handoff: views-chip
 	ls -l $(HANDOFF)/udb_block $(HANDOFF)/udb_chip
 
 # The project's own checks on the signed-off layouts
-own-checks: scan-flush-block scan-flush-chip check-tm2 check-clock-slew check-flat-timing check-power check-utilization check-pinout
+own-checks: scan-flush-block scan-flush-chip check-tm2 check-clock-slew check-flat-timing check-power check-utilization check-pinout check-correlation
 
 check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(BUILD)/udb_chip/final/udb_chip.gds
@@ -169,6 +170,20 @@ doc-power:
 
 check-utilization:
 	$(OPENROAD) -no_splash -exit scripts/check_utilization.tcl
+
+# Flow against sign-off slack at the ten worst endpoints of each mode and
+# corner, at both levels
+CORRELATION = $(PYTHON_EXE) scripts/correlate_timing.py
+
+check-correlation:
+	mkdir -p $(BUILD)/checks
+	$(CORRELATION) --flow $(BUILD)/udb_block/timing --signoff $(BUILD)/signoff/udb_block/timing --out $(BUILD)/checks/correlation_udb_block.txt
+	$(CORRELATION) --flow $(BUILD)/udb_chip/timing --signoff $(BUILD)/signoff/udb_chip/timing --out $(BUILD)/checks/correlation_udb_chip.txt
+
+# Show that the check fails where the flow reads one endpoint 50 ps apart
+check-correlation-bad:
+	$(PYTHON_EXE) tests/cases/make_correlation_shift.py $(BUILD)/udb_chip/timing $(BUILD)/checks/correlation_shift 0.05
+	! $(CORRELATION) --flow $(BUILD)/checks/correlation_shift --signoff $(BUILD)/signoff/udb_chip/timing --out $(BUILD)/checks/correlation_shift.txt
 
 # Pinout table of the integration notes against the pads of the final layout
 PINOUT_DEF ?= $(CHIP_FINAL)/6_final.def

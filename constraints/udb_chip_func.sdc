@@ -84,9 +84,9 @@ set_false_path -from [get_clocks tck] -to [get_ports spi_miso]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n jtag_trst_n}]
 
 # A GPIO input reaches its first synchronizer stage within 1.5 ns, through
-# the A0 pin of the stage's test select, and the flow holds each output
+# the function input of the stage's test select, and the flow holds each output
 # register within 6 ns of its pin, so a GPIO round trip stays within five
-# periods counted at the pins. The select's A1 pin, which carries the
+# periods counted at the pins. The select's test input, which carries the
 # delay cells for hold in shift, is cut off here by the case analysis of
 # test_mode. The scan inputs of the chain heads on the same pad nets,
 # which function mode never selects, and a boundary-scan capture get the

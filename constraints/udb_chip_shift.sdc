@@ -15,7 +15,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # Scan test: the test clock muxes put the sck and tck registers on clk,
 # asynchronous resets are held off, the GPIO synchronizer first stages take
-# their pins through the padded A1 pin of their test select, and scan_en
+# their pins through the padded test input of their test select, and scan_en
 # stays free so that shift and capture are both timed
 set_case_analysis 1 [get_ports test_mode]
 

@@ -325,14 +325,16 @@ run records in ``runs/``.
        for delay cells on the same path.
      - serious
      - Each first stage takes its pin through a test select
-       (``udb_test_select``, an ``sg13g2_mux2_1``) whose select is
-       ``test_mode``. A0 carries the pin directly and keeps the 1.5 ns bound
-       in ``func``. A1 carries a second copy of the pin, which the shift ECO
-       pads with delay cells, and case analysis leaves only that path in
-       ``shift``.
-     - the GPIO select bench (``make test-gpio-select``), ``gpio_latency``,
-       and sign-off slack, ``hold`` in ``shift``, after the next layout
-       (still to be run)
+       (``udb_test_select``, two NAND stages) whose select is ``test_mode``.
+       The function input carries the pin directly and keeps the 1.5 ns
+       bound in ``func``. The test input carries a second copy of the pin,
+       which the shift ECO pads with delay cells, and case analysis leaves
+       only that path in ``shift``. A first version with an
+       ``sg13g2_mux2_1`` cost 0.2 ns on the bound and missed it by 0.01 to
+       0.04 ns at the slow corner in a trial timing of the signed-off
+       layout, so the select became two NAND stages.
+     - the GPIO select bench (``make test-gpio-select``), and sign-off
+       slack, ``max_delay`` in ``func`` and ``hold`` in ``shift``
    * - R32
      - The flow read one extraction, at nominal RC, at every corner, while
        sign-off extracts the slow corner at maximum RC and the fast corner

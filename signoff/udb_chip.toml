@@ -61,7 +61,7 @@ scheme = "synchroniser"
 from = ["gpio"]
 to = ["u_gpio.g_sync[*].u_sync.first_stage"]
 gated_by = ["u_tap.instruction", "u_boundary_scan.update_out", "u_boundary_scan.update_enable"]
-reason = "each GPIO pin into its own two-stage synchronizer, through the test select in front of the first stage, which test_mode holds on the direct pin A0 in function and on the copy A1, which the shift ECO pads with delay cells, in scan test; the pad returns the level on the pin, which EXTEST (an instruction held still) takes from the boundary-scan update stage"
+reason = "each GPIO pin into its own two-stage synchronizer, through the test select in front of the first stage, which test_mode holds on the direct function input in function and on the copy at its test input, which the shift ECO pads with delay cells, in scan test; the pad returns the level on the pin, which EXTEST (an instruction held still) takes from the boundary-scan update stage"
 
 [[crossing]]
 scheme = "other"

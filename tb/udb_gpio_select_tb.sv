@@ -58,20 +58,21 @@ module udb_gpio_select_tb;
 
     // Force the pins of each select, each either to its pad or to the complement
     // In Verilator a forced input pin of a cell stays apart from the net that
-    // drives it, so A0 and A1 can differ although both sit on pad_in.
+    // drives it, so the function and test inputs can differ although both sit
+    // on pad_in.
     for (genvar g = 0; g < 32; g++) begin : g_pin
         initial begin
             wait (forcing);
-            force dut.g_sync[g].u_test_select.u_cell.A0 = pad_in[g] ^ func_apart;
-            force dut.g_sync[g].u_test_select.u_cell.A1 = pad_in[g] ^ test_apart;
+            force dut.g_sync[g].u_test_select.u_func_nand.A = pad_in[g] ^ func_apart;
+            force dut.g_sync[g].u_test_select.u_test_nand.A = pad_in[g] ^ test_apart;
         end
 
-        assign pin_func[g] = dut.g_sync[g].u_test_select.u_cell.A0;
-        assign pin_test[g] = dut.g_sync[g].u_test_select.u_cell.A1;
-        assign pin_select[g] = dut.g_sync[g].u_test_select.u_cell.S;
+        assign pin_func[g] = dut.g_sync[g].u_test_select.u_func_nand.A;
+        assign pin_test[g] = dut.g_sync[g].u_test_select.u_test_nand.A;
+        assign pin_select[g] = dut.g_sync[g].u_test_select.u_test_nand.B;
         assign first_stage[g] = dut.g_sync[g].u_sync.first_stage;
 
-        // The first stage takes A1 while test_mode is high and A0 while it is low
+        // The first stage takes the test input while test_mode is high and the function input while it is low
         assert property (@(posedge clk) disable iff (!armed)
             first_stage[g] == $past(test_mode ? pin_test[g] : pin_func[g]))
         else begin
@@ -122,7 +123,7 @@ module udb_gpio_select_tb;
             #(0.1);
             check(pin_select === {32{mode}}, $sformatf("select pins %h with test_mode %b", pin_select, mode));
             check(pin_func === (pad_in ^ {32{func_pin_apart}}) && pin_test === (pad_in ^ {32{test_pin_apart}}),
-                $sformatf("select pins A0 %h and A1 %h with the pads at %h (%s)", pin_func, pin_test, pad_in, label));
+                $sformatf("select inputs, function %h and test %h, with the pads at %h (%s)", pin_func, pin_test, pad_in, label));
             expected = mode ? pin_test : pin_func;
             armed = (cycle > 0);
         end
@@ -141,11 +142,11 @@ module udb_gpio_select_tb;
         run_case(1'b1, 1'b0, 1'b0, "test mode, both pins on the pad");
 
         forcing = 1'b1;
-        run_case(1'b0, 1'b1, 1'b0, "function mode, A0 apart from the pad");
-        run_case(1'b0, 1'b0, 1'b1, "function mode, A1 apart from the pad");
-        run_case(1'b1, 1'b1, 1'b0, "test mode, A0 apart from the pad");
-        run_case(1'b1, 1'b0, 1'b1, "test mode, A1 apart from the pad");
-        run_case(1'b0, 1'b0, 1'b1, "function mode again, A1 apart from the pad");
+        run_case(1'b0, 1'b1, 1'b0, "function mode, function input apart from the pad");
+        run_case(1'b0, 1'b0, 1'b1, "function mode, test input apart from the pad");
+        run_case(1'b1, 1'b1, 1'b0, "test mode, function input apart from the pad");
+        run_case(1'b1, 1'b0, 1'b1, "test mode, test input apart from the pad");
+        run_case(1'b0, 1'b0, 1'b1, "function mode again, test input apart from the pad");
 
         if (errors == 0)
             $display("BENCH PASS");

@@ -49,7 +49,7 @@ set margin $::env(HOLD_SLACK_MARGIN)
 set microns [expr {double([$chip_block getDbUnitsPerMicron])}]
 set delay_cell sg13g2_dlygate4sd3_1
 set test_inputs {}
-foreach pin [get_pins -quiet u_gpio.g_sync*.u_test_select.u_cell/A1] {
+foreach pin [get_pins -quiet u_gpio.g_sync*.u_test_select.u_test_nand/A] {
     if {[regexp {g_sync\[([0-9]+)\]} [get_full_name $pin] -> index]} {
         dict set test_inputs $index $pin
     }

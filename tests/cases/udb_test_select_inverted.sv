@@ -7,11 +7,31 @@ module udb_test_select (
     output logic data_out
 );
 
-    sg13g2_mux2_1 u_cell (
-        .A0 (data_func),
-        .A1 (data_test),
-        .S  (~select_test),
-        .X  (data_out)
+    logic select_func;
+    logic func_low;
+    logic test_low;
+
+    sg13g2_inv_1 u_select_inverter (
+        .A (select_test),
+        .Y (select_func)
+    );
+
+    sg13g2_nand2_1 u_func_nand (
+        .A (data_func),
+        .B (select_test),
+        .Y (func_low)
+    );
+
+    sg13g2_nand2_1 u_test_nand (
+        .A (data_test),
+        .B (select_func),
+        .Y (test_low)
+    );
+
+    sg13g2_nand2_2 u_output_nand (
+        .A (func_low),
+        .B (test_low),
+        .Y (data_out)
     );
 
 endmodule
