@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff handoff own-checks extract-block update-views check-tm2 check-clock-slew check-flat-timing check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff handoff own-checks extract-block update-views check-tm2 check-clock-slew check-clock-tree check-clock-tree-bad check-flat-timing check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -148,13 +148,26 @@ handoff: views-chip
 	ls -l $(HANDOFF)/udb_block $(HANDOFF)/udb_chip
 
 # The project's own checks on the signed-off layouts
-own-checks: scan-flush-block scan-flush-chip check-tm2 check-clock-slew check-flat-timing check-power check-utilization check-pinout check-correlation
+own-checks: scan-flush-block scan-flush-chip check-tm2 check-clock-slew check-clock-tree check-flat-timing check-power check-utilization check-pinout check-correlation
 
 check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(BUILD)/udb_chip/final/udb_chip.gds
 
 check-clock-slew:
 	sta -no_splash -exit scripts/check_clock_slew.tcl
+
+check-clock-tree:
+	sta -no_splash -exit scripts/clock_tree.tcl
+
+# Show that the check fails on a skew budget tighter than the blocks' trees
+# The last line sees that a block's own figure failed, not a missing input.
+CLOCK_TREE_BAD = $(BUILD)/checks/clock_tree_bad
+
+check-clock-tree-bad:
+	mkdir -p $(CLOCK_TREE_BAD)
+	! CHECK_CLOCK_BUDGET=tests/cases/clock_tree_tight.budget CHECK_MODES=func CHECK_CORNERS=slow CHECK_OUT=$(CLOCK_TREE_BAD) \
+		sta -no_splash -exit scripts/clock_tree.tcl | tee $(CLOCK_TREE_BAD)/clock_tree.log
+	grep 'FAIL: func/slow: skew of block 0 ' $(CLOCK_TREE_BAD)/clock_tree.log
 
 check-flat-timing:
 	sta -no_splash -exit scripts/flat_timing.tcl
