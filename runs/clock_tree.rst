@@ -1,0 +1,228 @@
+Clock tree insertion delay and skew
+===================================
+
+The ``clk`` tree was measured over both levels with the project's clock
+tree check (``make check-clock-tree``, ``scripts/clock_tree.tcl``) against
+the budget in the Clocking section of the specification. The check read the
+layouts of the whole sign-off, the chip of commit 70ceae3 (run
+``chip_signoff_4``) and the block of commit 0ae37be (run
+``block_signoff_3``): the netlists and the SPEF of each corner that
+sign-off wrote under the main build's ``build/signoff/``, given through
+``CHECK_TOP_NETLIST``, ``CHECK_BLOCK_NETLIST``, ``CHECK_TOP_PARASITICS``
+and ``CHECK_BLOCK_PARASITICS``, with the block's SPEF read for each of the
+five instances. Each mode and corner took about 30 s in ``sta``, and the
+report went to a build folder of its own.
+
+The check fails in all four scenes. The blocks meet the budget, and the
+chip's own registers, the GPIO registers of each side and the GPIO
+synchronizers' first stages do not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``func`` slow
+     - ``func`` fast
+   * - skew of the chip's registers
+     - 0.15 ns
+     - 0.690 ns
+     - 0.443 ns
+   * - skew of the GPIO registers, west, east, north
+     - 0.15 ns
+     - 0.512, 0.523, 0.155 ns
+     - 0.311, 0.286, 0.059 ns
+   * - skew of each block
+     - 0.15 ns
+     - 0.113 ns
+     - 0.049 ns
+   * - unshared path of the chip's registers
+     - 1.00 ns
+     - 2.436 ns
+     - 1.171 ns
+   * - unshared path of the GPIO registers, west, east, north
+     - 1.00 ns
+     - 2.221, 2.337, 1.674 ns
+     - 1.011, 1.047, 0.700 ns
+   * - unshared path of each block
+     - 1.00 ns
+     - 0.794 ns
+     - 0.342 ns
+
+In ``shift`` the latest GPIO first stage sees ``clk`` 3.124 ns after its
+port at the slow corner and 1.344 ns at the fast corner, against 0.51 ns.
+
+Figures
+-------
+
+Insertion delay counts from the rising edge of ``clk`` at its port, with
+the board's driver, without derates, in ns. ``gates`` is the mean arrival
+at the first clock gate above each pin (the pin's own arrival where no gate
+is above it), ``branch`` the arrival at the deepest tree pin that the
+group's pins share, and ``unshared`` the latest pin less ``branch``.
+``levels`` counts the cells after the ``clk`` pad. ``all but early`` leaves
+out the bank clocks, the root-gate enable registers and the MISO register.
+
+``func``, slow corner:
+
+.. code-block:: text
+
+   group          clock   pins    min    max   mean   skew  levels  gates branch unshared
+   chip           clk     3845  2.533  3.223  2.898  0.690   12-16  1.874  0.787    2.436
+   block 0        clk     1172  2.911  3.024  2.958  0.113   14-15  1.536  2.231    0.794
+   block 1        clk     1172  2.865  2.978  2.912  0.113   14-15  1.528  2.185    0.793
+   block 2        clk     1172  2.815  2.929  2.863  0.113   14-15  1.537  2.135    0.793
+   block 3        clk     1172  2.835  2.948  2.882  0.113   14-15  1.528  2.155    0.793
+   block 4        clk     1172  2.838  2.951  2.885  0.113   14-15  1.532  2.157    0.793
+   gpio west      clk      192  2.496  3.008  2.917  0.512   13-15  2.310  0.787    2.221
+   gpio east      clk      192  2.601  3.124  2.942  0.523   13-15  2.337  0.787    2.337
+   gpio north     clk      128  2.804  2.959  2.897  0.155   13-15  2.328  1.285    1.674
+   spi            clk        6  2.589  2.591  2.589  0.002   14-14  2.589  2.320    0.271
+   root enables   clk       15  1.707  2.093  1.952  0.385     6-7  1.952  1.285    0.807
+   banks          clk        8  1.873  2.328  2.221  0.455     8-8  1.963  0.787    1.542
+   all            clk    10246  1.707  3.223  2.898  1.516    6-16  1.701  0.787    2.436
+   all but early  clk    10223  2.496  3.223  2.900  0.727   12-16  1.701  0.787    2.436
+   spi            sck      140  1.640  1.776  1.720  0.136    8-10  1.222  1.046    0.730
+   miso           sck        1  0.514  0.514  0.514  0.000     1-1  0.514  0.514    0.000
+   all            sck      141  0.514  1.776  1.711  1.261    1-10  1.217  0.400    1.375
+   all but early  sck      140  1.640  1.776  1.720  0.136    8-10  1.222  1.046    0.730
+   tap            tck      236  2.280  2.559  2.470  0.280   13-15  1.430  1.174    1.386
+   all            tck      236  2.280  2.559  2.470  0.280   13-15  1.430  1.174    1.386
+
+``func``, fast corner:
+
+.. code-block:: text
+
+   group          clock   pins    min    max   mean   skew  levels  gates branch unshared
+   chip           clk     3845  1.057  1.500  1.290  0.443   12-16  0.856  0.330    1.171
+   block 0        clk     1172  1.297  1.346  1.319  0.049   14-15  0.728  1.004    0.342
+   block 1        clk     1172  1.301  1.349  1.322  0.049   14-15  0.724  1.007    0.342
+   block 2        clk     1172  1.269  1.317  1.291  0.048   14-15  0.729  0.976    0.342
+   block 3        clk     1172  1.274  1.323  1.296  0.049   14-15  0.724  0.981    0.342
+   block 4        clk     1172  1.271  1.319  1.292  0.049   14-15  0.725  0.978    0.342
+   gpio west      clk      192  1.030  1.341  1.290  0.311   13-15  1.046  0.330    1.011
+   gpio east      clk      192  1.091  1.377  1.301  0.286   13-15  1.057  0.330    1.047
+   gpio north     clk      128  1.265  1.325  1.297  0.059   13-15  1.062  0.624    0.700
+   spi            clk        6  1.068  1.069  1.069  0.001   14-14  1.069  0.957    0.112
+   root enables   clk       15  0.801  0.943  0.893  0.141     6-7  0.893  0.624    0.318
+   banks          clk        8  0.786  1.028  0.961  0.242     8-8  0.864  0.330    0.699
+   all            clk    10246  0.786  1.500  1.297  0.714    6-16  0.792  0.330    1.171
+   all but early  clk    10223  1.030  1.500  1.298  0.471   12-16  0.792  0.330    1.171
+   spi            sck      140  0.678  0.731  0.710  0.053    8-10  0.503  0.420    0.311
+   miso           sck        1  0.210  0.210  0.210  0.000     1-1  0.210  0.210    0.000
+   all            sck      141  0.210  0.731  0.707  0.521    1-10  0.501  0.162    0.569
+   all but early  sck      140  0.678  0.731  0.710  0.053    8-10  0.503  0.420    0.311
+   tap            tck      236  0.997  1.140  1.080  0.143   13-15  0.630  0.518    0.622
+   all            tck      236  0.997  1.140  1.080  0.143   13-15  0.630  0.518    0.622
+
+``shift``, slow corner:
+
+.. code-block:: text
+
+   group          clock   pins    min    max   mean   skew  levels  gates branch unshared
+   chip           clk     3845  2.533  3.223  2.898  0.690   12-16  1.874  0.787    2.436
+   block 0        clk     1172  2.911  3.024  2.958  0.113   14-15  1.536  2.231    0.794
+   block 1        clk     1172  2.865  2.978  2.912  0.113   14-15  1.528  2.185    0.793
+   block 2        clk     1172  2.815  2.929  2.863  0.113   14-15  1.537  2.135    0.793
+   block 3        clk     1172  2.835  2.948  2.882  0.113   14-15  1.528  2.155    0.793
+   block 4        clk     1172  2.838  2.951  2.885  0.113   14-15  1.532  2.157    0.793
+   gpio west      clk      192  2.496  3.008  2.917  0.512   13-15  2.310  0.787    2.221
+   gpio east      clk      192  2.601  3.124  2.942  0.523   13-15  2.337  0.787    2.337
+   gpio north     clk      128  2.804  2.959  2.897  0.155   13-15  2.328  1.285    1.674
+   spi            clk      146  2.589  2.811  2.748  0.222   14-16  2.270  1.399    1.411
+   tap            clk      236  2.431  2.711  2.622  0.280   13-15  1.581  1.325    1.386
+   root enables   clk       15  1.707  2.093  1.952  0.385     6-7  1.952  1.285    0.807
+   banks          clk        8  1.873  2.328  2.221  0.455     8-8  1.963  0.787    1.542
+   miso           clk        1  1.535  1.535  1.535  0.000     7-7  1.535  1.535    0.000
+   all            clk    10623  1.535  3.223  2.890  1.688    6-16  1.706  0.636    2.586
+   all but early  clk    10599  2.431  3.223  2.892  0.792   12-16  1.706  0.636    2.586
+
+``shift``, fast corner:
+
+.. code-block:: text
+
+   group          clock   pins    min    max   mean   skew  levels  gates branch unshared
+   chip           clk     3845  1.057  1.500  1.290  0.443   12-16  0.856  0.330    1.171
+   block 0        clk     1172  1.297  1.346  1.319  0.049   14-15  0.728  1.004    0.342
+   block 1        clk     1172  1.301  1.349  1.322  0.049   14-15  0.724  1.007    0.342
+   block 2        clk     1172  1.269  1.317  1.291  0.048   14-15  0.729  0.976    0.342
+   block 3        clk     1172  1.274  1.323  1.296  0.049   14-15  0.724  0.981    0.342
+   block 4        clk     1172  1.271  1.319  1.292  0.049   14-15  0.725  0.978    0.342
+   gpio west      clk      192  1.030  1.341  1.290  0.311   13-15  1.046  0.330    1.011
+   gpio east      clk      192  1.091  1.377  1.301  0.286   13-15  1.057  0.330    1.047
+   gpio north     clk      128  1.265  1.325  1.297  0.059   13-15  1.062  0.624    0.700
+   spi            clk      146  1.068  1.170  1.146  0.101   14-16  0.947  0.580    0.590
+   tap            clk      236  1.072  1.215  1.155  0.143   13-15  0.704  0.592    0.622
+   root enables   clk       15  0.801  0.943  0.893  0.141     6-7  0.893  0.624    0.318
+   banks          clk        8  0.786  1.028  0.961  0.242     8-8  0.864  0.330    0.699
+   miso           clk        1  0.642  0.642  0.642  0.000     7-7  0.642  0.642    0.000
+   all            clk    10623  0.642  1.500  1.292  0.859    6-16  0.792  0.266    1.235
+   all but early  clk    10599  1.030  1.500  1.293  0.471   12-16  0.792  0.266    1.235
+
+The ``clk`` tree passes at most 16 cells after the pad. In ``func`` the chip
+level holds 491 buffers, 1,241 inverters, 223 clock gates and one
+``sg13g2_a22oi_1``, and each block 27 buffers, 250 inverters and 49 gates.
+In ``shift``, where ``clk`` also runs through the test clock muxes into the
+``sck`` and ``tck`` trees, the chip level holds 534 buffers, 1,377
+inverters, 231 gates and four other cells. The chip's 1,732 buffers and
+inverters compare with the 1,647 buffers that the flow reported after
+building the tree (Chip clock tree, routing and ECO). ``sck`` (10 levels,
+140 registers at 1.64 to 1.78 ns and the MISO register at 0.51 ns) and
+``tck`` (15 levels, 236 registers at 2.28 to 2.56 ns) are small.
+
+Each bank's clock leads the mean of its wrapper's 47 registers by 0.39 to
+0.83 ns at the slow corner and 0.22 to 0.37 ns at the fast corner. Banks 1
+and 4 lead by 0.40 and 0.39 ns, because their wrappers' registers come
+early (2.72 ns on average, against 2.93 to 3.08 ns at the other banks).
+Hold at the bank inputs is met in ``chip_signoff_4``.
+
+Where the delay goes
+--------------------
+
+At the slow corner the board's driver brings ``clk`` to the pin at 0.28 ns
+and the pad's output at 0.42 ns. Five more cells reach the block root gates
+at 1.52 ns, and one of these stages takes 0.50 ns, most of it in 0.18 pF of
+wire. The branches to the GPIO and MBIST gates pass ``sg13g2_buf_1`` stages
+of up to 0.57 ns. The chip's other gates are clocked at 1.30 to 2.64 ns.
+Below the root gate, the gate, the wire to the block's pin and the block's
+own tree take 1.3 to 1.5 ns more, and the chip's registers are balanced to
+the blocks' 2.8 to 3.0 ns.
+
+Hold in shift at the pads is set by the tree. The first stages see ``clk``
+2.52 to 3.12 ns after the port (mean 2.87 ns), of which 0.42 ns comes before
+the tree and 1.85 ns on average lies between the pad and their first gate
+(the GPIO input gates), so about 80% of it lies above the gates. With the
+derates, the pad's 0.12 ns rising edge and the stage's -0.25 ns hold time,
+the latest stage reads 0.95 x 0.12 - 1.05 x 3.124 - 0.05 + 0.25 = -2.96 ns,
+as flat timing found (-2.962 ns, Project's own checks on the signed-off
+layouts). The port and pad alone take 0.42 ns of the 0.51 ns limit, so no
+tree meets it: the first stages need the constraints to change as well as a
+shorter tree. The other registers that sample a pad in ``shift``
+(boundary-scan cells at 2.61 to 2.71 ns, the ``spi_cs_n`` synchronizer at
+2.59 ns) take their padding as delay cells.
+
+The derate is set by where the branches part. The chip's registers and the
+GPIO registers of the west and east sides share only the first three cells
+(to 0.79 ns), so a path between two of their branches carries up to 2.44 ns
+of unshared clock path on each side and 0.24 ns of derate, against the 0.10
+ns that the register budget keeps. About 1.1 ns of that unshared path lies
+above the gates (0.79 ns to the gates' mean of 1.87 ns) and 1.0 ns on
+average below them. The blocks part inside their own tree, at 2.14 to 2.23
+ns, and keep to 0.79 ns.
+
+The skew of the chip's registers runs from the wrapper registers of banks
+4 and 5 (2.53 ns) to a stream's entry registers (3.22 ns). At the GPIO
+sides the earliest registers, output registers and synchronizers beside the
+pads, come at 2.50, 2.60 and 2.80 ns (west, east, north), and the latest,
+select registers and synchronizers, at 3.01, 3.12 and 2.96 ns. Setup and
+hold of every register path in function are met at every corner in
+``chip_signoff_4`` all the same, with the hold repair's delay cells.
+
+Bad input
+---------
+
+``make check-clock-tree-bad`` runs ``func`` at the slow corner with
+``tests/cases/clock_tree_tight.budget``, a skew limit of 0.05 ns, and fails
+on the blocks' own skew as well:
+``FAIL: func/slow: skew of block 0 0.113 ns over its 0.050 ns`` and
+``FAIL: func/slow: 13 of 20 clock tree figures over their budget``.
