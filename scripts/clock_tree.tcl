@@ -7,7 +7,7 @@ set ::check_corners [setting CHECK_CORNERS "slow fast"]
 
 # Read the budget, or a file that replaces some of its limits
 # Each line of the file holds a limit's name and its value in ns.
-set budget [dict create skew_ns 0.15 unshared_ns 1.0 first_stage_ns 0.51]
+set budget [dict create skew_ns 0.15 unshared_ns 1.0 pad_register_ns 3.56]
 set budget_file [setting CHECK_CLOCK_BUDGET]
 if {$budget_file ne ""} {
     if {![file readable $budget_file]} {
@@ -474,24 +474,61 @@ foreach bank [lsort -integer [dict keys $bank_clocks]] {
         $bank [dict get $bank_clocks $bank] $lead [llength $registers]]
 }
 
-# Take the GPIO synchronizers' first stages, which sample a pin
-set first_stages {}
-foreach record $records {
-    if {[lindex $record 0] eq "clk" && [string match u_gpio.g_sync*.u_sync.first_stage* [lindex $record 2]]} {
-        lappend first_stages $record
+# Find the registers that sample a tester input in shift
+# They are the ends of the paths from every signal input but scan_en and
+# test_mode, as the shift repair finds them, and each needs hold padding
+# of about the clock's insertion delay at it.
+if {$mode eq "shift"} {
+    set register_records {}
+    foreach record $records {
+        if {[lindex $record 0] eq "clk"} {
+            dict set register_records [file dirname [lindex $record 2]] $record
+        }
     }
+    set tester_inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {scan_en test_mode}} {
+            lappend tester_inputs $port
+        }
+    }
+    set pad_registers {}
+    foreach end [sta::find_timing_paths -path_delay min -from $tester_inputs -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [$end pin]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set instance [get_full_name [$pin instance]]
+        if {[dict exists $register_records $instance]} {
+            dict set pad_registers $instance [dict get $register_records $instance]
+        }
+    }
+    if {![dict size $pad_registers]} {
+        check_fail "$mode/$corner: no register samples a tester input"
+    }
+    set latest ""
+    set pad_register_max -1.0
+    set pad_register_min Inf
+    set above_sum 0.0
+    dict for {instance record} $pad_registers {
+        set above_sum [expr {$above_sum + [lindex $record 5]}]
+        set pad_register_min [expr {min($pad_register_min, [lindex $record 3])}]
+        if {[lindex $record 3] > $pad_register_max} {
+            set pad_register_max [lindex $record 3]
+            set latest $instance
+        }
+    }
+    puts $handle [format "registers that sample a pad: %d at %.3f to %.3f, latest %s, their first gates %.3f on average" \
+        [dict size $pad_registers] $pad_register_min $pad_register_max $latest [expr {$above_sum / [dict size $pad_registers]}]]
+    set by_group {}
+    dict for {instance record} $pad_registers {
+        dict incr by_group [lindex $record 1]
+    }
+    puts $handle "registers that sample a pad by group: [join [lmap {group count} $by_group {string cat "$group $count"}] {, }]"
 }
-if {![llength $first_stages]} {
-    check_fail "$mode/$corner: no GPIO synchronizer first stage on clk"
-}
-set first_stage_max [tcl::mathfunc::max {*}[lmap record $first_stages {lindex $record 3}]]
-set first_stage_gates [expr {[tcl::mathop::+ {*}[lmap record $first_stages {lindex $record 5}]] / [llength $first_stages]}]
-puts $handle [format "gpio first stages: %d pins, latest %.3f, their first gates %.3f on average" \
-    [llength $first_stages] $first_stage_max $first_stage_gates]
 
 # Hold the figures to the budget
 # Skew and the unshared path come from the register budget of the fabric
-# clock in function, and the first stages' delay from hold in shift.
+# clock in function, and the delay at the pad registers from hold in shift.
 set checks {}
 if {$mode eq "func"} {
     foreach row $rows {
@@ -504,7 +541,7 @@ if {$mode eq "func"} {
     }
 }
 if {$mode eq "shift"} {
-    lappend checks [list "clock at the gpio first stages" [dict get $budget first_stage_ns] $first_stage_max]
+    lappend checks [list "clock at the pad registers" [dict get $budget pad_register_ns] $pad_register_max]
 }
 if {![llength $checks]} {
     check_fail "$mode/$corner: no figure of clk to hold to the budget"
