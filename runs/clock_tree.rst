@@ -1,21 +1,22 @@
 Clock tree insertion delay and skew
 ===================================
 
-The ``clk`` tree was measured over both levels with the project's clock
-tree check (``make check-clock-tree``, ``scripts/clock_tree.tcl``) against
-the budget in the Clocking section of the specification. The check read the
-layouts of the whole sign-off, the chip of commit 70ceae3 (run
-``chip_signoff_4``) and the block of commit 0ae37be (run
-``block_signoff_3``): the netlists and the SPEF of each corner that
-sign-off wrote under the main build's ``build/signoff/``, given through
-``CHECK_TOP_NETLIST``, ``CHECK_BLOCK_NETLIST``, ``CHECK_TOP_PARASITICS``
-and ``CHECK_BLOCK_PARASITICS``, with the block's SPEF read for each of the
-five instances. Each mode and corner took about 30 s in ``sta``, and the
-report went to a build folder of its own.
+The ``clk`` tree was measured over both levels with the project's clock tree
+check (``make check-clock-tree``, ``scripts/clock_tree.tcl``) against the
+budget in the Clocking section of the specification. The check read the chip
+of commit 70ceae3 as sign-off run ``chip_signoff_4`` exported it, netlist
+and SPEF of each corner, and the block's netlist and SPEF from its latest
+whole sign-off (the run recorded after ``block_signoff_3`` on the block's
+views from the corner extractions), read for each of the five instances.
+Both came from the main build's ``build/signoff/``, given through
+``CHECK_TOP_NETLIST``, ``CHECK_BLOCK_NETLIST``, ``CHECK_TOP_PARASITICS`` and
+``CHECK_BLOCK_PARASITICS``, and the report went to a build folder of its
+own. A first run on the outputs of ``block_signoff_3`` gave the same figures
+at the slow corner. Each mode and corner took about 30 s in ``sta``.
 
-The check fails in all four scenes. The blocks meet the budget, and the
-chip's own registers, the GPIO registers of each side and the GPIO
-synchronizers' first stages do not:
+The check fails in ``func`` at both corners and passes in ``shift``. The
+blocks meet the budget, and the chip's own registers and the GPIO registers
+of each side do not:
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +50,9 @@ synchronizers' first stages do not:
      - 0.794 ns
      - 0.342 ns
 
-In ``shift`` the latest GPIO first stage sees ``clk`` 3.124 ns after its
-port at the slow corner and 1.344 ns at the fast corner, against 0.51 ns.
+In ``shift`` the 94 registers that sample a pad see ``clk`` at most 3.124 ns
+after its port at the slow corner and 1.344 ns at the fast corner, against
+3.56 ns.
 
 Figures
 -------
@@ -188,18 +190,33 @@ Below the root gate, the gate, the wire to the block's pin and the block's
 own tree take 1.3 to 1.5 ns more, and the chip's registers are balanced to
 the blocks' 2.8 to 3.0 ns.
 
-Hold in shift at the pads is set by the tree. The first stages see ``clk``
-2.52 to 3.12 ns after the port (mean 2.87 ns), of which 0.42 ns comes before
-the tree and 1.85 ns on average lies between the pad and their first gate
-(the GPIO input gates), so about 80% of it lies above the gates. With the
-derates, the pad's 0.12 ns rising edge and the stage's -0.25 ns hold time,
-the latest stage reads 0.95 x 0.12 - 1.05 x 3.124 - 0.05 + 0.25 = -2.96 ns,
-as flat timing found (-2.962 ns, Project's own checks on the signed-off
-layouts). The port and pad alone take 0.42 ns of the 0.51 ns limit, so no
-tree meets it: the first stages need the constraints to change as well as a
-shorter tree. The other registers that sample a pad in ``shift``
-(boundary-scan cells at 2.61 to 2.71 ns, the ``spi_cs_n`` synchronizer at
-2.59 ns) take their padding as delay cells.
+Hold in shift at the pads costs delay cells, and the tree sets how many. The
+94 registers that sample a pad (32 GPIO first stages, 38 boundary-scan
+cells, 9 TAP registers, 7 SPI registers, and 8 chain heads: six GPIO output
+registers and the TDO and MISO registers) see ``clk`` at 1.54 to 3.12 ns,
+2.71 ns on average, 0.44 ns inside the six delay cells that the shift repair
+gives a pin. By the budget's formula they need three to six
+``sg13g2_dlygate4sd3_1`` each at the slow corner, about 480 in all. Their
+first gates are clocked at 1.94 ns on average, so 56% of the delay lies in
+the tree above the gates and 15% before the tree (the board's driver and the
+pad, 0.42 ns). The GPIO first stages come latest (2.52 to 3.12 ns, mean 2.87
+ns, 2.27 ns of it above their gates).
+
+The layout of 70ceae3 has no test select in front of the first stages, so
+their padding had to fit the 1.5 ns bound from the pin in ``func``, about
+0.33 ns after the pad and the stage's setup. Their hold in ``shift`` would
+then have needed the clock within (0.95 x (0.13 + 0.33) + 0.25 - 0.05 -
+0.10) / 1.05 = 0.51 ns of the port, counting the stage's -0.25 ns hold time.
+The port and pad alone take 0.42 ns, so no tree could have met it. With the
+derates, the pad's rising edge (0.12 ns on that path) and that hold time, the latest stage
+reads 0.95 x 0.12 - 1.05 x 3.124 - 0.05 + 0.25 = -2.96 ns, as flat timing
+found (-2.962 ns, Project's own checks on the signed-off layouts). The test
+select that the RTL took after this layout moves their padding onto a path
+that only ``shift`` times.
+
+The tree above the root gates runs in every workload. The power report of
+the same layout (Power of the final layouts) puts 201 cells and 2.01 mW
+there, of 2.68 mW of standard-cell power in the idle run.
 
 The derate is set by where the branches part. The chip's registers and the
 GPIO registers of the west and east sides share only the first three cells
