@@ -208,11 +208,11 @@ their padding had to fit the 1.5 ns bound from the pin in ``func``, about
 then have needed the clock within (0.95 x (0.13 + 0.33) + 0.25 - 0.05 -
 0.10) / 1.05 = 0.51 ns of the port, counting the stage's -0.25 ns hold time.
 The port and pad alone take 0.42 ns, so no tree could have met it. With the
-derates, the pad's rising edge (0.12 ns on that path) and that hold time, the latest stage
-reads 0.95 x 0.12 - 1.05 x 3.124 - 0.05 + 0.25 = -2.96 ns, as flat timing
-found (-2.962 ns, Project's own checks on the signed-off layouts). The test
-select that the RTL took after this layout moves their padding onto a path
-that only ``shift`` times.
+derates, the pad's rising edge (0.12 ns on that path) and that hold time,
+the latest stage reads 0.95 x 0.12 - 1.05 x 3.124 - 0.05 + 0.25 = -2.96 ns,
+as flat timing found (-2.962 ns, Project's own checks on the signed-off
+layouts). The test select that the RTL took after this layout moves their
+padding onto a path that only ``shift`` times.
 
 The tree above the root gates runs in every workload. The power report of
 the same layout (Power of the final layouts) puts 201 cells and 2.01 mW
