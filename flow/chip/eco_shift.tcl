@@ -87,7 +87,12 @@ foreach pin $loads {
 puts "eco_shift: [llength $loads] pins padded with $padded delay cells"
 
 # Repair the rest in place, the nets behind the signal input pads aside
-# A net that was under dont_touch before keeps it.
+# The nets inside each GPIO test select and into its first stage are held
+# as well: a hold buffer there would sit on the function path under its
+# 1.5 ns bound. A net that was under dont_touch before keeps it.
+foreach pin [get_pins -quiet {u_gpio.g_sync*.u_test_select.u_func_nand/Y u_gpio.g_sync*.u_test_select.u_output_nand/Y}] {
+    lappend pad_nets [[sta::sta_to_db_pin $pin] getNet]
+}
 set held {}
 foreach net $pad_nets {
     if {![$net isDoNotTouch]} {

@@ -126,6 +126,7 @@ for {set g 0} {$g < 32} {incr g} {
     set pad [expr {$g % 4}]
     region_beside gpio\[$g\] [list \
         "u_gpio.g_sync\\\[$g\\\].u_sync.first_stage*" \
+        "u_gpio.g_sync\\\[$g\\\].u_test_select.*" \
         "u_gpio.g_group\\\[$group\\\].g_pad\\\[$pad\\\].out_register*" \
         "u_gpio.g_group\\\[$group\\\].g_pad\\\[$pad\\\].enable_register*"]
 }
