@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff handoff own-checks check-tm2 check-clock-slew check-flat-timing check-power check-utilization synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff handoff own-checks check-tm2 check-clock-slew check-flat-timing check-power check-utilization bsdl check-bsdl check-jtag-gates check-jtag-gates-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -126,7 +126,7 @@ handoff:
 	ls -l $(HANDOFF)/udb_block $(HANDOFF)/udb_chip
 
 # The project's own checks on the signed-off layouts
-own-checks: scan-flush-block scan-flush-chip check-tm2 check-clock-slew check-flat-timing check-power check-utilization
+own-checks: scan-flush-block scan-flush-chip check-tm2 check-clock-slew check-flat-timing check-power check-utilization check-bsdl check-jtag-gates
 
 check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(BUILD)/udb_chip/final/udb_chip.gds
@@ -142,6 +142,38 @@ check-power:
 
 check-utilization:
 	$(OPENROAD) -no_splash -exit scripts/check_utilization.tcl
+
+# BSDL description of the chip, written from the RTL by scripts/bsdl.py
+# check-bsdl fails when the committed copy differs from what it writes.
+BSDL = doc/udb_chip.bsd
+
+bsdl:
+	$(PYTHON_EXE) scripts/bsdl.py --out $(BSDL)
+
+check-bsdl:
+	$(PYTHON_EXE) scripts/bsdl.py --check $(BSDL)
+
+# JTAG on the final chip netlist through its pins, in the order of the BSDL
+# IDCODE, BYPASS, SAMPLE, PRELOAD, EXTEST and MBIST of every bank through
+# the TAP, on the routed netlists of both levels and the kit's bank models.
+JTAG_THREADS ?= 2
+JTAG_CHIP_NETLIST ?= $(CHIP_FINAL)/6_final.v
+JTAG_BLOCK_NETLIST ?= $(BLOCK_FINAL)/6_final.v
+JTAG_GATES = $(PYTHON_EXE) scripts/jtag_gates.py --threads $(JTAG_THREADS) --build $(BUILD)/checks/jtag_gates \
+	--chip-netlist $(JTAG_CHIP_NETLIST) --block-netlist $(JTAG_BLOCK_NETLIST)
+
+check-jtag-gates:
+	$(JTAG_GATES) --bsdl $(BSDL) --out $(BUILD)/checks/jtag_gates
+
+# Show that the bench fails on a description with two cells swapped, the
+# input cells of gpio[5] and gpio[4]
+JTAG_SWAP = $(BUILD)/checks/jtag_gates_swap
+
+check-jtag-gates-bad:
+	mkdir -p $(JTAG_SWAP)
+	$(PYTHON_EXE) tests/cases/make_bsdl_swap.py $(BSDL) $(JTAG_SWAP)/udb_chip_swapped.bsd
+	! $(JTAG_GATES) --bsdl $(JTAG_SWAP)/udb_chip_swapped.bsd --out $(JTAG_SWAP) | tee $(JTAG_SWAP)/check.log
+	grep -q 'DR bit 90 read .*cell 90 (gpio(4) input)' $(JTAG_SWAP)/check.log
 
 # Test command of the README, which CI runs
 # The block's views come from its routed and repaired layout, and the chip

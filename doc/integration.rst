@@ -291,3 +291,24 @@ listed in the specification). A full sign-off run takes tens of minutes and
 most of the machine's memory, so run one at a time. Its report is written to
 ``build/signoff/udb_block/`` and ``build/signoff/udb_chip/``, and the
 results of each run that decided something are kept in ``runs/``.
+
+Boundary-scan description
+-------------------------
+
+``doc/udb_chip.bsd`` is the chip's BSDL description (IEEE 1149.1-2001) for
+board test tools. ``scripts/bsdl.py`` writes it from the RTL (``make bsdl``),
+and ``make check-bsdl`` fails when the committed copy differs from what the
+script writes. It gives the TAP's pins, TCK at 10 MHz, the 4-bit
+instructions (EXTEST ``0000``, SAMPLE and PRELOAD ``0001``, IDCODE ``0010``,
+MBIST_START ``1000`` with a 1-bit register, MBIST_STATUS ``1001`` with a
+10-bit register, every other code BYPASS), the instruction capture ``0001``,
+the IDCODE ``0x10DB6001``, and the 106 cells of the boundary register from
+cell 0 next to TDO (the output cell of ``irq``) to cell 105 next to TDI (the
+input cell of ``gpio[0]``), each with its pin, function, safe value and, for
+an output, its enable cell, which floats the pad when it holds 0. Its pin
+map, package ``PAD_RING_64``, numbers the 64 pads 1 to 64 in the order in
+which ``flow/chip/pad_ring.tcl`` places them (west, east, north and south
+side), with the supply pads as linkage pins, and it holds ``test_mode`` and
+``scan_en`` low (``COMPLIANCE_PATTERNS``). ``make check-jtag-gates`` plays
+IDCODE, BYPASS, SAMPLE, PRELOAD, EXTEST and MBIST through the pins of the
+final netlist in the order that the file gives.
