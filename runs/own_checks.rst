@@ -40,6 +40,14 @@ chip's scan run read the same layout's netlist from the flow.
      - ``make check-power``
      - PASS, idle 6.3%, two blocks 43.9%, fixed power 4.9% and flops
        behind gates 99.2%
+   * - BSDL description written from the RTL
+     - ``make check-bsdl``
+     - PASS, ``doc/udb_chip.bsd`` is what ``scripts/bsdl.py`` writes
+   * - JTAG through the pins of the final netlist, in the BSDL's order
+     - ``make check-jtag-gates``
+     - PASS in Verilator and Icarus Verilog (see below); FAIL, as it
+       should, on a description with two cells swapped
+       (``make check-jtag-gates-bad``)
 
 Flat timing
 -----------
@@ -92,3 +100,48 @@ Every power target is met. On the layout of ``chip_signoff_1``, before the
 RTL change that ``runs/chip_closure.rst`` describes, idle was 12.4%, two
 blocks 48.8% (20.97 of 42.99 mW) and the fixed share 7.6%. The engine's
 idle power fell from 2.39 to 1.50 mW and the GPIO's from 2.06 to 0.55 mW.
+
+BSDL and JTAG on the final netlist
+----------------------------------
+
+``make check-bsdl`` passes: ``doc/udb_chip.bsd`` is what ``scripts/bsdl.py``
+writes from the RTL (106 cells, seven instructions, IDCODE ``0x10DB6001``).
+An independent BSDL parser (``bsdl2json`` of the ``bsdl-parser`` package,
+run once outside the project) reads the file without error.
+
+``make check-jtag-gates`` ran on two layouts, with ``CHIP_FINAL`` and
+``BLOCK_FINAL`` set to copies of their ``6_final.v``, because the main build
+was being rebuilt at the time:
+
+- the signed-off layouts, ``FINAL/6_final.v`` of ``chip_signoff_4`` and
+  ``block_signoff_3`` as ``make handoff`` copied them to ``build/handoff``
+  (md5 ``1e2f137a`` and ``f28d5a28``);
+- the ECO netlists of a later flow run in the main build (chip and block
+  written 2026-12-26 01:12 and 01:09, md5 ``d991b6d8`` and ``d6c10359``).
+
+Both pass in Verilator and in Icarus Verilog: 2,051 plan steps and 216 scans
+over 674 us, no error. The plan comes from the BSDL alone: IDCODE after the
+TAP reset, as an instruction and after a TMS reset; BYPASS under each of its
+11 codes; the length of every register; 14 SAMPLE patterns on the 39 input
+cells, which give every cell a code of its own; PRELOAD, then 17 EXTEST
+steps (all outputs enabled, the inverse, 14 patterns on the output and
+enable cells and the safe values) with the pins and the captured input cells
+compared; MBIST of the eight banks through the TAP, which passes, once more
+for each bank with word 200 of its memory model inverted during the run,
+which fails that bank alone, and again on the repaired memory, which passes;
+and IDCODE after EXTEST and after MBIST. TDO is checked to float outside
+Shift-IR and Shift-DR on every TCK cycle. The Verilator build takes about
+4.5 minutes at ``-j 2`` and each run 11 s; Icarus builds in 10 s and runs in
+30 s.
+
+``make check-jtag-gates-bad`` swaps the input cells of ``gpio[5]`` and
+``gpio[4]`` (cells 90 and 93) in a copy of the description: both simulators
+fail it on 22 comparisons, first ``DR bit 90 read 0, expected 1 <- cell 90
+(gpio(4) input)`` in SAMPLE pattern 0. By hand, in Verilator, descriptions
+with the output cells of ``gpio[0]`` and ``gpio[1]`` swapped, with those of
+``irq`` and ``spi_miso`` swapped, with the control cells of ``gpio[0]`` and
+``gpio[1]`` exchanged, with one IDCODE bit changed, with the MBIST_STATUS
+opcode moved, or with TDI and TMS exchanged fail too. One exchange passes:
+the cells of ``test_mode`` and ``scan_en``, since both pins stay low as the
+description's compliance pattern requires and the bench never drives them
+high.
