@@ -387,3 +387,25 @@ run records in ``runs/``.
      - The reasons say so, and the README states that the GPIO output
        timing at 10.35 pF lies beyond the tables.
      - sign-off ``electrical``, open
+   * - R37
+     - Update-IR and Update-DR take effect on the rising ``tck`` edge that
+       leaves the Update state, half a cycle after the falling edge in it
+       that IEEE 1149.1 names. A host that reads a pin or starts MBIST in
+       the next state still sees the new value, so no sequence of the
+       standard's fails, but the timing is not the standard's.
+     - minor
+     - None in this release. The BSDL and the integration notes describe
+       the TAP as built, and the gate-level JTAG run plays every
+       instruction through the pins.
+     - the gate-level JTAG run in the BSDL's order (``make
+       check-jtag-gates``)
+   * - R38
+     - ``scan_en`` is the test enable of the TAP's and boundary-scan
+       register's clock gates too, so with ``scan_en`` high and
+       ``test_mode`` low the boundary-scan register shifts on every
+       ``tck`` edge. The interface said that ``scan_en`` counts only while
+       ``test_mode`` is 1.
+     - minor
+     - The interface and the BSDL's compliance pattern hold both
+       ``test_mode`` and ``scan_en`` low.
+     - the BSDL check and the gate-level JTAG run

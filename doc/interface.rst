@@ -72,13 +72,16 @@ Pads
    * - ``scan_en``
      - in
      - ``sg13g2_IOPadIn``
-     - scan shift enable, used only while ``test_mode`` is 1
+     - scan shift enable and test enable of every clock gate, TAP and
+       boundary-scan gates included, so it must be 0 outside scan test
    * - ``gpio[31:0]``
      - in/out
      - ``sg13g2_IOPadInOut16mA``
      - general-purpose I/O through the channel
 
-Tie ``test_mode`` and ``scan_en`` low in an application. The placement of the
+Tie ``test_mode`` and ``scan_en`` low in an application and for IEEE 1149.1
+compliance. With ``scan_en`` high the boundary-scan register shifts on every
+``tck`` edge, whatever the TAP state. The placement of the
 pads on the die is given in the integration notes (Chip pinout).
 
 Resets
