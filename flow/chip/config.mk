@@ -87,6 +87,18 @@ export POST_CTS_TCL = $(CHIP_FLOW)/clock_tree.tcl
 export CHIP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/udb_chip_shift.sdc
 export CHIP_BANK_CLOCK_LEAD = 0.8
 
+# clk trunk
+# With CHIP_CLOCK_TRUNK = 1 the tree starts from a trunk of sg13g2_buf_16
+# from the clk pad into the channel, with a tap for each branch of the
+# data flow. The builder keeps the trunk and builds below each tap, and
+# the hook after the tree balances the taps. It stays off, because the
+# tree came out with more skew and more cells than the builder's own
+# (Designed clk trunk, in the run records).
+export CHIP_CLOCK_TRUNK ?= 0
+ifeq ($(CHIP_CLOCK_TRUNK),1)
+export PRE_CTS_TCL = $(CHIP_FLOW)/clock_trunk.tcl
+endif
+
 # Routing
 # Diodes beside the blocks' pins go in ahead of global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/antenna_cells.tcl
