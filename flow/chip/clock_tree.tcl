@@ -8,6 +8,11 @@ set ::tree_block [ord::get_db_block]
 
 source $::env(CHIP_FLOW)/netlist.tcl
 
+# Balance the clk trunk's taps, where the tree starts from one
+if {[$::tree_block findInst clock_trunk_pad] ne "NULL"} {
+    source $::env(CHIP_FLOW)/trunk_balance.tcl
+}
+
 proc ::tree_loads {net} {
     llength [lmap iterm [$net getITerms] { if {[$iterm getIoType] eq "INPUT"} { set iterm } else continue }]
 }

@@ -1,0 +1,101 @@
+# Balance the clk trunk's taps
+
+# The builder balances the registers below one tap, but not one tap
+# against another. Each tap that comes early gets buffers in front of it
+# until its latest register lies within half a buffer of the latest
+# register of the tree, at the slow corner.
+set ::balance_cell [[ord::get_db] findMaster sg13g2_buf_4]
+set ::balance_step 0.10
+set ::balance_limit 16
+
+# Find the register clock pins below a net
+# The walk passes buffers, inverters and clock gates, and stops at the
+# test clock muxes, whose registers take sck or tck in function.
+proc ::tap_registers {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {^sg13g2_(buf|inv)_\d+$} $master] || ([string match sg13g2_slgcp_* $master] && $pin eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {$pin eq "CLK" && [$inst findITerm Q] ne "NULL"} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+proc ::tap_latest {tap} {
+    set latest 0.0
+    foreach iterm [::tap_registers [[$tap findITerm X] getNet]] {
+        set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival < 1e3} {
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    return $latest
+}
+
+# Find the taps, the trunk's cells whose nets the builder took on
+set block [ord::get_db_block]
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match clock_trunk_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {![$net isDoNotTouch] && [llength [::tap_registers $net]]} {
+        $inst setDoNotTouch 0
+        lappend taps $inst
+    }
+}
+set target [tcl::mathfunc::max {*}[lmap tap $taps { ::tap_latest $tap }]]
+puts [format "trunk_balance: %d taps, latest register at %.3f ns" [llength $taps] $target]
+
+# Put buffers in front of each early tap
+foreach tap $taps {
+    set latest [::tap_latest $tap]
+    set before $latest
+    set count 0
+    while {$target - $latest > $::balance_step / 2 && $count < $::balance_limit} {
+        set input [$tap findITerm A]
+        set feed [$input getNet]
+        set name [$tap getName]_delay_$count
+        set buffer [odb::dbInst_create $block $::balance_cell $name]
+        set delayed [odb::dbNet_create $block ${name}_clock]
+        $delayed setSigType CLOCK
+        $feed setDoNotTouch 0
+        $input disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $delayed
+        $input connect $delayed
+        $buffer setLocation {*}[$tap getLocation]
+        $buffer setPlacementStatus PLACED
+        incr count
+        estimate_parasitics -placement
+        set latest [::tap_latest $tap]
+    }
+    puts [format "trunk_balance: %-22s latest register %.3f ns, %.3f ns behind %d buffers" [$tap getName] $before $latest $count]
+}
+
+# Free the trunk's nets for the moves that follow
+# Its cells stay dont_touch, so that no repair resizes or removes them.
+set pad_net [[[$block findInst clock_trunk_pad] findITerm A] getNet]
+foreach net [$block getNets] {
+    if {[string match clock_trunk_* [$net getName]] || $net eq $pad_net} {
+        $net setDoNotTouch 0
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match clock_trunk_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
