@@ -47,3 +47,5 @@ chip_timing_8,f3fdb11,chip,eco,-0.132,,-2.887,,0,,"partial sign-off: MISO -0.132
 block_signoff_3,0ae37be,block,signoff,0.035,0.0,0.083,,0,139921,"whole sign-off with the bench of 4c50fec: SIGNOFF PASS, 28 checks; mutants 28 of 30; IR 0.010%; power 0.70 mW"
 chip_signoff_3,b7a53f0,chip,signoff,-0.488,,-2.902,,0,671517,"whole sign-off: 27 pass; slack fails on a channel line into GPIO group 3's gate (-0.488, timed on the router's estimate in the ECO), MISO -0.034 and shift hold at the 32 GPIO synchronizers open; size 19,363 and pad capacitance open; DRC with density and NW.b1 clean; LVS clean; IR 0.154%; power 11.27 mW; mutants 28 of 30"
 chip_signoff_4,70ceae3,chip,signoff,-0.034,,-2.899,,0,671575,"whole sign-off after the ECO session on sign-off's SPEF: 27 pass, none fail; slack open on MISO -0.034 and shift hold at the 32 GPIO synchronizers; size 19,363 and pad capacitance open; function setup met on every register path; DRC, LVS clean; IR 0.151%; power 11.23 mW"
+chip_cts_stock_1,f8225e6,chip,cts,-0.093,-0.212,0.100,,,,"tree builder alone on the placement of 8e6ca71's flow; estimates; chip skew 0.392 and unshared path 2.065 at slow, root gates 1.557 to 1.569, 1,399 tree cells at the chip level, 250 hold buffers"
+chip_cts_trunk_1,f8225e6,chip,cts,-0.086,-0.169,0.100,,,,"CHIP_CLOCK_TRUNK=1 on the same placement; estimates; chip skew 0.633 and unshared path 2.623 at slow, root gates 1.691 to 1.707, 1,729 tree cells at the chip level, 296 hold buffers; not adopted"
