@@ -409,3 +409,20 @@ run records in ``runs/``.
      - The interface and the BSDL's compliance pattern hold both
        ``test_mode`` and ``scan_en`` low.
      - the BSDL check and the gate-level JTAG run
+   * - R39
+     - The chip's ``clk`` tree has up to 16 levels, reaches the registers
+       2.5 to 3.2 ns after the port at the slow corner, and lets the
+       chip's registers part 0.79 ns after the port, so up to 2.4 ns of
+       their clock paths are unshared and pay derate. The tree above the
+       root gates draws 2.01 mW of the 2.68 mW of idle power.
+     - moderate
+     - The specification derives a skew, unshared-path and insertion
+       budget, and the project's clock tree check measures both levels
+       against it. The blocks meet it and the chip level does not. A trunk
+       from the ``clk`` pad into the channel with balanced taps along the
+       data flow was tried and came out worse (skew 0.63 against 0.39 ns
+       at the tree stage), because the latest branch lies below the engine
+       streams' two levels of gates, not in the trunk. The stock tree
+       stays, and the check stays open.
+     - the project's clock tree check (``make check-clock-tree``) and the
+       trunk record in ``runs/clock_trunk.rst``
