@@ -143,13 +143,13 @@ name = ["g_gpio_pad*.u_pad.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_jtag
 reason = "the pads' Liberty limits of capacitance and slew lie below the 5 to 10 pF board loads that the specification gives; the delay tables of the GPIO pads (sg13g2_IOPadInOut16mA) and of the MISO and TDO pads (sg13g2_IOPadTriOut30mA) end at 10 pF, and those of the irq pad (sg13g2_IOPadOut16mA) at 15 pF"
 
 # Supply feed points: each core supply pad's own strap to the core ring,
-# at the pad's end (the floorplan log prints them)
+# on the pad ring's rail inside the pad (the floorplan log prints them)
 [power]
 # full load: the workload run's steady window, every block and bank active
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
-sources.VDD = [["TopMetal1", 318.50, 737.00], ["TopMetal1", 2299.50, 1826.00], ["TopMetal2", 1584.00, 2299.50], ["TopMetal2", 2068.00, 2299.50], ["TopMetal2", 374.00, 318.50], ["TopMetal2", 2068.00, 318.50]]
-sources.VSS = [["TopMetal2", 318.50, 1246.50], ["TopMetal2", 2299.50, 1972.00], ["TopMetal1", 1705.00, 2299.50], ["TopMetal1", 2189.00, 2299.50], ["TopMetal1", 495.00, 318.50], ["TopMetal1", 2189.00, 318.50]]
+sources.VDD = [["TopMetal2", 290.00, 774.00], ["TopMetal2", 2328.00, 1863.00], ["TopMetal2", 1584.00, 2328.00], ["TopMetal2", 2068.00, 2328.00], ["TopMetal2", 374.00, 290.00], ["TopMetal2", 2068.00, 290.00]]
+sources.VSS = [["TopMetal1", 310.00, 1245.50], ["TopMetal1", 2308.00, 1971.00], ["TopMetal1", 1705.00, 2308.00], ["TopMetal1", 2189.00, 2308.00], ["TopMetal1", 495.00, 310.00], ["TopMetal1", 2189.00, 310.00]]
 
 [vars]
 views = "build/udb_block/views"

@@ -1,0 +1,94 @@
+Flow against sign-off timing
+============================
+
+Cause
+-----
+
+Until commit 08bf364 the flow read one extraction, made by the router's own
+extractor at nominal RC, at every corner. Sign-off extracts in openroad
+with the kit's rules and takes the slow corner at maximum RC and the fast
+corner at minimum RC (12% more and 12% less capacitance). The difference
+was patched with margins by group: 0.6 ns more setup into the banks,
+0.5 ns into the GPIO group gates, 0.35 ns in the chip's ECO and 0.15 ns
+in a last session that read sign-off's own SPEF, fed back by a stage that
+ran sign-off to build the layout. The chip's run ``chip_signoff_3`` still
+missed by 0.488 ns on a channel line into GPIO group 3's gate that the
+flow had read on time.
+
+Fix
+---
+
+* Every routed stage is written as DEF and extracted in openroad with the
+  kit's rules (``flow/extract.tcl``). The slow and fast copies of the SPEF
+  carry the 12% spread in their capacitance unit, as sign-off's do.
+* The block's ECO, the chip's three ECO sessions, the timing reports and
+  the block's views read each corner's own extraction. Each view is still
+  written in a session of its own.
+* The sessions read the extraction ahead of the constraints. The port
+  budgets count from the register nearest the mean clock arrival, and
+  with the extraction in place that is the same register that sign-off
+  picks. Before, the block's input budgets counted from another register
+  and read hold 24 ps apart from sign-off.
+* The per-group margins and the stage that ran sign-off are retired. The
+  chip's ECO keeps 0.1 ns of setup for the nets that it routes again and
+  0.1 ns of hold, the block's ECO 0.1 and 0.05 ns.
+
+Result
+------
+
+``scripts/correlate_timing.py`` (``make check-correlation``) takes the ten
+worst setup and hold endpoints of each mode and corner from sign-off's
+timing tables and reads the flow's slack at the same endpoints from the
+flow's final timing reports. ``make check-correlation-bad`` shows it failing
+on a flow report with one endpoint moved by 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, run
+     - Endpoints
+     - Within 20 ps
+     - Largest difference elsewhere
+   * - block, ``block_signoff_4`` (layout of commit 0de9076)
+     - 80
+     - 60, every register endpoint within 1 ps
+     - 95 ps at slow, 39 ps at fast, on the chain ports
+   * - chip, ``chip_signoff_5`` (layout of commit 44412ed)
+     - 80
+     - 79, within 6 ps
+     - 37 ps on ``spi_miso``
+
+Excerpts of the tables (slack in ns):
+
+.. code-block:: text
+
+   mode   corner check   flow_ns signoff_ns  diff_ns  endpoint
+   block
+   func   slow   setup    -0.059      0.035   -0.095  msb_zero_out *
+   func   slow   setup     0.229      0.229    0.000  pal_arrays[0].u_pal.macrocells[3]$_DFF_PN0_/D
+   func   fast   hold      0.090      0.090   -0.000  u_up_link.xfr_up_data[15]$_DFF_PN0_/SCD
+   chip
+   func   slow   setup    -0.003     -0.041    0.037  spi_miso *
+   func   slow   setup     0.050      0.050   -0.000  u_gpio.g_sync[23].u_sync.first_stage$_DFF_PP0_/D
+   shift  slow   hold      0.346      0.346    0.000  u_gpio.g_sync[17].u_sync.q$_DFF_PP0_/SCD
+   func   fast   hold      0.138      0.138   -0.000  u_spi.u_cs_sync.q$_DFF_P_/SCD
+
+Two differences remain, both in the timers rather than the wires.
+
+* At the block's ports the flow's timer derates the reference register's
+  clock arrival on both sides of a path, late at the launch and early at
+  the capture, while sign-off takes the same arrival on both. Every path
+  from an input port to an output port (the chains) and every output
+  budget lose 5% of the block's 0.97 ns latency twice in the flow: 95 ps
+  at slow and 39 ps at fast, always on the pessimistic side. The flow
+  therefore reads the chain outputs 0.06 ns short where sign-off meets
+  them by 0.035 ns, and the block's repair cannot close a miss that sign-off
+  does not see.
+* On ``spi_miso`` the flow's timer puts a sharper edge on the MISO
+  register's clock pin (0.10 against 0.18 ns) behind its ``a22oi`` clock
+  select, because it does not carry the ``spi_sck`` port's input transition
+  through the pad. Its clock-to-output then comes 34 to 37 ps early.
+
+Neither has a setting in the flow's timer. Both stay open in the
+correlation check, and the target of 20 ps is met only on register
+endpoints.
