@@ -358,12 +358,15 @@ and the banks' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
 through Metal5 vias. The core supply also reaches the core side of every
 pad cell through the pad ring's ``vdd`` and ``vss`` rails.
 
-Each core supply pad joins the core ring by a strap of its own, straight
-from the pad to the ring (*planned*: ``flow/chip/power_grid.tcl`` is being
-changed to do so). In the layout of ``chip_signoff_4`` the grid's
-connection to the pads joins the ring to the pad ring's ``vdd`` and ``vss``
-rails at the pads of the west and east sides only, and the core supply pads
-of the north and south sides reach the ring through those rails.
+Each core supply pad joins its ring by a strap of its own, drawn by the
+floorplan's supply strap script. A strap starts on the pad ring's rail of
+its net inside the pad (``vdd`` on TopMetal2 at 23.5 to 38.5 um from the
+pad's inner edge, ``vss`` on TopMetal1 at 2 to 20 um) and runs 10 um wide
+straight to the ring. Where it must cross the other ring on its own layer
+it steps to the other top layer in the gap between the pads and the ring,
+and it drops onto a ring of the other layer through TopVia2 arrays. The
+IR analysis feeds each net at these twelve points, one on each strap inside
+its pad. The grid's own pad connections on the west and east sides stay.
 
 The six I/O supply pads stand in three ``IOVDD`` and ``IOVSS`` pairs
 (``g_io_supply[2:0]``), one pair each on the west, north and east sides.
