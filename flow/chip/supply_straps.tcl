@@ -13,9 +13,9 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set strap_width [expr {round(10.0 * $dbu)}]
-set via [$tech findVia TopVia2EWNS]
-set via_pitch [expr {round(2.2 * $dbu)}]
-set via_reach [expr {round(0.95 * $dbu)}]
+set ::via [$tech findVia TopVia2EWNS]
+set ::via_pitch [expr {round(2.2 * $dbu)}]
+set ::via_reach [expr {round(0.95 * $dbu)}]
 set pad_layer {VDD TopMetal2 VSS TopMetal1}
 
 # Keep 5 um on TopMetal2, whose wide lines need it over runs of 50 um
@@ -46,14 +46,14 @@ proc other_layer {layer} {
     expr {$layer eq "TopMetal1" ? "TopMetal2" : "TopMetal1"}
 }
 
-set via_space [expr {round(1.1 * $dbu)}]
-set grid_vias {}
+set ::via_space [expr {round(1.1 * $dbu)}]
+set ::grid_vias {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} {
-                lappend grid_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend ::grid_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
@@ -115,6 +115,8 @@ proc side_box {side edge across_from across_to along_from along_to} {
 }
 
 # Place an array of vias over the overlap of two boxes
+# The flow sources this script inside a procedure, so the via settings
+# that this procedure shares are global.
 # A via keeps its distance from the grid's own vias there, whose cuts lie
 # on another pitch.
 proc via_array {swire box other} {
