@@ -1,10 +1,13 @@
 UDB array chip own checks
 =========================
 
-Five scripts in ``scripts/`` measure the targets of the chip that sign-off
-does not judge: TopMetal2 spacing of wide lines, clock slew against the
-constraints' clock-path limit, flat timing of the chip with its blocks,
-power of the three workloads, and utilization of both levels. Each script
+Scripts in ``scripts/`` measure the targets of the chip that sign-off does
+not judge: TopMetal2 spacing of wide lines, clock slew against the
+constraints' clock-path limit, the clock tree's skew and insertion delay,
+flat timing of the chip with its blocks, power of the three workloads,
+utilization of both levels, the pinout against the integration notes, the
+BSDL and the TAP through the pins of the final netlist, and the flow's
+timing against sign-off's. ``make -k own-checks`` runs them all. Each script
 prints its progress, ends with one ``PASS:`` or ``FAIL:`` line and exits
 with 1 on a failure. A missing input, a report that cannot be read or a
 measurement that finds nothing to measure is a failure.
@@ -126,6 +129,56 @@ a clock gate when its clock pin is driven from an ``sg13g2_lgcp_1`` or
 A workload fails when fewer than 90% of its pins are annotated from the SAIF.
 The table of groups and results is written to
 ``build/checks/power_workloads.txt``.
+
+Clock tree
+----------
+
+``scripts/clock_tree.tcl`` (``make check-clock-tree``) reads both levels
+flat like the slew check and reports, for each mode and corner, the
+insertion delay of ``clk`` from its port at every register and macro clock
+pin, grouped as the chip's logic, each block, the banks, the GPIO registers
+of each side, SPI and TAP. It holds the groups to the tree budget of the
+specification (Clocking): skew within a group, the unshared clock path
+below the point where a group's paths part, and the insertion delay at the
+registers that sample a pad in ``shift``. The bank clocks, the root-gate
+enable registers and the MISO register are early on purpose and stay out
+of the groups. ``make check-clock-tree-bad`` holds the blocks to a skew
+budget tighter than their trees (``tests/cases/clock_tree_tight.budget``)
+and expects the failure.
+
+Flow against sign-off
+---------------------
+
+``scripts/correlate_timing.py`` (``make check-correlation``) reads the ten
+worst setup and hold endpoints of each mode and corner from sign-off's
+timing tables (``sta.tsv``) and the flow's slack at the same endpoints from
+the endpoint lists that the flow's timing reports write
+(``build/DESIGN/timing/6_final_CORNER[_shift]_eco.txt.ends``). It fails
+where the two differ by more than 20 ps, where an endpoint is missing from
+the flow's list, and on any line it cannot read. ``make
+check-correlation-bad`` moves the flow's slack at one endpoint by 50 ps
+(``tests/cases/make_correlation_shift.py``) and expects the failure.
+
+Pinout
+------
+
+``scripts/check_pinout.py`` (``make check-pinout``) reads the pad cells,
+their nets and bond pads from the chip's final DEF and compares each pad's
+side, index, centre and cell with the pinout table of the integration
+notes. ``make check-pinout-bad`` swaps the rows of ``spi_sck`` and
+``spi_miso`` in a copy of the notes and expects two differences.
+
+BSDL and the TAP
+----------------
+
+``scripts/bsdl.py`` writes the chip's BSDL (``doc/udb_chip.bsd``) from the
+TAP's and the boundary-scan register's RTL, and ``make check-bsdl`` fails
+where the committed file differs from a fresh one. ``make
+check-jtag-gates`` plays IDCODE, BYPASS, SAMPLE/PRELOAD, EXTEST and the
+MBIST of every bank through the pins of the final netlists, in the order
+that the BSDL gives (``scripts/jtag_gates.py``,
+``tb/udb_jtag_gates_tb.sv``). ``make check-jtag-gates-bad`` swaps two
+boundary cells in a copy of the BSDL and expects the failure.
 
 Utilization
 -----------
