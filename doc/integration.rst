@@ -12,7 +12,8 @@ Hand-off views
 
 Every view is built by ``make`` from a clean checkout into ``build/``, which
 is never committed, and ``make handoff`` gathers the final ones of both
-levels into ``build/handoff``. ``FINAL`` below stands for
+levels into ``build/handoff/DESIGN`` under the names in the table.
+``FINAL`` below stands for
 ``build/DESIGN/results/ihp-sg13g2/DESIGN/eco``, the repaired layout that
 sign-off reads.
 
@@ -30,35 +31,47 @@ sign-off reads.
    * - placed, routed and repaired layout (DEF)
      - ``FINAL/6_final.def``
      - ``FINAL/6_final.def``
-     - ``eco-block``, ``eco-signoff-chip``
+     - ``eco-block``, ``eco-chip``
    * - GDS
-     - ``FINAL/6_final.gds``
-     - ``build/udb_chip/final/udb_chip.gds``, with seal ring and fill
+     - ``udb_block.gds`` (``FINAL/6_final.gds``)
+     - ``udb_chip.gds`` (``build/udb_chip/final/udb_chip.gds``), with seal
+       ring and fill
      - ``eco-block``, ``gds-chip``
    * - LEF abstract
-     - ``build/udb_block/views/udb_block.lef``
-     - not needed
-     - ``views-block``
-   * - Liberty at slow, typical and fast
-     - ``build/udb_block/views/udb_block_{slow,typ,fast}.lib``
-     - not needed
-     - ``views-block``
+     - ``udb_block.lef``, also committed in ``views/udb_block``
+     - ``udb_chip.lef``
+     - ``views-block``, ``views-chip``
+   * - Liberty at slow, typical and fast, each from its own corner's
+       extraction
+     - ``udb_block_{slow,typ,fast}.lib``, also committed in
+       ``views/udb_block``
+     - ``udb_chip_{slow,typ,fast}.lib``
+     - ``views-block``, ``views-chip``
    * - final netlist
-     - ``FINAL/6_final.v``
-     - ``FINAL/6_final.v``
-     - ``eco-block``, ``eco-signoff-chip``
-   * - SPEF
-     - ``FINAL/6_final.spef``
-     - ``FINAL/6_final.spef``
-     - ``eco-block``, ``eco-signoff-chip``
+     - ``udb_block.v`` (``FINAL/6_final.v``)
+     - ``udb_chip.v`` (``FINAL/6_final.v``)
+     - ``eco-block``, ``eco-chip``
+   * - SPEF at slow (maximum RC), typical (nominal) and fast (minimum RC)
+     - ``udb_block_{slow,typ,fast}.spef`` (``FINAL/6_final_{slow,nominal,fast}.spef``)
+     - ``udb_chip_{slow,typ,fast}.spef`` (``FINAL/6_final_{slow,nominal,fast}.spef``)
+     - ``eco-block``, ``eco-chip``
    * - SDC, ``func`` mode
-     - ``constraints/udb_block_func.sdc``
-     - ``constraints/udb_chip_func.sdc``
+     - ``udb_block_func.sdc`` (``constraints/``)
+     - ``udb_chip_func.sdc`` (``constraints/``)
      - in the repository
    * - SDC, ``shift`` mode
-     - ``constraints/udb_block_shift.sdc``
-     - ``constraints/udb_chip_shift.sdc``
+     - ``udb_block_shift.sdc`` (``constraints/``)
+     - ``udb_chip_shift.sdc`` (``constraints/``)
      - in the repository
+   * - BSDL
+     -
+     - ``doc/udb_chip.bsd``
+     - ``bsdl``
+
+The committed block views carry a line that names their generator. The
+block's sign-off compares them with a fresh build (``[[rebuilt]]``), so
+copy a new build into ``views/udb_block`` with ``make update-views`` when
+the block changes.
 
 Until the block's views exist, the chip flow uses an abstract of the block's
 outline and ports made from its RTL, so the chip can be floorplanned and
