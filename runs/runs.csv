@@ -51,6 +51,6 @@ chip_cts_stock_1,f8225e6,chip,cts,-0.093,-0.212,0.100,,,,"tree builder alone on 
 chip_cts_trunk_1,f8225e6,chip,cts,-0.086,-0.169,0.100,,,,"CHIP_CLOCK_TRUNK=1 on the same placement; estimates; chip skew 0.633 and unshared path 2.623 at slow, root gates 1.691 to 1.707, 1,729 tree cells at the chip level, 296 hold buffers; not adopted"
 chip_timing_9,a3ce9f3,chip,signoff,-0.034,,-2.898,,,,"partial sign-off (timing) of the ECO on corner extractions, run on chip_signoff_4's routed layout with the retired margins: every endpoint within 14 ps of the flow but spi_miso (34 ps); shift hold at the 32 GPIO synchronizers as before"
 block_signoff_4,a3ce9f3,block,signoff,0.035,0.0,0.090,,0,139930,"whole sign-off after the ECO on corner extractions, views per corner from their own extraction (committed at 0de9076): SIGNOFF PASS, 28 checks; power 3.35 mW over the full-load window, IR 0.050%; the flow reads the chain ports 95 ps worse than sign-off"
-chip_eco_10,f5cbdd8,chip,eco,-1.527,,0.087,,,,"first layout with the GPIO test select (two NAND stages): the shift ECO's hold repair put three buffers on one select's function path (-1.53 ns on the 1.5 ns bound) and a long wire between the select's stages cost -0.05 ns; flow's report"
+chip_eco_10,9e3129c,chip,eco,-1.527,,0.087,,,,"first layout with the GPIO test select (two NAND stages): the shift ECO's hold repair put three buffers on one select's function path (-1.53 ns on the 1.5 ns bound) and a long wire between the select's stages cost -0.05 ns; flow's report"
 chip_signoff_5,44412ed,chip,signoff,-0.041,,0.138,,,608706,"whole sign-off: 25 pass; shift hold met everywhere (+0.35 slow, +0.14 fast); GPIO bound +0.050; IR 0.351% at 44.1 mW of full load; routing and LVS fail on a VDD-VSS short where the first west VDD strap touched the pad ring's VSS rail, DRC on strap vias against the grid's (TV2.a, TV2.b); MISO -0.041 and pad load open"
 chip_signoff_6,8fb0a25,chip,signoff,-0.041,,0.139,,0,608733,"whole sign-off: SIGNOFF OPEN, 28 pass, none fail; open only MISO -0.041 ns and the output pads' 10.35 pF; shift hold met; GPIO bound +0.050; IR 0.358% at 44.11 mW of full load (0.448% at 1.25 times) from twelve pad straps; DRC and LVS clean; mutants 28 of 30 and 15 of 20"
