@@ -353,14 +353,22 @@ run records in ``runs/``.
      - the correlation table of flow against sign-off slack in
        ``runs/correlation.rst``
    * - R33
-     - The block's timing views came from its nominal extraction, so the
-       slow view's outputs came about 0.2 ns early, and the flat run missed
-       by 0.232 ns a path from a block-0 macrocell through the channel to
-       GPIO group 3's gate that the chip's run through the views met.
+     - The block's timing views were written from its nominal extraction,
+       and they carry no derate of the paths inside the block. The flat run
+       missed by 0.232 ns a path from a block-0 macrocell through the
+       channel to GPIO group 3's gate that the chip's run through the views
+       met. With views from the corner extractions it still read block 0's
+       channel sources into block 1 0.36 ns later than the chip's run
+       (-0.230 against +0.126 ns in ``chip_signoff_6``): 5% of the launching
+       block's clock and output path and of the receiving block's input
+       path, which the views leave out.
      - serious
      - Each corner's view is written in a session of its own from that
        corner's extraction (maximum RC for the slow view, minimum RC for
-       the fast one).
+       the fast one). The chip's ECO repairs setup into a block with 0.4 ns
+       more uncertainty at the blocks' clock pins, and puts an
+       ``sg13g2_buf_8`` at each block's channel source pin, which the
+       block drives from an ``sg13g2_buf_1`` sized for its 15 fF port load.
      - the project's flat timing check
    * - R34
      - Sign-off's power, and so the IR drop, was the average over the whole

@@ -31,7 +31,10 @@ Fix
   and read hold 24 ps apart from sign-off.
 * The per-group margins and the stage that ran sign-off are retired. The
   chip's ECO keeps 0.1 ns of setup for the nets that it routes again and
-  0.1 ns of hold, the block's ECO 0.1 and 0.05 ns.
+  0.1 ns of hold, the block's ECO 0.1 and 0.05 ns. One margin has a cause
+  outside the extraction: the block's views carry no derate of the paths
+  inside the block, which flat timing applies, so setup into a block is
+  repaired with 0.4 ns more at the blocks' clock pins (review finding R33).
 
 Result
 ------
