@@ -508,6 +508,10 @@ def power_window(report):
         match = re.search(r"from ([\d.]+)(?: ns)? to ([\d.]+) ns", item.get("text", ""))
         if match:
             return float(match[1]), float(match[2])
+    for note in check.get("notes", []):
+        match = re.search(r"activity is counted from ([\d.]+) to ([\d.]+) ns", note)
+        if match:
+            return float(match[1]), float(match[2])
     return None
 
 
