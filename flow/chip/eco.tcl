@@ -81,8 +81,9 @@ foreach bank [get_cells -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist" *]
 # 15 fF port load, and a channel line loads it with up to 0.14 pF. Flat
 # timing of both levels read the paths from block 0's channel sources into
 # block 1 0.23 ns late (chip_signoff_6), 0.36 ns later than the block's
-# views show, so a buffer beside the pin carries the line. The buffers are
-# held, since the views alone do not show what they gain.
+# views show, so buffers beside the pin carry the line, each with at most
+# eight loads. The buffers are held, since the views alone do not show
+# what they gain.
 set sources 0
 foreach block_inst [get_cells -filter "ref_name == udb_block" *] {
     foreach pin [get_pins -of_objects $block_inst -filter "direction == output"] {
@@ -91,7 +92,12 @@ foreach block_inst [get_cells -filter "ref_name == udb_block" *] {
         if {![llength $loads]} continue
         set box [[[sta::sta_to_db_inst $block_inst] findITerm [get_property $pin lib_pin_name]] getBBox]
         set location [list [expr {([$box xMin] + [$box xMax]) / 2 / $microns}] [expr {([$box yMin] + [$box yMax]) / 2 / $microns}]]
-        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name channel_source_buffer -net_name channel_source -location $location
+        set count [expr {(([llength $loads] + 7) / 8)}]
+        set share [expr {([llength $loads] + $count - 1) / $count}]
+        for {set first 0} {$first < [llength $loads]} {incr first $share} {
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lrange $loads $first [expr {$first + $share - 1}]] \
+                -buffer_name channel_source_buffer -net_name channel_source -location $location
+        }
         incr sources
     }
 }
