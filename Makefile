@@ -190,8 +190,9 @@ CORRELATION = $(PYTHON_EXE) scripts/correlate_timing.py
 
 check-correlation:
 	mkdir -p $(BUILD)/checks
-	$(CORRELATION) --flow $(BUILD)/udb_block/timing --signoff $(BUILD)/signoff/udb_block/timing --out $(BUILD)/checks/correlation_udb_block.txt
-	$(CORRELATION) --flow $(BUILD)/udb_chip/timing --signoff $(BUILD)/signoff/udb_chip/timing --out $(BUILD)/checks/correlation_udb_chip.txt
+	$(CORRELATION) --flow $(BUILD)/udb_block/timing --signoff $(BUILD)/signoff/udb_block/timing --out $(BUILD)/checks/correlation_udb_block.txt; \
+	block=$$?; \
+	$(CORRELATION) --flow $(BUILD)/udb_chip/timing --signoff $(BUILD)/signoff/udb_chip/timing --out $(BUILD)/checks/correlation_udb_chip.txt && exit $$block
 
 # Show that the check fails where the flow reads one endpoint 50 ps apart
 check-correlation-bad:

@@ -5,7 +5,7 @@ After run ``chip_signoff_4`` (layout of commit 70ceae3) the chip was open on
 ``spi_miso``, shift hold at the 32 GPIO synchronizer first stages, the
 output pads' load and its cell count, and the flat timing check missed where
 the chip's own run met. This pass removed the causes class by class. The
-final figures are those of runs ``block_signoff_4`` and ``chip_signoff_6``
+final figures are those of runs ``block_signoff_4`` and ``chip_signoff_8``
 in ``runs/signoff.rst``.
 
 Extraction and views
@@ -17,6 +17,37 @@ The block's views are now written each in a session of its own from its own
 corner's extraction, so the slow view's arcs carry maximum RC. The block was
 repaired again on its corner extractions (``block_signoff_4``) and its
 committed views equal a fresh build.
+
+The flat timing check then read the paths from block 0's channel sources
+into block 1 at -0.230 ns on the layout of ``chip_signoff_6``, where the
+chip's own run through the views met them by +0.126 ns. The difference
+lies inside the blocks: flat timing derates the launching block's clock
+and output path and the receiving block's input path by 5%, and the views
+carry no such derate. The block also drives each channel source pin from
+an ``sg13g2_buf_1`` sized for its 15 fF port load, and a channel line loads
+it with up to 0.14 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Chip's own run, worst path into a block
+     - Flat, func at slow
+   * - ``chip_signoff_6``
+     - +0.126 ns
+     - -0.230 ns (block 0 into block 1)
+   * - ``chip_signoff_8``: 0.4 ns more setup into the blocks, buffers of at
+       most eight loads at each channel source pin
+     - +0.35 ns
+     - -0.143 ns (block 2 into GPIO group 3's gate), paths between blocks
+       met
+
+The paths between blocks now pass flat. A path launched inside a block and
+captured at a chip register still reads about 0.19 ns later flat than
+through the view, and the margin at the blocks' clock pins does not reach
+it. The flat check stays open with these paths and ``spi_miso``. Carrying
+the block-internal derate into the views, or a margin at the chip
+registers that the channel feeds, is the next step.
 
 Shift hold at the GPIO synchronizers
 ------------------------------------
@@ -45,8 +76,8 @@ test input carries a second copy of the pin, which the shift ECO pads.
      - -1.53 ns: the shift ECO's hold repair had put three buffers between
        the select and one first stage, and -0.05 ns: a long wire between
        the select's two stages
-   * - ``chip_signoff_6``, select beside its pad, its nets held in the
-       shift ECO's repair
+   * - ``chip_signoff_6`` and ``chip_signoff_8``, select beside its pad, its
+       nets held in the shift ECO's repair
      - met (+0.35 / +0.14 ns over every register)
      - +0.050 ns
 
@@ -96,9 +127,9 @@ of their own net inside the pad and keep their vias clear of the grid's.
      - 0.151%
      - 0.188%
      - 1.2%
-   * - chip, ``chip_signoff_6`` (full load, twelve pad straps)
-     - 44.11 mW
-     - 0.358%
+   * - chip, ``chip_signoff_8`` (full load, twelve pad straps)
+     - 44.18 mW
+     - 0.359%
      - 0.448%
      - 1.2%
 
@@ -115,7 +146,7 @@ bidirectional pad of the kit has tables beyond 10 pF. The item stays open.
 MISO
 ----
 
-``spi_miso`` misses by 0.041 ns in ``chip_signoff_6`` (0.034 ns in
+``spi_miso`` misses by 0.041 ns in ``chip_signoff_8`` (0.034 ns in
 ``chip_signoff_4``). The path's structure is unchanged from the first
 closure pass, and its best layout stays at -0.030 ns. The item stays open
 with its cause in ``signoff/pending``.

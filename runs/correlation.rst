@@ -56,7 +56,7 @@ on a flow report with one endpoint moved by 50 ps.
      - 80
      - 60, every register endpoint within 1 ps
      - 95 ps at slow, 39 ps at fast, on the chain ports
-   * - chip, ``chip_signoff_5`` (layout of commit 44412ed)
+   * - chip, ``chip_signoff_8`` (layout of commit 80ef3cf)
      - 80
      - 79, within 6 ps
      - 37 ps on ``spi_miso``

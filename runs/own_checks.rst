@@ -164,3 +164,54 @@ opcode moved, or with TDI and TMS exchanged fail too. One exchange passes:
 the cells of ``test_mode`` and ``scan_en``, since both pins stay low as the
 description's compliance pattern requires and the bench never drives them
 high.
+
+Checks on the final layouts
+---------------------------
+
+The own checks were run again on the layouts of the last whole sign-offs.
+The block's layout is that of ``block_signoff_4``. The chip's power, scan
+flush, TopMetal2, pinout, utilization and JTAG checks ran on the layout of
+``chip_signoff_6``, and the timing checks on that of ``chip_signoff_8``,
+which differs from it by the ECO's buffers at the blocks' channel sources
+and its repair of the paths into the blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Layout
+     - Result
+   * - scan flush, block and chip
+     - ``block_signoff_4``, ``chip_signoff_6``
+     - PASS, 2 chains of 1,172 bits and 8 chains of 10,615 bits
+   * - TopMetal2 spacing
+     - ``chip_signoff_6``
+     - PASS
+   * - pinout
+     - ``chip_signoff_6``
+     - PASS, all 64 pads
+   * - BSDL and JTAG through the pins of the final netlist
+     - ``chip_signoff_6``
+     - PASS
+   * - utilization
+     - ``chip_signoff_6``
+     - PASS, 47.7%
+   * - power of the three workloads
+     - ``chip_signoff_6``
+     - PASS: idle 6.7%, two blocks 44.3%, fixed power 5.6%, flops behind
+       gates 99.2%
+   * - clock slew
+     - ``chip_signoff_6``
+     - PASS, no clock-path slew limit in the constraints
+   * - flat timing
+     - ``chip_signoff_8``
+     - FAIL at ``func`` slow, -0.143 ns from block 2's macrocells into GPIO
+       group 3's gate; every other mode and corner passes
+   * - clock tree
+     - ``chip_signoff_8``
+     - FAIL in ``func``: the chip level's skew and unshared path are over
+       the budget, the blocks meet it
+   * - flow against sign-off
+     - ``block_signoff_4``, ``chip_signoff_8``
+     - FAIL: 79 of 80 chip endpoints within 6 ps, ``spi_miso`` 37 ps; the
+       block's register endpoints within 1 ps, its chain ports 95 ps

@@ -54,3 +54,5 @@ block_signoff_4,a3ce9f3,block,signoff,0.035,0.0,0.090,,0,139930,"whole sign-off 
 chip_eco_10,9e3129c,chip,eco,-1.527,,0.087,,,,"first layout with the GPIO test select (two NAND stages): the shift ECO's hold repair put three buffers on one select's function path (-1.53 ns on the 1.5 ns bound) and a long wire between the select's stages cost -0.05 ns; flow's report"
 chip_signoff_5,44412ed,chip,signoff,-0.041,,0.138,,,608706,"whole sign-off: 25 pass; shift hold met everywhere (+0.35 slow, +0.14 fast); GPIO bound +0.050; IR 0.351% at 44.1 mW of full load; routing and LVS fail on a VDD-VSS short where the first west VDD strap touched the pad ring's VSS rail, DRC on strap vias against the grid's (TV2.a, TV2.b); MISO -0.041 and pad load open"
 chip_signoff_6,8fb0a25,chip,signoff,-0.041,,0.139,,0,608733,"whole sign-off: SIGNOFF OPEN, 28 pass, none fail; open only MISO -0.041 ns and the output pads' 10.35 pF; shift hold met; GPIO bound +0.050; IR 0.358% at 44.11 mW of full load (0.448% at 1.25 times) from twelve pad straps; DRC and LVS clean; mutants 28 of 30 and 15 of 20"
+chip_signoff_7,5c3ff89,chip,signoff,-0.041,,,,,,"whole sign-off stopped after the timing groups: electrical failed on fanout 9 at twelve channel source buffers (limit 8); slack open on MISO only"
+chip_signoff_8,80ef3cf,chip,signoff,-0.041,,0.137,,0,611504,"whole sign-off: SIGNOFF OPEN, 28 pass, none fail; open only MISO -0.041 ns and the output pads' 10.35 pF; shift hold met; GPIO bound +0.050; setup into the blocks repaired with 0.4 ns more; IR 0.359% at 44.18 mW of full load; DRC and LVS clean; 19,557 logic cells; flat timing -0.143 on block-to-GPIO-gate paths"

@@ -9,73 +9,97 @@ inside a 64-pad ring. The fabric runs at 133 MHz at the slow corner. The
 block (`udb_block`) is hardened once and placed five times by the chip
 (`udb_chip`).
 
-![Placed chip](runs/udb_chip_placed.png)
+![Routed chip](runs/udb_chip_routed.png)
 
 ## Status
 
+This is not release 1.0: the release run from a clean checkout has not been
+made. The figures below come from the layouts built in the working build at
+the commits named, and the sign-off runs listed in `runs/runs.csv`.
+
 The block (`udb_block`) is signed off: its whole sign-off passes all 28
-checks (run `block_signoff_3`). The chip (`udb_chip`) is not signed off.
-Its whole sign-off (run `chip_signoff_4`) passes every check but three,
-which stay open with their figures and causes in `signoff/pending`:
+checks (run `block_signoff_4`, layout of commit a3ce9f3 with the views
+committed at 0de9076). The chip (`udb_chip`) is not signed off. Its whole
+sign-off (run chip_signoff_8, layout of commit 80ef3cf) is SIGNOFF OPEN: 28
+checks pass, none fails, and two stay open with their figures and causes in
+`signoff/pending`:
 
-- slack: `spi_miso` misses its 6 ns from `spi_sck` falling by 0.034 ns at
-  the slow corner, the best of three layouts of its path, and the 32 GPIO
-  synchronizer first stages miss hold in scan shift by up to 2.90 ns,
-  because their 1.5 ns bound from the pin in function leaves no room for
-  the delay. Function setup and hold and shift setup are met at every
-  corner, and so is hold at every other pad input in shift.
+- slack: `spi_miso` misses its 6 ns from `spi_sck` falling by -0.041 ns at
+  the slow corner. The pads and the board's edge take 4.93 of the 5.75 ns,
+  and no layout of the path's three cells has met it (best -0.030 ns).
+  Every other setup and hold check of both modes is met, shift hold at
+  every pad input included.
 - electrical: the output pads drive the specification's 10 pF and their
-  bond pad (10.35 pF), beyond the 10 pF range of their delay tables.
-- size: 19,363 logic cells at synthesis against 18,000 (1.6 times the
-  planned 12,000).
+  bond pad (10.35 pF). The delay tables of the GPIO pads and of the MISO
+  and TDO pads end at 10 pF, so the GPIO output timing at 10.35 pF lies
+  beyond the kit's characterization.
 
-The project's own checks pass, except flat timing across the levels, which
-also finds a path from inside block 0 into a GPIO gate 0.232 ns late that
-the chip's run through the block's views meets, and two engine hold paths
-0.014 ns short at the fast corner (`runs/own_checks.rst`).
+The project's own checks pass except three, each in `signoff/pending`:
+flat timing across both levels (-0.143 ns at the slow corner on paths
+from a block's macrocells through the channel into GPIO group 3's gate,
+which the chip's run through the block's views meets, and `spi_miso`),
+the clock tree check (the chip's `clk` tree misses the
+specification's skew and unshared-path budget, while the blocks meet it),
+and the correlation of flow and sign-off slack (within 6 ps at every
+register endpoint of the chip, but not at the block's chain ports, where
+the flow's timer is 95 ps more pessimistic, nor on `spi_miso`, 37 ps).
 
-The RTL is frozen at commit 393029a. Every later RTL change needs a reason
-from a report, a review or a failing test. The block layout comes from
-commit 0ae37be and the chip layout from commit 70ceae3; the sign-off and
-check runs were made at that commit and after, as `runs/runs.csv` and
-`runs/signoff.rst` record. The power ratios below are the project's own
-checks on that layout (`runs/own_checks.rst`).
+The RTL changed once since its freeze at 393029a: commit 9e3129c put a test
+select in front of each GPIO synchronizer's first stage, because sign-off
+found hold in scan shift missed there by up to 2.90 ns (review finding R31).
+Every later RTL change needs a reason from a report, a review or a failing
+test.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip met on every register path, `spi_miso` -0.034 ns (open) | block_signoff_3, chip_signoff_4 |
-| Hold, every corner and mode | slack >= 0 | block +0.083 ns; chip met in `func` (+0.044 ns at fast), `shift` -2.90 ns at the 32 GPIO synchronizers (open) | block_signoff_3, chip_signoff_4 |
-| Scan shift at 25 MHz, setup | slack >= 0 | chip +0.56 ns | chip_signoff_4 |
-| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | testbench workload run, chip_signoff_4 goals |
-| No SRAM bank enabled in an idle cycle | none | none (idle run reads `BANK_ACTIVITY` and `CLOCK_STATUS` as 0) | testbench idle run |
-| Idle standard-cell power | <= 15% of full load | 6.3% (2.68 of 42.68 mW) | own power check (runs/own_checks.rst) |
-| Two-block standard-cell power | <= 45% of full load | 43.9% (18.73 mW) | own power check (runs/own_checks.rst) |
-| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | own power check (runs/own_checks.rst) |
-| Static IR drop at 1.25 x full load, per rail | <= 2% (0.4% block, 1.2% chip) | 0.151% at the workload's power (block 0.010%, chip 0.151%), 0.19% scaled to 1.25 times | block_signoff_3, chip_signoff_4 |
-| MBIST on every bank and TAP IDCODE, final netlist | pass | pass (gate simulation of every run on the final netlist) | chip_signoff_4 gatesim |
-| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | chip_signoff_4 drc |
-| DRC and LVS | clean | clean at both levels | block_signoff_3, chip_signoff_4 |
+| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip met on every register path, `spi_miso` -0.041 ns (open) | block_signoff_4, chip_signoff_8 |
+| Hold, every corner and mode | slack >= 0 | block +0.090 ns; chip +0.137 ns at fast, shift hold at every pad input met | block_signoff_4, chip_signoff_8 |
+| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.050 ns at slow | chip_signoff_8 |
+| Scan shift at 25 MHz, setup | slack >= 0 | chip +1.27 ns at slow | chip_signoff_8 |
+| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | testbench workload run, chip_signoff_8 goals |
+| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | power report (doc/power.rst) |
+| Idle standard-cell power | <= 15% of full load | 6.7% (2.82 of 41.88 mW) | power_2 on the layout of chip_signoff_6 (doc/power.rst) |
+| Two-block standard-cell power | <= 45% of full load | 44.3% (18.57 mW) | power_2 on the layout of chip_signoff_6 (doc/power.rst) |
+| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | power_2 on the layout of chip_signoff_6 (doc/power.rst) |
+| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.359% at 44.18 mW; both levels 0.511% at 1.25 times | block_signoff_4, chip_signoff_8 |
+| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | own JTAG gate check |
+| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | chip_signoff_8 drc |
+| DRC and LVS | clean | clean at both levels | block_signoff_4, chip_signoff_8 |
 | TopMetal2 spacing of wide lines | 5 um | clean | own TopMetal2 check |
-| Utilization of both levels over the core | 48% | 47.8% | own utilization check |
-| Instances | about 30,000 | 47,238 placed (5,794 a block and 20,766 shared at synthesis) | chip_signoff_4 |
+| Utilization of both levels over the core | 48% | 47.7% | own utilization check |
+| Die area | <= 6,860,000 um2 | 6,856,019 um2 | chip_signoff_8 goals |
+| Logic cells of the chip level | <= 20,600 | 19,557 at synthesis, buffers and ties aside | chip_signoff_8 size |
+
+The pending items, their best figures and causes:
+
+| Item | Best figure | Cause |
+| --- | --- | --- |
+| `spi_miso` setup at slow | -0.030 ns (partial run), -0.041 ns in chip_signoff_8 | pads and board edge take 4.93 of 5.75 ns |
+| output pad load | 10.35 pF against 10 pF tables | the kit's tri-state and bidirectional pads are characterized to 10 pF |
+| flat timing, `func` at slow | -0.143 ns (from -0.232 ns) | the block's views carry no derate of the paths inside the block; paths into a block are now repaired with 0.4 ns more, paths from a block into chip registers not yet |
+| clock tree budget | chip skew 0.69 ns, unshared 2.4 ns (0.15 and 1.0 ns) | latest branch below the engine streams' two levels of gates; a designed trunk came out worse |
+| flow against sign-off correlation | 79 of 80 chip endpoints within 6 ps; `spi_miso` 37 ps; block chain ports 95 ps | the flow's timer derates a port budget's reference clock on both sides and leaves the `spi_sck` port's transition out of the MISO clock |
 
 ## Using the repository
 
 | What | Command |
 | --- | --- |
 | Testbench and design checks of both levels, early constraint checks (the CI test) | `make test` |
-| Block: synthesis, placement, clock tree, routing, ECO, views | `make place-block cts-block route-block eco-block views-block` |
-| Chip: synthesis to GDS | `make place-chip cts-chip route-chip` |
+| Block: synthesis, placement, clock tree, routing, ECO, views, timing | `make place-block cts-block route-block eco-block views-block timing-block` |
+| Chip: synthesis to the repaired layout and its GDS | `make place-chip cts-chip route-chip eco-chip gds-chip` |
+| Whole sign-off of both levels, the project's own checks, power report and hand-off | `make signoff` |
+| The project's own checks on the signed-off layouts | `make -k own-checks` |
+| Hand-off views of both levels into `build/handoff` | `make handoff` |
+| Power report of the three workloads (`doc/power.rst`) | `make doc-power` |
 | Floorplan and scan target check | `make check-floorplan-block` |
-| Whole sign-off of both levels and the project's own checks | `make signoff` |
 
 The sign-off is the installed `signoff` command, configured in `signoff/`
 for each level; only its verdict SIGNOFF PASS counts as signed off. The
-project also needs OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator and
-KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the team's own synthesis,
-layout, simulation and equivalence tools, whose use and versions are
-described in [tools/README.rst](tools/README.rst). Results go to `build/`,
-which may be a link to a larger disk.
+project also needs OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, Icarus
+Verilog and KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, and the team's own
+synthesis, layout, simulation and equivalence tools, whose use and versions
+are described in [tools/README.rst](tools/README.rst). Results go to
+`build/`, which may be a link to a larger disk.
 
 ## Documents
 
@@ -83,9 +107,16 @@ which may be a link to a larger disk.
   clocking, resets, crossings and the derived budgets.
 - [doc/interface.rst](doc/interface.rst): pads, block ports, SPI frame,
   register map, links, TAP.
+- [doc/integration.rst](doc/integration.rst): hand-off views, pinout,
+  supplies, board loads, pin timing, test and the block's own integration.
+- [doc/udb_chip.bsd](doc/udb_chip.bsd): the chip's BSDL, written from the
+  RTL.
+- [doc/power.rst](doc/power.rst): power of the three workloads by group
+  and the IR drop of both levels.
 - [doc/design_review.rst](doc/design_review.rst): review findings and the
   test or run that covers each.
-- [doc/integration.rst](doc/integration.rst): hand-off views and pinout.
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own checks.
 - [runs/](runs/): the run table `runs/runs.csv` and a record of each run
-  that decided something.
+  that decided something, the sign-off runs in `runs/signoff.rst` and the
+  closure passes in `runs/chip_closure.rst` and
+  `runs/chip_closure_2.rst`.
