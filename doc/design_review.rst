@@ -314,7 +314,7 @@ run records in ``runs/``.
      - serious
      - The bound covers the synchronizers' first stages alone, and the shift
        ECO pads every other sampling pin. The 32 GPIO synchronizer first
-       stages stay open, since their bound leaves no room for the delay.
+       stages are padded through their test select (R31).
      - sign-off slack, ``hold`` in ``shift``
    * - R31
      - With the tester's inputs 0 ns after ``clk`` at its pin in ``shift``,
