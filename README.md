@@ -44,7 +44,8 @@ and the correlation of flow and sign-off slack (within 6 ps at every
 register endpoint of the chip, but not at the block's chain ports, where
 the flow's timer is 95 ps more pessimistic, nor on `spi_miso`, 37 ps).
 
-The RTL changed once since its freeze at 393029a: commit 9e3129c put a test
+The RTL changed once since its freeze at 393029a: commits deeda53 and
+9e3129c put a test
 select in front of each GPIO synchronizer's first stage, because sign-off
 found hold in scan shift missed there by up to 2.90 ns (review finding R31).
 Every later RTL change needs a reason from a report, a review or a failing
