@@ -45,8 +45,8 @@ register endpoint of the chip, but not at the block's chain ports, where
 the flow's timer is 95 ps more pessimistic, nor on `spi_miso`, 37 ps).
 
 The RTL changed once since its freeze at 393029a: commits deeda53 and
-9e3129c put a test
-select in front of each GPIO synchronizer's first stage, because sign-off
+9e3129c put a test select in front of each GPIO synchronizer's first
+stage, because sign-off
 found hold in scan shift missed there by up to 2.90 ns (review finding R31).
 Every later RTL change needs a reason from a report, a review or a failing
 test.
