@@ -169,7 +169,7 @@ Checks on the final layouts
 ---------------------------
 
 The own checks were run again on the layouts of the last whole sign-offs.
-The block's layout is that of ``block_signoff_4``. The chip's power, scan
+The block's layout is that of ``block_signoff_4``. The chip's scan
 flush, TopMetal2, pinout, utilization and JTAG checks ran on the layout of
 ``chip_signoff_6``, and the timing checks on that of ``chip_signoff_8``,
 which differs from it by the ECO's buffers at the blocks' channel sources
@@ -197,7 +197,7 @@ and its repair of the paths into the blocks.
      - ``chip_signoff_6``
      - PASS, 47.7%
    * - power of the three workloads
-     - ``chip_signoff_6``
+     - ``chip_signoff_8`` (report ``power_3``)
      - PASS: idle 6.7%, two blocks 44.3%, fixed power 5.6%, flops behind
        gates 99.2%
    * - clock slew

@@ -59,9 +59,9 @@ test.
 | Scan shift at 25 MHz, setup | slack >= 0 | chip +1.27 ns at slow | chip_signoff_8 |
 | Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | testbench workload run, chip_signoff_8 goals |
 | No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | power report (doc/power.rst) |
-| Idle standard-cell power | <= 15% of full load | 6.7% (2.82 of 41.88 mW) | power_2 on the layout of chip_signoff_6 (doc/power.rst) |
-| Two-block standard-cell power | <= 45% of full load | 44.3% (18.57 mW) | power_2 on the layout of chip_signoff_6 (doc/power.rst) |
-| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | power_2 on the layout of chip_signoff_6 (doc/power.rst) |
+| Idle standard-cell power | <= 15% of full load | 6.7% (2.82 of 41.94 mW) | power_3 on the layout of chip_signoff_8 (doc/power.rst) |
+| Two-block standard-cell power | <= 45% of full load | 44.3% (18.59 mW) | power_3 on the layout of chip_signoff_8 (doc/power.rst) |
+| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | power_3 on the layout of chip_signoff_8 (doc/power.rst) |
 | Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.359% at 44.18 mW; both levels 0.511% at 1.25 times | block_signoff_4, chip_signoff_8 |
 | MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | own JTAG gate check |
 | GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | chip_signoff_8 drc |
