@@ -21,18 +21,24 @@ set ::check_corners [setting CHECK_CORNERS "slow typ fast"]
 set ::check_modes [setting CHECK_MODES "func shift"]
 
 # Liberty of each corner: cells, pads and memory
+# The standard cells' Liberty is the flow platform's, which the flow and
+# sign-off read. The kit's own folder holds a later revision of the same
+# files (0.1.4 against the platform's 0.1.3), whose delays differ by up to
+# 5%, so reading it here would time another library than the one that the
+# design was built and signed off on.
 set kit_views [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
+set cell_views [setting CHECK_CELL_VIEWS [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib]
 set ::corner_libraries [dict create \
     slow [list \
-        $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        $cell_views/sg13g2_stdcell_slow_1p08V_125C.lib \
         $kit_views/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
         $kit_views/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
     typ [list \
-        $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+        $cell_views/sg13g2_stdcell_typ_1p20V_25C.lib \
         $kit_views/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
         $kit_views/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib] \
     fast [list \
-        $kit_views/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $cell_views/sg13g2_stdcell_fast_1p32V_m40C.lib \
         $kit_views/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
         $kit_views/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
 

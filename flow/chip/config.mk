@@ -113,12 +113,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW)/antenna_cells.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
 export CHIP_ECO_SETUP_MARGIN = 0.1
-# The block's views hold no derate of the paths inside the block. Flat
-# timing of both levels read block 0's channel sources into block 1
-# 0.36 ns later than the chip's timing through the views (chip_signoff_6),
-# 5% of the launching block's clock and output path and of the receiving
-# block's input path, so setup into a block is repaired with 0.4 ns more.
-export CHIP_BLOCK_SETUP_MARGIN = 0.4
 export TNS_END_PERCENT = 100
 
 # Fill

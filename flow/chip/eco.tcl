@@ -35,16 +35,10 @@ report_mode "function, before"
 set places [eco_snapshot $chip_block]
 
 # Repair setup and hold in place
-# Pin swaps are left out, so that no routed cone is rebuilt. The block's
-# views carry no derate of the paths inside the block, which flat timing
-# of both levels applies, so paths into a block are repaired with
-# CHIP_BLOCK_SETUP_MARGIN more uncertainty at the blocks' clock pins.
-set block_clocks [get_pins -of_objects [get_cells -filter "ref_name == udb_block" *] -filter "name == clk"]
-set_clock_uncertainty -setup [expr {0.25 + $::env(CHIP_BLOCK_SETUP_MARGIN)}] $block_clocks
+# Pin swaps are left out, so that no routed cone is rebuilt.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(CHIP_ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-unset_clock_uncertainty -setup $block_clocks
 
 # Mend drivers near their capacitance and slew limits
 # Repair in place does not look at the limits, and one buffer from the
@@ -78,12 +72,9 @@ foreach bank [get_cells -filter "ref_name == RM_IHPSG13_1P_256x32_c2_bm_bist" *]
 
 # Drive each block's channel sources from a buffer at the block's pin
 # The block drives each chn_out pin from an sg13g2_buf_1 sized for its
-# 15 fF port load, and a channel line loads it with up to 0.14 pF. Flat
-# timing of both levels read the paths from block 0's channel sources into
-# block 1 0.23 ns late (chip_signoff_6), 0.36 ns later than the block's
-# views show, so buffers beside the pin carry the line, each with at most
-# eight loads. The buffers are held, since the views alone do not show
-# what they gain.
+# 15 fF port load, and a channel line loads it with up to 0.14 pF, so
+# buffers beside the pin carry the line, each with at most eight loads.
+# The buffers are held, so that later repair leaves them in place.
 set sources 0
 foreach block_inst [get_cells -filter "ref_name == udb_block" *] {
     foreach pin [get_pins -of_objects $block_inst -filter "direction == output"] {

@@ -28,14 +28,10 @@ set_propagated_clock [all_clocks]
 report_mode "before"
 
 # Repair setup and hold in place
-# Paths into a block keep the same margin as in the function ECO.
 set places [eco_snapshot $chip_block]
 remove_fillers
 global_route -start_incremental
-set block_clocks [get_pins -of_objects [get_cells -filter "ref_name == udb_block" *] -filter "name == clk"]
-set_clock_uncertainty -setup [expr {0.25 + $::env(CHIP_BLOCK_SETUP_MARGIN)}] $block_clocks
 repair_timing -setup -setup_margin $::env(CHIP_ECO_SETUP_MARGIN) -skip_pin_swap
-unset_clock_uncertainty -setup $block_clocks
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Remove clock buffers left without loads
