@@ -353,23 +353,29 @@ run records in ``runs/``.
      - the correlation table of flow against sign-off slack in
        ``runs/correlation.rst``
    * - R33
-     - The block's timing views were written from its nominal extraction,
-       and they carry no derate of the paths inside the block. The flat run
-       missed by 0.232 ns a path from a block-0 macrocell through the
-       channel to GPIO group 3's gate that the chip's run through the views
-       met. With views from the corner extractions it still read block 0's
-       channel sources into block 1 0.36 ns later than the chip's run
-       (-0.230 against +0.126 ns in ``chip_signoff_6``): 5% of the launching
-       block's clock and output path and of the receiving block's input
-       path, which the views leave out.
+     - The flat run missed by 0.232 ns a path from a block-0 macrocell
+       through the channel to GPIO group 3's gate that the chip's run
+       through the block's views met, and later read block 0's channel
+       sources into block 1 0.36 ns later than the chip's run
+       (-0.230 against +0.126 ns in ``chip_signoff_6``). The views were
+       written from the block's nominal extraction, and the difference was
+       first put down to a derate of the block's inner paths that the
+       views were thought to leave out.
      - serious
      - Each corner's view is written in a session of its own from that
        corner's extraction (maximum RC for the slow view, minimum RC for
-       the fast one). The chip's ECO repairs setup into a block with 0.4 ns
-       more uncertainty at the blocks' clock pins, and puts an
+       the fast one). The rest of the difference came from the flat check
+       itself: it read the kit's later revision of the standard cells'
+       Liberty (0.1.4), whose pin capacitance ranges load each stage up to
+       12% more at setup, where the flow and sign-off read the platform's
+       revision 0.1.3. The check now reads the platform's Liberty, and the
+       views then agree with the flat netlist within 5 ps; the 0.4 ns
+       setup margin into the blocks that the first reading had brought
+       into the chip's ECO is retired. The chip's ECO puts an
        ``sg13g2_buf_8`` at each block's channel source pin, which the
        block drives from an ``sg13g2_buf_1`` sized for its 15 fF port load.
-     - the project's flat timing check
+     - the project's flat timing check, with the before-and-after table
+       in ``runs/flat_timing.rst``
    * - R34
      - Sign-off's power, and so the IR drop, was the average over the whole
        bench (11.2 mW), about a quarter of the full-load power of 42.7 mW,

@@ -67,7 +67,10 @@ Flat timing
 
 ``scripts/flat_timing.tcl`` times the chip with its blocks flat, the block's
 SPEF read with ``read_spef -path`` for every instance. Each mode and corner
-is timed in a session of its own.
+is timed in a session of its own. Like every check that shares
+``scripts/levels.tcl``, it reads the standard cells' Liberty of the flow's
+platform, which the flow and sign-off read, and the pad and SRAM views from
+the kit (``runs/flat_timing.rst`` gives the reason).
 
 .. code-block:: sh
 

@@ -56,3 +56,5 @@ chip_signoff_5,44412ed,chip,signoff,-0.041,,0.138,,,608706,"whole sign-off: 25 p
 chip_signoff_6,8fb0a25,chip,signoff,-0.041,,0.139,,0,608733,"whole sign-off: SIGNOFF OPEN, 28 pass, none fail; open only MISO -0.041 ns and the output pads' 10.35 pF; shift hold met; GPIO bound +0.050; IR 0.358% at 44.11 mW of full load (0.448% at 1.25 times) from twelve pad straps; DRC and LVS clean; mutants 28 of 30 and 15 of 20"
 chip_signoff_7,5c3ff89,chip,signoff,-0.041,,,,,,"whole sign-off stopped after the timing groups: electrical failed on fanout 9 at twelve channel source buffers (limit 8); slack open on MISO only"
 chip_signoff_8,80ef3cf,chip,signoff,-0.041,,0.137,,0,611504,"whole sign-off: SIGNOFF OPEN, 28 pass, none fail; open only MISO -0.041 ns and the output pads' 10.35 pF; shift hold met; GPIO bound +0.050; setup into the blocks repaired with 0.4 ns more; IR 0.359% at 44.18 mW of full load; DRC and LVS clean; 19,557 logic cells; flat timing -0.143 on block-to-GPIO-gate paths"
+chip_timing_10,8d7d3e3,chip,eco,-0.041,,0.139,,,,"partial sign-off (timing) of the working build's ECO with the 0.4 ns margin into the blocks retired: only spi_miso misses (-0.041); next register endpoint +0.067 at func/slow; hold +0.139 at fast"
+flat_timing_2,8d7d3e3,chip,flat,-0.041,,0.132,,,,"flat timing on the layout of chip_signoff_8 with the platform's standard-cell Liberty (0.1.3), as the flow and sign-off read: equal to sign-off within 5 ps in every scene, only spi_miso misses; with the kit's 0.1.4 it had read -0.143 and hold 0.075 (runs/flat_timing.rst)"
