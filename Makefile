@@ -115,7 +115,9 @@ check-utilization-placed: $(CHIP_RESULTS)/3_place.def
 
 # Whole sign-off
 # Both levels are rebuilt to GDS with their ECOs, signed off by the
-# command, block first, and then held to the project's own checks.
+# command, block first, and then held to the project's own checks. A failed
+# own check still leaves the power report and the hand-off written, and
+# fails the target at the end.
 PYTHON_EXE ?= python3
 
 signoff:
@@ -123,9 +125,10 @@ signoff:
 	$(MAKE) place-chip cts-chip route-chip eco-chip gds-chip
 	$(SIGNOFF) run signoff/udb_block.toml
 	$(SIGNOFF) run signoff/udb_chip.toml
-	$(MAKE) -k own-checks
-	$(MAKE) doc-power POWER_REPORT_OPTIONS="--reuse --run signoff --commit $$(git rev-parse --short HEAD)"
-	$(MAKE) handoff
+	status=0; $(MAKE) -k own-checks || status=$$?; \
+	$(MAKE) doc-power POWER_REPORT_OPTIONS="--reuse --run signoff --commit $$(git rev-parse --short HEAD)" && \
+	$(MAKE) handoff && \
+	if [ $$status -ne 0 ]; then echo "FAIL: own checks failed (exit $$status), listed above"; fi && exit $$status
 
 # Hand-off views of both levels, gathered from their final layouts
 # Each corner's SPEF is the flow's extraction at sign-off's RC corner, the
