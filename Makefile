@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff handoff own-checks extract-block update-views check-tm2 check-clock-slew check-clock-tree check-clock-tree-bad check-flat-timing check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation bsdl check-bsdl check-jtag-gates check-jtag-gates-bad check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff signoff-levels handoff own-checks extract-block update-views check-tm2 check-clock-slew check-clock-tree check-clock-tree-bad check-flat-timing check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation bsdl check-bsdl check-jtag-gates check-jtag-gates-bad check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -117,11 +117,19 @@ check-utilization-placed: $(CHIP_RESULTS)/3_place.def
 # Both levels are rebuilt to GDS with their ECOs, signed off by the
 # command, block first, and then held to the project's own checks. A failed
 # own check still leaves the power report and the hand-off written, and
-# fails the target at the end.
+# fails the target at the end. The chip's steps name the block's built
+# views outright: make picks the views when it reads flow/chip/chip.mk and
+# hands its choice down to every sub-make, and at the start of a clean run
+# that choice is the floorplan abstract (a clean build's chip then lost the
+# grid at every block and a scan chain's head).
 PYTHON_EXE ?= python3
 
 signoff:
 	$(MAKE) place-block cts-block route-block eco-block views-block timing-block
+	test -f $(BUILD)/udb_block/views/udb_block.lef
+	$(MAKE) signoff-levels CHIP_BLOCK_VIEWS=$(abspath $(BUILD)/udb_block/views)
+
+signoff-levels:
 	$(MAKE) place-chip cts-chip route-chip eco-chip gds-chip
 	$(SIGNOFF) run signoff/udb_block.toml
 	$(SIGNOFF) run signoff/udb_chip.toml
