@@ -204,16 +204,25 @@ if {$test_input ne "A1"} {
 }
 set select_net [[$sck_mux findITerm S] getNet]
 set test_clock_net [[$sck_mux findITerm A1] getNet]
+# The select comes from test_mode's long fan-out net, whose edge (up to
+# 0.68 ns at the typical corner) the timer carries through the select's
+# arcs to the register's clock pin: a clean build read 159 ps there against
+# the 150 ps that sign-off allows. A buffer beside the select gives both
+# select inputs a sharp edge of their own.
+set select_buffer [::new_cell sg13g2_buf_2 miso_clock_select_buffer]
+set select_high [::new_net miso_clock_select_high]
+[$select_buffer findITerm A] connect $select_net
+[$select_buffer findITerm X] connect $select_high
 set select_inverter [::new_cell sg13g2_inv_1 miso_clock_select_inverter]
 set select_low [::new_net miso_clock_select_low]
-[$select_inverter findITerm A] connect $select_net
+[$select_inverter findITerm A] connect $select_high
 [$select_inverter findITerm Y] connect $select_low
 set clock_select [::new_cell sg13g2_a22oi_1 miso_clock_select]
 set miso_clock [::new_net miso_clock CLOCK]
 [$clock_select findITerm A1] connect $pad_net
 [$clock_select findITerm A2] connect $select_low
 [$clock_select findITerm B1] connect $test_clock_net
-[$clock_select findITerm B2] connect $select_net
+[$clock_select findITerm B2] connect $select_high
 [$clock_select findITerm Y] connect $miso_clock
 [$miso_register findITerm CLK] disconnect
 [$miso_register findITerm CLK] connect $miso_clock
@@ -298,12 +307,12 @@ set direction [expr {$target_x > $pin_x ? 1 : -1}]
 set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
 set path [list $clock_select $miso_register $core_nand $output_nand]
 ::place_row $path $x [$core yMin] $direction
-::place_row [lsearch -all -inline -not [list $sck_mux $select_inverter $scan_nand $scan_select_inverter $sample $tree_feed $fanout_delay] NULL] $x [expr {[$core yMin] + $row_height}] $direction
+::place_row [lsearch -all -inline -not [list $sck_mux $select_buffer $select_inverter $scan_nand $scan_select_inverter $sample $tree_feed $fanout_delay] NULL] $x [expr {[$core yMin] + $row_height}] $direction
 
-# Keep repair off the path
-foreach cell $path {
+# Keep repair off the path and the select's buffer
+foreach cell [concat $path [list $select_buffer]] {
     $cell setDoNotTouch 1
 }
-foreach net [list $pad_net $miso_clock $miso_net $core_term $pad_net_out] {
+foreach net [list $pad_net $miso_clock $miso_net $core_term $pad_net_out $select_high] {
     $net setDoNotTouch 1
 }
