@@ -115,9 +115,9 @@ check-utilization-placed: $(CHIP_RESULTS)/3_place.def
 
 # Whole sign-off
 # Both levels are rebuilt to GDS with their ECOs, signed off by the
-# command, block first, and then held to the project's own checks. A failed
-# own check still leaves the power report and the hand-off written, and
-# fails the target at the end. The chip's steps name the block's built
+# command, block first, and then held to the project's own checks. A
+# failed sign-off or own check still leaves the other checks run and the
+# power report and the hand-off written, and fails the target at the end. The chip's steps name the block's built
 # views outright: make picks the views when it reads flow/chip/chip.mk and
 # hands its choice down to every sub-make, and at the start of a clean run
 # that choice is the floorplan abstract (a clean build's chip then lost the
@@ -131,12 +131,12 @@ signoff:
 
 signoff-levels:
 	$(MAKE) place-chip cts-chip route-chip eco-chip gds-chip
-	$(SIGNOFF) run signoff/udb_block.toml
-	$(SIGNOFF) run signoff/udb_chip.toml
-	status=0; $(MAKE) -k own-checks || status=$$?; \
+	status=0; \
+	$(SIGNOFF) run signoff/udb_block.toml || { status=1; echo "FAIL: the block's sign-off"; }; \
+	$(SIGNOFF) run signoff/udb_chip.toml || { status=1; echo "FAIL: the chip's sign-off"; }; \
+	$(MAKE) -k own-checks || { status=1; echo "FAIL: own checks, listed above"; }; \
 	$(MAKE) doc-power POWER_REPORT_OPTIONS="--reuse --run signoff --commit $$(git rev-parse --short HEAD)" && \
-	$(MAKE) handoff && \
-	if [ $$status -ne 0 ]; then echo "FAIL: own checks failed (exit $$status), listed above"; fi && exit $$status
+	$(MAKE) handoff && exit $$status
 
 # Hand-off views of both levels, gathered from their final layouts
 # Each corner's SPEF is the flow's extraction at sign-off's RC corner, the

@@ -436,7 +436,32 @@ run records in ``runs/``.
        from the ``clk`` pad into the channel with balanced taps along the
        data flow was tried and came out worse (skew 0.63 against 0.39 ns
        at the tree stage), because the latest branch lies below the engine
-       streams' two levels of gates, not in the trunk. The stock tree
-       stays, and the check stays open.
+       streams' two levels of gates, not in the trunk. The layout tool's
+       tree repair, run with the specification's skew on the routed chip,
+       changed no cell. The stock tree stays, and the check stays open.
      - the project's clock tree check (``make check-clock-tree``) and the
        trunk record in ``runs/clock_trunk.rst``
+   * - R40
+     - A clean checkout's ``make signoff`` built the chip on the block's
+       floorplan abstract instead of its built views: make chose the views
+       when it first read the chip's rules, before the block existed, and
+       every sub-make inherited the choice. That chip's sign-off found
+       every block's supply pins cut off from the grid, a scan chain
+       starting at a GPIO synchronizer and a SPEF it could not read. The
+       block's committed views also differed from its clean build.
+     - serious
+     - ``make signoff`` names the block's built views on the chip's steps,
+       and the block's views are committed as the clean build writes them.
+     - the release run in ``runs/release_1_0.rst`` (block ``rebuilt``,
+       chip ``grid``, ``macros`` and ``crossings``)
+   * - R41
+     - The MISO register's clock select took its select inputs from
+       ``test_mode``'s fan-out net, whose edge (0.68 ns at the typical
+       corner in a clean build) the timer carries through the select to the
+       register's clock pin: 159.4 ps against sign-off's 150 ps, and 15 ps
+       more clock-to-output on ``spi_miso``.
+     - moderate
+     - A buffer beside the select drives both select inputs
+       (``flow/chip/sck_tree.tcl``).
+     - the chip's ``clocks`` check in the release run
+       (``runs/release_1_0.rst``)

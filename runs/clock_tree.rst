@@ -243,3 +243,22 @@ Bad input
 on the blocks' own skew as well:
 ``FAIL: func/slow: skew of block 0 0.113 ns over its 0.050 ns`` and
 ``FAIL: func/slow: 13 of 20 clock tree figures over their budget``.
+
+Second attempt: the layout tool's tree repair
+---------------------------------------------
+
+The tree builder is told ``-max_skew 0.4`` (``CTS_ARGS`` in
+``flow/chip/config.mk``), looser than the specification's 0.15 ns. The
+layout tool's own tree repair, ``repair_clock_tree``, evens out a standing
+tree and reroutes and extracts a routed one. It was run once with the
+specification's skew, ``repair_clock_tree -max_skew 0.15 -rounds 3``, on
+the routed and repaired chip of the working build at commit 8d7d3e3, read
+with the flow's extraction at the slow and fast corners, in a scratch
+session that wrote nothing back. It changed no clock cell and no
+connection (``CTS-0902: This round changed 0 clock cells and
+connections``) and reported the ``clk`` skew at 1,170 ps before and after;
+that figure counts the bank clocks and the root-gate enable registers,
+which the tree takes early on purpose. The tree was left as it was.
+
+The figures of the release run, read with the platform's standard cell
+Liberty (``runs/flat_timing.rst``), are in ``runs/release_1_0.rst``.
