@@ -459,9 +459,12 @@ run records in ``runs/``.
        ``test_mode``'s fan-out net, whose edge (0.68 ns at the typical
        corner in a clean build) the timer carries through the select to the
        register's clock pin: 159.4 ps against sign-off's 150 ps, and 15 ps
-       more clock-to-output on ``spi_miso``.
+       more clock-to-output on ``spi_miso``. The flow's timer gives a net
+       held by case analysis no edge, so it read ``spi_miso`` 37 to 57 ps
+       better than sign-off.
      - moderate
      - A buffer beside the select drives both select inputs
        (``flow/chip/sck_tree.tcl``).
-     - the chip's ``clocks`` check in the release run
+     - the chip's ``clocks`` check in the release run, and the
+       correlation check, which now finds ``spi_miso`` within 9 ps
        (``runs/release_1_0.rst``)

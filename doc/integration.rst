@@ -227,8 +227,8 @@ Supply pins
 The straps stand 75.6 um apart on each net and 37.8 um from their
 neighbours of the other net. Join them from above (the chip here uses
 TopMetal2 straps and via stacks) and keep your own TopMetal1 off the block.
-The block's budget of static IR drop inside it is 0.4% (0.010% in
-``block_signoff_3``); keep the drop up to its pins within 1.2% (see
+The block's budget of static IR drop inside it is 0.4% (0.050% at its
+full-load power of 3.35 mW in the release run ``release_1_0``); keep the drop up to its pins within 1.2% (see
 `Supplies`_).
 
 Clock
@@ -635,14 +635,15 @@ each is smallest.
      - read at any time
      - 1.59 ns
 
-``spi_miso`` misses its budget by 0.034 ns at the slow corner in the last
-sign-off, ``chip_signoff_4``: the pin is valid 6.034 ns after ``spi_sck``
+``spi_miso`` misses its budget by 0.033 ns at the slow corner in the
+release run ``release_1_0``: the pin is valid 6.033 ns after ``spi_sck``
 falls, which leaves the host 13.97 ns of setup at 25 MHz. It stays open in
 ``signoff/pending``. At 25 MHz the falling edge of ``spi_sck`` comes 20 ns
 before the rising edge on which the chip samples, so a host that changes
 ``spi_mosi`` on the falling edge gives less than the 24 ns of setup that the
-budget names. Sign-off finds 18.58 ns of setup slack on the worst path from
-``spi_mosi``, so the chip itself needs about 5.4 ns at the slow corner.
+budget names. Sign-off found 18.58 ns of setup slack on the worst path
+from ``spi_mosi`` in ``chip_signoff_4``, so the chip itself needs about
+5.4 ns at the slow corner.
 
 Resets
 ------

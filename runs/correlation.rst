@@ -95,3 +95,19 @@ Two differences remain, both in the timers rather than the wires.
 Neither has a setting in the flow's timer. Both stay open in the
 correlation check, and the target of 20 ps is met only on register
 endpoints.
+
+Correction on ``spi_miso``
+--------------------------
+
+The explanation of the ``spi_miso`` difference above was wrong. The
+slow edge that sign-off puts on the MISO register's clock pin does not
+come through the pad from ``spi_sck``: it comes from the clock select's
+select inputs, which hang on ``test_mode``'s long fan-out net (a 0.68 ns
+edge at the typical corner in a clean build). Sign-off carries that edge
+through the select's arcs to the register's clock pin, and the flow's
+timer gives a net held by case analysis no edge at all. Since commit
+ff957cb a buffer beside the select drives both select inputs (review
+finding R41). In the release run the correlation check finds every chip
+endpoint within 9 ps of sign-off, ``spi_miso`` at -0.024 ns in the flow
+against -0.033 ns in sign-off (``runs/release_1_0.rst``). The block's
+chain ports stay the one difference.

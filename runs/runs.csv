@@ -60,3 +60,4 @@ chip_timing_10,8d7d3e3,chip,eco,-0.041,,0.139,,,,"partial sign-off (timing) of t
 flat_timing_2,8d7d3e3,chip,flat,-0.041,,0.132,,,,"flat timing on the layout of chip_signoff_8 with the platform's standard-cell Liberty (0.1.3), as the flow and sign-off read: equal to sign-off within 5 ps in every scene, only spi_miso misses; with the kit's 0.1.4 it had read -0.143 and hold 0.075 (runs/flat_timing.rst)"
 release_try_1,8d7d3e3,both,signoff,,,,,,,"clean checkout, empty build, make signoff: block SIGNOFF FAIL on rebuilt (committed views older than the flow); the chip had been built on the block's floorplan abstract, and a sign-off of it failed grid, macros and crossings and could not read its typical SPEF"
 release_try_2,4c66533,both,signoff,-0.066,,0.138,,0,614880,"clean checkout, empty build, make signoff: block SIGNOFF PASS (29); chip SIGNOFF FAIL on clocks (MISO register clock pin 159.4 ps at typical, limit 150), open spi_miso -0.066 and pad load; own checks run after it: all pass but clock_tree (chip skew 0.936 ns at slow), correlation (block ports 95 ps, spi_miso 57 ps) and flat timing (spi_miso only, within 6 ps of sign-off); power: idle 7.2%, two blocks 44.3%, fixed 6.0%, gated 99.2%; IR 0.344% at 43.76 mW"
+release_1_0,a49ca6b,both,signoff,-0.033,,0.138,,0,616413,"release 1.0: clean checkout, empty build, make signoff; block SIGNOFF PASS (29), chip SIGNOFF OPEN (29 pass, open spi_miso -0.033 and pad load 10.35 pF); IR 0.344% at 43.84 mW; own checks fail only clock_tree, flat timing (spi_miso alone) and correlation (block chain ports); block layout and chip layout bit-identical to release_try_3"

@@ -13,73 +13,82 @@ block (`udb_block`) is hardened once and placed five times by the chip
 
 ## Status
 
-This is not release 1.0: the release run from a clean checkout has not been
-made. The figures below come from the layouts built in the working build at
-the commits named, and the sign-off runs listed in `runs/runs.csv`.
+This is release 1.0, built and signed off by `make signoff` from a clean
+checkout of commit a49ca6b into an empty build folder (run `release_1_0`,
+recorded with its report excerpts and the comparison with this README in
+`runs/release_1_0.rst`). Every figure below comes from that run unless a
+row names another.
 
-The block (`udb_block`) is signed off: its whole sign-off passes all 28
-checks (run `block_signoff_4`, layout of commit a3ce9f3 with the views
-committed at 0de9076). The chip (`udb_chip`) is not signed off. Its whole
-sign-off (run chip_signoff_8, layout of commit 80ef3cf) is SIGNOFF OPEN: 28
-checks pass, none fails, and two stay open with their figures and causes in
+The block (`udb_block`) is signed off: SIGNOFF PASS, 29 checks, the
+committed views equal to the clean build's. The chip (`udb_chip`) is not
+signed off. Its sign-off in the release run is SIGNOFF OPEN: 29 checks
+pass, none fails, and two stay open with their figures and causes in
 `signoff/pending`:
 
-- slack: `spi_miso` misses its 6 ns from `spi_sck` falling by -0.041 ns at
+- slack: `spi_miso` misses its 6 ns from `spi_sck` falling by 0.033 ns at
   the slow corner. The pads and the board's edge take 4.93 of the 5.75 ns,
-  and no layout of the path's three cells has met it (best -0.030 ns).
-  Every other setup and hold check of both modes is met, shift hold at
-  every pad input included.
+  and no layout of the path's cells has met it (best -0.030 ns in a
+  partial run). Every other setup and hold check of both modes is met,
+  shift hold at every pad input included.
 - electrical: the output pads drive the specification's 10 pF and their
   bond pad (10.35 pF). The delay tables of the GPIO pads and of the MISO
   and TDO pads end at 10 pF, so the GPIO output timing at 10.35 pF lies
   beyond the kit's characterization.
 
+`signoff run --release` gives SIGNOFF PASS for the block and SIGNOFF FAIL
+for the chip, whose two open items the release bars do not admit.
+
 The project's own checks pass except three, each in `signoff/pending`:
-flat timing across both levels (-0.143 ns at the slow corner on paths
-from a block's macrocells through the channel into GPIO group 3's gate,
-which the chip's run through the block's views meets, and `spi_miso`),
-the clock tree check (the chip's `clk` tree misses the
-specification's skew and unshared-path budget, while the blocks meet it),
-and the correlation of flow and sign-off slack (within 6 ps at every
-register endpoint of the chip, but not at the block's chain ports, where
-the flow's timer is 95 ps more pessimistic, nor on `spi_miso`, 37 ps).
+flat timing across both levels (it misses only on `spi_miso`, by sign-off's
+own figure, and agrees with sign-off within 6 ps in every scene), the clock
+tree check (the chip's `clk` tree misses the specification's skew and
+unshared-path budget, while the blocks meet it), and the correlation of flow
+and sign-off slack (within 9 ps at every endpoint of the chip and within
+20 ps at every register endpoint of the block, but not at the block's
+chain ports, where the flow's timer is 95 ps more pessimistic).
+
+The design is built and signed off on the standard cells' Liberty of the
+flow's platform (revision 0.1.3). The kit's own folder holds a later
+revision (0.1.4) with ranges of pin capacitance; timed flat on it, the chip
+of the previous layout missed setup at the slow corner by 0.143 ns
+(`runs/flat_timing.rst`). The move to that revision has not been made.
 
 The RTL changed once since its freeze at 393029a: commits deeda53 and
 9e3129c put a test select in front of each GPIO synchronizer's first
-stage, because sign-off
-found hold in scan shift missed there by up to 2.90 ns (review finding R31).
-Every later RTL change needs a reason from a report, a review or a failing
-test.
+stage, because sign-off found hold in scan shift missed there by up to
+2.90 ns (review finding R31). Every later RTL change needs a reason from a
+report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip met on every register path, `spi_miso` -0.041 ns (open) | block_signoff_4, chip_signoff_8 |
-| Hold, every corner and mode | slack >= 0 | block +0.090 ns; chip +0.137 ns at fast, shift hold at every pad input met | block_signoff_4, chip_signoff_8 |
-| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.050 ns at slow | chip_signoff_8 |
-| Scan shift at 25 MHz, setup | slack >= 0 | chip +1.27 ns at slow | chip_signoff_8 |
-| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | testbench workload run, chip_signoff_8 goals |
-| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | power report (doc/power.rst) |
-| Idle standard-cell power | <= 15% of full load | 6.7% (2.82 of 41.94 mW) | power_3 on the layout of chip_signoff_8 (doc/power.rst) |
-| Two-block standard-cell power | <= 45% of full load | 44.3% (18.59 mW) | power_3 on the layout of chip_signoff_8 (doc/power.rst) |
-| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | power_3 on the layout of chip_signoff_8 (doc/power.rst) |
-| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.359% at 44.18 mW; both levels 0.511% at 1.25 times | block_signoff_4, chip_signoff_8 |
-| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | own JTAG gate check |
-| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | chip_signoff_8 drc |
-| DRC and LVS | clean | clean at both levels | block_signoff_4, chip_signoff_8 |
-| TopMetal2 spacing of wide lines | 5 um | clean | own TopMetal2 check |
-| Utilization of both levels over the core | 48% | 47.7% | own utilization check |
-| Die area | <= 6,860,000 um2 | 6,856,019 um2 | chip_signoff_8 goals |
-| Logic cells of the chip level | <= 20,600 | 19,557 at synthesis, buffers and ties aside | chip_signoff_8 size |
+| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip met on every register path, `spi_miso` -0.033 ns (open) | release_1_0 |
+| Hold, every corner and mode | slack >= 0 | block +0.102 ns; chip +0.138 ns at fast, shift hold at every pad input met | release_1_0 |
+| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.067 ns at slow | release_1_0 |
+| Scan shift at 25 MHz, setup | slack >= 0 | chip +1.24 ns at slow | release_1_0 |
+| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | release_1_0 (bench and goals) |
+| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | release_1_0 power report (doc/power.rst) |
+| Idle standard-cell power | <= 15% of full load | 7.2% (2.94 of 40.73 mW) | release_1_0 power report (doc/power.rst) |
+| Two-block standard-cell power | <= 45% of full load | 44.4% (18.07 mW) | release_1_0 power report (doc/power.rst) |
+| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | release_1_0 power report (doc/power.rst) |
+| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.344% at 43.84 mW; both levels 0.493% at 1.25 times | release_1_0 |
+| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | release_1_0, own JTAG gate check |
+| Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,615 bits | release_1_0, own scan check |
+| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | release_1_0 |
+| DRC and LVS | clean | clean at both levels | release_1_0 |
+| TopMetal2 spacing of wide lines | 5 um | clean | release_1_0, own TopMetal2 check |
+| Utilization of both levels over the core | 48% | 47.9% | release_1_0, own utilization check |
+| Die area | <= 6,860,000 um2 | 6,856,019 um2 | release_1_0 (goals) |
+| Logic cells of the chip level | <= 20,600 | 19,567 at synthesis, buffers and ties aside | release_1_0 (size) |
 
 The pending items, their best figures and causes:
 
 | Item | Best figure | Cause |
 | --- | --- | --- |
-| `spi_miso` setup at slow | -0.030 ns (partial run), -0.041 ns in chip_signoff_8 | pads and board edge take 4.93 of 5.75 ns |
+| `spi_miso` setup at slow | -0.030 ns (partial run), -0.033 ns in release_1_0 | pads and board edge take 4.93 of 5.75 ns |
 | output pad load | 10.35 pF against 10 pF tables | the kit's tri-state and bidirectional pads are characterized to 10 pF |
-| flat timing, `func` at slow | -0.143 ns (from -0.232 ns) | the block's views carry no derate of the paths inside the block; paths into a block are now repaired with 0.4 ns more, paths from a block into chip registers not yet |
-| clock tree budget | chip skew 0.69 ns, unshared 2.4 ns (0.15 and 1.0 ns) | latest branch below the engine streams' two levels of gates; a designed trunk came out worse |
-| flow against sign-off correlation | 79 of 80 chip endpoints within 6 ps; `spi_miso` 37 ps; block chain ports 95 ps | the flow's timer derates a port budget's reference clock on both sides and leaves the `spi_sck` port's transition out of the MISO clock |
+| flat timing, `func` at slow | only `spi_miso`, -0.033 ns | the open `spi_miso` item; elsewhere flat equals sign-off within 6 ps |
+| clock tree budget | chip skew 0.949 ns, unshared 2.599 ns at slow (0.15 and 1.0 ns); blocks met | latest branch below the engine streams' two levels of gates; a designed trunk came out worse and the layout tool's tree repair changed nothing |
+| flow against sign-off correlation | chip within 9 ps everywhere; block registers within 20 ps; block chain ports 95 ps | the flow's timer derates a port budget's reference clock on both sides |
 
 ## Using the repository
 
@@ -118,6 +127,7 @@ are described in [tools/README.rst](tools/README.rst). Results go to
   test or run that covers each.
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own checks.
 - [runs/](runs/): the run table `runs/runs.csv` and a record of each run
-  that decided something, the sign-off runs in `runs/signoff.rst` and the
-  closure passes in `runs/chip_closure.rst` and
-  `runs/chip_closure_2.rst`.
+  that decided something: the release run in `runs/release_1_0.rst`, the
+  earlier whole sign-offs in `runs/signoff.rst`, the closure passes in
+  `runs/chip_closure.rst` and `runs/chip_closure_2.rst`, and the flat
+  timing check's library in `runs/flat_timing.rst`.
