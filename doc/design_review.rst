@@ -452,6 +452,9 @@ run records in ``runs/``.
      - serious
      - ``make signoff`` names the block's built views on the chip's steps,
        and the block's views are committed as the clean build writes them.
+       ``make test``, the continuous-integration run, still places the chip
+       on the abstract in a clean build, for the same reason; its chip
+       steps are early checks of the floorplan and constraints only.
      - the release run in ``runs/release_1_0.rst`` (block ``rebuilt``,
        chip ``grid``, ``macros`` and ``crossings``)
    * - R41
