@@ -438,9 +438,13 @@ run records in ``runs/``.
        at the tree stage), because the latest branch lies below the engine
        streams' two levels of gates, not in the trunk. The layout tool's
        tree repair, run with the specification's skew on the routed chip,
-       changed no cell. The stock tree stays, and the check stays open.
-     - the project's clock tree check (``make check-clock-tree``) and the
-       trunk record in ``runs/clock_trunk.rst``
+       changed no cell. A third attempt found the cause of most of the
+       skew in the bank clocks' taps (R42) and bounds the tree builder by
+       the specification's 0.15 ns. The chip's skew and unshared path stay
+       over the budget at the slow corner, and the check stays open.
+     - the project's clock tree check (``make check-clock-tree``), the
+       trunk record in ``runs/clock_trunk.rst`` and the attempts in
+       ``runs/clock_tree.rst``
    * - R40
      - A clean checkout's ``make signoff`` built the chip on the block's
        floorplan abstract instead of its built views: make chose the views
@@ -471,3 +475,20 @@ run records in ``runs/``.
      - the chip's ``clocks`` check in the release run, and the
        correlation check, which now finds ``spi_miso`` within 9 ps
        (``runs/release_1_0.rst``)
+   * - R42
+     - The clock script took each bank's clock 0.8 ns early by hanging the
+       bank gate's clock pin on a net further up its branch. The wire to
+       the bank, up to 0.13 pF, then loaded tree stages that the tree
+       builder had sized for a short net, among them ``sg13g2_buf_1``
+       stages that it uses as delays, and every register below those
+       stages came up to 0.7 ns late. The chip's registers skewed by
+       0.95 ns at the slow corner, the GPIO sides by up to 0.61 ns, and
+       the banks led their wrappers by 0.76 to 1.18 ns instead of 0.8 ns.
+     - moderate
+     - Each bank gate is clocked by a buffer beside a stage of size 8 or
+       16 on its own branch, which drives the wire to the gate, and the
+       tree builder is bounded by the specification's 0.15 ns skew in
+       place of 0.4 ns (``flow/chip/clock_tree.tcl``,
+       ``flow/chip/config.mk``).
+     - the project's clock tree check in the clean run recorded in
+       ``runs/clock_tree.rst``

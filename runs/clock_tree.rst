@@ -262,3 +262,120 @@ which the tree takes early on purpose. The tree was left as it was.
 
 The figures of the release run, read with the platform's standard cell
 Liberty (``runs/flat_timing.rst``), are in ``runs/release_1_0.rst``.
+
+Third attempt: the bank clock taps and the builder's skew bound
+---------------------------------------------------------------
+
+The release run's latest chip registers, the bank wrappers, links,
+configuration and MBIST registers (3.0 to 3.55 ns at the slow corner), lay
+below tree stages that the clock script had loaded with a bank's clock.
+To take each bank gate 0.8 ns early, the script hung the gate's clock pin
+on a net further up its branch, and the wire to the bank, up to 0.13 pF,
+then hung on a stage that the tree builder had sized for a short net. One
+such stage, a ``sg13g2_buf_1`` that the builder uses as a delay, took
+0.68 ns with a 0.85 ns edge, and five bank gates shared one more (review
+finding R42). The registers below came up to 0.7 ns late. The placement
+estimate of the tree stage showed it before any routing: the chip's
+registers skewed by 0.79 ns, and by 0.60 ns once the gates hung behind
+their own buffers but some of those buffers still sat on ``buf_1`` stages.
+
+The fix has two parts, both in the flow's clock scripts:
+
+* Each bank gate is clocked by an ``sg13g2_buf_8`` that stands beside the
+  driver of a size-8 or size-16 stage on the gate's own branch and drives
+  the wire to the gate. The stage is chosen for the lead less 0.2 ns for
+  the buffer.
+* The tree builder is bounded by the specification's skew, 0.15 ns, in
+  place of 0.4 ns. It keeps about 0.27 ns of the bound back for legalizing
+  and routing, so it balances as closely as it can.
+
+A third change was tried and not kept: each clock gate moved to the middle
+of its loads before the tree, since the placer leaves a gate beside its
+enable logic, up to 1.7 mm from the registers that it clocks.
+
+Each variant was built from the placement to the repaired, routed chip in
+a working build and measured with the clock tree check on the flow's final
+netlist and extraction (``func``; the release run's figures were measured
+the same way and equal its own check's). Skew and unshared path in ns,
+limits 0.15 and 1.00 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, slow corner
+     - release_1_0
+     - taps, bound 0.4
+     - taps, bound 0.15 (kept)
+     - and gates moved
+   * - chip skew
+     - 0.949
+     - 0.380
+     - 0.396
+     - 0.303
+   * - chip unshared path
+     - 2.599
+     - 2.047
+     - 2.299
+     - 2.042
+   * - GPIO skew, west, east, north
+     - 0.247, 0.560, 0.605
+     - 0.259, 0.279, 0.232
+     - 0.144, 0.164, 0.129
+     - 0.199, 0.246, 0.253
+   * - GPIO unshared path, west, east, north
+     - 1.56, 2.34, 2.31
+     - 1.58, 1.92, 1.88
+     - 1.85, 2.06, 2.03
+     - 1.78, 1.97, 1.95
+   * - chip registers, earliest to latest
+     - 2.60 to 3.55
+     - 2.61 to 2.99
+     - 2.86 to 3.26
+     - 2.83 to 3.13
+   * - bank leads over their wrappers
+     - 0.76 to 1.18
+     - 0.72 to 1.31
+     - 0.65 to 0.86
+     - 0.23 to 1.23
+   * - standard-cell power, two blocks over full load
+     - 44.4%
+     - 44.5%
+     - 44.8%
+     - not run
+
+At the fast corner the kept variant's figures are within the budget except
+the chip's skew (0.170 ns): the chip's unshared path is 0.975 ns and the
+GPIO sides skew by 0.062 to 0.067 ns.
+
+The kept variant meets the skew budget on the west and north GPIO sides and
+comes within 0.014 ns on the east side. It puts about 0.25 ns more latency
+on the chip's registers than the bound of 0.4 ns, and 0.4 mW more into the
+two-block workload, which leaves that target 0.2 points from
+its limit. Moving the gates shortened the chip's paths below their parting
+point and cut its skew to 0.303 ns, but left two bank gates with 0.23 ns of
+lead, because their branches had no stage of size 8 or 16 at the wanted
+time, and spread the GPIO sides again. The taps and the bound made no
+change to setup or hold that the flow could see: the flow's worst slack
+was -0.024 ns before and -0.026 ns after, on ``spi_miso``, and its hold
+slack +0.138 and +0.136 ns.
+
+In ``shift`` the registers that sample a pad see ``clk`` at most 3.43 ns
+after its port at the slow corner, against 3.56 ns.
+
+What still limits the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's registers part at the fifth stage after the pad, 0.96 ns after
+the port, and spread over the die: the stream entries, links and bank
+wrappers of the engine, the register file and the GPIO registers of three
+sides. From that point each of them passes up to 16 more cells: the
+distribution across up to 1.3 mm of die, the gate, the subtree behind
+it, and the delay stages that balance them against the blocks' own trees,
+which begin 0.9 ns before a block's registers. The unshared path of the
+chip's registers (2.30 ns) and of each GPIO side (1.85 to 2.06 ns) is
+therefore over the 1.00 ns that the register budget allows, and the
+remaining skew of 0.40 ns comes from stream entry and link subtrees whose
+gates stand up to 1.7 mm from their registers. Meeting the unshared-path
+budget needs a different clock structure: a trunk that carries the
+balancing delay before the chip's registers part, and gates placed among
+their registers with the enable nets buffered to them.

@@ -23,7 +23,7 @@ udb_chip,bench_steady_to_ns,269960
 udb_chip,bench_stream_blocks,5
 udb_chip,bench_stream_bytes_per_cycle,10
 udb_chip,bench_stream_underruns,0
-udb_chip,cell_area_um2,611504
+udb_chip,cell_area_um2,620583
 udb_chip,core_area_um2,3.52147e+06
 udb_chip,die_area_um2,6.85602e+06
 udb_chip,excepted_endpoints,1023
@@ -37,4 +37,4 @@ udb_chip,setup_slack_ns,-0.040593
 udb_chip,stream_bytes_per_block,2
 udb_chip,synth_cells,20967
 udb_chip,timed_endpoints,29776
-udb_chip,wire_length_um,3.28029e+06
+udb_chip,wire_length_um,3.29417e+06

@@ -21,13 +21,20 @@ proc ::tree_arrival {iterm} {
     get_property [get_pins [$iterm getName]] arrival_max_rise
 }
 
-# Move a clock pin to the net of an earlier tree level
+# Move a clock pin behind a buffer on an earlier tree level
 # Walk up the tree through buffers and inverter pairs and take the net
-# whose arrival at the slow corner lies nearest the wanted lead, among
-# those with room for one more load under the fanout limit of 8.
-proc ::take_clock_early {iterm lead} {
+# whose arrival at the slow corner lies nearest the wanted lead, the
+# buffer's own delay allowed for, among those with room for one more load
+# under the fanout limit of 8 and a driver of size 8 or 16. The tree's
+# smaller stages are delay elements, and a load more slows them by up to
+# 0.2 ns. The buffer stands beside the net's driver
+# and drives the wire to the pin. Hung on the net directly, that wire
+# loaded a tree stage sized for a short one, and every register below that
+# stage came up to 0.7 ns late.
+proc ::take_clock_early {iterm lead name} {
+    set tap_delay 0.2
     set own [::tree_arrival $iterm]
-    set target [expr {$own - $lead}]
+    set target [expr {$own - $lead - $tap_delay}]
     set best NULL
     set best_error Inf
     set best_arrival $own
@@ -46,7 +53,8 @@ proc ::take_clock_early {iterm lead} {
         set input [$cell findITerm A]
         set net [$input getNet]
         set arrival [::tree_arrival $input]
-        if {!$inverted && [::tree_loads $net] < 8 && abs($arrival - $target) < $best_error} {
+        set strong [regexp {^sg13g2_(buf|inv)_(8|16)$} [[[[::driver_of $net] getInst] getMaster] getName]]
+        if {!$inverted && $strong && [::tree_loads $net] < 8 && abs($arrival - $target) < $best_error} {
             set best $net
             set best_error [expr {abs($arrival - $target)}]
             set best_arrival $arrival
@@ -56,9 +64,19 @@ proc ::take_clock_early {iterm lead} {
         puts "clock_tree: no earlier net for [$iterm getName]"
         return
     }
+
+    # Tap the net beside its driver
+    set buffer [odb::dbInst_create $::tree_block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_tap]
+    set branch [odb::dbNet_create $::tree_block ${name}_branch]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $branch
+    set origin [[[::driver_of $best] getInst] getBBox]
+    $buffer setLocation [$origin xMin] [$origin yMin]
+    $buffer setPlacementStatus PLACED
     $iterm disconnect
-    $iterm connect $best
-    puts [format "clock_tree: %s from %.3f to %.3f ns, on %s" [$iterm getName] $own $best_arrival [$best getName]]
+    $iterm connect $branch
+    puts [format "clock_tree: %s from %.3f ns to a tap on %s at %.3f ns" [$iterm getName] $own [$best getName] $best_arrival]
 }
 
 # Take the banks' clocks early
@@ -67,8 +85,8 @@ proc ::take_clock_early {iterm lead} {
 # clocked about 0.8 ns ahead of the registers that drive the bank.
 foreach inst [$::tree_block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[string match *u_bank.u_bank_gate.u_cell $name]} {
-        ::take_clock_early [$inst findITerm CLK] $::env(CHIP_BANK_CLOCK_LEAD)
+    if {[regexp {g_bank\[(\d+)\]\.u_bank\.u_bank_gate\.u_cell$} $name -> index]} {
+        ::take_clock_early [$inst findITerm CLK] $::env(CHIP_BANK_CLOCK_LEAD) bank_clock_$index
     }
 }
 

@@ -77,11 +77,12 @@ export CHIP_BLOCK_CHAIN_LENGTH = 586
 # reads the constraints again and repairs both modes. A buffer distance of
 # 100 um strung 13 buffers along the 2 mm from the clk pad to the west
 # pads, so the tree builder picks its own.
-# The registers of the GPIO pins stand on all four sides, and sign-off
-# holds those on port paths within 0.5 ns of their mean, so the tree's skew
-# is bounded as well. CTS_ARGS replaces the flow's own options.
+# The tree's skew is bounded by the specification's 0.15 ns in a group.
+# The builder keeps about 0.27 ns of that back for legalizing and routing,
+# so it balances as closely as it can and adds about 0.25 ns of latency
+# over a bound of 0.4 ns. CTS_ARGS replaces the flow's own options.
 export CTS_CLUSTER_SIZE = 8
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.4
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHIP_FLOW)/clock_tree.tcl
 export CHIP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/udb_chip_shift.sdc
