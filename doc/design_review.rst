@@ -492,3 +492,21 @@ run records in ``runs/``.
        ``flow/chip/config.mk``).
      - the project's clock tree check in the clean run recorded in
        ``runs/clock_tree.rst``
+   * - R43
+     - The block's LEF states each input's gate area at the layer where the
+       block's own wiring joins the gate (Metal2 for 25 inputs, Metal3 for
+       71, Metal4 for 19), and the
+       router's antenna check counts the gate only from that layer up.
+       Sign-off counts it from the pin's layer. After the clock tree change
+       of R42 the router drew 600 um of Metal3 into block 1's
+       ``xfr_dn_data[18]``, which the router passed and sign-off failed at
+       a ratio of 392 against 200. The layouts before had passed by their
+       routes alone.
+     - serious
+     - The chip's layout steps read a copy of the block's LEF that states
+       each gate area without a layer (``flow/chip/chip.mk``), so the
+       router's antenna repair sees the gate at every layer, as sign-off
+       does. The copy is for the router only; sign-off and the hand-off
+       keep the block's own LEF.
+     - the chip's ``antenna`` check in the clean run recorded in
+       ``runs/clean_run_6.rst``

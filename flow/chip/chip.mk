@@ -20,6 +20,20 @@ BLOCK_OUTLINE = $(shell sed -n 's/^export BLOCK_\(WIDTH\|HEIGHT\) = //p' flow/bl
 $(foreach view,udb_block.lef udb_block_slow.lib udb_block_typ.lib udb_block_fast.lib,$(CHIP_ABSTRACT)/$(view)) &: rtl/block/udb_block.sv flow/block/config.mk flow/chip/block_abstract.py
 	python3 flow/chip/block_abstract.py rtl/block/udb_block.sv $(BLOCK_OUTLINE) $(CHIP_ABSTRACT)
 
+# Block LEF for the layout tool
+# The block's LEF states each input's gate at the layer where the block's
+# own wiring joins it, up to Metal4, and the router's antenna check counts
+# the gate from that layer up. Sign-off counts it from the pin's layer, so
+# a long Metal3 wire into a block input passed the router and failed
+# sign-off. The layout steps read a copy that states the gates without a
+# layer.
+export CHIP_ROUTER_LEF := $(abspath $(BUILD)/chip_flow/udb_block_router.lef)
+
+$(CHIP_ROUTER_LEF): $(CHIP_BLOCK_VIEWS)/udb_block.lef
+	mkdir -p $(dir $@)
+	sed -E 's/^( *ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $< > $@
+	@echo "$@: $$(grep -c ANTENNAGATEAREA $@) input gate areas stated without a layer"
+
 # Synthesis, with the pads, banks and blocks as macros
 CHIP_MACRO_LIBS = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(CHIP_SRAM)/lib/$(CHIP_SRAM_NAME)_slow_1p08V_125C.lib \
@@ -39,7 +53,7 @@ $(CHIP_RESULTS)/1_2_yosys.v: $(BUILD)/udb_chip/synth/udb_chip.v $(CHIP_SDC)
 CHIP_PICTURE_LEFS = $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(CHIP_MACRO_LEFS)
 
 # Layout stages
-place-chip: $(CHIP_RESULTS)/1_2_yosys.v
+place-chip: $(CHIP_RESULTS)/1_2_yosys.v $(CHIP_ROUTER_LEF)
 	$(call orfs,udb_chip,flow/chip,place)
 	$(call orfs_def,udb_chip,3_place)
 	$(call layout_picture,$(CHIP_RESULTS)/3_place.def,runs/udb_chip_placed.png,$(CHIP_PICTURE_LEFS),2)

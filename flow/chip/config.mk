@@ -19,8 +19,11 @@ export CHIP_SDC = $(SDC_FILE)
 # abstract until the block is placed.
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+# The layout steps read the block's LEF as chip.mk copies it, with each
+# input's gate area stated at every layer.
 export CHIP_BLOCK_VIEWS ?= $(PROJECT_ROOT)/build/udb_block/views
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(CHIP_BLOCK_VIEWS)/udb_block.lef
+export CHIP_ROUTER_LEF ?= $(PROJECT_ROOT)/build/chip_flow/udb_block_router.lef
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(CHIP_ROUTER_LEF)
 export CHIP_BLOCK_LAYOUT ?= $(PROJECT_ROOT)/build/udb_block/results/ihp-sg13g2/udb_block/eco/6_final.gds
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(CHIP_BLOCK_LAYOUT)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CHIP_BLOCK_VIEWS)/udb_block_slow.lib
