@@ -635,9 +635,9 @@ each is smallest.
      - read at any time
      - 1.59 ns
 
-``spi_miso`` misses its budget by 0.033 ns at the slow corner in the
-release run ``release_1_0``: the pin is valid 6.033 ns after ``spi_sck``
-falls, which leaves the host 13.97 ns of setup at 25 MHz. It stays open in
+``spi_miso`` misses its budget by 0.037 ns at the slow corner in the
+clean run ``clean_run_6``: the pin is valid 6.037 ns after ``spi_sck``
+falls, which leaves the host 13.96 ns of setup at 25 MHz. It stays open in
 ``signoff/pending``. At 25 MHz the falling edge of ``spi_sck`` comes 20 ns
 before the rising edge on which the chip samples, so a host that changes
 ``spi_mosi`` on the falling edge gives less than the 24 ns of setup that the

@@ -350,7 +350,7 @@ GPIO sides skew by 0.062 to 0.067 ns.
 The kept variant meets the skew budget on the west and north GPIO sides and
 comes within 0.014 ns on the east side. It puts about 0.25 ns more latency
 on the chip's registers than the bound of 0.4 ns, and 0.4 mW more into the
-two-block workload, which leaves that target 0.2 points from
+two-block workload than that bound, which leaves that target 0.2 points from
 its limit. Moving the gates shortened the chip's paths below their parting
 point and cut its skew to 0.303 ns, but left two bank gates with 0.23 ns of
 lead, because their branches had no stage of size 8 or 16 at the wanted
@@ -361,6 +361,11 @@ slack +0.138 and +0.136 ns.
 
 In ``shift`` the registers that sample a pad see ``clk`` at most 3.43 ns
 after its port at the slow corner, against 3.56 ns.
+
+The clean runs of the kept variant, ``clean_try_5`` and ``clean_run_6``
+(``runs/clean_run_6.rst``), gave the same figures from sign-off's netlists
+and extraction: 0.396 and 2.299 ns for the chip, 0.144, 0.164 and 0.129 ns
+of skew on the GPIO sides, every ``shift`` figure within the budget.
 
 What still limits the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,3 +61,8 @@ flat_timing_2,8d7d3e3,chip,flat,-0.041,,0.132,,,,"flat timing on the layout of c
 release_try_1,8d7d3e3,both,signoff,,,,,,,"clean checkout, empty build, make signoff: block SIGNOFF FAIL on rebuilt (committed views older than the flow); the chip had been built on the block's floorplan abstract, and a sign-off of it failed grid, macros and crossings and could not read its typical SPEF"
 release_try_2,4c66533,both,signoff,-0.066,,0.138,,0,614880,"clean checkout, empty build, make signoff: block SIGNOFF PASS (29); chip SIGNOFF FAIL on clocks (MISO register clock pin 159.4 ps at typical, limit 150), open spi_miso -0.066 and pad load; own checks run after it: all pass but clock_tree (chip skew 0.936 ns at slow), correlation (block ports 95 ps, spi_miso 57 ps) and flat timing (spi_miso only, within 6 ps of sign-off); power: idle 7.2%, two blocks 44.3%, fixed 6.0%, gated 99.2%; IR 0.344% at 43.76 mW"
 release_1_0,a49ca6b,both,signoff,-0.033,,0.138,,0,616413,"release 1.0: clean checkout, empty build, make signoff; block SIGNOFF PASS (29), chip SIGNOFF OPEN (29 pass, open spi_miso -0.033 and pad load 10.35 pF); IR 0.344% at 43.84 mW; own checks fail only clock_tree, flat timing (spi_miso alone) and correlation (block chain ports); block layout and chip layout bit-identical to release_try_3"
+clock_tree_3a,a1f32c9,chip,eco,-0.029,,0.137,,,,"working build: bank clock taps behind a buffer, tree builder bound 0.4 ns (not committed); clock tree check on the flow's extraction: chip skew 0.380, unshared 2.047 ns at slow; GPIO sides 0.232 to 0.279 ns; two blocks 44.5% of full load"
+clock_tree_3b,0ceb2b0,chip,eco,-0.026,,0.136,,,,"working build of the committed variant: bank clock taps, bound 0.15 ns; chip skew 0.396, unshared 2.299 ns at slow; GPIO sides 0.129 to 0.164 ns; two blocks 44.8% of full load"
+clock_tree_3c,0ceb2b0,chip,eco,-0.019,,0.137,,,,"working build: as clock_tree_3b with every clock gate moved to the middle of its loads before the tree (not kept); chip skew 0.303, unshared 2.042 ns; GPIO sides 0.199 to 0.253 ns; banks 6 and 7 left with 0.23 to 0.26 ns of lead"
+clean_try_5,0ceb2b0,both,signoff,-0.037,,0.136,,0,620580,"clean checkout, empty build, make signoff (124 min): block SIGNOFF PASS (29); chip SIGNOFF FAIL on antenna (block 1 xfr_dn_data[18], Metal3 ratio 392 against 200, passed by the router's check; review finding R43), open spi_miso -0.037 and pad load"
+clean_run_6,bda1dfa,both,signoff,-0.037,,0.136,,0,620580,"clean checkout, empty build, make signoff (129 min): block SIGNOFF PASS (29); chip SIGNOFF OPEN (29 pass, open spi_miso -0.037 and pad load 10.35 pF); IR 0.345% at 44.55 mW; own checks fail only clock_tree (chip skew 0.396, unshared 2.299 ns at slow), flat timing (spi_miso alone) and correlation (block chain ports); two blocks 44.8% of full load"

@@ -13,39 +13,49 @@ block (`udb_block`) is hardened once and placed five times by the chip
 
 ## Status
 
-This is release 1.0, built and signed off by `make signoff` from a clean
-checkout of commit a49ca6b into an empty build folder (run `release_1_0`,
-recorded with its report excerpts and the comparison with this README in
-`runs/release_1_0.rst`). Every figure below comes from that run unless a
-row names another.
+Every figure below comes from the clean run `clean_run_6`: `make signoff`
+from a clean checkout of commit bda1dfa into an empty build folder,
+recorded with its report excerpts in `runs/clean_run_6.rst`, unless a row
+names another run. Release 1.0 is the same design at commit a49ca6b,
+before the clock tree change of review findings R42 and R43, and is
+recorded in `runs/release_1_0.rst`.
 
 The block (`udb_block`) is signed off: SIGNOFF PASS, 29 checks, the
 committed views equal to the clean build's. The chip (`udb_chip`) is not
-signed off. Its sign-off in the release run is SIGNOFF OPEN: 29 checks
+signed off. Its sign-off in `clean_run_6` is SIGNOFF OPEN: 29 checks
 pass, none fails, and two stay open with their figures and causes in
 `signoff/pending`:
 
-- slack: `spi_miso` misses its 6 ns from `spi_sck` falling by 0.033 ns at
+- slack: `spi_miso` misses its 6 ns from `spi_sck` falling by 0.037 ns at
   the slow corner. The pads and the board's edge take 4.93 of the 5.75 ns,
   and no layout of the path's cells has met it (best -0.030 ns in a
-  partial run). Every other setup and hold check of both modes is met,
-  shift hold at every pad input included.
+  partial run, -0.033 ns in `release_1_0`). Every other setup and hold
+  check of both modes is met, shift hold at every pad input included.
 - electrical: the output pads drive the specification's 10 pF and their
   bond pad (10.35 pF). The delay tables of the GPIO pads and of the MISO
   and TDO pads end at 10 pF, so the GPIO output timing at 10.35 pF lies
   beyond the kit's characterization.
 
-`signoff run --release` gives SIGNOFF PASS for the block and SIGNOFF FAIL
-for the chip, whose two open items the release bars do not admit.
+In `release_1_0`, `signoff run --release` gave SIGNOFF PASS for the block
+and SIGNOFF FAIL for the chip, whose two open items the release bars do
+not admit; it was not run again.
 
 The project's own checks pass except three, each in `signoff/pending`:
 flat timing across both levels (it misses only on `spi_miso`, by sign-off's
-own figure, and agrees with sign-off within 6 ps in every scene), the clock
+own figure, and agrees with sign-off within 9 ps in every scene), the clock
 tree check (the chip's `clk` tree misses the specification's skew and
-unshared-path budget, while the blocks meet it), and the correlation of flow
-and sign-off slack (within 9 ps at every endpoint of the chip and within
-20 ps at every register endpoint of the block, but not at the block's
-chain ports, where the flow's timer is 95 ps more pessimistic).
+unshared-path budget at the slow corner and its skew budget at the fast
+corner, while the blocks meet it), and the
+correlation of flow and sign-off slack (within 11 ps at every endpoint of
+the chip and within 20 ps at every register endpoint of the block, but not
+at the block's chain ports, where the flow's timer is 95 ps more
+pessimistic).
+
+The two-block workload draws 44.8% of full load against the 45% target.
+The clock tree change of R42 added about 0.5 mW to it (44.4% in
+`release_1_0`),
+so any later change that adds power to the engine or the tree must be
+measured against that target before it is kept.
 
 The design is built and signed off on the standard cells' Liberty of the
 flow's platform (revision 0.1.3). The kit's own folder holds a later
@@ -61,34 +71,34 @@ report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip met on every register path, `spi_miso` -0.033 ns (open) | release_1_0 |
-| Hold, every corner and mode | slack >= 0 | block +0.102 ns; chip +0.138 ns at fast, shift hold at every pad input met | release_1_0 |
-| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.067 ns at slow | release_1_0 |
-| Scan shift at 25 MHz, setup | slack >= 0 | chip +1.24 ns at slow | release_1_0 |
-| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | release_1_0 (bench and goals) |
-| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | release_1_0 power report (doc/power.rst) |
-| Idle standard-cell power | <= 15% of full load | 7.2% (2.94 of 40.73 mW) | release_1_0 power report (doc/power.rst) |
-| Two-block standard-cell power | <= 45% of full load | 44.4% (18.07 mW) | release_1_0 power report (doc/power.rst) |
-| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | release_1_0 power report (doc/power.rst) |
-| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.344% at 43.84 mW; both levels 0.493% at 1.25 times | release_1_0 |
-| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | release_1_0, own JTAG gate check |
-| Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,615 bits | release_1_0, own scan check |
-| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | release_1_0 |
-| DRC and LVS | clean | clean at both levels | release_1_0 |
-| TopMetal2 spacing of wide lines | 5 um | clean | release_1_0, own TopMetal2 check |
-| Utilization of both levels over the core | 48% | 47.9% | release_1_0, own utilization check |
-| Die area | <= 6,860,000 um2 | 6,856,019 um2 | release_1_0 (goals) |
-| Logic cells of the chip level | <= 20,600 | 19,567 at synthesis, buffers and ties aside | release_1_0 (size) |
+| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip met on every register path, `spi_miso` -0.037 ns (open) | clean_run_6 |
+| Hold, every corner and mode | slack >= 0 | block +0.102 ns; chip +0.136 ns at fast, shift hold at every pad input met | clean_run_6 |
+| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.047 ns at slow | clean_run_6 |
+| Scan shift at 25 MHz, setup | slack >= 0 | chip +0.77 ns at slow | clean_run_6 |
+| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | clean_run_6 (bench and goals) |
+| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | clean_run_6 power report (doc/power.rst) |
+| Idle standard-cell power | <= 15% of full load | 7.9% (3.27 of 41.43 mW) | clean_run_6 power report (doc/power.rst) |
+| Two-block standard-cell power | <= 45% of full load | 44.8% (18.55 mW) | clean_run_6 power report (doc/power.rst) |
+| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | clean_run_6 power report (doc/power.rst) |
+| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.345% at 44.55 mW; both levels 0.494% at 1.25 times | clean_run_6 |
+| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | clean_run_6, own JTAG gate check |
+| Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,615 bits | clean_run_6, own scan check |
+| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_6 |
+| DRC and LVS | clean | clean at both levels | clean_run_6 |
+| TopMetal2 spacing of wide lines | 5 um | clean | clean_run_6, own TopMetal2 check |
+| Utilization of both levels over the core | 48% | 47.9% | clean_run_6, own utilization check |
+| Die area | <= 6,860,000 um2 | 6,856,019 um2 | clean_run_6 (goals) |
+| Logic cells of the chip level | <= 20,600 | 19,567 at synthesis, buffers and ties aside | clean_run_6 (size) |
 
 The pending items, their best figures and causes:
 
 | Item | Best figure | Cause |
 | --- | --- | --- |
-| `spi_miso` setup at slow | -0.030 ns (partial run), -0.033 ns in release_1_0 | pads and board edge take 4.93 of 5.75 ns |
+| `spi_miso` setup at slow | -0.030 ns (partial run), -0.033 ns in release_1_0, -0.037 ns in clean_run_6 | pads and board edge take 4.93 of 5.75 ns |
 | output pad load | 10.35 pF against 10 pF tables | the kit's tri-state and bidirectional pads are characterized to 10 pF |
-| flat timing, `func` at slow | only `spi_miso`, -0.033 ns | the open `spi_miso` item; elsewhere flat equals sign-off within 6 ps |
-| clock tree budget | chip skew 0.949 ns, unshared 2.599 ns at slow (0.15 and 1.0 ns); blocks met | latest branch below the engine streams' two levels of gates; a designed trunk came out worse and the layout tool's tree repair changed nothing |
-| flow against sign-off correlation | chip within 9 ps everywhere; block registers within 20 ps; block chain ports 95 ps | the flow's timer derates a port budget's reference clock on both sides |
+| flat timing, `func` at slow | only `spi_miso`, -0.037 ns | the open `spi_miso` item; elsewhere flat equals sign-off within 9 ps |
+| clock tree budget | chip skew 0.396 ns, unshared 2.299 ns at slow (0.15 and 1.0 ns); GPIO sides 0.129 to 0.164 ns skew; blocks met | the chip's registers part at the fifth tree stage and spread over the die, with the stages that balance them against the blocks' own trees below that point; three attempts in `runs/clock_tree.rst` |
+| flow against sign-off correlation | chip within 11 ps everywhere; block registers within 20 ps; block chain ports 95 ps | the flow's timer derates a port budget's reference clock on both sides |
 
 ## Using the repository
 
@@ -127,7 +137,9 @@ are described in [tools/README.rst](tools/README.rst). Results go to
   test or run that covers each.
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own checks.
 - [runs/](runs/): the run table `runs/runs.csv` and a record of each run
-  that decided something: the release run in `runs/release_1_0.rst`, the
-  earlier whole sign-offs in `runs/signoff.rst`, the closure passes in
-  `runs/chip_closure.rst` and `runs/chip_closure_2.rst`, and the flat
-  timing check's library in `runs/flat_timing.rst`.
+  that decided something: the clean run in `runs/clean_run_6.rst`, the
+  release run in `runs/release_1_0.rst`, the clock tree in
+  `runs/clock_tree.rst`, the earlier whole sign-offs in
+  `runs/signoff.rst`, the closure passes in `runs/chip_closure.rst` and
+  `runs/chip_closure_2.rst`, and the flat timing check's library in
+  `runs/flat_timing.rst`.
