@@ -291,9 +291,13 @@ run records in ``runs/``.
      - serious
      - The layout's clock script gives the register a clock select of its
        own on the ``spi_sck`` pad and a NAND select in place of the
-       boundary-scan mux. The path is still about 0.03 ns short, and stays
-       open.
-     - sign-off slack, ``output_setup`` at the slow corner
+       boundary-scan mux. With an ``sg13g2_a22oi_1`` as the select and an
+       ``sg13g2_nand2_1`` as the first NAND the path stayed 0.03 to
+       0.04 ns short. An ``sg13g2_a21oi_2`` select, whose third input takes
+       the test clock through an AND gate, and an ``sg13g2_nand2_2`` first
+       NAND meet it (``flow/chip/sck_tree.tcl``, ``runs/miso.rst``).
+     - sign-off slack, ``output_setup`` at the slow corner, in the runs
+       recorded in ``runs/miso.rst``
    * - R29
      - After reset every GPIO output select names line 0, so all 32 output
        registers and their gates ran in every workload, the 32
@@ -510,3 +514,21 @@ run records in ``runs/``.
        keep the block's own LEF.
      - the chip's ``antenna`` check in the clean run recorded in
        ``runs/clean_run_6.rst``
+   * - R44
+     - With the MISO register's clock select built as an
+       ``sg13g2_a21oi_2`` (R28), ``spi_sck`` on A1, the inverse of
+       ``test_mode`` on A2 and the test clock on B1, the flow's timer
+       infers a clock-gating check from ``spi_sck`` on A1 against the clock
+       on B1 in ``shift``, although ``test_mode`` holds A2 at 0 there and
+       A1 cannot reach the output. The shift ECO then tried to put hold
+       delay cells in front of A1 (-0.90 ns at the fast corner), on the
+       MISO clock path, and stopped on the cell's dont-touch. Sign-off
+       infers no such check.
+     - moderate
+     - The shift ECO and the flow's timing reports switch off inferred
+       gating checks on that one cell, and only after reading from the
+       timer's own constant propagation that A2 is held at 0
+       (``flow/chip/miso_gating.tcl``). The constraints are not changed.
+     - the shift ECO's log (``miso_gating:`` line) and sign-off's
+       ``slack`` check in ``shift``, in the runs recorded in
+       ``runs/miso.rst``

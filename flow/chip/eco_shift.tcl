@@ -16,6 +16,8 @@ read_corner_parasitics $::env(RESULTS_DIR)/5_eco_in
 set ::clock_tree_built 1
 read_sdc $::env(CHIP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+source $::env(CHIP_FLOW)/miso_gating.tcl
+::miso_select_gating
 puts "eco_shift: before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

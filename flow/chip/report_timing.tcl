@@ -32,6 +32,8 @@ read_sdc $::env(TIMING_SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+source [file dirname [info script]]/miso_gating.tcl
+::miso_select_gating
 
 set out $::env(TIMING_OUT)
 puts "report_timing: writing $out"

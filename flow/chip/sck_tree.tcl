@@ -190,9 +190,14 @@ puts "sck_tree: MISO register [$miso_register getName], boundary-scan mux [$scan
 
 # Clock the register through a select of its own
 # The register takes the falling edge, so its clock is the inverse of the
-# mux output. One a22oi gives that inverse of the same selection in one
+# mux output. One a21oi gives that inverse of the same selection in one
 # stage, where the mux and an inverter took two: A1 and A2 pass spi_sck
-# while the select is low, B1 and B2 the test clock while it is high.
+# while the select is low, and B1 takes the test clock, which an AND gate
+# beside it passes while the select is high and holds low otherwise. The
+# a21oi at drive 2 puts a sharper edge on the register's clock than the
+# a22oi_1 that made the selection before, and gains about 60 ps of the
+# path from the pad to the register's output at the slow corner; the AND
+# gate lies on the test clock's path alone.
 set old_clock [[$miso_register findITerm CLK] getNet]
 set old_driver [::driver_of $old_clock]
 if {$old_driver eq "NULL" || ![string match sg13g2_inv_* [[[$old_driver getInst] getMaster] getName]]} {
@@ -217,12 +222,16 @@ set select_inverter [::new_cell sg13g2_inv_1 miso_clock_select_inverter]
 set select_low [::new_net miso_clock_select_low]
 [$select_inverter findITerm A] connect $select_high
 [$select_inverter findITerm Y] connect $select_low
-set clock_select [::new_cell sg13g2_a22oi_1 miso_clock_select]
+set test_clock_gate [::new_cell sg13g2_and2_1 miso_test_clock_gate]
+set test_clock [::new_net miso_test_clock CLOCK]
+[$test_clock_gate findITerm A] connect $test_clock_net
+[$test_clock_gate findITerm B] connect $select_high
+[$test_clock_gate findITerm X] connect $test_clock
+set clock_select [::new_cell sg13g2_a21oi_2 miso_clock_select]
 set miso_clock [::new_net miso_clock CLOCK]
 [$clock_select findITerm A1] connect $pad_net
 [$clock_select findITerm A2] connect $select_low
-[$clock_select findITerm B1] connect $test_clock_net
-[$clock_select findITerm B2] connect $select_high
+[$clock_select findITerm B1] connect $test_clock
 [$clock_select findITerm Y] connect $miso_clock
 [$miso_register findITerm CLK] disconnect
 [$miso_register findITerm CLK] connect $miso_clock
@@ -245,8 +254,9 @@ foreach iterm [$miso_net getITerms] {
 
 # Drive the pad through a NAND-NAND select
 # The boundary-scan mux and an inverter pair took three stages. Two NAND
-# gates make the same selection, and the second, at drive 2, takes the
-# long wire to the pad.
+# gates make the same selection, the second, at drive 2, takes the long
+# wire to the pad, and the first at drive 2 as well gives the second a
+# sharper edge (about 30 ps of the path at the slow corner).
 foreach repeater $repeaters {
     set net [[$repeater findITerm A] getNet]
     odb::dbInst_destroy $repeater
@@ -274,7 +284,7 @@ set scan_select_inverter [::new_cell sg13g2_inv_1 miso_scan_select_inverter]
 set scan_select_low [::new_net miso_scan_select_low]
 [$scan_select_inverter findITerm A] connect $scan_select
 [$scan_select_inverter findITerm Y] connect $scan_select_low
-set core_nand [::new_cell sg13g2_nand2_1 miso_core_nand]
+set core_nand [::new_cell sg13g2_nand2_2 miso_core_nand]
 set scan_nand [::new_cell sg13g2_nand2_1 miso_scan_nand]
 set output_nand [::new_cell sg13g2_nand2_2 miso_output_nand]
 set core_term [::new_net miso_core_term]
@@ -307,7 +317,7 @@ set direction [expr {$target_x > $pin_x ? 1 : -1}]
 set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
 set path [list $clock_select $miso_register $core_nand $output_nand]
 ::place_row $path $x [$core yMin] $direction
-::place_row [lsearch -all -inline -not [list $sck_mux $select_buffer $select_inverter $scan_nand $scan_select_inverter $sample $tree_feed $fanout_delay] NULL] $x [expr {[$core yMin] + $row_height}] $direction
+::place_row [lsearch -all -inline -not [list $sck_mux $select_buffer $select_inverter $test_clock_gate $scan_nand $scan_select_inverter $sample $tree_feed $fanout_delay] NULL] $x [expr {[$core yMin] + $row_height}] $direction
 
 # Keep repair off the path and the select's buffer
 foreach cell [concat $path [list $select_buffer]] {
