@@ -384,3 +384,20 @@ gates stand up to 1.7 mm from their registers. Meeting the unshared-path
 budget needs a different clock structure: a trunk that carries the
 balancing delay before the chip's registers part, and gates placed among
 their registers with the enable nets buffered to them.
+
+After the MISO path change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MISO path change of review findings R28 and R44 (``runs/miso.rst``)
+does not touch the ``clk`` tree builder's part of the tree step, but the
+repair sessions and routing after it work on a changed netlist. In the
+clean run ``clean_run_7`` (``runs/clean_run_7.rst``, commit 22f4812) the
+check gives, at the slow corner, a chip skew of 0.359 ns and an unshared
+path of 2.285 ns, GPIO sides of 0.148, 0.168 and 0.125 ns of skew with
+1.88 to 2.11 ns unshared, and blocks of 0.118 and 0.769 ns; at the fast
+corner the chip's skew is 0.212 ns (0.170 before) and its unshared path
+1.029 ns (0.975 before), now also over the budget. In ``shift`` the
+registers that sample a pad see ``clk`` at most 3.51 ns after its port,
+against 3.56 ns. The spread of a few tens of picoseconds between these
+runs is that of the repair and routing, not of a change to the tree's
+structure.

@@ -141,5 +141,9 @@ input bound) and its worst hold +0.138 ns, as before; the project's flat
 timing check (slow and fast corners, on sign-off's netlist and SPEF of
 this run) passes in both modes and agrees with sign-off within 6 ps, and
 the correlation check finds every one of the chip's 80 endpoints within
-3 ps of sign-off. The whole sign-off of a clean build of the fix is
-recorded in the run table.
+3 ps of sign-off.
+
+The clean run ``clean_run_7`` (``runs/clean_run_7.rst``) built commit
+22f4812 from a clean checkout into an empty build and gave the same
+``spi_miso`` path, step for step, and +0.062 ns: the chip's sign-off
+there is open only on the pad load.

@@ -66,3 +66,5 @@ clock_tree_3b,0ceb2b0,chip,eco,-0.026,,0.136,,,,"working build of the committed 
 clock_tree_3c,0ceb2b0,chip,eco,-0.019,,0.137,,,,"working build: as clock_tree_3b with every clock gate moved to the middle of its loads before the tree (not kept); chip skew 0.303, unshared 2.042 ns; GPIO sides 0.199 to 0.253 ns; banks 6 and 7 left with 0.23 to 0.26 ns of lead"
 clean_try_5,0ceb2b0,both,signoff,-0.037,,0.136,,0,620580,"clean checkout, empty build, make signoff (124 min): block SIGNOFF PASS (29); chip SIGNOFF FAIL on antenna (block 1 xfr_dn_data[18], Metal3 ratio 392 against 200, passed by the router's check; review finding R43), open spi_miso -0.037 and pad load"
 clean_run_6,bda1dfa,both,signoff,-0.037,,0.136,,0,620580,"clean checkout, empty build, make signoff (129 min): block SIGNOFF PASS (29); chip SIGNOFF OPEN (29 pass, open spi_miso -0.037 and pad load 10.35 pF); IR 0.345% at 44.55 mW; own checks fail only clock_tree (chip skew 0.396, unshared 2.299 ns at slow), flat timing (spi_miso alone) and correlation (block chain ports); two blocks 44.8% of full load"
+miso_partial_1,22f4812,chip,signoff,0.040,,0.138,,,,"working build (placement of clean_run_6; tree, routing, ECO and GDS again) with the a21oi_2 MISO clock select and nand2_2 first NAND; signoff --only slack,clocks,electrical: slack and clocks pass, spi_miso +0.062 ns (was -0.037), electrical open on the pad load; flat timing passes at slow and fast; chip correlation within 3 ps"
+clean_run_7,22f4812,both,signoff,0.040,,0.138,,0,622825,"clean checkout, empty build, make signoff (136 min): block SIGNOFF PASS (29); chip SIGNOFF OPEN (30 pass, open only the pad load 10.35 pF); spi_miso +0.062 ns; IR 0.345% at 44.65 mW; own checks fail only clock_tree (chip skew 0.359, unshared 2.285 ns at slow; 0.212 and 1.029 ns at fast) and correlation (block chain ports 95 ps); flat timing passes; two blocks 44.8% of full load"

@@ -13,54 +13,55 @@ block (`udb_block`) is hardened once and placed five times by the chip
 
 ## Status
 
-Every figure below comes from the clean run `clean_run_6`: `make signoff`
-from a clean checkout of commit bda1dfa into an empty build folder,
-recorded with its report excerpts in `runs/clean_run_6.rst`, unless a row
-names another run. Release 1.0 is the same design at commit a49ca6b,
-before the clock tree change of review findings R42 and R43, and is
-recorded in `runs/release_1_0.rst`.
+Every figure below comes from the clean run `clean_run_7`: `make signoff`
+from a clean checkout of commit 22f4812 into an empty build folder,
+recorded with its report excerpts in `runs/clean_run_7.rst`, unless a row
+names another run. Release 1.0 is the design at commit a49ca6b, before the
+clock tree change of review findings R42 and R43 and the MISO path change
+of R28 and R44, and is recorded in `runs/release_1_0.rst`.
 
 The block (`udb_block`) is signed off: SIGNOFF PASS, 29 checks, the
 committed views equal to the clean build's. The chip (`udb_chip`) is not
-signed off. Its sign-off in `clean_run_6` is SIGNOFF OPEN: 29 checks
-pass, none fails, and two stay open with their figures and causes in
+signed off. Its sign-off in `clean_run_7` is SIGNOFF OPEN: 30 checks
+pass, none fails, and one stays open with its figure and cause in
 `signoff/pending`:
 
-- slack: `spi_miso` misses its 6 ns from `spi_sck` falling by 0.037 ns at
-  the slow corner. The pads and the board's edge take 4.93 of the 5.75 ns,
-  and no layout of the path's cells has met it (best -0.030 ns in a
-  partial run, -0.033 ns in `release_1_0`). Every other setup and hold
-  check of both modes is met, shift hold at every pad input included.
 - electrical: the output pads drive the specification's 10 pF and their
   bond pad (10.35 pF). The delay tables of the GPIO pads and of the MISO
   and TDO pads end at 10 pF, so the GPIO output timing at 10.35 pF lies
-  beyond the kit's characterization.
+  beyond the kit's characterization. No tri-state or bidirectional pad of
+  the kit has longer tables.
+
+Every setup and hold check of both modes is met, `spi_miso` included:
+it had missed its 6 ns from `spi_sck` falling by 0.030 to 0.041 ns in
+every layout up to `clean_run_6`, and meets it by 0.062 ns since the MISO
+register's clock select and the first boundary-scan NAND were rebuilt for
+speed (`runs/miso.rst`). The setup margin at the slow corner is
++0.040 ns, on a channel path from block 1 to block 3.
 
 In `release_1_0`, `signoff run --release` gave SIGNOFF PASS for the block
-and SIGNOFF FAIL for the chip, whose two open items the release bars do
-not admit; it was not run again.
+and SIGNOFF FAIL for the chip, whose open items the release bars do not
+admit; it was not run again.
 
-The project's own checks pass except three, each in `signoff/pending`:
-flat timing across both levels (it misses only on `spi_miso`, by sign-off's
-own figure, and agrees with sign-off within 9 ps in every scene), the clock
-tree check (the chip's `clk` tree misses the specification's skew and
-unshared-path budget at the slow corner and its skew budget at the fast
-corner, while the blocks meet it), and the
-correlation of flow and sign-off slack (within 11 ps at every endpoint of
+The project's own checks pass except two, each in `signoff/pending`: the
+clock tree check (the chip's `clk` tree misses the specification's skew
+and unshared-path budget at both corners, 0.359 and 2.285 ns at slow,
+0.212 and 1.029 ns at fast, while the blocks meet it; three attempts are
+recorded in `runs/clock_tree.rst` and `runs/clock_trunk.rst`), and the
+correlation of flow and sign-off slack (within 3 ps at every endpoint of
 the chip and within 20 ps at every register endpoint of the block, but not
 at the block's chain ports, where the flow's timer is 95 ps more
-pessimistic).
+pessimistic). Flat timing across both levels passes in every mode at
+every corner and agrees with sign-off within 11 ps.
 
-The two-block workload draws 44.8% of full load against the 45% target.
-The clock tree change of R42 added about 0.5 mW to it (44.4% in
-`release_1_0`),
+The two-block workload draws 44.8% of full load against the 45% target,
 so any later change that adds power to the engine or the tree must be
 measured against that target before it is kept.
 
 The design is built and signed off on the standard cells' Liberty of the
 flow's platform (revision 0.1.3). The kit's own folder holds a later
 revision (0.1.4) with ranges of pin capacitance; timed flat on it, the chip
-of the previous layout missed setup at the slow corner by 0.143 ns
+of an earlier layout missed setup at the slow corner by 0.143 ns
 (`runs/flat_timing.rst`). The move to that revision has not been made.
 
 The RTL changed once since its freeze at 393029a: commits deeda53 and
@@ -71,34 +72,33 @@ report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip met on every register path, `spi_miso` -0.037 ns (open) | clean_run_6 |
-| Hold, every corner and mode | slack >= 0 | block +0.102 ns; chip +0.136 ns at fast, shift hold at every pad input met | clean_run_6 |
-| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.047 ns at slow | clean_run_6 |
-| Scan shift at 25 MHz, setup | slack >= 0 | chip +0.77 ns at slow | clean_run_6 |
-| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | clean_run_6 (bench and goals) |
-| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | clean_run_6 power report (doc/power.rst) |
-| Idle standard-cell power | <= 15% of full load | 7.9% (3.27 of 41.43 mW) | clean_run_6 power report (doc/power.rst) |
-| Two-block standard-cell power | <= 45% of full load | 44.8% (18.55 mW) | clean_run_6 power report (doc/power.rst) |
-| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | clean_run_6 power report (doc/power.rst) |
-| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.345% at 44.55 mW; both levels 0.494% at 1.25 times | clean_run_6 |
-| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | clean_run_6, own JTAG gate check |
-| Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,615 bits | clean_run_6, own scan check |
-| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_6 |
-| DRC and LVS | clean | clean at both levels | clean_run_6 |
-| TopMetal2 spacing of wide lines | 5 um | clean | clean_run_6, own TopMetal2 check |
-| Utilization of both levels over the core | 48% | 47.9% | clean_run_6, own utilization check |
-| Die area | <= 6,860,000 um2 | 6,856,019 um2 | clean_run_6 (goals) |
-| Logic cells of the chip level | <= 20,600 | 19,567 at synthesis, buffers and ties aside | clean_run_6 (size) |
+| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip +0.040 ns | clean_run_7 |
+| SPI: `spi_miso` valid after `spi_sck` falls | 6 ns into 5 pF | 5.938 ns (+0.062 ns) | clean_run_7 |
+| Hold, every corner and mode | slack >= 0 | block +0.102 ns; chip +0.138 ns at fast, shift hold at every pad input met | clean_run_7 |
+| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.048 ns at slow | clean_run_7 |
+| Scan shift at 25 MHz, setup | slack >= 0 | chip +0.73 ns at slow | clean_run_7 |
+| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | clean_run_7 (bench and goals) |
+| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | clean_run_7 power report (doc/power.rst) |
+| Idle standard-cell power | <= 15% of full load | 7.9% (3.29 of 41.54 mW) | clean_run_7 power report (doc/power.rst) |
+| Two-block standard-cell power | <= 45% of full load | 44.8% (18.60 mW) | clean_run_7 power report (doc/power.rst) |
+| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | clean_run_7 power report (doc/power.rst) |
+| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.345% at 44.65 mW; both levels 0.494% at 1.25 times | clean_run_7 |
+| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | clean_run_7, own JTAG gate check |
+| Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,615 bits | clean_run_7, own scan check |
+| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_7 |
+| DRC and LVS | clean | clean at both levels | clean_run_7 |
+| TopMetal2 spacing of wide lines | 5 um | clean | clean_run_7, own TopMetal2 check |
+| Utilization of both levels over the core | 48% | 48.0% | clean_run_7, own utilization check |
+| Die area | <= 6,860,000 um2 | 6,856,019 um2 | clean_run_7 (goals) |
+| Logic cells of the chip level | <= 20,600 | 19,567 at synthesis, buffers and ties aside | clean_run_7 (size) |
 
 The pending items, their best figures and causes:
 
 | Item | Best figure | Cause |
 | --- | --- | --- |
-| `spi_miso` setup at slow | -0.030 ns (partial run), -0.033 ns in release_1_0, -0.037 ns in clean_run_6 | pads and board edge take 4.93 of 5.75 ns |
 | output pad load | 10.35 pF against 10 pF tables | the kit's tri-state and bidirectional pads are characterized to 10 pF |
-| flat timing, `func` at slow | only `spi_miso`, -0.037 ns | the open `spi_miso` item; elsewhere flat equals sign-off within 9 ps |
-| clock tree budget | chip skew 0.396 ns, unshared 2.299 ns at slow (0.15 and 1.0 ns); GPIO sides 0.129 to 0.164 ns skew; blocks met | the chip's registers part at the fifth tree stage and spread over the die, with the stages that balance them against the blocks' own trees below that point; three attempts in `runs/clock_tree.rst` |
-| flow against sign-off correlation | chip within 11 ps everywhere; block registers within 20 ps; block chain ports 95 ps | the flow's timer derates a port budget's reference clock on both sides |
+| clock tree budget | chip skew 0.359 ns, unshared 2.285 ns at slow (0.15 and 1.0 ns), 0.212 and 1.029 ns at fast; GPIO sides 0.125 to 0.168 ns skew; blocks met | the chip's registers part at the fifth tree stage and spread over the die, with the stages that balance them against the blocks' own trees below that point; three attempts in `runs/clock_tree.rst` |
+| flow against sign-off correlation | chip within 3 ps everywhere; block registers within 20 ps; block chain ports 95 ps | the flow's timer derates a port budget's reference clock on both sides |
 
 ## Using the repository
 
@@ -137,8 +137,9 @@ are described in [tools/README.rst](tools/README.rst). Results go to
   test or run that covers each.
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own checks.
 - [runs/](runs/): the run table `runs/runs.csv` and a record of each run
-  that decided something: the clean run in `runs/clean_run_6.rst`, the
-  release run in `runs/release_1_0.rst`, the clock tree in
+  that decided something: the clean runs in `runs/clean_run_7.rst` and
+  `runs/clean_run_6.rst`, the MISO path in `runs/miso.rst`, the release
+  run in `runs/release_1_0.rst`, the clock tree in
   `runs/clock_tree.rst`, the earlier whole sign-offs in
   `runs/signoff.rst`, the closure passes in `runs/chip_closure.rst` and
   `runs/chip_closure_2.rst`, and the flat timing check's library in
