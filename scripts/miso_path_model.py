@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Cell choices on the MISO path, timed alone at the slow corner.
-
-Builds a small netlist of the path from the spi_sck pin to the spi_miso pin
-(input pad, clock select, MISO register, boundary-scan select, output pad)
-for each variant below, with the wire loads of the routed chip of the clean
-run of commit bda1dfa as lumped capacitance, and times it in sta with the
-platform's slow Liberty, the specification's SPI constraints and sign-off's
-5% derates. It prints the setup slack of the rising and the falling output
-for each variant. Wire resistance is left out, so the slack reads about
-30 ps better than sign-off's; the differences between variants are the
-figures of interest.
-
-Usage: python3 scripts/miso_path_model.py [work folder]
-"""
+"""MISO path cell study"""
 
 import os
 import re
@@ -22,13 +9,16 @@ import tempfile
 
 LIB = os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2"), "lib")
 
-# Wire capacitance of each net in pF: the routed net's total in sign-off's
-# slow extraction less the pin capacitance of the cells on it
+# Wire load of each net in pF
+# Each is the routed net's total in sign-off's slow extraction of the clean
+# run of commit bda1dfa, less the pin capacitance of the cells on it. Wire
+# resistance is left out, so the slack reads about 30 ps better than
+# sign-off's.
 WIRES = {"sck_core": 0.0066, "miso_clock": 0.0016, "miso_q": 0.0005,
          "core_term": 0.0032, "pad_input": 0.0117}
 
+# Clock select, register and first NAND of each variant
 VARIANTS = [
-    # name, clock select, register, first NAND
     ("a22oi_1 select, nand2_1 (bda1dfa)", "sg13g2_a22oi_1", "sg13g2_sdfrbpq_1", "sg13g2_nand2_1"),
     ("a22oi_1 select, nand2_2", "sg13g2_a22oi_1", "sg13g2_sdfrbpq_1", "sg13g2_nand2_2"),
     ("a21oi_1 select, nand2_2", "sg13g2_a21oi_1", "sg13g2_sdfrbpq_1", "sg13g2_nand2_2"),

@@ -1,10 +1,10 @@
-# The MISO clock select in shift
-# miso_clock_select (an sg13g2_a21oi_2 that flow/chip/sck_tree.tcl builds)
-# takes spi_sck on A1, the inverse of test_mode on A2 and the test clock on
-# B1. In shift, where test_mode is held at 1, the flow's timer infers a
-# clock-gating check from A1 against the clock on B1, although A2 is held
-# at 0 and A1 cannot reach the output. The check is switched off only
-# where the timer itself holds A2 at 0, which this procedure reads first.
+# MISO clock select in shift
+
+# Switch off the gating check inferred at the select
+# miso_clock_select takes spi_sck on A1, the inverse of test_mode on A2 and
+# the test clock on B1. In shift the timer infers a gating check from A1
+# against the clock on B1, although A2 is held at 0 there, so the check is
+# switched off only where the timer itself holds A2 at 0.
 proc ::miso_select_gating {} {
     set select [get_cells -quiet miso_clock_select]
     if {[llength $select] == 0} {
