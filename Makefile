@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff signoff-levels handoff own-checks extract-block update-views check-tm2 check-clock-slew check-clock-tree check-clock-tree-bad check-flat-timing check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation bsdl check-bsdl check-jtag-gates check-jtag-gates-bad check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff signoff-levels handoff own-checks extract-block update-views check-tm2 check-clock-slew check-clock-tree check-clock-tree-bad check-flat-timing pin-margins check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation bsdl check-bsdl check-jtag-gates check-jtag-gates-bad check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -182,6 +182,12 @@ check-clock-tree-bad:
 
 check-flat-timing:
 	sta -no_splash -exit scripts/flat_timing.tcl
+
+# Worst paths through each pin of the chip, for the integration notes
+pin-margins:
+	for corner in slow fast; do for through in 0 1; do \
+		CHECK_SCENE_CORNER=$$corner CHECK_PIN_THROUGH=$$through sta -no_splash -exit scripts/pin_margins.tcl || exit 1; \
+	done; done
 
 check-power:
 	$(PYTHON_EXE) scripts/power_workloads.py

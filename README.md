@@ -109,6 +109,7 @@ The pending items, their best figures and causes:
 | Chip: synthesis to the repaired layout and its GDS | `make place-chip cts-chip route-chip eco-chip gds-chip` |
 | Whole sign-off of both levels, the project's own checks, power report and hand-off | `make signoff` |
 | The project's own checks on the signed-off layouts | `make -k own-checks` |
+| Worst path through each pin of the chip, for the integration notes | `make pin-margins` |
 | Hand-off views of both levels into `build/handoff` | `make handoff` |
 | Power report of the three workloads (`doc/power.rst`) | `make doc-power` |
 | Floorplan and scan target check | `make check-floorplan-block` |
