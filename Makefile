@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff signoff-levels handoff own-checks extract-block update-views check-tm2 check-clock-slew check-clock-tree check-clock-tree-bad check-flat-timing pin-margins check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation bsdl check-bsdl check-jtag-gates check-jtag-gates-bad check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff signoff-levels handoff own-checks extract-block update-views check-tm2 check-antenna check-antenna-bad check-clock-slew check-clock-tree check-clock-tree-bad check-flat-timing pin-margins check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation bsdl check-bsdl check-jtag-gates check-jtag-gates-bad check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -159,10 +159,33 @@ handoff: views-chip
 	ls -l $(HANDOFF)/udb_block $(HANDOFF)/udb_chip
 
 # The project's own checks on the signed-off layouts
-own-checks: scan-flush-block scan-flush-chip check-tm2 check-clock-slew check-clock-tree check-flat-timing check-power check-utilization check-pinout check-correlation check-bsdl check-jtag-gates
+own-checks: scan-flush-block scan-flush-chip check-tm2 check-antenna check-clock-slew check-clock-tree check-flat-timing check-power check-utilization check-pinout check-correlation check-bsdl check-jtag-gates
 
 check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(BUILD)/udb_chip/final/udb_chip.gds
+
+# Antenna ratios in the GDS of both levels
+# The chip's GDS holds the blocks, so nets across their edges are judged
+# there. About half an hour for the chip.
+ANTENNA_CHECK = $(PYTHON_EXE) scripts/check_antenna.py
+ANTENNA_THREADS ?= 4
+
+check-antenna:
+	$(ANTENNA_CHECK) $(BLOCK_FINAL)/6_final.gds --top udb_block --out $(BUILD)/checks/antenna --threads $(ANTENNA_THREADS); \
+	block=$$?; \
+	$(ANTENNA_CHECK) $(BUILD)/udb_chip/final/udb_chip.gds --top udb_chip --out $(BUILD)/checks/antenna --threads $(ANTENNA_THREADS) && exit $$block
+
+# Show that the check fails on an inverter whose input carries a large
+# Metal2 plate, with no diode and with a diode joined only on Metal3
+ANTENNA_CASES = $(BUILD)/checks/antenna_cases
+
+check-antenna-bad:
+	$(PYTHON_EXE) tests/cases/make_antenna_bad.py --cells $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --out $(ANTENNA_CASES)
+	$(ANTENNA_CHECK) $(ANTENNA_CASES)/antenna_good.gds --top antenna_good --out $(ANTENNA_CASES) --threads 1
+	for name in antenna_bad antenna_late_diode; do \
+		! $(ANTENNA_CHECK) $(ANTENNA_CASES)/$$name.gds --top $$name --out $(ANTENNA_CASES) --threads 1 --limit 2 | tee $(ANTENNA_CASES)/$$name.check || exit 1; \
+		grep -q "FAIL: 12 antenna violations in $$name" $(ANTENNA_CASES)/$$name.check || exit 1; \
+	done
 
 check-clock-slew:
 	sta -no_splash -exit scripts/check_clock_slew.tcl
@@ -295,7 +318,7 @@ check-jtag-gates-bad:
 test:
 	$(SIGNOFF) run signoff/udb_block.toml --only lock,design,bench --out $(BUILD)/test/block
 	$(SIGNOFF) run signoff/udb_chip.toml --only lock,design,bench,mutants --out $(BUILD)/test/chip
-	$(MAKE) test-gpio-select
+	$(MAKE) test-gpio-select check-antenna-bad
 	$(MAKE) place-block check-floorplan-block early-block eqcheck-block
 	$(MAKE) cts-block route-block eco-block views-block
 	$(MAKE) place-chip check-floorplan-chip check-utilization-placed early-chip eqcheck-chip

@@ -2,7 +2,8 @@ UDB array chip own checks
 =========================
 
 Scripts in ``scripts/`` measure the targets of the chip that sign-off does
-not judge: TopMetal2 spacing of wide lines, clock slew against the
+not judge: TopMetal2 spacing of wide lines, antenna ratios in the GDS with
+diodes credited only where they are joined, clock slew against the
 constraints' clock-path limit, the clock tree's skew and insertion delay,
 flat timing of the chip with its blocks, power of the three workloads,
 utilization of both levels, the pinout against the integration notes, the
@@ -44,6 +45,35 @@ wide copy of a line hides that line's own edges, and two wide lines closer
 than 5 um are never reported. The rule as the kit's deck writes it (``sep``,
 shielded by default) found one of the three violations in the bad test
 layout below, and missed both pairs of wide lines.
+
+Antennas in the GDS
+-------------------
+
+The layout tool's antenna repair reads the chip's database, where the
+block is an abstract with no antenna areas, so a net that crosses a
+block's edge is judged without the block's side, and sign-off's notes on
+closing (ihp-sg13g2) say that its antenna check does not see such nets
+either. The kit's antenna deck reads the GDS, but takes any diffusion on
+the finished net (a driver's output or a diode) as protection at every
+metal step and then applies the protected ratio (Ant.e, 20,000). A driver
+in a block that only the chip's higher metals reach protects nothing while
+the lower metals are etched. ``scripts/check_antenna.py`` therefore writes
+a copy of the kit's deck into the build folder with three edits: a layer's
+area counts at each step unless diffusion is already joined at that step,
+and every net is held to the unprotected ratio (Ant.b, 200). Each edit must match the kit's deck
+exactly once, or the check fails. The check then runs the deck in KLayout
+on the merged GDS and fails on any violation, on a report that was not
+written or lacks the deck's rules, and on a log that does not reach the
+deck's last rule.
+
+.. code-block:: sh
+
+   make check-antenna
+
+The target checks the block's GDS and the chip's final GDS, which holds
+the five blocks, with ``ANTENNA_THREADS`` (4) threads. The block takes
+about 2 minutes and the chip about 30. The copy of the deck, the logs and
+the reports go to ``build/checks/antenna/``.
 
 Clock slew
 ----------
@@ -245,6 +275,15 @@ Each check was run on an input made to fail it, and failed as shown.
        4.5 um inside) and a clean ``tm2_good.gds``
      - ``FAIL: 3 TopMetal2 spacing violations in tm2_bad``, and ``PASS`` on
        the clean layout
+   * - antennas
+     - ``make check-antenna-bad``: ``tests/cases/make_antenna_bad.py`` writes
+       an ``sg13g2_inv_1`` whose input carries a Metal2 plate of 10 um2
+       (``antenna_good``) or 200 um2 (``antenna_bad``), and the large plate
+       with an ``sg13g2_antennanp`` joined to the input only on Metal3
+       (``antenna_late_diode``)
+     - ``PASS: no antenna violation in antenna_good``, ``FAIL: 12 antenna
+       violations in antenna_bad`` and the same in ``antenna_late_diode``
+       (ratio 832). The kit's deck as shipped passes ``antenna_late_diode``.
    * - clock slew
      - ``tests/cases/clock_slew_tight.sdc`` (10 ps on every clock path), as
        ``CHECK_SDC_FUNC``

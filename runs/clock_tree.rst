@@ -401,3 +401,33 @@ registers that sample a pad see ``clk`` at most 3.51 ns after its port,
 against 3.56 ns. The spread of a few tens of picoseconds between these
 runs is that of the repair and routing, not of a change to the tree's
 structure.
+
+What a passing tree would need
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same check output of ``clean_run_7`` shows why no trunk alone can meet
+the unshared-path budget for the chip's registers. Their first clock gates
+are clocked at 1.917 ns on average and the registers at 2.991 ns, so 1.07
+ns lies below the gates on average, more than the 1.00 ns that the budget
+allows from the parting point to the latest register. Even a trunk that
+carried every chip register's path up to its gate would leave the group
+over the budget. The subtrees below the gates are that deep because each
+gate stands beside its enable logic, up to 1.7 mm from its registers, and
+part of the delay that balances them against the blocks' trees lies below
+the gates.
+
+On each GPIO side the registers lie 0.58 to 0.60 ns below their gates
+(gates at 2.33 to 2.39 ns, registers at 2.93 to 2.97 ns on average). A
+spine along the side that shared the path up to the gates would still have
+to reach gates up to about 1.15 mm from its middle. At the 0.14 ns per
+350 um that the designed trunk's stages took (Designed clk trunk, in
+``runs/clock_trunk.rst``), that is about 0.45 ns, and the side would come
+to about 1.05 ns, at the budget's edge.
+
+A tree that meets the budget would therefore need all of these at once:
+the chip's gates moved among their registers with their enables buffered
+to them, subtrees of no more than about 0.5 ns below each gate, and the
+balancing delay against the blocks carried on one trunk before the chip's
+registers part. No such structure was built, since these estimates leave
+it at the edge of the budget with no margin, and the two-block workload is
+0.2 points from its power target.

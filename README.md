@@ -52,7 +52,9 @@ correlation of flow and sign-off slack (within 3 ps at every endpoint of
 the chip and within 20 ps at every register endpoint of the block, but not
 at the block's chain ports, where the flow's timer is 95 ps more
 pessimistic). Flat timing across both levels passes in every mode at
-every corner and agrees with sign-off within 11 ps.
+every corner and agrees with sign-off within 11 ps. The antenna check on
+the merged GDS, which judges the nets across the blocks' edges that
+sign-off's antenna check does not see, finds no violation at either level.
 
 The two-block workload draws 44.8% of full load against the 45% target,
 so any later change that adds power to the engine or the tree must be
@@ -87,6 +89,7 @@ report, a review or a failing test.
 | Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,615 bits | clean_run_7, own scan check |
 | GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_7 |
 | DRC and LVS | clean | clean at both levels | clean_run_7 |
+| Antenna ratios in the merged GDS, a diode credited only where it is joined | no violation | none at either level | own antenna check on the clean_run_7 layouts (`runs/antenna.rst`) |
 | TopMetal2 spacing of wide lines | 5 um | clean | clean_run_7, own TopMetal2 check |
 | Utilization of both levels over the core | 48% | 48.0% | clean_run_7, own utilization check |
 | Die area | <= 6,860,000 um2 | 6,856,019 um2 | clean_run_7 (goals) |
@@ -97,7 +100,7 @@ The pending items, their best figures and causes:
 | Item | Best figure | Cause |
 | --- | --- | --- |
 | output pad load | 10.35 pF against 10 pF tables | the kit's tri-state and bidirectional pads are characterized to 10 pF |
-| clock tree budget | chip skew 0.359 ns, unshared 2.285 ns at slow (0.15 and 1.0 ns), 0.212 and 1.029 ns at fast; GPIO sides 0.125 to 0.168 ns skew; blocks met | the chip's registers part at the fifth tree stage and spread over the die, with the stages that balance them against the blocks' own trees below that point; three attempts in `runs/clock_tree.rst` |
+| clock tree budget | chip skew 0.359 ns, unshared 2.285 ns at slow (0.15 and 1.0 ns), 0.212 and 1.029 ns at fast; GPIO sides 0.125 to 0.168 ns skew; blocks met | the chip's registers part at the fifth tree stage and spread over the die, with the stages that balance them against the blocks' own trees below that point, and lie 1.07 ns below their clock gates on average, so no trunk alone can meet it; three attempts in `runs/clock_tree.rst` |
 | flow against sign-off correlation | chip within 3 ps everywhere; block registers within 20 ps; block chain ports 95 ps | the flow's timer derates a port budget's reference clock on both sides |
 
 ## Using the repository
@@ -141,7 +144,8 @@ are described in [tools/README.rst](tools/README.rst). Results go to
   that decided something: the clean runs in `runs/clean_run_7.rst` and
   `runs/clean_run_6.rst`, the MISO path in `runs/miso.rst`, the release
   run in `runs/release_1_0.rst`, the clock tree in
-  `runs/clock_tree.rst`, the earlier whole sign-offs in
+  `runs/clock_tree.rst`, the antennas of the merged GDS in
+  `runs/antenna.rst`, the earlier whole sign-offs in
   `runs/signoff.rst`, the closure passes in `runs/chip_closure.rst` and
   `runs/chip_closure_2.rst`, and the flat timing check's library in
   `runs/flat_timing.rst`.
