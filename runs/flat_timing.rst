@@ -101,3 +101,44 @@ the kit's revision 0.1.4 the chip would miss setup at the slow corner in
 first column above). Moving the flow and sign-off to the later revision is
 a change of library for the whole design, not a correction of this check,
 and it has not been made.
+
+The check was run again on the kit's revision on the layout of the clean
+run ``clean_run_7`` (commit 22f4812), with ``CHECK_CELL_VIEWS`` set to the
+kit's ``libs.ref/sg13g2_stdcell/lib`` folder and the run's sign-off
+netlists and extraction, in ``func`` and ``shift`` at the slow and fast
+corners (the typical corner was not run). The platform's column is the
+same run's own flat check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flat, kit 0.1.4 (setup / hold)
+     - Flat, platform 0.1.3 (setup / hold)
+   * - ``func`` slow
+     - -0.278 / 0.251
+     - 0.040 / 0.364
+   * - ``func`` fast
+     - 0.702 / 0.091
+     - 0.706 / 0.132
+   * - ``shift`` slow
+     - 0.587 / 0.251
+     - 0.735 / 0.364
+   * - ``shift`` fast
+     - 5.860 / 0.056
+     - 5.906 / 0.132
+
+The worst misses at the slow corner are now the channel paths between
+blocks, which are also the chip's worst on the platform's library (+0.040
+ns). Such a path leaves a block, passes the channel's select and its
+buffers and enters the other block's PAL inputs, and many of its stages
+drive five to eight inputs, where the later revision's upper pin
+capacitance weighs most. The worst endpoint reads 0.32 ns less than on the
+platform's library::
+
+    Startpoint: g_block[3].u_block/pal_arrays[0].u_pal.macrocells[0]$_DFF_PN0_
+    Endpoint: g_block[4].u_block/pal_arrays[0].u_pal.macrocells[3]$_DFF_PN0_
+                                        -0.278   slack (VIOLATED)
+
+The weakness has grown from 0.143 to 0.278 ns and stays as described
+above.

@@ -63,7 +63,8 @@ measured against that target before it is kept.
 The design is built and signed off on the standard cells' Liberty of the
 flow's platform (revision 0.1.3). The kit's own folder holds a later
 revision (0.1.4) with ranges of pin capacitance; timed flat on it, the chip
-of an earlier layout missed setup at the slow corner by 0.143 ns
+of `clean_run_7` misses setup at the slow corner by 0.278 ns on the channel
+paths between blocks, and keeps 0.056 ns of hold at the fast corner
 (`runs/flat_timing.rst`). The move to that revision has not been made.
 
 The RTL changed once since its freeze at 393029a: commits deeda53 and
