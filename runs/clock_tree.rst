@@ -431,3 +431,39 @@ balancing delay against the blocks carried on one trunk before the chip's
 registers part. No such structure was built, since these estimates leave
 it at the edge of the budget with no margin, and the two-block workload is
 0.2 points from its power target.
+
+Cost on the worst paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree's cost on a path is the late launch clock less the early capture
+clock and the credit for their shared part. On the five worst setup paths
+of ``func`` at the slow corner in the flat check of ``clean_run_7``
+(``build/checks/flat_timing.txt``), all channel paths between blocks, it
+comes to 0.19 to 0.27 ns, against the 0.25 ns that the register budget
+keeps for skew and derate (Timing budgets, in the specification):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Launch clock, late
+     - Capture clock, early
+     - Shared-path credit
+     - Cost
+     - Slack
+   * - block 1 macrocell to block 3 macrocell (four paths)
+     - 3.081 to 3.082
+     - 2.745 to 2.751
+     - 0.144
+     - 0.19
+     - +0.040 to +0.071
+   * - block 1 status register to block 4 macrocell
+     - 3.071
+     - 2.642
+     - 0.163
+     - 0.27
+     - +0.074
+
+Most of the cost is derate on the clock paths below the point where two
+blocks' trees part, at the root gates in the channel, and the raw skew
+between the two registers is 0.04 to 0.11 ns.
