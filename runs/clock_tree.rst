@@ -465,5 +465,6 @@ keeps for skew and derate (Timing budgets, in the specification):
      - +0.074
 
 Most of the cost is derate on the clock paths below the point where two
-blocks' trees part, at the root gates in the channel, and the raw skew
-between the two registers is 0.04 to 0.11 ns.
+blocks' clocks part, above their root gates. Taken back out of the
+derates, the two registers' clocks differ by about 0.04 ns on the first
+four paths and 0.14 ns on the fifth.
