@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff signoff-levels handoff own-checks extract-block update-views check-tm2 check-antenna check-antenna-bad check-clock-slew check-clock-tree check-clock-tree-bad check-flat-timing pin-margins check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation bsdl check-bsdl check-jtag-gates check-jtag-gates-bad check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff signoff-levels handoff own-checks extract-block update-views check-tm2 check-antenna check-antenna-bad check-clock-slew check-clock-tree check-clock-tree-bad check-flat-timing pin-margins check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation probe-refpin-crpr bsdl check-bsdl check-jtag-gates check-jtag-gates-bad check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -238,6 +238,16 @@ check-correlation:
 check-correlation-bad:
 	$(PYTHON_EXE) tests/cases/make_correlation_shift.py $(BUILD)/udb_chip/timing $(BUILD)/checks/correlation_shift 0.05
 	! $(CORRELATION) --flow $(BUILD)/checks/correlation_shift --signoff $(BUILD)/signoff/udb_chip/timing --out $(BUILD)/checks/correlation_shift.txt
+
+# Probe of the block's chain-port difference (Flow against sign-off, in the
+# record of correlation): a five-register netlist with port budgets from a
+# reference register, timed in sign-off's timer and in the flow's timer
+probe-refpin-crpr:
+	mkdir -p $(BUILD)/checks/refpin_crpr
+	PROBE_LIB=$(STDCELL_SLOW_LIB) PROBE_NETLIST=tests/cases/refpin_crpr.v sta -no_splash -exit scripts/refpin_crpr.tcl > $(BUILD)/checks/refpin_crpr/sta.txt 2>&1
+	PROBE_LIB=$(STDCELL_SLOW_LIB) PROBE_NETLIST=tests/cases/refpin_crpr.v laypnr -exit scripts/refpin_crpr.tcl > $(BUILD)/checks/refpin_crpr/laypnr.txt 2>&1
+	$(PYTHON_EXE) scripts/refpin_crpr.py $(BUILD)/checks/refpin_crpr/sta.txt $(BUILD)/checks/refpin_crpr/laypnr.txt > $(BUILD)/checks/refpin_crpr/table.txt
+	cat $(BUILD)/checks/refpin_crpr/table.txt
 
 # Pinout table of the integration notes against the pads of the final layout
 PINOUT_DEF ?= $(CHIP_FINAL)/6_final.def

@@ -111,3 +111,65 @@ finding R41). In the release run the correlation check finds every chip
 endpoint within 9 ps of sign-off, ``spi_miso`` at -0.024 ns in the flow
 against -0.033 ns in sign-off (``runs/release_1_0.rst``). The block's
 chain ports stay the one difference.
+
+Cause of the chain-port difference
+----------------------------------
+
+The explanation of the chain ports above ("derates the reference
+register's clock arrival on both sides") was read off the block's reports
+and was not exact. A probe separates the cases: ``make probe-refpin-crpr``
+times ``tests/cases/refpin_crpr.v`` (four ``sg13g2_buf_1`` clock stages,
+three registers) with port budgets that count from one reference register,
+as the block's constraints write them, at the slow corner of the
+platform's Liberty with the block's 5% derates, once in sign-off's timer
+(``sta``, OpenSTA 3.1.0) and once in the flow's timer (``laypnr`` 0.25.0),
+and prints both slacks (``scripts/refpin_crpr.tcl``,
+``scripts/refpin_crpr.py``). Its table, in ns:
+
+.. code-block:: text
+
+   path                     check    sta_ns laypnr_ns   diff_ns   sta_crpr laypnr_crpr
+   input_to_output          max       7.932     7.773    -0.159      0.000      0.000
+   input_to_output          min       2.057     1.898    -0.159      0.000      0.000
+   input_to_register        max       8.726     8.726     0.000      0.000      0.000
+   input_to_register        min       0.779     0.779     0.000      0.000      0.000
+   register_to_output       max       8.445     8.445     0.000      0.000      0.159
+   register_to_output_part  max       9.364     9.278    -0.086      0.000      0.073
+
+* Input budgets agree: both timers launch from the reference register's
+  late arrival for setup and its early arrival for hold.
+* At an output budget sign-off's timer takes the reference register's
+  late arrival as the capture time and credits nothing. The flow's timer
+  takes its early arrival and credits the clock path that the launching
+  register shares with the reference register. Where the launching
+  register shares the whole path, the two agree (``register_to_output``).
+  Where it shares only the first two stages, the flow reads the derate on
+  the rest, 0.086 ns here (``register_to_output_part``).
+* On a path from an input port to an output port, the block's chains,
+  the flow's timer finds no launching register and credits nothing, so it
+  reads the whole derate of the reference register's clock path, 0.159 ns
+  here, and 5% on each side of the block's 0.97 ns latency (95 ps at slow,
+  39 ps at fast) in the block.
+
+So the flow's timer is the one that applies the derate on the capture side
+as it does between registers, and sign-off's reading of an output budget
+is the lenient one, by up to the derate on the part of the reference
+register's clock path that the launching register does not share. In the
+block that part lies below the point where the block's registers part
+(0.769 ns unshared at slow in ``clean_run_7``, Clock tree insertion
+delay and skew), so an
+output budget of the block may read up to about 0.08 ns more lenient in
+sign-off than in the flow. The paths behind the block's port budgets run
+between registers at the chip level, where both the chip's sign-off on the
+block's views and the flat check across both levels time them, and where
+the flat check passes (Flat timing against sign-off: the standard cells'
+Liberty).
+
+Two settings of the flow's timer were tried by hand on the probe netlist.
+``align_virtual_clocks -follow -no_port_clock_derates`` applies only to
+ports timed from a virtual clock: it warned "LPN-0101 No virtual clock of
+port delays is aligned" and left the chain path at 7.773 ns. And
+``set_max_delay -ignore_clock_latency`` from ``e`` to ``p`` kept the
+reference register's 1.655 ns in the arrival and read 6.277 ns. Neither
+takes the reference's latency out of a path between two ports. The difference stays
+open in the correlation check, on the flow's side of caution.

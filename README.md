@@ -102,7 +102,7 @@ The pending items, their best figures and causes:
 | --- | --- | --- |
 | output pad load | 10.35 pF against 10 pF tables | the kit's tri-state and bidirectional pads are characterized to 10 pF |
 | clock tree budget | chip skew 0.359 ns, unshared 2.285 ns at slow (0.15 and 1.0 ns), 0.212 and 1.029 ns at fast; GPIO sides 0.125 to 0.168 ns skew; blocks met | the chip's registers part at the fifth tree stage and spread over the die, with the stages that balance them against the blocks' own trees below that point, and lie 1.07 ns below their clock gates on average, so no trunk alone can meet it; three attempts in `runs/clock_tree.rst` |
-| flow against sign-off correlation | chip within 3 ps everywhere; block registers within 20 ps; block chain ports 95 ps | the flow's timer derates a port budget's reference clock on both sides |
+| flow against sign-off correlation | chip within 3 ps everywhere; block registers within 20 ps; block chain ports 95 ps | at an output budget sign-off's timer takes the reference register's late clock arrival, the flow's its early arrival with credit only for the clock path shared with the launching register, none from an input port (`make probe-refpin-crpr`, `runs/correlation.rst`) |
 
 ## Using the repository
 
