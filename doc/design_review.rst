@@ -353,9 +353,15 @@ run records in ``runs/``.
        spread, and times, repairs and writes views from those. The
        per-group margins and the stage that ran sign-off are gone. Each
        port budget now counts from the same register as in sign-off,
-       because the extraction is read ahead of the constraints.
+       because the extraction is read ahead of the constraints. Open: the
+       block's chain ports read 95 ps worse in the flow at slow, because
+       at an output budget sign-off's timer takes the reference
+       register's late clock arrival and the flow's timer its early
+       arrival, with credit only for the clock path that the launching
+       register shares, none from an input port.
      - the correlation table of flow against sign-off slack in
-       ``runs/correlation.rst``
+       ``runs/correlation.rst``, and the probe of the two timers
+       (``make probe-refpin-crpr``)
    * - R33
      - The flat run missed by 0.232 ns a path from a block-0 macrocell
        through the channel to GPIO group 3's gate that the chip's run
