@@ -341,6 +341,19 @@ through the views. In ``shift`` (``constraints/udb_block_shift.sdc``,
 ``scan_out`` 10 ns of output delay, and every other port keeps 3.5 ns in
 and 5.75 ns out.
 
+The budgets count from one reference register, the one nearest the mean
+arrival, and the timers take it differently at an output. Sign-off's timer
+takes that register's late clock arrival as the capture time; the layout
+flow's timer takes its early arrival and credits only the clock path that
+the launching register shares with it. The flow therefore reads the chain
+paths 95 ps worse than sign-off at the slow corner (39 ps at fast), and a
+register output up to the derate on the part of its clock path that it
+does not share with the reference register, about 0.08 ns at most in this
+block (Flow against sign-off timing, in the run records). The block's
+output budgets as signed off are that much more lenient than a timer that
+derates the capture side; at the top, time these paths between registers,
+flat or through the views, as the chip here does.
+
 Supplies
 --------
 
