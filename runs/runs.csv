@@ -68,3 +68,4 @@ clean_try_5,0ceb2b0,both,signoff,-0.037,,0.136,,0,620580,"clean checkout, empty 
 clean_run_6,bda1dfa,both,signoff,-0.037,,0.136,,0,620580,"clean checkout, empty build, make signoff (129 min): block SIGNOFF PASS (29); chip SIGNOFF OPEN (29 pass, open spi_miso -0.037 and pad load 10.35 pF); IR 0.345% at 44.55 mW; own checks fail only clock_tree (chip skew 0.396, unshared 2.299 ns at slow), flat timing (spi_miso alone) and correlation (block chain ports); two blocks 44.8% of full load"
 miso_partial_1,22f4812,chip,signoff,0.040,,0.138,,,,"working build (placement of clean_run_6; tree, routing, ECO and GDS again) with the a21oi_2 MISO clock select and nand2_2 first NAND; signoff --only slack,clocks,electrical: slack and clocks pass, spi_miso +0.062 ns (was -0.037), electrical open on the pad load; flat timing passes at slow and fast; chip correlation within 3 ps"
 clean_run_7,22f4812,both,signoff,0.040,,0.138,,0,622825,"clean checkout, empty build, make signoff (136 min): block SIGNOFF PASS (29); chip SIGNOFF OPEN (30 pass, open only the pad load 10.35 pF); spi_miso +0.062 ns; IR 0.345% at 44.65 mW; own checks fail only clock_tree (chip skew 0.359, unshared 2.285 ns at slow; 0.212 and 1.029 ns at fast) and correlation (block chain ports 95 ps); flat timing passes; two blocks 44.8% of full load"
+clean_run_8,e187c73,both,signoff,0.040,,0.138,,0,622825,"clean checkout on a new machine, empty build, make signoff (80 min): every figure equal to clean_run_7; block SIGNOFF PASS (29); chip SIGNOFF OPEN (30 pass, open only the pad load); own checks fail only clock_tree and correlation; mutation notes name survivors (block 13 and 28, chip 8 23 100 101 102 105 108)"
