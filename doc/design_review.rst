@@ -8,7 +8,8 @@ across boundaries and corners, clock and power plans, and the design's own
 hazards), recomputed its budgets, and kept only faults that a case could show.
 Findings R1 to R13 come from that review and R14 to R19 from a second reading
 of the plan. R20 to R27 came up while the budgets of the specification were
-derived, and R28 onwards from the sign-off runs of the layout. Every fix is
+derived, R28 to R44 from the sign-off runs of the layout, and R45 from the
+testbench work on the mutation check's survivors. Every fix is
 part of the specification.
 
 The last column names the testbench run (``+test=NAME``), the timing report or
@@ -538,3 +539,20 @@ run records in ``runs/``.
      - the shift ECO's log (``miso_gating:`` line) and sign-off's
        ``slack`` check in ``shift``, in the runs recorded in
        ``runs/miso.rst``
+   * - R45
+     - While MBIST runs, an SPI memory access waits in the register file
+       for the whole run (about 2,600 cycles), and the toggle handshake
+       from the SPI port holds one more request behind it. A two-word write
+       frame lands whole after MBIST, but a third request (a third word, or
+       an SPI read of ``MBIST_STATUS`` after a two-word write) toggles the
+       request back, and the requests held behind the waiting access are
+       lost. The interface notes said only that SPI memory accesses wait
+       until MBIST is done.
+     - minor
+     - No RTL change: MBIST is a test-time operation, and the notes already
+       tell you not to overlap it with memory traffic. The interface notes
+       now state the outcome, and tell you to send no more frames while
+       such an access waits and to poll MBIST from the TAP.
+     - ``+test=jtag`` (a two-word memory write frame during MBIST, polled
+       from the TAP, read back after it); a read during MBIST and the
+       case of three or more requests are not simulated

@@ -252,6 +252,14 @@ over SPI. MBIST overwrites every memory word, and streams and SPI memory
 accesses wait until it is done (``busy`` low). Status bits keep their values
 until the next start.
 
+An SPI memory access made while MBIST runs waits for the whole run, so the
+port's usual timing does not hold for it. A write takes effect once MBIST
+ends, and a read goes out as 0. The port keeps only one further request
+behind the waiting access: the second word of a two-word write frame lands
+after the first, but any more requests before ``busy`` falls can cancel
+those held and are lost. While such an access waits, send no more SPI frames
+and poll ``MBIST_STATUS`` from the TAP.
+
 Channel
 ~~~~~~~
 

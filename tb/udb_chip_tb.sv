@@ -1152,6 +1152,28 @@ module udb_chip_tb;
         end
     endtask
 
+    // Load A0 and A1 from FIFOs that hold no byte, and from capture FIFOs; both give 0
+    task automatic chain_fifo_loads();
+        bit [31:0] words [$];
+        int kind [16];
+        bit [31:0] dcfg_of [16];
+        bit [31:0] operands [16];
+
+        // A0 from F1 and A1 from F0 with D1 = A0 + D0, or A1 from F1 with D0 = F1 + D1. The second
+        // leaves A0 alone, because the next pass starts with two cycles of the old instruction.
+        words = '{32'h0000_5604, 32'h0000_383C};
+        broadcast_burst(WORD_DYN, words);
+        for (int pass = 0; pass < 2; pass++) begin
+            $display("[chain] A0 and A1 loaded from FIFOs, pass %0d", pass);
+            for (int b = 0; b < num_blocks; b++) begin
+                kind[b] = (b + pass) % 2;
+                dcfg_of[b] = (pass == 1) ? 32'(random_range(0, 3)) << 4 : 32'h0;
+                operands[b] = random_word() | 32'h0101_0101;
+            end
+            chain_run(kind, dcfg_of, operands, "FIFO loads");
+        end
+    endtask
+
     task automatic test_chain();
         bit [31:0] words [$];
         int spans [$];
@@ -1178,6 +1200,7 @@ module udb_chip_tb;
         end
         chain_mixed();
         chain_compare();
+        chain_fifo_loads();
     endtask
 
     // Hold every register and compare equal bytes of all ones or all zeros, where
@@ -1732,6 +1755,25 @@ module udb_chip_tb;
         end
     endtask
 
+    // Start a write frame half a cycle after the release, inside the hold-off
+    task automatic check_hold_off_frame();
+        $display("[spi] frame started inside the reset hold-off");
+        spi_write_word(ADDRESS_SCRATCH, 32'h0000_1357);
+        rst_n_drive = 1'b0;
+        #(20.0);
+        @(negedge clk);
+        rst_n_drive = 1'b1;
+
+        // Keep spi_cs_n high until the second edge, where the clk domain leaves reset
+        wait_cycles(2);
+        #(period_ns / 2.0);
+        spi_write_word(ADDRESS_SCRATCH, 32'h0BAD_0001);
+        expect_word("scratch register after a frame inside the hold-off", ADDRESS_SCRATCH, 32'h0);
+        spi_write_word(ADDRESS_SCRATCH, 32'h0000_2468);
+        expect_word("scratch register written by the frame after the hold-off", ADDRESS_SCRATCH, 32'h0000_2468);
+        spi_write_word(ADDRESS_SCRATCH, 32'h0);
+    endtask
+
     task automatic test_spi();
         bit [31:0] words [$];
         bit [31:0] value;
@@ -1751,6 +1793,7 @@ module udb_chip_tb;
         spi_write_word(ADDRESS_IRQ_ENABLE, 32'h00AB_00CD);
         expect_word("IRQ_ENABLE written by the first frame after reset", ADDRESS_IRQ_ENABLE, 32'h00AB_00CD);
         spi_write_word(ADDRESS_IRQ_ENABLE, 32'h0);
+        check_hold_off_frame();
 
         // One-word frames closed 20 ns after the last edge, with the minimum gap
         $display("[spi] one-word frames");
@@ -1881,6 +1924,35 @@ module udb_chip_tb;
         status = data_out[9:0];
     endtask
 
+    // Send two memory words while MBIST runs, which must wait for it and then land
+    task automatic memory_writes_during_mbist();
+        bit [127:0] data_out;
+        bit [31:0] words [$];
+        bit [31:0] readback [$];
+        bit [9:0] status;
+        int polls;
+
+        $display("[jtag] memory writes held behind MBIST");
+        words.push_back(random_word() | 32'h1);
+        words.push_back(random_word() | 32'h1);
+        jtag_load(INSTRUCTION_MBIST_START);
+        jtag_shift_dr(1, 128'h1, data_out);
+        spi_write(16'h0123, words);
+        read_mbist_status_tap(status);
+        check(status[9] == 1'b1, $sformatf("MBIST_STATUS 0x%03h no longer busy after the memory frame", status));
+
+        // Poll from the TAP only, because SPI requests must not pile up behind the held writes
+        polls = 0;
+        do begin
+            read_mbist_status_tap(status);
+            polls++;
+        end while (!(status[8] && !status[9]) && polls < 40);
+        check_equal("MBIST_STATUS with memory writes held behind it", status, 10'h100);
+        spi_read(16'h0123, 2, readback);
+        foreach (readback[k])
+            check_equal($sformatf("memory word 0x%03h written during MBIST", 16'h0123 + k), readback[k], words[k]);
+    endtask
+
     task automatic test_jtag();
         bit [127:0] data_out;
         bit [127:0] data_in;
@@ -1991,6 +2063,7 @@ module udb_chip_tb;
         spi_read(16'h03F8, 16, words);
         foreach (words[k])
             check_equal("memory word after MBIST", words[k], 32'h0);
+        memory_writes_during_mbist();
 
         $display("[jtag] memory BIST from SPI");
         words.delete();
@@ -2512,6 +2585,36 @@ module udb_chip_tb;
         spi_write_word(ADDRESS_IRQ_ENABLE, 32'h0);
     endtask
 
+    // Pause the blocks and compare each position with the count
+    task automatic check_positions(input bit [15:0] blocks, input string when);
+        bit [31:0] count;
+        bit [31:0] position;
+        $display("[circular] STREAM_POSITION against STREAM_COUNT %s", when);
+        spi_write_word(ADDRESS_RUN, 32'h0);
+        wait_quiescent(stream_mask(blocks), $sformatf("before the position check %s", when));
+        for (int s = 0; s < 2 * num_blocks; s++) begin
+            if (blocks[s / 2]) begin
+                int length;
+                length = (s % 2 == 0) ? pattern_length[s / 2] : capture_length[s / 2];
+                spi_read_word(stream_address(s, STREAM_COUNT), count);
+                spi_read_word(stream_address(s, STREAM_POSITION), position);
+                check(count[15:0] > length, $sformatf("stream %0d moved only %0d words %s", s, count[15:0], when));
+                check(position == count[15:0] % length,
+                      $sformatf("STREAM_POSITION %0d of stream %0d after %0d words of a %0d-word lap %s", position, s, count[15:0], length, when));
+            end
+        end
+    endtask
+
+    // Check that running blocks with no active stream enable no bank
+    task automatic check_idle_banks();
+        $display("[circular] every block running with no stream active");
+        spi_write_word(ADDRESS_RUN, 32'(all_ones(num_blocks)));
+        spi_write_word(ADDRESS_BANK_ACTIVITY, 32'hFF);
+        wait_cycles(100);
+        expect_word("BANK_ACTIVITY of running blocks with no stream active", ADDRESS_BANK_ACTIVITY, 32'h0);
+        spi_write_word(ADDRESS_RUN, 32'h0);
+    endtask
+
     task automatic test_circular();
         bit [31:0] value;
         int flag_total;
@@ -2539,6 +2642,7 @@ module udb_chip_tb;
         check(value < 8, $sformatf("STREAM_POSITION %0d of an 8-word stream", value));
         spi_read_word(stream_address(2, STREAM_POSITION), value);
         check(value < 9, $sformatf("STREAM_POSITION %0d of a 9-word stream", value));
+        check_positions(16'h3, "of blocks 0 and 1");
         finish_streaming(16'h3, flag_total);
 
         $display("[circular] refused starts");
@@ -2560,6 +2664,8 @@ module udb_chip_tb;
         expect_word("STREAM_STATUS after STREAM_STOP", stream_address(4, STREAM_STATUS), 32'h08);
         expect_word("STREAM_STATUS after STREAM_STOP", stream_address(6, STREAM_STATUS), 32'h08);
 
+        check_idle_banks();
+
         // Stream the last block alone, as the last requester of every arbiter
         last = num_blocks - 1;
         default_streaming_layout(16);
@@ -2570,6 +2676,8 @@ module udb_chip_tb;
         spi_read_word(stream_address(2 * last + 1, STREAM_COUNT), value);
         count = value[15:0];
         check(count > 150, $sformatf("capture count %0d before the restart", count));
+        check_positions(16'h1 << last, $sformatf("of block %0d", last));
+        spi_write_word(ADDRESS_RUN, 32'h1 << last);
         spi_write_word(ADDRESS_STREAM_START, 32'h2 << (2 * last));
         spi_read_word(stream_address(2 * last + 1, STREAM_COUNT), value);
         check(value[15:0] < 80, $sformatf("capture count %0d after a restart, before %0d", value[15:0], count));
@@ -2675,6 +2783,38 @@ module udb_chip_tb;
 
     // Disable and re-enable a streaming block at every phase of its word period
 
+    // Capture four words from both FIFOs of every block, starting with the first link word after a reset
+    task automatic check_one_shot_captures();
+        bit [31:0] words [$];
+        int streams;
+        $display("[disable] one-shot captures from both FIFOs of every block");
+        chip_reset(20.0);
+        streams = 2 * num_blocks;
+
+        // Increment A0 and push it into both capture FIFOs on every cycle
+        spi_write_word(ADDRESS_ALL_BLOCKS + 16'(WORD_DYN), 32'h0000_8206);
+        spi_write_word(ADDRESS_ALL_BLOCKS + 16'(WORD_DCFG), 32'h0000_0030);
+        for (int s = 0; s < streams; s++)
+            configure_stream(s, 32'h0800 | 32'(16'h500 + 4 * s), 4);
+        spi_write_word(ADDRESS_STREAM_START, all_ones(streams));
+        spi_write_word(ADDRESS_RUN, all_ones(num_blocks));
+        wait_cycles(200);
+        spi_write_word(ADDRESS_RUN, 32'h0);
+
+        // Every stream is done, and both FIFOs of a block saw the same bytes in order
+        expect_word("IRQ_STATUS after one-shot captures from every FIFO", ADDRESS_IRQ_STATUS, all_ones(streams));
+        spi_read(16'h500, 4 * streams, words);
+        for (int b = 0; b < num_blocks; b++) begin
+            for (int k = 0; k < 8; k++) begin
+                bit [31:0] expected;
+                for (int j = 0; j < 4; j++)
+                    expected[8 * j +: 8] = words[8 * b][7:0] + 8'(4 * (k % 4) + j);
+                check_equal($sformatf("block %0d F%0d one-shot captured word %0d", b, k / 4, k % 4), words[8 * b + k], expected);
+            end
+        end
+        spi_write_word(ADDRESS_IRQ_STATUS, all_ones(streams));
+    endtask
+
     task automatic test_disable();
         bit [31:0] value;
         bit [31:0] words [$];
@@ -2721,6 +2861,7 @@ module udb_chip_tb;
         spi_write_word(ADDRESS_STREAM_STOP, 32'h3);
         wait_cycles(100);
         expect_word("CLOCK_STATUS with every block disabled", ADDRESS_CLOCK_STATUS, 32'h0);
+        check_one_shot_captures();
     endtask
 
     // Watchdog and run selection
