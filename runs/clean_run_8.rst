@@ -39,7 +39,8 @@ fails, and electrical stays open on the pad load of its pending row:
 Both mutation checks pass their bars, but their notes name survivors that
 no run catches: 13 and 28 of the block's draw (the FIFO's up-link credit
 sum and its pending flag), and 8, 23, 100, 101, 102, 105 and 108 of the
-chip's. Each of them needs a better test.
+chip's. The testbench work that answers them is recorded in
+``runs/mutants.rst``.
 
 Own checks
 ----------
