@@ -91,3 +91,23 @@ Own checks
 
 The whole run took 79.6 minutes on this machine against 135.6 for
 ``clean_run_7`` on the previous one, with the same thread count.
+
+Sign-off with the new testbench
+-------------------------------
+
+The testbench checks for the mutation survivors (``runs/mutants.rst``)
+change no input of either layout. Both sign-offs were therefore run again,
+one after the other, at commit eb73fe8 on this run's layouts
+(``signoff run`` for each level, 06:10 to 06:26 UTC). The own checks were
+not run again, since none reads the changed runs. Every figure is
+unchanged, and so is the verdict of each level:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+           note: survivor 13 (all): rtl/block/udb_fifo.sv:187: bit 2 of 'up_credits + 3'(up_credit)' stuck at 0, ...
+           note: survivor 28 (all): rtl/block/udb_fifo.sv:169: fifos[1].u_fifo.pending stuck at 0
+   SIGNOFF PASS udb_block: 29 passed; not applicable: frozen, macros, levels, goals, faults
+   PASS  mutants      2 of 2 items passed
+           note: survivor 8 (all): rtl/engine/udb_engine_config.sv:144: '~memory_request' stuck at 1, in the logic of u_engine.u_config.memory_wait
+   SIGNOFF OPEN udb_chip (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults

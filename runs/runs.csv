@@ -70,3 +70,4 @@ miso_partial_1,22f4812,chip,signoff,0.040,,0.138,,,,"working build (placement of
 clean_run_7,22f4812,both,signoff,0.040,,0.138,,0,622825,"clean checkout, empty build, make signoff (136 min): block SIGNOFF PASS (29); chip SIGNOFF OPEN (30 pass, open only the pad load 10.35 pF); spi_miso +0.062 ns; IR 0.345% at 44.65 mW; own checks fail only clock_tree (chip skew 0.359, unshared 2.285 ns at slow; 0.212 and 1.029 ns at fast) and correlation (block chain ports 95 ps); flat timing passes; two blocks 44.8% of full load"
 clean_run_8,e187c73,both,signoff,0.040,,0.138,,0,622825,"clean checkout on a new machine, empty build, make signoff (80 min): every figure equal to clean_run_7; block SIGNOFF PASS (29); chip SIGNOFF OPEN (30 pass, open only the pad load); own checks fail only clock_tree and correlation; mutation notes name survivors (block 13 and 28, chip 8 23 100 101 102 105 108)"
 mutants_1,b3003e6,both,bench,,,,,,,"testbench checks for mutation survivors; signoff --only design,bench,coverage,mutants: chip all 29 of 30 (was 28), control 20 of 20 (was 15); block 28 of 30 and 20 of 20 unchanged; survivors left: chip 8, block 13 and 28, each unobservable under legal use (runs/mutants.rst)"
+signoff_tb_1,eb73fe8,both,signoff,0.040,,0.138,,0,622825,"signoff run of both levels on the clean_run_8 layouts with the new testbench: block SIGNOFF PASS (29), chip SIGNOFF OPEN (30 pass, open only the pad load); figures unchanged; mutation survivors left: chip 8, block 13 and 28"

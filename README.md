@@ -13,16 +13,22 @@ block (`udb_block`) is hardened once and placed five times by the chip
 
 ## Status
 
-Every figure below comes from the clean run `clean_run_7`: `make signoff`
-from a clean checkout of commit 22f4812 into an empty build folder,
-recorded with its report excerpts in `runs/clean_run_7.rst`, unless a row
-names another run. Release 1.0 is the design at commit a49ca6b, before the
-clock tree change of review findings R42 and R43 and the MISO path change
-of R28 and R44, and is recorded in `runs/release_1_0.rst`.
+Every figure below comes from the clean run `clean_run_8`: `make signoff`
+from a clean checkout of commit e187c73 into an empty build folder on a
+newly installed machine, recorded in `runs/clean_run_8.rst`, unless a row
+names another run. It repeats every figure of `clean_run_7` (commit
+22f4812, whose record `runs/clean_run_7.rst` has the longer report
+excerpts), since nothing that builds either level changed between them.
+The testbench gained checks for mutation survivors afterwards
+(`runs/mutants.rst`), and both sign-offs were run again on the same layouts
+at commit eb73fe8 (`runs/clean_run_8.rst`). Release 1.0 is the design at
+commit a49ca6b, before the clock tree change of review findings R42 and R43
+and the MISO path change of R28 and R44, and is recorded in
+`runs/release_1_0.rst`.
 
 The block (`udb_block`) is signed off: SIGNOFF PASS, 29 checks, the
 committed views equal to the clean build's. The chip (`udb_chip`) is not
-signed off. Its sign-off in `clean_run_7` is SIGNOFF OPEN: 30 checks
+signed off. Its sign-off in `clean_run_8` is SIGNOFF OPEN: 30 checks
 pass, none fails, and one stays open with its figure and cause in
 `signoff/pending`:
 
@@ -56,6 +62,14 @@ every corner and agrees with sign-off within 11 ps. The antenna check on
 the merged GDS, which judges the nets across the blocks' edges that
 sign-off's antenna check does not see, finds no violation at either level.
 
+The mutation checks pass at both levels. Of the survivors that their
+notes named in `clean_run_8`, six now fail a testbench run, and three stay
+because nothing at the pins or registers can show them under a legal use
+of the chip (`runs/mutants.rst`). That work also showed that while MBIST
+runs, an SPI memory access waits for the whole run and the port keeps only
+one more request behind it. The interface notes now state that limit
+(review finding R45); the register file is unchanged.
+
 The two-block workload draws 44.8% of full load against the 45% target,
 so any later change that adds power to the engine or the tree must be
 measured against that target before it is kept.
@@ -75,26 +89,26 @@ report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip +0.040 ns | clean_run_7 |
-| SPI: `spi_miso` valid after `spi_sck` falls | 6 ns into 5 pF | 5.938 ns (+0.062 ns) | clean_run_7 |
-| Hold, every corner and mode | slack >= 0 | block +0.102 ns; chip +0.138 ns at fast, shift hold at every pad input met | clean_run_7 |
-| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.048 ns at slow | clean_run_7 |
-| Scan shift at 25 MHz, setup | slack >= 0 | chip +0.73 ns at slow | clean_run_7 |
-| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | clean_run_7 (bench and goals) |
-| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | clean_run_7 power report (doc/power.rst) |
-| Idle standard-cell power | <= 15% of full load | 7.9% (3.29 of 41.54 mW) | clean_run_7 power report (doc/power.rst) |
-| Two-block standard-cell power | <= 45% of full load | 44.8% (18.60 mW) | clean_run_7 power report (doc/power.rst) |
-| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | clean_run_7 power report (doc/power.rst) |
-| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.345% at 44.65 mW; both levels 0.494% at 1.25 times | clean_run_7 |
-| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | clean_run_7, own JTAG gate check |
-| Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,615 bits | clean_run_7, own scan check |
-| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_7 |
-| DRC and LVS | clean | clean at both levels | clean_run_7 |
-| Antenna ratios in the merged GDS, a diode credited only where it is joined | no violation | none at either level | own antenna check on the clean_run_7 layouts (`runs/antenna.rst`) |
-| TopMetal2 spacing of wide lines | 5 um | clean | clean_run_7, own TopMetal2 check |
-| Utilization of both levels over the core | 48% | 48.0% | clean_run_7, own utilization check |
-| Die area | <= 6,860,000 um2 | 6,856,019 um2 | clean_run_7 (goals) |
-| Logic cells of the chip level | <= 20,600 | 19,567 at synthesis, buffers and ties aside | clean_run_7 (size) |
+| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip +0.040 ns | clean_run_8 |
+| SPI: `spi_miso` valid after `spi_sck` falls | 6 ns into 5 pF | 5.938 ns (+0.062 ns) | clean_run_8 |
+| Hold, every corner and mode | slack >= 0 | block +0.102 ns; chip +0.138 ns at fast, shift hold at every pad input met | clean_run_8 |
+| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.048 ns at slow | clean_run_8 |
+| Scan shift at 25 MHz, setup | slack >= 0 | chip +0.73 ns at slow | clean_run_8 |
+| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | clean_run_8 (bench and goals) |
+| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | clean_run_8 power report (doc/power.rst) |
+| Idle standard-cell power | <= 15% of full load | 7.9% (3.29 of 41.54 mW) | clean_run_8 power report (doc/power.rst) |
+| Two-block standard-cell power | <= 45% of full load | 44.8% (18.60 mW) | clean_run_8 power report (doc/power.rst) |
+| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | clean_run_8 power report (doc/power.rst) |
+| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.345% at 44.65 mW; both levels 0.494% at 1.25 times | clean_run_8 |
+| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | clean_run_8, own JTAG gate check |
+| Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,615 bits | clean_run_8, own scan check |
+| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_8 |
+| DRC and LVS | clean | clean at both levels | clean_run_8 |
+| Antenna ratios in the merged GDS, a diode credited only where it is joined | no violation | none at either level | own antenna check on the clean_run_8 layouts (`runs/antenna.rst`) |
+| TopMetal2 spacing of wide lines | 5 um | clean | clean_run_8, own TopMetal2 check |
+| Utilization of both levels over the core | 48% | 48.0% | clean_run_8, own utilization check |
+| Die area | <= 6,860,000 um2 | 6,856,019 um2 | clean_run_8 (goals) |
+| Logic cells of the chip level | <= 20,600 | 19,567 at synthesis, buffers and ties aside | clean_run_8 (size) |
 
 The pending items, their best figures and causes:
 
@@ -142,8 +156,9 @@ are described in [tools/README.rst](tools/README.rst). Results go to
   test or run that covers each.
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own checks.
 - [runs/](runs/): the run table `runs/runs.csv` and a record of each run
-  that decided something: the clean runs in `runs/clean_run_7.rst` and
-  `runs/clean_run_6.rst`, the MISO path in `runs/miso.rst`, the release
+  that decided something: the clean runs in `runs/clean_run_8.rst`,
+  `runs/clean_run_7.rst` and `runs/clean_run_6.rst`, the mutation
+  survivors in `runs/mutants.rst`, the MISO path in `runs/miso.rst`, the release
   run in `runs/release_1_0.rst`, the clock tree in
   `runs/clock_tree.rst`, the antennas of the merged GDS in
   `runs/antenna.rst`, the earlier whole sign-offs in
