@@ -42,6 +42,16 @@ sum and its pending flag), and 8, 23, 100, 101, 102, 105 and 108 of the
 chip's. The testbench work that answers them is recorded in
 ``runs/mutants.rst``.
 
+The chip's exceptions check passes and notes the two multicycle paths of
+the SPI pins (the constraints' section on SPI pins sampled in other
+domains) as for the project to prove. Both cross clocks: the pins' input
+delays count from ``spi_sck``, and the paths end in ``clk`` and ``tck``. A
+timing report of this run's signed-off layout at the slow corner in
+``func``, taken by hand with the same constraints and not kept as a check,
+finds their only endpoints to be the first stage of the ``spi_cs_n``
+synchronizer (``clk``) and boundary-scan cells 99, 100 and 104 (``tck``),
+each of which samples a pin that is asynchronous to its clock.
+
 Own checks
 ----------
 
