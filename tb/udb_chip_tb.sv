@@ -1924,13 +1924,22 @@ module udb_chip_tb;
         status = data_out[9:0];
     endtask
 
+    // Poll MBIST_STATUS from the TAP until done and not busy
+    task automatic wait_mbist_done_tap(output bit [9:0] status);
+        int polls;
+        polls = 0;
+        do begin
+            read_mbist_status_tap(status);
+            polls++;
+        end while (!(status[8] && !status[9]) && polls < 40);
+    endtask
+
     // Send two memory words while MBIST runs, which must wait for it and then land
     task automatic memory_writes_during_mbist();
         bit [127:0] data_out;
         bit [31:0] words [$];
         bit [31:0] readback [$];
         bit [9:0] status;
-        int polls;
 
         $display("[jtag] memory writes held behind MBIST");
         words.push_back(random_word() | 32'h1);
@@ -1942,11 +1951,7 @@ module udb_chip_tb;
         check(status[9] == 1'b1, $sformatf("MBIST_STATUS 0x%03h no longer busy after the memory frame", status));
 
         // Poll from the TAP only, because SPI requests must not pile up behind the held writes
-        polls = 0;
-        do begin
-            read_mbist_status_tap(status);
-            polls++;
-        end while (!(status[8] && !status[9]) && polls < 40);
+        wait_mbist_done_tap(status);
         check_equal("MBIST_STATUS with memory writes held behind it", status, 10'h100);
         spi_read(16'h0123, 2, readback);
         foreach (readback[k])
@@ -2053,11 +2058,7 @@ module udb_chip_tb;
         jtag_shift_dr(1, 128'h1, data_out);
         read_mbist_status_tap(status);
         check(status[9] == 1'b1, $sformatf("MBIST_STATUS 0x%03h not busy after the start", status));
-        polls = 0;
-        do begin
-            read_mbist_status_tap(status);
-            polls++;
-        end while (!(status[8] && !status[9]) && polls < 40);
+        wait_mbist_done_tap(status);
         check_equal("MBIST_STATUS from the TAP", status, 10'h100);
         expect_word("MBIST_STATUS over SPI after the TAP start", ADDRESS_MBIST_STATUS, 32'h100);
         spi_read(16'h03F8, 16, words);
