@@ -132,3 +132,7 @@ Design, bench and coverage pass at both levels. The workload's steady
 window (187,399 to 269,960 ns) is unchanged, since the runs ``workload``,
 ``two_blocks`` and ``idle`` are not changed. The twelve runs took 24.4 s
 together in the chip's bench, against about 27 s before on the same machine.
+
+At commit ac93a3a, which moves the testbench's polling of MBIST from the
+TAP into one task, ``signoff run --only design,bench,mutants`` on the chip
+gave the same verdicts, with chip 8 the only survivor.
