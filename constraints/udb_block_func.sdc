@@ -24,7 +24,25 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
-set outside [at_mean_arrival clk]
+# Port budgets
+# Each budget counts from the mean clock arrival at the block's registers.
+# Where a session times one corner, as sign-off and the flow's timing
+# reports do, the mean is read as a number and the budget is set against
+# the clock's edge at the port, which no timer derates, so that the timers
+# of the flow and of sign-off read a port path alike. A session that holds
+# both corners, as the flow's repairs do, has no single mean: there the
+# budgets count from the register nearest the mean, whose clock path the
+# flow's timer derates, which reads a port path up to 5% of that latency
+# worse on each side (Flow against sign-off timing, in the runs).
+if {[catch {mean_clock_arrival clk} mean]} {
+    if {![string match "mean_clock_arrival: name one of the corners*" $mean]} {
+        error $mean
+    }
+    set outside [at_mean_arrival clk]
+    set mean 0.0
+} else {
+    set outside [list -clock clk]
+}
 
 # Chip registers to block input registers
 # The register file and the engine launch these at 0.5 ns and cross up to
@@ -32,22 +50,22 @@ set outside [at_mean_arrival clk]
 # chip's routing, so they arrive at 3.0 ns. The block then has
 # 7.5 - 0.25 - 3.0 = 4.25 ns up to its first register.
 set chip_inputs [get_ports {rst_n scan_en scan_in[*] cfg_run cfg_valid cfg_write cfg_last cfg_addr[*] cfg_wdata[*] xfr_dn_valid xfr_dn_fifo xfr_dn_data[*] xfr_up_credit[*]}]
-set_input_delay {*}$outside -max 3.0 $chip_inputs
-set_input_delay {*}$outside -min 0.0 $chip_inputs
+set_input_delay {*}$outside -max [expr {3.0 + $mean}] $chip_inputs
+set_input_delay {*}$outside -min [expr {0.0 + $mean}] $chip_inputs
 
 # Channel lines
 # A source register in another block reaches its pin within 1.5 ns (the
 # output budget below), and the line's 16-to-1 mux and buffered route take
 # 2.0 ns, so chn_in arrives at 3.5 ns and the PAL arrays get 3.75 ns.
-set_input_delay {*}$outside -max 3.5 [get_ports {chn_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {chn_in[*]}]
+set_input_delay {*}$outside -max [expr {3.5 + $mean}] [get_ports {chn_in[*]}]
+set_input_delay {*}$outside -min [expr {0.0 + $mean}] [get_ports {chn_in[*]}]
 
 # Registered outputs
 # Clock to output and the route to the south edge fit in 1.5 ns, so the
 # output delay is 7.5 - 0.25 - 1.5 = 5.75 ns.
 set registered_outputs [get_ports {scan_out[*] cfg_rvalid cfg_rdata[*] chn_out[*] xfr_dn_credit[*] xfr_up_valid xfr_up_fifo xfr_up_data[*] xfr_up_pending[*]}]
-set_output_delay {*}$outside -max 5.75 $registered_outputs
-set_output_delay {*}$outside -min 0.0 $registered_outputs
+set_output_delay {*}$outside -max [expr {5.75 - $mean}] $registered_outputs
+set_output_delay {*}$outside -min [expr {0.0 - $mean}] $registered_outputs
 
 # Chain between neighbours
 # Each chain of a four-block group must close within the 6.4 ns that a path
@@ -71,16 +89,16 @@ set carry_inputs [get_ports {lsb_carry_in}]
 set shift_inputs [get_ports {lsb_shift_in msb_shift_in}]
 set flag_inputs [get_ports {lsb_zero_in lsb_eq0_in lsb_lt0_in lsb_eq1_in lsb_lt1_in}]
 set chain_inputs [concat $carry_inputs $shift_inputs $flag_inputs]
-set_input_delay {*}$outside -max 1.75 $carry_inputs
-set_input_delay {*}$outside -max 1.95 $shift_inputs
-set_input_delay {*}$outside -max 2.25 $flag_inputs
-set_input_delay {*}$outside -min 0.0 $chain_inputs
+set_input_delay {*}$outside -max [expr {1.75 + $mean}] $carry_inputs
+set_input_delay {*}$outside -max [expr {1.95 + $mean}] $shift_inputs
+set_input_delay {*}$outside -max [expr {2.25 + $mean}] $flag_inputs
+set_input_delay {*}$outside -min [expr {0.0 + $mean}] $chain_inputs
 
 # Outputs, with the 0.25 ns uncertainty taken out: 7.5 - 0.25 - 2.4 = 4.85
-set_output_delay {*}$outside -max 4.85 [get_ports {msb_carry_out}]
-set_output_delay {*}$outside -max 4.65 [get_ports {msb_shift_out lsb_shift_out}]
-set_output_delay {*}$outside -max 4.35 [get_ports {msb_zero_out msb_eq0_out msb_lt0_out msb_eq1_out msb_lt1_out}]
-set_output_delay {*}$outside -min 0.0 [get_ports {msb_carry_out msb_shift_out lsb_shift_out msb_zero_out msb_eq0_out msb_lt0_out msb_eq1_out msb_lt1_out}]
+set_output_delay {*}$outside -max [expr {4.85 - $mean}] [get_ports {msb_carry_out}]
+set_output_delay {*}$outside -max [expr {4.65 - $mean}] [get_ports {msb_shift_out lsb_shift_out}]
+set_output_delay {*}$outside -max [expr {4.35 - $mean}] [get_ports {msb_zero_out msb_eq0_out msb_lt0_out msb_eq1_out msb_lt1_out}]
+set_output_delay {*}$outside -min [expr {0.0 - $mean}] [get_ports {msb_carry_out msb_shift_out lsb_shift_out msb_zero_out msb_eq0_out msb_lt0_out msb_eq1_out msb_lt1_out}]
 
 # The chain inputs' share up to the registers (1.5 ns for the carry and the
 # shifts, 1.0 ns for the flags) is not bounded here, since a maximum delay

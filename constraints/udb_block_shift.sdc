@@ -21,14 +21,32 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
-set outside [at_mean_arrival clk]
+# Port budgets
+# Each budget counts from the mean clock arrival at the block's registers.
+# Where a session times one corner, as sign-off and the flow's timing
+# reports do, the mean is read as a number and the budget is set against
+# the clock's edge at the port, which no timer derates, so that the timers
+# of the flow and of sign-off read a port path alike. A session that holds
+# both corners, as the flow's repairs do, has no single mean: there the
+# budgets count from the register nearest the mean, whose clock path the
+# flow's timer derates, which reads a port path up to 5% of that latency
+# worse on each side (Flow against sign-off timing, in the runs).
+if {[catch {mean_clock_arrival clk} mean]} {
+    if {![string match "mean_clock_arrival: name one of the corners*" $mean]} {
+        error $mean
+    }
+    set outside [at_mean_arrival clk]
+    set mean 0.0
+} else {
+    set outside [list -clock clk]
+}
 
 # Scan ports
 # The tester takes 10 ns on each side of the chains.
-set_input_delay {*}$outside -max 10.0 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [expr {10.0 + $mean}] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min [expr {0.0 + $mean}] [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max [expr {10.0 - $mean}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min [expr {0.0 - $mean}] [get_ports {scan_out[*]}]
 
 # Other ports
 # Their neighbours are scan registers of the chip or of other blocks on the
@@ -36,7 +54,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # 5.75 ns out.
 set other_inputs [get_ports {rst_n cfg_run cfg_valid cfg_write cfg_last cfg_addr[*] cfg_wdata[*] chn_in[*] xfr_dn_valid xfr_dn_fifo xfr_dn_data[*] xfr_up_credit[*] lsb_*_in msb_shift_in}]
 set other_outputs [get_ports {cfg_rvalid cfg_rdata[*] chn_out[*] xfr_dn_credit[*] xfr_up_valid xfr_up_fifo xfr_up_data[*] xfr_up_pending[*] msb_*_out lsb_shift_out}]
-set_input_delay {*}$outside -max 3.5 $other_inputs
-set_input_delay {*}$outside -min 0.0 $other_inputs
-set_output_delay {*}$outside -max 5.75 $other_outputs
-set_output_delay {*}$outside -min 0.0 $other_outputs
+set_input_delay {*}$outside -max [expr {3.5 + $mean}] $other_inputs
+set_input_delay {*}$outside -min [expr {0.0 + $mean}] $other_inputs
+set_output_delay {*}$outside -max [expr {5.75 - $mean}] $other_outputs
+set_output_delay {*}$outside -min [expr {0.0 - $mean}] $other_outputs
