@@ -354,15 +354,19 @@ run records in ``runs/``.
        spread, and times, repairs and writes views from those. The
        per-group margins and the stage that ran sign-off are gone. Each
        port budget now counts from the same register as in sign-off,
-       because the extraction is read ahead of the constraints. Open: the
+       because the extraction is read ahead of the constraints. The
        block's chain ports read 95 ps worse in the flow at slow, because
        at an output budget sign-off's timer takes the reference
        register's late clock arrival and the flow's timer its early
        arrival, with credit only for the clock path that the launching
-       register shares, none from an input port.
+       register shares, none from an input port. Since commit 6894da7 a
+       session of one corner reads the port budgets as the mean arrival,
+       a number, so that no timer derates a reference register's clock
+       path; the flow's repairs, which hold both corners, keep the
+       reference register, on the cautious side.
      - the correlation table of flow against sign-off slack in
-       ``runs/correlation.rst``, and the probe of the two timers
-       (``make probe-refpin-crpr``)
+       ``runs/correlation.rst`` (``make check-correlation``), and the probe
+       of the two timers (``make probe-refpin-crpr``)
    * - R33
      - The flat run missed by 0.232 ns a path from a block-0 macrocell
        through the channel to GPIO group 3's gate that the chip's run

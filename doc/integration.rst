@@ -341,18 +341,21 @@ through the views. In ``shift`` (``constraints/udb_block_shift.sdc``,
 ``scan_out`` 10 ns of output delay, and every other port keeps 3.5 ns in
 and 5.75 ns out.
 
-The budgets count from one reference register, the one nearest the mean
-arrival, and the timers take it differently at an output. Sign-off's timer
-takes that register's late clock arrival as the capture time; the layout
-flow's timer takes its early arrival and credits only the clock path that
-the launching register shares with it. The flow therefore reads the chain
-paths 95 ps worse than sign-off at the slow corner (39 ps at fast), and a
-register output up to the derate on the part of its clock path that it
-does not share with the reference register, about 0.08 ns at most in this
-block (Flow against sign-off timing, in the run records). The block's
-output budgets as signed off are that much more lenient than a timer that
-derates the capture side; at the top, time these paths between registers,
-flat or through the views, as the chip here does.
+The budgets count from the mean clock arrival at the block's registers.
+In a timing session of one corner the SDC reads that mean as a number
+(``mean_clock_arrival``) and sets each budget against the clock's edge at
+the port, shifted by it, so that no clock path of a register is timed at
+a port and no derate falls on one; sign-off and the flow's final timing
+reports read every port path alike this way. In a session that holds
+several corners, where no single number serves, the SDC counts from the
+register nearest the mean (``at_mean_arrival``) instead. Timers take that
+form differently at an output: sign-off's takes the register's late clock
+arrival as the capture time, the layout flow's takes its early arrival
+and credits only the clock path that the launching register shares with
+it, up to 5% of the block's latency more cautious on each side of a port
+path (Flow against sign-off timing, in the run records). Either way, time
+these paths between registers at the top, flat or through the views, as
+the chip here does.
 
 Supplies
 --------
@@ -433,9 +436,11 @@ Each level has one SDC per mode, arranged by clock and interface.
 Every clock has 0.25 ns of setup and 0.05 ns of hold uncertainty, and the
 sign-off applies 5% early and late derates. I/O delays count from the clock
 at its pin, and port budgets from the mean clock arrival at the registers,
-which the SDC sets with the sign-off command's ``at_mean_arrival`` helper.
-Because that helper reads the built clock tree, the flow sources the SDC
-again after clock tree synthesis and before timing repair.
+which the SDC sets with the sign-off command's helpers: the mean as a
+number (``mean_clock_arrival``) in a session of one corner, the register
+nearest the mean (``at_mean_arrival``) in a session of several. Because
+both read the built clock tree, the flow sources the SDC again after clock
+tree synthesis and before timing repair.
 
 The ``udb_block`` SDC holds the block to its share of every chip path (see
 `Port budgets`_; the specification's table of block port budgets gives the

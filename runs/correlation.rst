@@ -173,3 +173,77 @@ port delays is aligned" and left the chain path at 7.773 ns. And
 reference register's 1.655 ns in the arrival and read 6.277 ns. Neither
 takes the reference's latency out of a path between two ports. The difference stays
 open in the correlation check, on the flow's side of caution.
+
+Port budgets as the mean arrival
+--------------------------------
+
+The sign-off command offers two forms of a port budget that counts from the
+mean clock arrival at the registers (its help on timing): the words that
+``at_mean_arrival`` gives, which name the register nearest the mean as the
+reference, and the number that ``mean_clock_arrival`` gives, which a budget
+adds to the clock's edge at the port. Sign-off times each mode and corner
+in a session of its own, where the number is that corner's mean. The
+chain-port difference lies wholly in the reference register: with the
+number, no clock path of the reference is timed, so neither timer derates
+one, and both read a path from an input port to an output port from the
+same two edges.
+
+Since commit 6894da7 the block's two SDC files ask for the number, and add
+it to every input delay and take it from every output delay. A session
+that holds both corners, as the flow's clock tree and ECO repairs do, gets
+an error from ``mean_clock_arrival`` (it names no corner); the SDC catches
+that error alone and counts from the reference register there, as before.
+Synthesis and the flow's stages before the tree read a mean of 0 ns, the
+same delays as before. So the layout is unchanged: the synthesized netlist
+came out byte for byte the same, and the repair sessions read the same
+constraints. Only sessions of one corner read the number: the flow's
+timing reports of the final block, and sign-off. The block's views are
+written from the ECO's own SDC, with the reference register, and do not
+change.
+
+The flow's timing reports (``make timing-block``) and sign-off's timing
+group (``signoff run signoff/udb_block.toml --only timing``) were run again
+with the new SDC on the block layout of ``clean_run_8``, and the
+correlation check compared them (``scripts/correlate_timing.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block, ``clean_run_8`` layout
+     - Reference register (before)
+     - Mean as a number
+   * - endpoints within 20 ps
+     - 60 of 80
+     - 80 of 80
+   * - largest difference
+     - 95 ps at slow, 39 ps at fast, on the chain ports
+     - 1 ps
+   * - ``msb_zero_out``, ``func``, slow: flow against sign-off
+     - -0.059 against +0.035 ns
+     - +0.035 against +0.035 ns
+   * - sign-off's worst setup, ``func`` slow and fast
+     - +0.035, +0.384 ns
+     - +0.035, +0.384 ns
+   * - sign-off's worst hold, ``func`` slow and fast
+     - +0.335, +0.102 ns
+     - +0.353, +0.120 ns
+
+The number moves sign-off's own reading too, by the derate on the
+reference register's clock path that it had taken at one side. At an
+output it now captures at the mean, not at the reference register's late
+arrival, so every register-to-output path reads up to 47 ps less slack at
+slow and 20 ps less at fast. At an input it now launches at the mean, not
+at the reference register's late (setup) or early (hold) arrival, so every
+input-to-register path reads up to the same amounts more. The chain paths,
+from input to output, keep sign-off's slack: both ends moved alike. The
+form follows the budgets as the specification writes them, from the mean
+arrival, and the paths behind them are still timed register to register
+at the chip, through the views and flat.
+
+The repairs of the flow still read the reference register, on the
+cautious side of sign-off by up to 5% of the block's latency on each side
+of a port path. A repair session cannot hold a number for each corner in
+one SDC. The slow corner's mean in both corners would have loosened the
+inputs' hold and tightened the outputs' hold at the fast corner by the
+difference of the two means, 0.56 ns (0.946 ns at slow, 0.390 ns at fast
+in the block of ``clean_run_8``).

@@ -13,22 +13,22 @@ block (`udb_block`) is hardened once and placed five times by the chip
 
 ## Status
 
-Every figure below comes from the clean run `clean_run_8`: `make signoff`
-from a clean checkout of commit e187c73 into an empty build folder on a
-newly installed machine, recorded in `runs/clean_run_8.rst`, unless a row
-names another run. It repeats every figure of `clean_run_7` (commit
-22f4812, whose record `runs/clean_run_7.rst` has the longer report
-excerpts), since nothing that builds either level changed between them.
-The testbench gained checks for mutation survivors afterwards
-(`runs/mutants.rst`), and both sign-offs were run again on the same layouts
-at commit eb73fe8 (`runs/clean_run_8.rst`). Release 1.0 is the design at
+Every figure below comes from the clean run `clean_run_9`: `make signoff`
+from a clean checkout of commit 6894da7 into an empty build folder,
+recorded in `runs/clean_run_9.rst`, unless a row names another run. Its
+layouts are byte for byte those of `clean_run_8` (commit e187c73, on the
+same machine) and of `clean_run_7` (commit 22f4812), whose records hold
+the longer report excerpts. Commit 6894da7 changed only how a timing
+session of one corner reads the block's port budgets, which moved the
+block's own hold figures and closed the correlation check
+(`runs/correlation.rst`). Release 1.0 is the design at
 commit a49ca6b, before the clock tree change of review findings R42 and R43
 and the MISO path change of R28 and R44, and is recorded in
 `runs/release_1_0.rst`.
 
 The block (`udb_block`) is signed off: SIGNOFF PASS, 29 checks, the
 committed views equal to the clean build's. The chip (`udb_chip`) is not
-signed off. Its sign-off in `clean_run_8` is SIGNOFF OPEN: 30 checks
+signed off. Its sign-off in `clean_run_9` is SIGNOFF OPEN: 30 checks
 pass, none fails, and one stays open with its figure and cause in
 `signoff/pending`:
 
@@ -49,15 +49,15 @@ In `release_1_0`, `signoff run --release` gave SIGNOFF PASS for the block
 and SIGNOFF FAIL for the chip, whose open items the release bars do not
 admit; it was not run again.
 
-The project's own checks pass except two, each in `signoff/pending`: the
+The project's own checks pass except one, in `signoff/pending`: the
 clock tree check (the chip's `clk` tree misses the specification's skew
 and unshared-path budget at both corners, 0.359 and 2.285 ns at slow,
 0.212 and 1.029 ns at fast, while the blocks meet it; three attempts are
-recorded in `runs/clock_tree.rst` and `runs/clock_trunk.rst`), and the
-correlation of flow and sign-off slack (within 3 ps at every endpoint of
-the chip and within 20 ps at every register endpoint of the block, but not
-at the block's chain ports, where the flow's timer is 95 ps more
-pessimistic). Flat timing across both levels passes in every mode at
+recorded in `runs/clock_tree.rst` and `runs/clock_trunk.rst`). The
+correlation of flow and sign-off slack now passes at both levels: every
+endpoint of the block within 1 ps and of the chip within 3 ps, where the
+block's chain ports had read 95 ps apart until the port budgets were read
+as the mean arrival. Flat timing across both levels passes in every mode at
 every corner and agrees with sign-off within 11 ps. The antenna check on
 the merged GDS, which judges the nets across the blocks' edges that
 sign-off's antenna check does not see, finds no violation at either level.
@@ -89,26 +89,26 @@ report, a review or a failing test.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip +0.040 ns | clean_run_8 |
-| SPI: `spi_miso` valid after `spi_sck` falls | 6 ns into 5 pF | 5.938 ns (+0.062 ns) | clean_run_8 |
-| Hold, every corner and mode | slack >= 0 | block +0.102 ns; chip +0.138 ns at fast, shift hold at every pad input met | clean_run_8 |
-| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.048 ns at slow | clean_run_8 |
-| Scan shift at 25 MHz, setup | slack >= 0 | chip +0.73 ns at slow | clean_run_8 |
-| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | clean_run_8 (bench and goals) |
-| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | clean_run_8 power report (doc/power.rst) |
-| Idle standard-cell power | <= 15% of full load | 7.9% (3.29 of 41.54 mW) | clean_run_8 power report (doc/power.rst) |
-| Two-block standard-cell power | <= 45% of full load | 44.8% (18.60 mW) | clean_run_8 power report (doc/power.rst) |
-| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | clean_run_8 power report (doc/power.rst) |
-| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.345% at 44.65 mW; both levels 0.494% at 1.25 times | clean_run_8 |
-| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | clean_run_8, own JTAG gate check |
-| Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,615 bits | clean_run_8, own scan check |
-| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_8 |
-| DRC and LVS | clean | clean at both levels | clean_run_8 |
-| Antenna ratios in the merged GDS, a diode credited only where it is joined | no violation | none at either level | own antenna check on the clean_run_8 layouts (`runs/antenna.rst`) |
-| TopMetal2 spacing of wide lines | 5 um | clean | clean_run_8, own TopMetal2 check |
-| Utilization of both levels over the core | 48% | 48.0% | clean_run_8, own utilization check |
-| Die area | <= 6,860,000 um2 | 6,856,019 um2 | clean_run_8 (goals) |
-| Logic cells of the chip level | <= 20,600 | 19,567 at synthesis, buffers and ties aside | clean_run_8 (size) |
+| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip +0.040 ns | clean_run_9 |
+| SPI: `spi_miso` valid after `spi_sck` falls | 6 ns into 5 pF | 5.938 ns (+0.062 ns) | clean_run_9 |
+| Hold, every corner and mode | slack >= 0 | block +0.120 ns; chip +0.138 ns at fast, shift hold at every pad input met | clean_run_9 |
+| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.048 ns at slow | clean_run_9 |
+| Scan shift at 25 MHz, setup | slack >= 0 | chip +0.73 ns at slow | clean_run_9 |
+| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | clean_run_9 (bench and goals) |
+| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | clean_run_9 power report (doc/power.rst) |
+| Idle standard-cell power | <= 15% of full load | 7.9% (3.29 of 41.54 mW) | clean_run_9 power report (doc/power.rst) |
+| Two-block standard-cell power | <= 45% of full load | 44.8% (18.60 mW) | clean_run_9 power report (doc/power.rst) |
+| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | clean_run_9 power report (doc/power.rst) |
+| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.345% at 44.65 mW; both levels 0.494% at 1.25 times | clean_run_9 |
+| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | clean_run_9, own JTAG gate check |
+| Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,615 bits | clean_run_9, own scan check |
+| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_9 |
+| DRC and LVS | clean | clean at both levels | clean_run_9 |
+| Antenna ratios in the merged GDS, a diode credited only where it is joined | no violation | none at either level | own antenna check on the clean_run_9 layouts (`runs/antenna.rst`) |
+| TopMetal2 spacing of wide lines | 5 um | clean | clean_run_9, own TopMetal2 check |
+| Utilization of both levels over the core | 48% | 48.0% | clean_run_9, own utilization check |
+| Die area | <= 6,860,000 um2 | 6,856,019 um2 | clean_run_9 (goals) |
+| Logic cells of the chip level | <= 20,600 | 19,567 at synthesis, buffers and ties aside | clean_run_9 (size) |
 
 The pending items, their best figures and causes:
 
@@ -116,7 +116,6 @@ The pending items, their best figures and causes:
 | --- | --- | --- |
 | output pad load | 10.35 pF against 10 pF tables | the kit's tri-state and bidirectional pads are characterized to 10 pF |
 | clock tree budget | chip skew 0.359 ns, unshared 2.285 ns at slow (0.15 and 1.0 ns), 0.212 and 1.029 ns at fast; GPIO sides 0.125 to 0.168 ns skew; blocks met | the chip's registers part at the fifth tree stage and spread over the die, with the stages that balance them against the blocks' own trees below that point, and lie 1.07 ns below their clock gates on average, so no trunk alone can meet it; three attempts in `runs/clock_tree.rst` |
-| flow against sign-off correlation | chip within 3 ps everywhere; block registers within 20 ps; block chain ports 95 ps | at an output budget sign-off's timer takes the reference register's late clock arrival, the flow's its early arrival with credit only for the clock path shared with the launching register, none from an input port (`make probe-refpin-crpr`, `runs/correlation.rst`) |
 
 ## Using the repository
 
@@ -156,8 +155,10 @@ are described in [tools/README.rst](tools/README.rst). Results go to
   test or run that covers each.
 - [doc/own_checks.rst](doc/own_checks.rst): the project's own checks.
 - [runs/](runs/): the run table `runs/runs.csv` and a record of each run
-  that decided something: the clean runs in `runs/clean_run_8.rst`,
-  `runs/clean_run_7.rst` and `runs/clean_run_6.rst`, the mutation
+  that decided something: the clean runs in `runs/clean_run_9.rst`,
+  `runs/clean_run_8.rst`, `runs/clean_run_7.rst` and
+  `runs/clean_run_6.rst`, flow against sign-off timing in
+  `runs/correlation.rst`, the mutation
   survivors in `runs/mutants.rst`, the MISO path in `runs/miso.rst`, the release
   run in `runs/release_1_0.rst`, the clock tree in
   `runs/clock_tree.rst`, the antennas of the merged GDS in
