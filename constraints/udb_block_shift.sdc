@@ -22,15 +22,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # Port budgets
-# Each budget counts from the mean clock arrival at the block's registers.
-# Where a session times one corner, as sign-off and the flow's timing
-# reports do, the mean is read as a number and the budget is set against
-# the clock's edge at the port, which no timer derates, so that the timers
-# of the flow and of sign-off read a port path alike. A session that holds
-# both corners, as the flow's repairs do, has no single mean: there the
-# budgets count from the register nearest the mean, whose clock path the
-# flow's timer derates, which reads a port path up to 5% of that latency
-# worse on each side (Flow against sign-off timing, in the runs).
+# Read the mean clock arrival as a number where a session times one corner,
+# so that no timer derates a reference register's clock path at a port. A
+# session of several corners has no single mean, and counts from the
+# register nearest it instead.
 if {[catch {mean_clock_arrival clk} mean]} {
     if {![string match "mean_clock_arrival: name one of the corners*" $mean]} {
         error $mean
