@@ -119,3 +119,14 @@ CI
 
 ``.ci/run`` on a fresh clone of 6894da7 with an empty ``HOME`` passed in
 8.6 minutes, beside this run.
+
+Repeat at 77a6f9b
+-----------------
+
+Commit 77a6f9b shortened the comment above the port budgets in both of the
+block's SDC files and changed nothing else. ``make signoff`` from a clean
+checkout of it into an empty build folder (started 08:24 UTC, 64.5
+minutes) gave the same final chip DEF and every sign-off figure of this run
+except the benches' run times. The own checks gave the same results,
+correlation passing at both levels and the clock tree check failing as
+above. The power report in ``doc/power.rst`` comes from this repeat.

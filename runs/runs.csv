@@ -72,3 +72,4 @@ clean_run_8,e187c73,both,signoff,0.040,,0.138,,0,622825,"clean checkout on a new
 mutants_1,b3003e6,both,bench,,,,,,,"testbench checks for mutation survivors; signoff --only design,bench,coverage,mutants: chip all 29 of 30 (was 28), control 20 of 20 (was 15); block 28 of 30 and 20 of 20 unchanged; survivors left: chip 8, block 13 and 28, each unobservable under legal use (runs/mutants.rst)"
 signoff_tb_1,eb73fe8,both,signoff,0.040,,0.138,,0,622825,"signoff run of both levels on the clean_run_8 layouts with the new testbench: block SIGNOFF PASS (29), chip SIGNOFF OPEN (30 pass, open only the pad load); figures unchanged; mutation survivors left: chip 8, block 13 and 28"
 clean_run_9,6894da7,both,signoff,0.040,,0.138,,0,622825,"clean checkout, empty build, make signoff (68 min): layouts byte for byte those of clean_run_8; block port budgets read as the mean arrival in sessions of one corner; block SIGNOFF PASS (29, hold +0.120 ns, was +0.102); chip SIGNOFF OPEN (30 pass, open only the pad load), figures unchanged; own checks fail only clock_tree; correlation passes (block within 1 ps, chain ports 95 ps before; chip within 3 ps)"
+clean_run_9_repeat,77a6f9b,both,signoff,0.040,,0.138,,0,622825,"clean checkout, empty build, make signoff (65 min) after a comment change in the block SDC: same final DEF and every sign-off figure as clean_run_9; own checks fail only clock_tree; correlation passes"
