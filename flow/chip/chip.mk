@@ -61,19 +61,22 @@ place-chip: $(CHIP_RESULTS)/1_2_yosys.v $(CHIP_ROUTER_LEF)
 	$(call layout_timing,udb_chip,flow/chip,3_place,fast,$(CHIP_SDC))
 
 # The tree and routing go on from the layout that stands
-# CHIP_CLOCK_TRUNK=1 starts the clk tree from the designed trunk. The
-# flow's make drops the command line of the make above it, so the setting
-# is passed on by name.
+# CHIP_CLOCK_TRUNK, CHIP_CLOCK_GATES and CHIP_CLOCK_LEAVES choose a designed
+# trunk and its variants for the clk tree. The flow's make drops the command
+# line of the make above it, so the settings are passed on by name.
 CHIP_CLOCK_TRUNK ?= 0
+CHIP_CLOCK_GATES ?= 0
+CHIP_CLOCK_LEAVES ?= 0
+CHIP_CLOCK_SETTINGS = CHIP_CLOCK_TRUNK=$(CHIP_CLOCK_TRUNK) CHIP_CLOCK_GATES=$(CHIP_CLOCK_GATES) CHIP_CLOCK_LEAVES=$(CHIP_CLOCK_LEAVES)
 
 cts-chip:
-	$(call orfs,udb_chip,flow/chip,CHIP_CLOCK_TRUNK=$(CHIP_CLOCK_TRUNK) cts)
+	$(call orfs,udb_chip,flow/chip,$(CHIP_CLOCK_SETTINGS) cts)
 	$(call orfs_def,udb_chip,4_cts)
 	$(call layout_timing,udb_chip,flow/chip,4_cts,slow,$(CHIP_SDC))
 	$(call layout_timing,udb_chip,flow/chip,4_cts,fast,$(CHIP_SDC))
 
 route-chip:
-	$(call orfs,udb_chip,flow/chip,CHIP_CLOCK_TRUNK=$(CHIP_CLOCK_TRUNK) finish)
+	$(call orfs,udb_chip,flow/chip,$(CHIP_CLOCK_SETTINGS) finish)
 	$(call orfs_def,udb_chip,6_final)
 	$(MAKE) extract-chip
 	$(call layout_picture,$(CHIP_RESULTS)/6_final.def,runs/udb_chip_routed.png,$(CHIP_PICTURE_LEFS),2)

@@ -4,6 +4,9 @@ set ::trunk_block [ord::get_db_block]
 set ::trunk_dbu [$::trunk_block getDbUnitsPerMicron]
 set ::trunk_cell [[ord::get_db] findMaster sg13g2_buf_16]
 source $::env(CHIP_FLOW)/netlist.tcl
+if {$::env(CHIP_CLOCK_GATES) ne "0"} {
+    source $::env(CHIP_FLOW)/clock_gates.tcl
+}
 
 # Branches along the data flow
 # A load on the pad's net takes the first branch whose patterns match its
@@ -140,7 +143,26 @@ if {[lindex $pad_point 0] > ($west_end + $east_end) / 2} {
 }
 puts [format "clock_trunk: channel from %.1f to %.1f um at y %.1f um, mouth at (%.1f, %.1f) um" $west_end $east_end $channel_y {*}$mouth_point]
 
+# Name the tree budget's group of a load
+# GPIO pads 0 to 11 stand on the west side, 12 to 23 on the east and 24 to
+# 31 on the north, four pads to a gate group. The root gates go with the
+# blocks, whose registers part inside the block.
+proc ::trunk_group {name} {
+    if {[regexp {^u_gpio\.g_(?:group|input)\[(\d+)\]} $name -> group]} {
+        set pad [expr {$group * 4}]
+    } elseif {![regexp {^u_gpio\.g_sync\[(\d+)\]} $name -> pad]} {
+        return [expr {[string match u_clock_reset.g_block* $name] ? "blocks" : "chip"}]
+    }
+    if {$pad < 12} {
+        return gpio_west
+    } elseif {$pad < 24} {
+        return gpio_east
+    }
+    return gpio_north
+}
+
 # Sort the pad net's loads into branches
+# With CHIP_CLOCK_TRUNK = groups a load takes its group's branch.
 set core [$::trunk_block getCoreArea]
 set sides [dict create \
     west [::trunk_um [$core xMin]] east [::trunk_um [$core xMax]] \
@@ -158,7 +180,9 @@ foreach iterm [$core_net getITerms] {
             }
         }
     }
-    if {$branch eq "gpio"} {
+    if {$::env(CHIP_CLOCK_TRUNK) eq "groups"} {
+        set branch [::trunk_group $name]
+    } elseif {$branch eq "gpio"} {
         lassign [::trunk_center [$iterm getInst]] x y
         set gaps [list [list [expr {$x - [dict get $sides west]}] west] [list [expr {[dict get $sides east] - $x}] east] \
             [list [expr {$y - [dict get $sides south]}] south] [list [expr {[dict get $sides north] - $y}] north]]

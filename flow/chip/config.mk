@@ -98,8 +98,18 @@ export CHIP_BANK_CLOCK_LEAD = 0.8
 # the hook after the tree balances the taps. It stays off, because the
 # tree came out with more skew and more cells than the builder's own
 # (Designed clk trunk, in the run records).
+# CHIP_CLOCK_TRUNK = groups gives each group of the tree budget a tap
+# instead: the chip's own registers, the GPIO registers of each side, and
+# the block root gates. CHIP_CLOCK_GATES = move puts each clk gate at the
+# middle of its loads ahead of the trunk, and copy also copies it for each
+# part of its loads wider than 300 um. CHIP_CLOCK_LEAVES = 1 puts buffers
+# ahead of the leaves that come early below a tap. All stay off, since no
+# setting met the budget and none came out better on every figure (Fourth
+# attempt, in the clock tree record).
 export CHIP_CLOCK_TRUNK ?= 0
-ifeq ($(CHIP_CLOCK_TRUNK),1)
+export CHIP_CLOCK_GATES ?= 0
+export CHIP_CLOCK_LEAVES ?= 0
+ifneq ($(CHIP_CLOCK_TRUNK),0)
 export PRE_CTS_TCL = $(CHIP_FLOW)/clock_trunk.tcl
 endif
 

@@ -86,6 +86,53 @@ foreach tap $taps {
     puts [format "trunk_balance: %-22s latest register %.3f ns, %.3f ns behind %d buffers" [$tap getName] $before $latest $count]
 }
 
+# Even out the registers below each tap
+# With CHIP_CLOCK_LEAVES = 1 a leaf whose registers come over 0.12 ns ahead
+# of the tap's latest register gets a buffer in front of its driver, in up
+# to three passes.
+set ::leaf_cell [[ord::get_db] findMaster sg13g2_buf_1]
+set leaf_added 0
+for {set pass 0} {$::env(CHIP_CLOCK_LEAVES) eq "1" && $pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set inserted 0
+    foreach tap $taps {
+        set leaves [dict create]
+        set latest 0.0
+        foreach iterm [::tap_registers [[$tap findITerm X] getNet]] {
+            set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+            if {![string is double -strict $arrival] || $arrival > 1e3} continue
+            set driver [[::driver_of [$iterm getNet]] getInst]
+            set latest [expr {max($latest, $arrival)}]
+            if {![dict exists $leaves $driver] || [dict get $leaves $driver] < $arrival} {
+                dict set leaves $driver $arrival
+            }
+        }
+        dict for {driver arrival} $leaves {
+            if {$latest - $arrival < 0.12} continue
+            set input [$driver findITerm [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]]
+            set feed [$input getNet]
+            set name [$driver getName]_leaf_delay_$pass
+            set buffer [odb::dbInst_create $block $::leaf_cell $name]
+            set delayed [odb::dbNet_create $block ${name}_clock]
+            $delayed setSigType CLOCK
+            $input disconnect
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $delayed
+            $input connect $delayed
+            $buffer setLocation {*}[$driver getLocation]
+            $buffer setPlacementStatus PLACED
+            incr inserted
+        }
+    }
+    incr leaf_added $inserted
+    puts "trunk_balance: pass $pass, $inserted leaf buffers"
+    if {!$inserted} break
+}
+if {$leaf_added} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Free the trunk's nets for the moves that follow
 # Its cells stay dont_touch, so that no repair resizes or removes them.
 set pad_net [[[$block findInst clock_trunk_pad] findITerm A] getNet]
