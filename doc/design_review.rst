@@ -455,8 +455,14 @@ run records in ``runs/``.
        tree repair, run with the specification's skew on the routed chip,
        changed no cell. A third attempt found the cause of most of the
        skew in the bank clocks' taps (R42) and bounds the tree builder by
-       the specification's 0.15 ns. The chip's skew and unshared path stay
-       over the budget at the slow corner, and the check stays open.
+       the specification's 0.15 ns. A fourth gave each group of the budget
+       a tap of its own and moved the clock gates among their registers.
+       It cut the unshared paths but not the skews, and after routing it
+       put a pad register over the shift budget, so it was not kept. The
+       engine's streams, gated in two levels over up to 1.4 mm, hold the
+       chip's unshared path at 1.58 ns or more. The chip's skew and
+       unshared path stay over the budget at the slow corner, and the
+       check stays open.
      - the project's clock tree check (``make check-clock-tree``), the
        trunk record in ``runs/clock_trunk.rst`` and the attempts in
        ``runs/clock_tree.rst``

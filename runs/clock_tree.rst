@@ -468,3 +468,176 @@ Most of the cost is derate on the clock paths below the point where two
 blocks' clocks part, above their root gates. Taken back out of the
 derates, the two registers' clocks differ by about 0.04 ns on the first
 four paths and 0.14 ns on the fifth.
+
+Fourth attempt: taps by the budget's groups
+-------------------------------------------
+
+The first trunk tapped the data flow, so the chip's registers still parted
+at the trunk's root and spread over four taps. The fourth attempt gives
+each group of the budget a tap of its own and hands the builder the rest:
+
+* ``CHIP_CLOCK_TRUNK=groups``: the designed trunk of the first attempt,
+  with one tap for the chip's own registers, one for the GPIO registers of
+  each side (named by pad, as the check groups them) and one for the block
+  root gates. ``flow/chip/trunk_balance.tcl`` then delays each early tap,
+  so the chip's registers part at their tap and the balancing delay
+  against the blocks stands on the trunk above it.
+* ``CHIP_CLOCK_GATES=move`` puts each ``clk`` gate at the middle of its
+  loads before the trunk is built, deepest gates first, instead of beside
+  its enable logic. ``copy`` also splits the loads of a gate into parts no
+  wider than 300 um and gives each part a copy of the gate, with the same
+  enable, test enable and clock (``flow/chip/clock_gates.tcl``).
+* ``CHIP_CLOCK_LEAVES=1`` puts an ``sg13g2_buf_1`` ahead of each leaf whose
+  registers come over 0.12 ns before the latest register of their tap, in
+  up to three passes.
+
+Each variant was run as ``make cts-chip NUM_CORES=4`` with its settings
+from the placement of ``clean_run_9`` (its repeat at 77a6f9b), which every
+run shares, with the flow files of commit 5cdda31. The run with no setting,
+``chip_cts_stock_2``, wrote a tree database byte for byte equal to that of
+the clean run. The tree's figures come from the project's clock tree check
+on each run's ``4_1_cts.odb``, written out as a netlist with placement
+estimates of its wires as SPEF at the slow and fast corners, read with the
+block's netlist and SPEF from the clean run's sign-off. The estimates have
+no wire for the 16 tie nets into the blocks, which carry no clock, so the
+check's refusal of drivers without parasitics was left out for these runs.
+Setup and hold are the flow's own after the repair in the hook after the
+tree (``4_cts_slow.txt``).
+
+``func``, slow corner, in ns, limits 0.15 ns for skew and 1.00 ns for the
+unshared path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - builder alone (``chip_cts_stock_2``)
+     - group taps (``chip_cts_groups_1``)
+     - and gates moved (``chip_cts_groups_move_1``)
+     - and gates copied (``chip_cts_groups_copy_1``)
+     - gates moved, leaves evened (``chip_cts_groups_leaves_1``)
+   * - chip skew, unshared path
+     - 0.199, 2.078
+     - 0.196, 1.842
+     - 0.234, 1.581
+     - 0.292, 1.666
+     - 0.193, 1.707
+   * - GPIO skew, west, east, north
+     - 0.092, 0.164, 0.128
+     - 0.243, 0.166, 0.300
+     - 0.171, 0.275, 0.233
+     - 0.154, 0.489, 0.197
+     - 0.197, 0.110, 0.116
+   * - GPIO unshared path, west, east, north
+     - 1.816, 2.034, 2.005
+     - 1.214, 1.249, 1.358
+     - 0.906, 1.153, 1.092
+     - 1.032, 1.418, 0.863
+     - 0.978, 1.155, 1.152
+   * - chip registers, earliest to latest
+     - 2.887 to 3.086
+     - 2.623 to 2.819
+     - 2.514 to 2.748
+     - 2.581 to 2.873
+     - 2.682 to 2.875
+   * - figures over the budget, slow and fast, of 20 each
+     - 6, 0
+     - 8, 0
+     - 7, 0
+     - 7, 2
+     - 5, 0
+   * - pad registers in ``shift``, slow, latest (limit 3.56)
+     - 3.501
+     - 3.241
+     - 3.475
+     - 3.206
+     - 3.474
+   * - clock gates, and buffers and inverters, at the chip level
+     - 223, 1,577
+     - 223, 1,589
+     - 223, 1,689
+     - 611, 2,022
+     - 223, 2,653
+   * - setup WNS and TNS, hold WNS, slow
+     - -0.047, -0.058, 0.224
+     - -0.049, -0.060, 0.188
+     - -0.073, -0.085, 0.269
+     - -2.966, -15.436, 0.123
+     - -0.071, -0.082, 0.221
+
+The taps by group cut the unshared paths, most of all on the GPIO sides,
+and took 0.2 to 0.4 ns of latency off the chip's registers. The builder
+balances the branches of one tap coarsely, so the skew of the GPIO sides
+went up. Moving the gates shortened the chip's paths most. Copying them
+(388 copies) did not shorten them further, put 388 more clock pins on the
+part of the tree that runs in every workload, and broke setup on the
+enables into the far copies by up to 2.97 ns. Evening out the leaves took
+967 buffers and left the chip's skew at 0.193 ns and the west side's at
+0.197 ns.
+
+The variant with the fewest figures over the budget, gates moved and
+leaves evened, was carried on through routing and the ECO stages (run
+``chip_eco_groups_leaves_1``, ``make route-chip eco-chip`` with the same
+settings) and measured as sign-off reads a layout, on the ECO's netlist
+and extraction, against the same figures of ``clean_run_9``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clean_run_9``
+     - ``chip_eco_groups_leaves_1``
+   * - chip skew, unshared path, slow
+     - 0.359, 2.285
+     - 0.342, 1.905
+   * - GPIO skew, west, east, north, slow
+     - 0.148, 0.168, 0.125
+     - 0.236, 0.268, 0.269
+   * - GPIO unshared path, west, east, north, slow
+     - 1.875, 2.108, 2.064
+     - 1.018, 1.253, 1.223
+   * - chip skew, unshared path, fast
+     - 0.212, 1.029
+     - 0.160, 0.814
+   * - pad registers in ``shift``, slow, latest (limit 3.56)
+     - 3.511
+     - 3.672
+   * - figures over the budget, slow, fast and ``shift``
+     - 6, 2, 0
+     - 8, 1, 1
+   * - flow's setup WNS in ``func``, slow; hold WNS in ``shift``, slow
+     - 0.040; 0.365
+     - 0.004; -1.204
+
+Routing spread the GPIO sides further, and the registers that sample a pad
+now see ``clk`` too late for the shift budget. One boundary-scan cell
+(``u_boundary_scan.cells[54]``) fails hold in ``shift`` by 1.204 ns in the
+flow's final timing, although the shift ECO had padded it to +0.228 ns
+with six delay cells. What undid that padding was not traced, since the
+variant was not kept. No setting was better on every figure, so all three
+stay off and the tree of ``clean_run_9`` stands.
+
+What limits the chip's registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latest register of the chip in the run with the gates moved is an
+entry register of stream 3. From the point where the chip's registers part
+(1.168 ns after the port), its clock takes 0.51 ns to the output of the
+stream's gate, 0.53 ns more to the output of the entry's gate below it,
+and 0.55 ns more to the register, 1.58 ns in all. Every stream's registers
+pass two gates, the stream's and then an entry's or a counter's, and in the
+placement that every run shares the registers below one stream gate span
+1.0 to 1.4 mm across and the 32 registers of one entry up to 850 um. Each
+of the three parts is near what its span costs at the slow corner, so
+neither the trunk nor the builder's settings can take much off it.
+
+From the delays of these runs, a group that spans the die needs about
+0.5 ns from its middle to the farthest gate, and each level of gating with
+a short distribution below it about 0.3 to 0.4 ns. Two levels therefore
+come to about 1.2 ns even with every stream's registers placed close
+together, and one level to about 0.85 ns. Meeting the budget of 1.0 ns
+would need the engine's streams gated in one level in the RTL, their
+registers held in placement regions, the balancing delay on the trunk and
+the branches of one tap balanced within 0.15 ns, which the builder did not
+reach in any run. By these estimates that leaves about 0.1 ns. It is a
+change to the engine's design and floorplan, and it was not made.

@@ -73,3 +73,9 @@ mutants_1,b3003e6,both,bench,,,,,,,"testbench checks for mutation survivors; sig
 signoff_tb_1,eb73fe8,both,signoff,0.040,,0.138,,0,622825,"signoff run of both levels on the clean_run_8 layouts with the new testbench: block SIGNOFF PASS (29), chip SIGNOFF OPEN (30 pass, open only the pad load); figures unchanged; mutation survivors left: chip 8, block 13 and 28"
 clean_run_9,6894da7,both,signoff,0.040,,0.138,,0,622825,"clean checkout, empty build, make signoff (68 min): layouts byte for byte those of clean_run_8; block port budgets read as the mean arrival in sessions of one corner; block SIGNOFF PASS (29, hold +0.120 ns, was +0.102); chip SIGNOFF OPEN (30 pass, open only the pad load), figures unchanged; own checks fail only clock_tree; correlation passes (block within 1 ps, chain ports 95 ps before; chip within 3 ps)"
 clean_run_9_repeat,77a6f9b,both,signoff,0.040,,0.138,,0,622825,"clean checkout, empty build, make signoff (65 min) after a comment change in the block SDC: same final DEF and every sign-off figure as clean_run_9; own checks fail only clock_tree; correlation passes"
+chip_cts_stock_2,5cdda31,chip,cts,-0.047,-0.058,0.224,,,,"tree stage with the default settings from the placement of clean_run_9_repeat: tree database byte for byte the clean run's; clock tree check on placement estimates 6 of 20 figures over the budget at slow (chip skew 0.199, unshared 2.078 ns)"
+chip_cts_groups_1,5cdda31,chip,cts,-0.049,-0.060,0.188,,,,"CHIP_CLOCK_TRUNK=groups: a tap for each group of the tree budget; chip skew 0.196, unshared 1.842 ns; GPIO unshared 1.21 to 1.36 ns; 8 of 20 figures over at slow"
+chip_cts_groups_move_1,5cdda31,chip,cts,-0.073,-0.085,0.269,,,,"group taps and CHIP_CLOCK_GATES=move; chip skew 0.234, unshared 1.581 ns; GPIO unshared 0.906 to 1.153 ns; 7 of 20 figures over at slow"
+chip_cts_groups_copy_1,5cdda31,chip,cts,-2.966,-15.436,0.123,,,,"group taps and CHIP_CLOCK_GATES=copy (388 gate copies); chip skew 0.292, unshared 1.666 ns; 7 figures over at slow, 2 at fast; setup broken on the enables into far copies"
+chip_cts_groups_leaves_1,5cdda31,chip,cts,-0.071,-0.082,0.221,,,,"group taps, gates moved and CHIP_CLOCK_LEAVES=1 (967 leaf buffers); chip skew 0.193, unshared 1.707 ns; 5 of 20 figures over at slow"
+chip_eco_groups_leaves_1,5cdda31,chip,eco,0.004,0.000,0.388,,,,"chip_cts_groups_leaves_1 routed and repaired: clock tree 8 figures over at slow, 1 at fast, pad registers in shift 3.672 ns over 3.56; shift hold -1.204 ns at u_boundary_scan.cells[54]; not kept"
