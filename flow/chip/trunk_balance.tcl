@@ -46,6 +46,21 @@ proc ::tap_latest {tap} {
     return $latest
 }
 
+# Put a buffer ahead of a cell's input, beside the cell
+proc ::delay_pin {input master name} {
+    set block [ord::get_db_block]
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set delayed [odb::dbNet_create $block ${name}_clock]
+    $delayed setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $delayed
+    $input connect $delayed
+    $buffer setLocation {*}[[$input getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
 # Find the taps, the trunk's cells whose nets the builder took on
 set block [ord::get_db_block]
 set taps {}
@@ -66,19 +81,8 @@ foreach tap $taps {
     set before $latest
     set count 0
     while {$target - $latest > $::balance_step / 2 && $count < $::balance_limit} {
-        set input [$tap findITerm A]
-        set feed [$input getNet]
-        set name [$tap getName]_delay_$count
-        set buffer [odb::dbInst_create $block $::balance_cell $name]
-        set delayed [odb::dbNet_create $block ${name}_clock]
-        $delayed setSigType CLOCK
-        $feed setDoNotTouch 0
-        $input disconnect
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm X] connect $delayed
-        $input connect $delayed
-        $buffer setLocation {*}[$tap getLocation]
-        $buffer setPlacementStatus PLACED
+        [[$tap findITerm A] getNet] setDoNotTouch 0
+        ::delay_pin [$tap findITerm A] $::balance_cell [$tap getName]_delay_$count
         incr count
         estimate_parasitics -placement
         set latest [::tap_latest $tap]
@@ -110,17 +114,7 @@ for {set pass 0} {$::env(CHIP_CLOCK_LEAVES) eq "1" && $pass < 3} {incr pass} {
         dict for {driver arrival} $leaves {
             if {$latest - $arrival < 0.12} continue
             set input [$driver findITerm [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]]
-            set feed [$input getNet]
-            set name [$driver getName]_leaf_delay_$pass
-            set buffer [odb::dbInst_create $block $::leaf_cell $name]
-            set delayed [odb::dbNet_create $block ${name}_clock]
-            $delayed setSigType CLOCK
-            $input disconnect
-            [$buffer findITerm A] connect $feed
-            [$buffer findITerm X] connect $delayed
-            $input connect $delayed
-            $buffer setLocation {*}[$driver getLocation]
-            $buffer setPlacementStatus PLACED
+            ::delay_pin $input $::leaf_cell [$driver getName]_leaf_delay_$pass
             incr inserted
         }
     }
