@@ -640,4 +640,9 @@ would need the engine's streams gated in one level in the RTL, their
 registers held in placement regions, the balancing delay on the trunk and
 the branches of one tap balanced within 0.15 ns, which the builder did not
 reach in any run. By these estimates that leaves about 0.1 ns. It is a
-change to the engine's design and floorplan, and it was not made.
+change to the engine's design and floorplan, and it was not made. It would
+also work against the power targets: gated in one level, the nine gates
+that each stream's own gate now clocks (its four entry gates, its address
+gate and four counter gates), 90 in all, would hang on the part of the tree
+that runs in every workload, as the gate copies did, while the two-block
+workload is 0.2 points from its limit.
