@@ -130,3 +130,15 @@ minutes) gave the same final chip DEF and every sign-off figure of this run
 except the benches' run times. The own checks gave the same results,
 correlation passing at both levels and the clock tree check failing as
 above. The power report in ``doc/power.rst`` comes from this repeat.
+
+Second repeat at 1c71e09
+------------------------
+
+Commit 1c71e09 added the settings of the fourth clock tree attempt, all
+off by default (Fourth attempt, in the clock tree record). ``make signoff``
+from a clean checkout of it into an empty build folder (started 10:44 UTC,
+69 minutes with a CI run beside it) gave the same synthesized netlists,
+placement, tree database and final DEF of both levels as the first repeat,
+and the same verdicts: block SIGNOFF PASS (29), chip SIGNOFF OPEN (30 pass,
+electrical open). The own checks gave the same tables for the clock tree,
+flat timing and power, and fail only on the clock tree check, as above.

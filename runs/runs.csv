@@ -79,3 +79,4 @@ chip_cts_groups_move_1,5cdda31,chip,cts,-0.073,-0.085,0.269,,,,"group taps and C
 chip_cts_groups_copy_1,5cdda31,chip,cts,-2.966,-15.436,0.123,,,,"group taps and CHIP_CLOCK_GATES=copy (388 gate copies); chip skew 0.292, unshared 1.666 ns; 7 figures over at slow, 2 at fast; setup broken on the enables into far copies"
 chip_cts_groups_leaves_1,5cdda31,chip,cts,-0.071,-0.082,0.221,,,,"group taps, gates moved and CHIP_CLOCK_LEAVES=1 (967 leaf buffers); chip skew 0.193, unshared 1.707 ns; 5 of 20 figures over at slow"
 chip_eco_groups_leaves_1,5cdda31,chip,eco,0.004,0.000,0.388,,,,"chip_cts_groups_leaves_1 routed and repaired: clock tree 8 figures over at slow, 1 at fast, pad registers in shift 3.672 ns over 3.56; shift hold -1.204 ns at u_boundary_scan.cells[54]; not kept"
+clean_run_9_repeat_2,1c71e09,both,signoff,0.040,,0.138,,0,622825,"clean checkout, empty build, make signoff (69 min, beside a CI run) with the fourth clock tree attempt's settings off: same netlists, tree database, final DEF, verdicts and own-check tables as clean_run_9_repeat"

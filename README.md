@@ -22,7 +22,9 @@ the longer report excerpts. Commit 6894da7 changed only how a timing
 session of one corner reads the block's port budgets, which moved the
 block's own hold figures and closed the correlation check
 (`runs/correlation.rst`). A repeat at commit 77a6f9b, which shortened a
-comment in the block's SDC files, gave every figure again. Release 1.0 is the design at
+comment in the block's SDC files, gave every figure again, and so did a
+second repeat at commit 1c71e09, which added the fourth clock tree
+attempt's settings, off by default. Release 1.0 is the design at
 commit a49ca6b, before the clock tree change of review findings R42 and R43
 and the MISO path change of R28 and R44, and is recorded in
 `runs/release_1_0.rst`.
