@@ -460,9 +460,12 @@ run records in ``runs/``.
        It cut the unshared paths but not the skews, and after routing it
        put a pad register over the shift budget, so it was not kept. The
        engine's streams, gated in two levels over up to 1.4 mm, hold the
-       chip's unshared path at 1.58 ns or more. The chip's skew and
-       unshared path stay over the budget at the slow corner, and the
-       check stays open.
+       chip's unshared path at 1.58 ns or more. Gating them in one level
+       would add at least 0.107 mW to the two-block workload, 45.03% of
+       full load against the requirements' 45% (power tables of
+       ``clean_run_9``), so the budget and that target exclude each other.
+       The chip's skew and unshared path stay over the budget at the slow
+       corner, and the check stays open.
      - the project's clock tree check (``make check-clock-tree``), the
        trunk record in ``runs/clock_trunk.rst`` and the attempts in
        ``runs/clock_tree.rst``

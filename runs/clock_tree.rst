@@ -646,3 +646,49 @@ that each stream's own gate now clocks (its four entry gates, its address
 gate and four counter gates), 90 in all, would hang on the part of the tree
 that runs in every workload, as the gate copies did, while the two-block
 workload is 0.2 points from its limit.
+
+Power cost of one level of stream gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The per-instance power tables that ``make check-power`` wrote in the
+second repeat of ``clean_run_9`` (commit 1c71e09, typical corner) give a
+lower bound for that cost. In the two-block workload streams 0 to 3 run and
+streams 4 to 9 are idle. The gate of an idle stream stops its clock, and
+its nine lower gates draw 0.004 uW together. Gated in one level, those
+gates would take the free-running ``clk``. A gate of the same cell
+(``sg13g2_slgcp_1``) on the free-running clock with its enable low draws
+1.975 to 1.982 uW, read at the config gates of streams 4 to 9. So the 54
+gates of the six idle streams would add at least 54 x 1.98 = 0.107 mW, before
+the wire and buffers that the free-running tree would need to reach them.
+Full load would not fall, since every stream runs there and each stream
+gate still clocks the stream's own state registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``clean_run_9``, second repeat)
+     - Two levels, as built
+     - One level, lower bound
+   * - full-load power
+     - 41.544 mW
+     - 41.544 mW
+   * - two-block power
+     - 18.600 mW
+     - 18.707 mW
+   * - two blocks over full load (limit 45%)
+     - 44.77%
+     - 45.03%
+
+The two-block target leaves 0.095 mW, and the gates alone take 0.107 mW of
+it. In the clock tree pins of ``chip_cts_groups_move_1`` (Fourth attempt,
+slow corner), every class of the chip's registers ends within 0.06 ns of
+the latest (entry registers 1.580 ns below the point where they part, the streams' run and counter registers 1.52 to 1.56
+ns, the synchronizers in the register file and MBIST 1.52 ns), since the
+builder delays the early branches to the latest one. Taking one class of
+gates out of the second level therefore lowers the chip's unshared path
+only once every class of two-level registers is out of it. One level of
+gating for the entries alone (24 idle gates, at least 0.048 mW) would
+leave the streams' counter and run registers behind two levels at about
+1.5 ns. The tree budget of the specification and the requirements'
+two-block power target so exclude each other in this engine, and the power
+target is the requirement.

@@ -57,7 +57,9 @@ clock tree check (the chip's `clk` tree misses the specification's skew
 and unshared-path budget at both corners, 0.359 and 2.285 ns at slow,
 0.212 and 1.029 ns at fast, while the blocks meet it; four attempts are
 recorded in `runs/clock_tree.rst` and `runs/clock_trunk.rst`, the last of
-them at commit 5cdda31, and none is kept). The
+them at commit 5cdda31, and none is kept; gating the engine's streams in
+one level, which the budget would need, would take the two-block workload
+to at least 45.03% of full load, over its 45% target). The
 correlation of flow and sign-off slack now passes at both levels: every
 endpoint of the block within 1 ps and of the chip within 3 ps, where the
 block's chain ports had read 95 ps apart until the port budgets were read
@@ -119,7 +121,7 @@ The pending items, their best figures and causes:
 | Item | Best figure | Cause |
 | --- | --- | --- |
 | output pad load | 10.35 pF against 10 pF tables | the kit's tri-state and bidirectional pads are characterized to 10 pF |
-| clock tree budget | chip skew 0.359 ns, unshared 2.285 ns at slow (0.15 and 1.0 ns), 0.212 and 1.029 ns at fast; GPIO sides 0.125 to 0.168 ns skew; blocks met | the engine's stream registers pass two clock gates and spread 1.0 to 1.4 mm, so even with a tap for each group and the gates among their registers 1.58 ns lie below the point where the chip's registers part (tree stage, slow); meeting it needs the streams gated in one level and placed in regions; four attempts in `runs/clock_tree.rst` |
+| clock tree budget | chip skew 0.359 ns, unshared 2.285 ns at slow (0.15 and 1.0 ns), 0.212 and 1.029 ns at fast; GPIO sides 0.125 to 0.168 ns skew; blocks met | the engine's stream registers pass two clock gates and spread 1.0 to 1.4 mm, so even with a tap for each group and the gates among their registers 1.58 ns lie below the point where the chip's registers part (tree stage, slow); meeting it needs the streams gated in one level and placed in regions, which adds at least 0.107 mW to the two-block workload (45.03% of full load, over the 45% target); four attempts in `runs/clock_tree.rst` |
 
 ## Using the repository
 
