@@ -660,8 +660,10 @@ gates would take the free-running ``clk``. A gate of the same cell
 1.975 to 1.982 uW, read at the config gates of streams 4 to 9. So the 54
 gates of the six idle streams would add at least 54 x 1.98 = 0.107 mW, before
 the wire and buffers that the free-running tree would need to reach them.
-Full load would not fall, since every stream runs there and each stream
-gate still clocks the stream's own state registers.
+Full load would rise by well under 0.01 mW: every stream runs there, and
+its gate, which would still clock the stream's own state registers, stays
+open nearly throughout (3.88 to 4.02 uW each, against 1.95 to 2.01 uW at
+the closed gates of the two-block workload).
 
 .. list-table::
    :header-rows: 1
