@@ -698,7 +698,9 @@ is held inactive. A reset from power-up or in operation runs as follows.
 #. Release ``rst_n``. The ``clk`` domain leaves reset on the second rising
    edge of ``clk`` after ``rst_n`` rises.
 #. Keep ``clk`` running and ``spi_cs_n`` high for at least four cycles
-   after the release (30 ns). The SPI port ignores every frame until it has
+   after the release (30 ns). With a ``clk`` slower than 133 MHz, keep
+   ``spi_cs_n`` high for at least eight ``clk`` cycles before the first
+   frame after a reset. The SPI port ignores every frame until it has
    seen ``spi_cs_n`` high for four ``clk`` cycles, so the rest of a frame
    cut by the reset is never taken for a new one. The first falling edge of
    ``spi_cs_n`` after that starts the first frame.

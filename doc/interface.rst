@@ -113,7 +113,8 @@ A frame that is in progress when ``rst_n`` falls is abandoned. After the
 release, the SPI port ignores everything until it has seen ``spi_cs_n`` high for
 at least four ``clk`` cycles, so the rest of an interrupted frame is never taken
 for a new frame. The first falling edge of ``spi_cs_n`` after that starts the
-first accepted frame.
+first accepted frame. With a ``clk`` slower than 133 MHz, keep ``spi_cs_n``
+high for at least eight ``clk`` cycles before the first frame after a reset.
 
 ``jtag_trst_n`` acts on the TAP alone, on assertion and on release, without
 ``jtag_tck``. Release it at least 50 ns before a rising edge of ``jtag_tck``,
