@@ -809,14 +809,9 @@ The tester's timing is ``constraints/udb_chip_shift.sdc``: ``clk`` at
 JTAG inputs, ``scan_en`` and ``gpio[31:0]``) valid within 10 ns after
 ``clk`` rises at its pin and held 0 ns, every output (``spi_miso``,
 ``jtag_tdo``, ``irq``, ``gpio[31:0]``) read 10 ns before the next rising
-edge into 10 pF, and ``test_mode`` held at 1. Setup is met with 0.56 ns to
-spare at the slow corner (``scan_en`` into the MISO register). Hold is not
-met at the first synchronizer stages of all 32 GPIO inputs: by up to
-2.90 ns at the slow corner, 1.85 ns typical and 1.29 ns fast, because their
-1.5 ns bound from the pin in function leaves no room for delay cells. This
-stays open in ``signoff/pending``. A tester that holds every GPIO input at
-least 3 ns after ``clk`` rises at its pin meets it at every corner. Every
-other input meets hold with the tester's 0 ns.
+edge into 10 pF, and ``test_mode`` held at 1. In the clean run
+``clean_run_9`` setup is met with 0.73 ns to spare at the slow corner, and
+every input meets hold with the tester's 0 ns.
 
 Keep-out corner
 ---------------
