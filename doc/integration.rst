@@ -697,12 +697,13 @@ is held inactive. A reset from power-up or in operation runs as follows.
    register is cleared without a clock edge. Keep ``spi_cs_n`` high.
 #. Release ``rst_n``. The ``clk`` domain leaves reset on the second rising
    edge of ``clk`` after ``rst_n`` rises.
-#. Keep ``clk`` running and ``spi_cs_n`` high for at least four cycles
-   after the release (30 ns). With a ``clk`` slower than 133 MHz, keep
-   ``spi_cs_n`` high for at least eight ``clk`` cycles before the first
-   frame after a reset. The SPI port ignores every frame until it has
-   seen ``spi_cs_n`` high for four ``clk`` cycles, so the rest of a frame
-   cut by the reset is never taken for a new one. The first falling edge of
+#. Keep ``clk`` running and ``spi_cs_n`` high for at least four cycles after
+   the ``clk`` domain leaves reset (six after ``rst_n`` rises). With a
+   ``clk`` slower than 133 MHz, keep ``spi_cs_n`` high for at least eight
+   ``clk`` cycles before the first frame after a reset. The SPI port ignores
+   every frame until it has seen ``spi_cs_n`` high for four ``clk`` cycles,
+   so the rest of a frame cut by the reset is never taken for a new one. The
+   first falling edge of
    ``spi_cs_n`` after that starts the first frame.
 #. Hold ``jtag_trst_n`` low for at least 20 ns, at any time, and release it
    at least 50 ns before a rising edge of ``jtag_tck``. It needs no

@@ -107,7 +107,8 @@ Resets
 ``rst_n`` is applied asynchronously and released through a two-stage
 synchronizer, so the ``clk`` domain leaves reset on the second rising edge of
 ``clk`` after ``rst_n`` rises. Keep ``clk`` running for at least four cycles
-after the release before you start the first SPI frame.
+after the ``clk`` domain leaves reset (six after ``rst_n`` rises) before you
+start the first SPI frame.
 
 A frame that is in progress when ``rst_n`` falls is abandoned. After the
 release, the SPI port ignores everything until it has seen ``spi_cs_n`` high for
@@ -147,24 +148,25 @@ A frame is a command byte, a 16-bit word address, and then whole 32-bit words:
    * - any other
      - ignored until ``spi_cs_n`` rises; MISO drives 0
 
-The address increments by one after every word. A frame that ends inside a word
-drops that word. ``spi_miso`` drives 0 during the command, address and dummy
-bits, drives the read data MSB first during read words, and is high impedance
+The address increments by one after every word and wraps from ``0xFFFF`` to
+``0x0000``. A frame that ends inside a word drops that word. ``spi_miso``
+drives 0 during the command, address and dummy bits and the words of a write
+frame, drives the read data MSB first during read words, and is high impedance
 while ``spi_cs_n`` is high.
 
 A read of word *k* is taken from the register or memory after the address (for
-the first word) or when word *k* - 1 starts to shift out (for later words). A
-burst read therefore reads one word beyond the last one shifted out. No
-register has a side effect on read, so this extra read is harmless. A write
-takes effect within 40 ``clk`` cycles after the last bit of its word. Writes of
-one frame take effect in order, and a read that follows a write in a later
-frame returns the written value.
+the first word) or on the first rising edge of ``spi_sck`` of word *k* - 1 (for
+later words). A burst read therefore reads one word beyond the last one shifted
+out. No register has a side effect on read, so this extra read is harmless. A
+write takes effect within 40 ``clk`` cycles after the last bit of its word.
+Writes of one frame take effect in order, and a read that follows a write in a
+later frame returns the written value.
 
 Address map
 -----------
 
 Word addresses are 16 bits. An address that is not listed reads 0 and ignores
-writes.
+writes. Bits that a register does not list read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +338,9 @@ A stream moves 32-bit words between the memory and one FIFO of one block. A
 pattern stream reads memory and fills the FIFO; a capture stream takes words
 from the FIFO and writes memory. Set the FIFO's direction in the block's
 ``DCFG`` word to match (0 for pattern, 1 for capture); a stream whose
-direction does not match never moves a word.
+direction does not match never moves a word. Change a FIFO's direction only
+while its stream is not active and ``STATUS`` shows no byte and no landing
+word in it.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +367,8 @@ direction does not match never moves a word.
      - read
    * - ``0x2304 + 8s``
      - ``STREAM_POSITION``
-     - [10:0] offset of the next word from the base
+     - [10:0] offset from the base of the next word to hand to the block or
+       to write, 0 once a one-shot stream is done
      - read
    * - ``0x23F0``
      - ``STREAM_START``
@@ -376,19 +381,22 @@ direction does not match never moves a word.
 
 Every stream whose bit is set in one ``STREAM_START`` write starts in the same
 cycle. A start takes the stream's configuration and length, sets position and
-count to 0 and sets ``active``. Word *i* of a stream is at memory address
+count to 0, sets ``active`` and leaves ``done`` and ``error`` as they are.
+Word *i* of a stream is at memory address
 ``(base + (i mod length)) mod 2048``.
 
 A one-shot stream ends when *length* words have moved: a pattern stream once
 the last word has been handed to the block, a capture stream once the last
 word has been written to memory. The engine then clears ``active`` and sets
 ``done``. A circular stream runs until it is stopped. A start is refused, with
-``error`` set and ``active`` left clear, when the length is 0 or above 2048,
-or when a circular stream is shorter than 8 words. Repeat a shorter pattern in
-memory to reach 8 words, so that every stream moves on to the next bank. A
-start of a stream that is already active restarts it from position 0.
+``error`` set, when the length is 0 or above 2048, or when a circular stream
+is shorter than 8 words. A refused start changes nothing else, so an active
+stream keeps running. Repeat a shorter pattern in memory to reach 8 words, so
+that every stream moves on to the next bank. A start of a stream that is
+already active restarts it from position 0.
 
-``STREAM_STOP`` clears ``active`` at once. Words already on the link still
+``STREAM_STOP`` clears ``active`` at once and leaves ``done`` as it is.
+Words already on the link still
 land in the block, and a capture word already taken by the engine is still
 written. Prefetched pattern words are discarded.
 
@@ -397,8 +405,9 @@ engine reads no new pattern words, hands no words to the block and gives the
 block no new capture credits, but it lands and writes every word already in
 flight and keeps the stream's position. ``paused`` is then set, and
 ``quiescent`` follows once nothing of the stream is in flight. Setting ``RUN``
-again resumes the stream where it stopped. ``quiescent`` is also set for every
-stream that is not active.
+again resumes the stream where it stopped. An active stream of a running block
+is never quiescent. A stream that is not active has ``quiescent`` set and
+``paused`` clear.
 
 Each stream reads or writes its bank at most once every four cycles at full
 rate, and each bank's arbiter is round-robin between the streams that want
@@ -835,11 +844,12 @@ MBIST runs March C- on all eight banks at once, through the banks' own test
 ports: ascending write 0; ascending read 0, write 1; ascending read 1, write 0;
 descending read 0, write 1; descending read 1, write 0; descending read 0.
 Each read is compared with the expected word on all 32 bits, and any mismatch
-sets the bank's fail bit. A run takes about 2,600 ``clk`` cycles and leaves every
-memory word 0. Start it from SPI (``MBIST_CONTROL``) or from the TAP
-(``MBIST_START``), and read the result from either. A single read taken as
-MBIST starts or ends can show ``done`` and ``busy`` both high or both low, so
-poll until ``done`` is 1 and ``busy`` is 0.
+sets the bank's fail bit. A run sets ``done`` 2,566 ``clk`` cycles after the
+cycle in which the start reaches MBIST, and leaves every memory word 0. Start
+it from SPI (``MBIST_CONTROL``) or from the TAP (``MBIST_START``), and read
+the result from either. A single read taken as MBIST starts or ends can show
+``done`` and ``busy`` both high or both low, so poll until ``done`` is 1 and
+``busy`` is 0.
 
 Scan test
 ---------
