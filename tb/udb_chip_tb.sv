@@ -1958,6 +1958,126 @@ module udb_chip_tb;
             check_equal($sformatf("memory word 0x%03h written during MBIST", 16'h0123 + k), readback[k], words[k]);
     endtask
 
+    // Scan into IR or DR from Run-Test/Idle and stop with TCK high in the
+    // Update state, ahead of its falling edge
+    task automatic jtag_scan_to_update(input bit instruction_scan, input int length, input bit [127:0] data_in);
+        logic tdo;
+        jtag_cycle(1'b1, 1'b0, tdo);
+        if (instruction_scan)
+            jtag_cycle(1'b1, 1'b0, tdo);
+        jtag_cycle(1'b0, 1'b0, tdo);
+        jtag_cycle(1'b0, 1'b0, tdo);
+        for (int i = 0; i < length; i++)
+            jtag_cycle(i == length - 1, data_in[i], tdo);
+        jtag_tms_drive = 1'b1;
+        #(TCK_HALF_NS);
+        jtag_tck_drive = 1'b1;
+        tap_state = tap_next(tap_state, 1'b1);
+        #(TCK_HALF_NS);
+        check(tap_state == TAP_UPDATE_IR || tap_state == TAP_UPDATE_DR, "bench TAP tracker not in an Update state");
+    endtask
+
+    // Return the boundary register's contents for the given pad drivers
+    function automatic bit [127:0] boundary_drivers(bit [31:0] outputs, bit [31:0] enables, bit miso, bit miso_enable,
+                                                     bit irq_value);
+        bit [127:0] data = 0;
+        for (int g = 0; g < 32; g++) begin
+            data[boundary_bit(3 * g + 1)] = outputs[g];
+            data[boundary_bit(3 * g + 2)] = enables[g];
+        end
+        data[boundary_bit(103)] = miso;
+        data[boundary_bit(104)] = miso_enable;
+        data[boundary_bit(105)] = irq_value;
+        return data;
+    endfunction
+
+    // Compare every output pin with the given drivers, one error a call
+    task automatic check_pad_drivers(input string when, input bit [31:0] outputs, input bit [31:0] enables, input bit miso,
+                                     input bit miso_enable, input bit irq_value);
+        int wrong = 0;
+        string first = "";
+        for (int g = 0; g < 32; g++) begin
+            if (enables[g] ? gpio[g] !== outputs[g] : !floating(g)) begin
+                if (wrong == 0)
+                    first = $sformatf("gpio[%0d] reads %b, expected %s", g, gpio[g], enables[g] ? (outputs[g] ? "1" : "0") : "z");
+                wrong++;
+            end
+        end
+        if (miso_enable ? spi_miso !== miso : !miso_floating) begin
+            if (wrong == 0)
+                first = $sformatf("spi_miso reads %b", spi_miso);
+            wrong++;
+        end
+        if (irq !== irq_value) begin
+            if (wrong == 0)
+                first = $sformatf("irq reads %b", irq);
+            wrong++;
+        end
+        check(wrong == 0, $sformatf("%0d pins not on their drivers %s, first %s", wrong, when, first));
+    endtask
+
+    // Check that EXTEST, its update stage and the MBIST start take effect on
+    // the falling edge in Update-IR and Update-DR, with TCK stopped low
+    task automatic check_update_edges();
+        bit [127:0] data_out;
+        bit [31:0] outputs;
+        bit [31:0] enables;
+        bit [31:0] value;
+        bit [9:0] status;
+        bit irq_before;
+        logic tdo;
+
+        $display("[jtag] EXTEST takes over the pads on the falling edge in Update-IR");
+        gpio_drive_enable = 32'h0;
+        outputs = 32'hB5C3_3CA5;
+        enables = 32'hF0FF_0FF0;
+        jtag_load(INSTRUCTION_SAMPLE);
+        jtag_shift_dr(BOUNDARY_LENGTH, boundary_drivers(outputs, enables, 1'b1, 1'b1, 1'b1), data_out);
+        #(10.0);
+        irq_before = irq;
+        check_pad_drivers("under PRELOAD", 32'h0, 32'h0, 1'b0, 1'b0, irq_before);
+        extest_active = 1;
+        jtag_scan_to_update(1'b1, 4, {124'h0, INSTRUCTION_EXTEST});
+        check_pad_drivers("in Update-IR before the falling edge", 32'h0, 32'h0, 1'b0, 1'b0, irq_before);
+        jtag_tck_drive = 1'b0;
+        #(10.0);
+        check_pad_drivers("10 ns after the falling edge in Update-IR", outputs, enables, 1'b1, 1'b1, 1'b1);
+        #(140.0);
+        check_pad_drivers("150 ns into the low phase of Update-IR", outputs, enables, 1'b1, 1'b1, 1'b1);
+        jtag_cycle(1'b0, 1'b0, tdo);
+        check_pad_drivers("in Run-Test/Idle after Update-IR", outputs, enables, 1'b1, 1'b1, 1'b1);
+
+        $display("[jtag] the update stage drives the pads from the falling edge in Update-DR");
+        jtag_scan_to_update(1'b0, BOUNDARY_LENGTH, boundary_drivers(~outputs, enables ^ 32'h0000_FFFF, 1'b0, 1'b1, 1'b0));
+        check_pad_drivers("in Update-DR before the falling edge", outputs, enables, 1'b1, 1'b1, 1'b1);
+        jtag_tck_drive = 1'b0;
+        #(10.0);
+        check_pad_drivers("10 ns after the falling edge in Update-DR", ~outputs, enables ^ 32'h0000_FFFF, 1'b0, 1'b1, 1'b0);
+        #(140.0);
+        check_pad_drivers("150 ns into the low phase of Update-DR", ~outputs, enables ^ 32'h0000_FFFF, 1'b0, 1'b1, 1'b0);
+        jtag_cycle(1'b0, 1'b0, tdo);
+
+        $display("[jtag] jtag_trst_n releases the pads without a TCK edge");
+        jtag_trst_n_drive = 1'b0;
+        #(10.0);
+        check_pad_drivers("10 ns into a jtag_trst_n pulse in EXTEST", 32'h0, 32'h0, 1'b0, 1'b0, irq_before);
+        jtag_reset_pulse(40.0);
+        extest_active = 0;
+        jtag_idle_from_reset();
+        jtag_check_idcode("after jtag_trst_n in EXTEST");
+
+        $display("[jtag] MBIST starts on the falling edge in Update-DR");
+        expect_word("MBIST_STATUS over SPI before the start", ADDRESS_MBIST_STATUS, 32'h0);
+        jtag_load(INSTRUCTION_MBIST_START);
+        jtag_scan_to_update(1'b0, 1, 128'h1);
+        jtag_tck_drive = 1'b0;
+        spi_read_word(ADDRESS_MBIST_STATUS, value);
+        check(value[9] == 1'b1, $sformatf("MBIST_STATUS 0x%03h not busy with TCK stopped low in Update-DR", value));
+        jtag_cycle(1'b0, 1'b0, tdo);
+        wait_mbist_done_tap(status);
+        check_equal("MBIST_STATUS after the start in Update-DR", status, 10'h100);
+    endtask
+
     task automatic test_jtag();
         bit [127:0] data_out;
         bit [127:0] data_in;
@@ -2048,6 +2168,8 @@ module udb_chip_tb;
             check(floating(g), $sformatf("gpio[%0d] driven after leaving EXTEST", g));
         jtag_idle_from_reset();
         jtag_check_idcode("after EXTEST");
+
+        check_update_edges();
 
         $display("[jtag] memory BIST from the TAP");
         words.delete();

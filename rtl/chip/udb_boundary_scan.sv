@@ -2,6 +2,7 @@
 
 module udb_boundary_scan (
     input  logic        tck,
+    input  logic        tck_inverted,
     input  logic        scan_en,
     input  logic        test_mode,
     input  logic        tdi,
@@ -80,8 +81,10 @@ module udb_boundary_scan (
     assign tdo = cells[LENGTH-1];
 
     // Update stage, only for the cells that drive pads
+    // It loads on the falling tck edge in Update-DR, the rising edge of
+    // tck_inverted.
     udb_clock_gate u_update_gate (
-        .clk_in      (tck),
+        .clk_in      (tck_inverted),
         .enable      (boundary_select & update_dr),
         .test_enable (scan_en),
         .clk_out     (update_clock)

@@ -50,6 +50,7 @@ module udb_chip #(
     logic trst_n;
     logic sck;
     logic tck;
+    logic tck_inverted;
     logic [NUM_BLOCKS-1:0] block_clock;
     logic [NUM_BLOCKS-1:0] block_clock_open;
     logic [NUM_BLOCKS-1:0] config_access;
@@ -272,6 +273,7 @@ module udb_chip #(
         .trst_n           (trst_n),
         .sck              (sck),
         .tck              (tck),
+        .tck_inverted     (tck_inverted),
         .block_clock      (block_clock),
         .block_clock_open (block_clock_open)
     );
@@ -418,6 +420,7 @@ module udb_chip #(
     // TAP and boundary scan
     udb_tap u_tap (
         .tck                (tck),
+        .tck_inverted       (tck_inverted),
         .trst_n             (trst_n),
         .rst_n              (rst_n_async),
         .scan_en            (scan_en_core),
@@ -439,6 +442,7 @@ module udb_chip #(
 
     udb_boundary_scan u_boundary_scan (
         .tck                  (tck),
+        .tck_inverted         (tck_inverted),
         .scan_en              (scan_en_core),
         .test_mode            (test_mode_core),
         .tdi                  (jtag_tdi_core),

@@ -19,6 +19,7 @@ module udb_clock_reset #(
     output logic                  trst_n,
     output logic                  sck,
     output logic                  tck,
+    output logic                  tck_inverted,
     output logic [NUM_BLOCKS-1:0] block_clock,
     output logic [NUM_BLOCKS-1:0] block_clock_open
 );
@@ -60,6 +61,16 @@ module udb_clock_reset #(
         .clk_test    (clk),
         .select_test (test_mode),
         .clk_out     (tck)
+    );
+
+    // Falling tck edge of the TAP's update stages
+    // The inversion stands ahead of the mux, so that in scan test these
+    // registers take the rising edge of clk like the rest of their chains.
+    udb_clock_mux u_tck_inverted_mux (
+        .clk_func    (~jtag_tck),
+        .clk_test    (clk),
+        .select_test (test_mode),
+        .clk_out     (tck_inverted)
     );
 
     // Root gates of the blocks

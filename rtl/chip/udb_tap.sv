@@ -2,6 +2,7 @@
 
 module udb_tap (
     input  logic       tck,
+    input  logic       tck_inverted,
     input  logic       trst_n,
     input  logic       rst_n,
     input  logic       scan_en,
@@ -52,6 +53,7 @@ module udb_tap (
     logic [3:0]  instruction;
     logic [3:0]  instruction_shift;
     logic        instruction_clock;
+    logic        instruction_update_clock;
     logic        data_clock;
     logic        bypass;
     logic [31:0] idcode_shift;
@@ -100,7 +102,7 @@ module udb_tap (
     // Instruction register
     udb_clock_gate u_instruction_gate (
         .clk_in      (tck),
-        .enable      (state == TEST_LOGIC_RESET || state == CAPTURE_IR || shift_ir || state == UPDATE_IR),
+        .enable      (state == CAPTURE_IR || shift_ir),
         .test_enable (scan_en),
         .clk_out     (instruction_clock)
     );
@@ -108,14 +110,30 @@ module udb_tap (
     always_ff @(posedge instruction_clock or negedge trst_n) begin
         if (!trst_n) begin
             instruction_shift <= 4'b0001;
+        end else begin
+            case (state)
+                CAPTURE_IR: instruction_shift <= 4'b0001;
+                SHIFT_IR: instruction_shift <= {tdi, instruction_shift[3:1]};
+            endcase
+        end
+    end
+
+    // Instruction update on the falling tck edge, the rising edge of
+    // tck_inverted
+    udb_clock_gate u_instruction_update_gate (
+        .clk_in      (tck_inverted),
+        .enable      (state == TEST_LOGIC_RESET || state == UPDATE_IR),
+        .test_enable (scan_en),
+        .clk_out     (instruction_update_clock)
+    );
+
+    always_ff @(posedge instruction_update_clock or negedge trst_n) begin
+        if (!trst_n) begin
             instruction <= IDCODE;
         end else begin
             case (state)
                 TEST_LOGIC_RESET: instruction <= IDCODE;
-                CAPTURE_IR: instruction_shift <= 4'b0001;
-                SHIFT_IR: instruction_shift <= {tdi, instruction_shift[3:1]};
                 UPDATE_IR: instruction <= instruction_shift;
-                default: instruction <= instruction;
             endcase
         end
     end
@@ -142,7 +160,7 @@ module udb_tap (
     // Data registers other than the boundary scan
     udb_clock_gate u_data_gate (
         .clk_in      (tck),
-        .enable      (capture_dr | shift_dr | update_dr),
+        .enable      (capture_dr | shift_dr),
         .test_enable (scan_en),
         .clk_out     (data_clock)
     );
@@ -162,8 +180,9 @@ module udb_tap (
     end
 
     // The start toggle crosses to clk, so it is cleared with the chip reset
-    // and its synchronizer, never by trst_n.
-    always_ff @(posedge data_clock or negedge rst_n) begin
+    // and its synchronizer, never by trst_n. It changes on the falling tck
+    // edge in Update-DR.
+    always_ff @(posedge tck_inverted or negedge rst_n) begin
         if (!rst_n) begin
             mbist_start_toggle <= 1'b0;
         end else if (update_dr && instruction == MBIST_START && start_shift) begin
