@@ -1025,6 +1025,51 @@ def tap_pins(modules, tracer, pads):
     return pins
 
 
+def loading_block(text, register):
+    """Edge, clock and sensitivity of the always_ff block that loads a register"""
+    found = []
+    for match in re.finditer(r"\balways_ff\s*@\s*\(\s*(posedge|negedge)\s+(\w+)([^)]*)\)\s*(?=begin\b)", text):
+        body = text[match.end():block_end(text, match.end())]
+        if re.search(rf"\b{register}\b\s*(?:\[[^\]]*\]\s*)?<=", body):
+            found.append((match[1], match[2], match[3], body))
+    if len(found) != 1:
+        raise BsdlError(f"{len(found)} always_ff blocks load {register}")
+    return found[0]
+
+
+def gate_input(text, clock):
+    """The clock that a udb_clock_gate takes in for its output clock, else the clock itself"""
+    for match in re.finditer(r"\budb_clock_gate\s+\w+\s*\((.*?)\)\s*;", text, re.S):
+        ports = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", match[1]))
+        if ports.get("clk_out") == clock:
+            return need(re.fullmatch(r"\w+", ports.get("clk_in", "")), f"the input clock of the gate of {clock}")[0]
+    return clock
+
+
+def update_edges(modules, tracer, tck, boundary_registers):
+    """Check that the instruction and the boundary update stage load on the falling TCK edge"""
+    top = modules[TOP]
+    chip = ((top, None),)
+    checks = [("udb_tap", TAP_FILE, "instruction")]
+    checks += [("udb_boundary_scan", BOUNDARY_FILE, register) for register in sorted(boundary_registers)]
+    for master, path, register in checks:
+        text = strip_comments(read(path))
+        edge, clock, sensitivity, body = loading_block(text, register)
+        if master == "udb_tap":
+            need(re.search(r"negedge\s+trst_n", sensitivity), f"{register} reset by trst_n without TCK")
+            reset = need(re.search(r"if\s*\(\s*!\s*trst_n\s*\)\s*(?=begin\b)", body), f"{register} reset by trst_n low")
+            need(re.search(rf"\b{register}\s*<=\s*IDCODE\s*;", body[reset.end():block_end(body, reset.end())]),
+                 f"{register} reset to IDCODE by trst_n")
+        port = gate_input(text, clock)
+        instances = [instance for instance in top.instances if instance.master == master]
+        if len(instances) != 1 or port not in instances[0].connections:
+            raise BsdlError(f"{register}: {port} of {master} is not a port that udb_chip connects")
+        source = tracer.term(chip, top.to_bits(instances[0].connections[port])[0])
+        falling = {"posedge": ("not", ("port", tck, None)), "negedge": ("port", tck, None)}[edge]
+        if source != falling:
+            raise BsdlError(f"{register} loads on the {edge} of {port}, which is not the falling edge of {tck}")
+
+
 # Pins and package
 
 def pad_ring(modules):
@@ -1086,6 +1131,7 @@ def build():
     tap = read_tap()
     cells, levels, pads, tracer, extest, length = cell_table(modules, tap)
     pins = tap_pins(modules, tracer, pads)
+    update_edges(modules, tracer, pins["tck"], {bit[0] for cell in cells.values() for bit in cell["update"]})
     top = modules[TOP]
 
     # Functions of the cells
@@ -1255,6 +1301,10 @@ def write_bsdl(modules, tap, table, levels, pins, length):
         f"   attribute COMPLIANCE_PATTERNS of {TOP} : entity is",
         f'      "({", ".join(bsdl_port(bit) for bit in levels)}) ({"".join(str(value) for value in levels.values())})";',
         "",
+        "   -- The instruction register and the boundary register's update stage",
+        "   -- load on the falling edge of TCK in Update-IR and Update-DR, and TCK",
+        "   -- may stop low in any state. jtag_trst_n low and Test-Logic-Reset",
+        "   -- select IDCODE.",
         f"   attribute INSTRUCTION_LENGTH of {TOP} : entity is {width};",
         "",
         f"   attribute INSTRUCTION_OPCODE of {TOP} : entity is",
