@@ -9,7 +9,8 @@
 #   - SAMPLE: levels on every input pin, captured and compared at each
 #     input cell's place, in patterns that give every cell its own code
 #   - PRELOAD and EXTEST: patterns on the output and enable cells, seen on
-#     the pins, with the input cells capturing what the bench drives and
+#     the pins with TCK stopped low after the falling edge in Update-IR or
+#     Update-DR, with the input cells capturing what the bench drives and
 #     what the chip drives itself; then the safe values
 #   - MBIST of every bank through the TAP, which must pass, and once for
 #     each bank with one memory word of that bank inverted in the model
@@ -278,8 +279,8 @@ class Plan:
     def say(self, text):
         self.add("say", text)
 
-    def ir(self, name):
-        self.add("ir", self.bsdl.opcode(name), self.bsdl.capture)
+    def ir(self, name, stop=False):
+        self.add("ir", self.bsdl.opcode(name), self.bsdl.capture, "update" if stop else "")
 
     def dr(self, tdi, expected, pause=False):
         if len(tdi) != len(expected):
@@ -411,10 +412,12 @@ def write_plan(bsdl, path):
     plan.say("PRELOAD the first EXTEST pattern")
     plan.ir("PRELOAD")
     plan.dr(extest[0][1], expected)
+    # Each pattern's pins are read with TCK stopped low after the falling
+    # edge in Update-IR or Update-DR, where the update takes effect
     plan.say("EXTEST, with every GPIO let go")
     for pin in bidirectional:
         plan.add("pin", pin, "z")
-    plan.ir("EXTEST")
+    plan.ir("EXTEST", stop=True)
     for position, (name, bits) in enumerate(extest):
         plan.say(f"EXTEST {name}: the pins")
         plan.add("wait", 20)

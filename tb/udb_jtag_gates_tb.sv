@@ -17,17 +17,20 @@
 //   wait NS                      let time pass
 //   trst                         pulse the TAP reset pin
 //   tms BITS                     TCK cycles with these TMS bits, left first
-//   ir BITS EXPECT               IR scan from Run-Test/Idle back to it
-//   dr BITS EXPECT [pause]       DR scan from Run-Test/Idle, back to it or
-//                                stopping in Pause-DR
-//   update                       from Pause-DR through Update-DR to Idle
+//   ir BITS EXPECT [update]      IR scan from Run-Test/Idle, back to it or
+//                                stopping in Update-IR
+//   dr BITS EXPECT [pause]       DR scan from Run-Test/Idle or an Update
+//                                state, back to Idle or stopping in Pause-DR
+//   update                       from Pause-DR to Update-DR
 //   poll BITS EXPECT TRIES       DR scans until the bits match
 //   expect NAME 0|1|z            the level on a pin now
 //   inject BANK WORD             invert one word of a bank's memory model
 // BITS and EXPECT are strings whose rightmost character is shifted first,
 // as BSDL writes them; x in EXPECT is a bit that is not compared. A
 // compared bit that differs is reported with its number, which in a
-// boundary scan is the cell number.
+// boundary scan is the cell number. A scan that stops in an Update state
+// leaves TCK low after the falling edge in it, where IEEE 1149.1 has the
+// update take effect, so the commands that follow see the pins there.
 
 `timescale 1ns/1ps
 
@@ -226,7 +229,7 @@ module udb_jtag_gates_tb;
         return wrong;
     endfunction
 
-    task automatic ir_scan(input string bits, input string expected);
+    task automatic ir_scan(input string bits, input string expected, input bit stop);
         string out;
         if (state != IDLE)
             error($sformatf("IR scan from state %0d, not Run-Test/Idle", state));
@@ -236,14 +239,15 @@ module udb_jtag_gates_tb;
         move(1'b0);
         shift(bits, out);
         move(1'b1);
-        move(1'b0);
+        if (!stop)
+            move(1'b0);
         void'(compare("IR", out, expected, 1'b1));
         scans++;
     endtask
 
     task automatic dr_scan(input string bits, output string out);
-        if (state != IDLE)
-            error($sformatf("DR scan from state %0d, not Run-Test/Idle", state));
+        if (state != IDLE && state != UPDATE_DR && state != UPDATE_IR)
+            error($sformatf("DR scan from state %0d, not Run-Test/Idle or an Update state", state));
         move(1'b1);
         move(1'b0);
         move(1'b0);
@@ -374,7 +378,7 @@ module udb_jtag_gates_tb;
                 for (int i = 0; i < word1.len(); i++)
                     move(word1[i] == "1");
             end else if (command == "ir") begin
-                ir_scan(word1, word2);
+                ir_scan(word1, word2, word3 == "update");
             end else if (command == "dr") begin
                 dr_scan(word1, out);
                 void'(compare("DR", out, word2, 1'b1));
@@ -384,7 +388,6 @@ module udb_jtag_gates_tb;
                     error($sformatf("update from state %0d, not Pause-DR", state));
                 move(1'b1);
                 move(1'b1);
-                move(1'b0);
             end else if (command == "poll") begin
                 tries = word3.atoi();
                 matched = 1'b0;
