@@ -417,17 +417,21 @@ run records in ``runs/``.
        timing at 10.35 pF lies beyond the tables.
      - sign-off ``electrical``, open
    * - R37
-     - Update-IR and Update-DR take effect on the rising ``tck`` edge that
+     - Update-IR and Update-DR took effect on the rising ``tck`` edge that
        leaves the Update state, half a cycle after the falling edge in it
-       that IEEE 1149.1 names. A host that reads a pin or starts MBIST in
-       the next state still sees the new value, so no sequence of the
-       standard's fails, but the timing is not the standard's.
+       that IEEE 1149.1 names. With ``tck`` stopped low in Update-IR or
+       Update-DR, as the standard allows, the pins kept their old drivers
+       and an MBIST start waited for the next rising edge.
      - minor
-     - None in this release. The BSDL and the integration notes describe
-       the TAP as built, and the gate-level JTAG run plays every
-       instruction through the pins.
-     - the gate-level JTAG run in the BSDL's order (``make
-       check-jtag-gates``)
+     - The instruction register, the boundary-scan update stage and the
+       MBIST start toggle load on the falling ``tck`` edge in Update-IR and
+       Update-DR. Their clock is the inverted ``jtag_tck`` through a test
+       clock mux of its own, so in scan test they take the rising edge of
+       ``clk`` like the rest of their chains. The BSDL generator checks the
+       edge of the instruction register and the update stage.
+     - ``+test=jtag`` and the gate-level JTAG run (``make
+       check-jtag-gates``), which read the pins with ``tck`` stopped low
+       in Update-IR and Update-DR, and the BSDL check
    * - R38
      - ``scan_en`` is the test enable of the TAP's and boundary-scan
        register's clock gates too, so with ``scan_en`` high and

@@ -799,7 +799,10 @@ segments of 586 bits (two in each block, ``CHIP_BLOCK_CHAIN_LENGTH``). A
 load of the longest chain takes 1,406 cycles, 56.2 us at 40 ns. The 34 flops
 that shift on the falling edge of ``clk`` (the SPI port's MISO shift
 register and MISO register, and the TAP's two TDO flops) stand first in
-their chains.
+their chains. The TAP's registers that load on the falling edge of
+``jtag_tck`` in function (the instruction register, the boundary-scan update
+stage and the MBIST start toggle) take ``clk`` through a test clock mux of
+their own and shift on its rising edge.
 ``runs/chip_scan.rst`` describes the stitching.
 
 The tester's timing is ``constraints/udb_chip_shift.sdc``: ``clk`` at
@@ -926,3 +929,18 @@ side), with the supply pads as linkage pins, and it holds ``test_mode`` and
 ``scan_en`` low (``COMPLIANCE_PATTERNS``). ``make check-jtag-gates`` plays
 IDCODE, BYPASS, SAMPLE, PRELOAD, EXTEST and MBIST through the pins of the
 final netlist in the order that the file gives.
+
+The TAP takes its updates on the edges that IEEE 1149.1 names. The
+instruction register loads on the falling edge of ``jtag_tck`` in
+Update-IR, and it loads IDCODE on the falling edge in Test-Logic-Reset and
+at once while ``jtag_trst_n`` is low. The boundary register's update stage
+loads on the falling edge in Update-DR, and an ``MBIST_START`` scan with a
+1 starts MBIST on that edge. In EXTEST the pins therefore take their new
+drivers half a ``jtag_tck`` cycle before the TAP leaves Update-IR or
+Update-DR, and you may stop ``jtag_tck`` low in any state, the Update
+states included. The SDC bounds the path from the update stage to a GPIO
+pin to 12 ns and to ``irq`` to 7.5 ns, counted from the register's clock
+pin, which is far inside the two and a half ``jtag_tck`` cycles to the
+next Capture-DR. The path to ``spi_miso`` has no bound in EXTEST. TDO
+changes on the falling edge and the TAP samples ``jtag_tms`` and
+``jtag_tdi`` on the rising edge (see `Timing at the pins`_).

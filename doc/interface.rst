@@ -788,7 +788,10 @@ JTAG TAP
 --------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. After
-Test-Logic-Reset the instruction is IDCODE.
+Test-Logic-Reset the instruction is IDCODE. A new instruction, a new
+boundary-scan update and an MBIST start take effect on the falling edge of
+``jtag_tck`` in Update-IR or Update-DR, and ``jtag_tck`` may be stopped low
+in any state.
 
 .. list-table::
    :header-rows: 1

@@ -206,12 +206,16 @@ BSDL and the TAP
 
 ``scripts/bsdl.py`` writes the chip's BSDL (``doc/udb_chip.bsd``) from the
 TAP's and the boundary-scan register's RTL, and ``make check-bsdl`` fails
-where the committed file differs from a fresh one. ``make
+where the committed file differs from a fresh one. The script stops where
+the instruction register or the update stage does not load on the falling
+edge of ``jtag_tck``, traced from the pin. ``make
 check-jtag-gates`` plays IDCODE, BYPASS, SAMPLE/PRELOAD, EXTEST and the
 MBIST of every bank through the pins of the final netlists, in the order
 that the BSDL gives (``scripts/jtag_gates.py``,
-``tb/udb_jtag_gates_tb.sv``). ``make check-jtag-gates-bad`` swaps two
-boundary cells in a copy of the BSDL and expects the failure.
+``tb/udb_jtag_gates_tb.sv``). It reads each EXTEST pattern on the pins
+with ``jtag_tck`` stopped low after the falling edge in Update-IR or
+Update-DR. ``make check-jtag-gates-bad`` swaps two boundary cells in a
+copy of the BSDL and expects the failure.
 
 Utilization
 -----------
