@@ -9,7 +9,10 @@ from collections import deque
 from pathlib import Path
 
 BANKS = 8
+# Words of buffer per stream: four at five blocks and one more for each
+# further block, unless --buffer-words sets them.
 ENGINE_BUFFER_WORDS = 4
+BUFFER_WORDS = None
 BUFFER_KIND = "ring"
 LANDING_WORDS = 2
 FIFO_BYTES = 4
@@ -21,13 +24,22 @@ MEMORY_WORDS = 2048
 # Each block offers the banks one request a cycle, a read ahead of a write and
 # otherwise the stream that was not granted last. When the stream offered in
 # the last cycle lost its bank and both streams ask, the other one is offered.
-# Each bank is round-robin between the streams.
+# Each bank serves the highest rank that asks and is round-robin within it
+# ("ranked"), or round-robin alone ("round-robin"). A pattern stream's rank
+# is the number of words that it holds for its block (buffer, read pipeline
+# and landing registers), at most 3, and a capture stream's is 2 with a full
+# buffer and 3 otherwise; rank 0 comes first. Ranks are registered, so the
+# arbiters see last cycle's. A block with two asking streams of different
+# ranks offers the one of lower rank.
 READ_STAGES = 2
+ARBITER = "ranked"
 
 # Capture producers push from the start of their stream ("start"), or from the
 # cycle the pattern FIFO of the same block starts to drain ("partner"), as with
-# an instruction that reads F0 and pushes into F1.
+# an instruction that reads F0 and pushes into F1. A case may set its own
+# producer, and a "consumer_start" cycle before which no pattern FIFO drains.
 PRODUCER = "start"
+DEFAULT_PRODUCER = PRODUCER
 
 DEFAULT_CASES = Path(__file__).resolve().parent.parent / "tests" / "cases" / "engine_model_cases.json"
 
@@ -138,6 +150,8 @@ class Stream:
         self.fifo_bytes_moved_in_window = 0
         self.max_bank_wait = 0
         self.wait = 0
+        self.rank = 3
+        self.rank_next = 3
 
     def address(self, offset):
         return (self.base + offset) % MEMORY_WORDS
@@ -157,6 +171,11 @@ class Stream:
         if self.reserved() >= ENGINE_BUFFER_WORDS:
             return None
         return self.address(self.read_offset) % BANKS
+
+    def current_rank(self):
+        if self.capture:
+            return 2 if len(self.buffer) >= ENGINE_BUFFER_WORDS else 3
+        return min(self.reserved() + LANDING_WORDS - self.down_credits, 3)
 
     def may_send(self, running):
         return (not self.capture and self.active and running and self.primed
@@ -234,8 +253,13 @@ def build_streams(case):
 
 
 def run_case(case):
+    global ENGINE_BUFFER_WORDS, PRODUCER
     blocks = case["blocks"]
     cycles = case["cycles"]
+    ENGINE_BUFFER_WORDS = BUFFER_WORDS or blocks - 1
+    PRODUCER = case.get("producer", DEFAULT_PRODUCER)
+    consumer_start = case.get("consumer_start", 0)
+    ranked = ARBITER == "ranked"
     streams = build_streams(case)
     arbiters = [Arbiter(len(streams)) for _ in range(BANKS)]
     access_turn = [0] * blocks
@@ -253,6 +277,11 @@ def run_case(case):
             if cycle == stream.start:
                 stream.active = True
 
+        # take the ranks registered in the last cycle
+        for stream in streams:
+            stream.rank = stream.rank_next
+            stream.rank_next = stream.current_rank()
+
         # offer one request per block
         requests = [dict() for _ in range(BANKS)]
         offered = [None] * blocks
@@ -263,6 +292,8 @@ def run_case(case):
                 preferred = reads[0] if len(reads) == 1 else asking[access_turn[block]]
                 other = asking[1] if preferred is asking[0] else asking[0]
                 offered[block] = other if lost[block] is preferred else preferred
+                if ranked and asking[0].rank != asking[1].rank:
+                    offered[block] = min(asking, key=lambda s: s.rank)
             elif asking:
                 offered[block] = asking[0]
             if offered[block] is not None:
@@ -271,7 +302,11 @@ def run_case(case):
         # arbitrate between the offered streams at each bank
         grants = set()
         for bank in range(BANKS):
-            winner = arbiters[bank].pick(requests[bank])
+            asking = requests[bank]
+            if ranked and asking:
+                best = min(streams[index].rank for index in asking)
+                asking = {index: True for index in asking if streams[index].rank == best}
+            winner = arbiters[bank].pick(asking)
             if winner is not None:
                 grants.add(winner)
                 access_turn[winner // 2] = (winner % 2) ^ 1
@@ -304,7 +339,7 @@ def run_case(case):
             if stream.capture:
                 continue
             stream.down_credit_pulse_next = False
-            if not stream.consumer_started and stream.fifo_bytes > 0:
+            if not stream.consumer_started and stream.fifo_bytes > 0 and cycle >= consumer_start:
                 stream.consumer_started = True
             reading = stream.consumer_active()
             before = stream.fifo_bytes
@@ -456,25 +491,31 @@ def judge(case, result):
 
 
 def main():
-    global ENGINE_BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, PRODUCER
+    global BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, DEFAULT_PRODUCER, ARBITER
     parser = argparse.ArgumentParser(description="Cycle model of the transfer engine")
     parser.add_argument("--cases", type=Path, default=DEFAULT_CASES)
     parser.add_argument("--only", help="run the cases whose name contains this text")
-    parser.add_argument("--buffer-words", type=int, default=ENGINE_BUFFER_WORDS)
+    parser.add_argument("--buffer-words", type=int, default=None,
+                        help="words of buffer per stream (default: one less than the blocks)")
     parser.add_argument("--landing-words", type=int, default=LANDING_WORDS)
     parser.add_argument("--buffer", choices=("ring", "bubble", "bypass"), default=BUFFER_KIND,
                         help="how a word reaches the head of the engine buffer")
     parser.add_argument("--producer", choices=("start", "partner"), default=PRODUCER,
-                        help="when a capture FIFO starts to fill: at its stream's start, or with the block's pattern FIFO")
+                        help="when a capture FIFO starts to fill, for cases that do not say: at its stream's start, or with the block's pattern FIFO")
+    parser.add_argument("--arbiter", choices=("ranked", "round-robin"), default=ARBITER,
+                        help="how a bank and a block choose between streams")
     arguments = parser.parse_args()
 
-    # set the depths under test
-    ENGINE_BUFFER_WORDS = arguments.buffer_words
+    # set the depths and rules under test
+    BUFFER_WORDS = arguments.buffer_words
     LANDING_WORDS = arguments.landing_words
     BUFFER_KIND = arguments.buffer
-    PRODUCER = arguments.producer
-    print(f"engine buffer {ENGINE_BUFFER_WORDS} words per stream ({BUFFER_KIND}), {LANDING_WORDS} landing words per FIFO, "
-          f"capture from the {'stream start' if PRODUCER == 'start' else 'pattern FIFO drain'}")
+    DEFAULT_PRODUCER = arguments.producer
+    ARBITER = arguments.arbiter
+    depth = f"{BUFFER_WORDS} words" if BUFFER_WORDS else "one word less than the blocks"
+    print(f"engine buffer of {depth} per stream ({BUFFER_KIND}), {LANDING_WORDS} landing words per FIFO, "
+          f"{ARBITER} arbiters, capture from the {'stream start' if DEFAULT_PRODUCER == 'start' else 'pattern FIFO drain'} "
+          "unless a case says")
 
     cases = json.loads(arguments.cases.read_text())
     if arguments.only:

@@ -8,6 +8,7 @@ module udb_bank_arbiter #(
     input  logic                       scan_en,
     input  logic                       hold,
     input  logic [2*REQUESTERS-1:0]    request,
+    input  logic [4*REQUESTERS-1:0]    request_level,
     input  logic [8*REQUESTERS-1:0]    request_row,
     input  logic [REQUESTERS-1:0]      request_write,
     input  logic [32*REQUESTERS-1:0]   request_data,
@@ -28,7 +29,9 @@ module udb_bank_arbiter #(
     localparam int SELECT_BITS = (SOURCES > 8) ? 4 : (SOURCES > 4) ? 3 : (SOURCES > 2) ? 2 : 1;
 
     logic [2*REQUESTERS-1:0] priority_mask;
-    logic [REQUESTERS-1:0] block_request;
+    logic [REQUESTERS-1:0] offered;
+    logic [REQUESTERS-1:0] eligible;
+    logic [REQUESTERS-1:0] ranked [3];
     logic [REQUESTERS-1:0] masked;
     logic [REQUESTERS-1:0] first_masked;
     logic [REQUESTERS-1:0] first_any;
@@ -47,14 +50,31 @@ module udb_bank_arbiter #(
     // first stream of a block the second comes first, as if each stream
     // asked alone.
     for (genvar index = 0; index < REQUESTERS; index++) begin : g_block
-        assign block_request[index] = |request[2*index +: 2];
-        assign masked[index] = |(request[2*index +: 2] & priority_mask[2*index +: 2]);
+        assign offered[index] = |request[2*index +: 2];
+        assign masked[index] = eligible[index] & |(request[2*index +: 2] & priority_mask[2*index +: 2]);
+
+        // Rank each block's offer from both streams' ranks, since a block
+        // offers one stream at a time, to keep the block's choice off this path
+        for (genvar rank = 0; rank < 3; rank++) begin : g_rank
+            assign ranked[rank][index] = (request[2*index] & (request_level[4*index +: 2] <= 2'(rank)))
+                                       | (request[2*index+1] & (request_level[4*index+2 +: 2] <= 2'(rank)));
+        end
+    end
+
+    // Serve the highest rank that asks, round-robin within it
+    always_comb begin
+        eligible = offered;
+        for (int rank = 2; rank >= 0; rank--) begin
+            if (|ranked[rank]) begin
+                eligible = ranked[rank];
+            end
+        end
     end
 
     always_comb begin
         for (int index = 0; index < REQUESTERS; index++) begin
             first_masked[index] = masked[index] & ~|(masked & ((REQUESTERS'(1) << index) - 1'b1));
-            first_any[index] = block_request[index] & ~|(block_request & ((REQUESTERS'(1) << index) - 1'b1));
+            first_any[index] = eligible[index] & ~|(eligible & ((REQUESTERS'(1) << index) - 1'b1));
         end
     end
 

@@ -10,6 +10,7 @@ module udb_block_link (
     input  logic [1:0]     request_write,
     input  logic [21:0]    request_address,
     input  logic [63:0]    head_data,
+    input  logic [3:0]     level,
     output logic [1:0]     offer,
     input  logic [1:0]     granted,
     input  logic [1:0]     send_ready,
@@ -36,6 +37,8 @@ module udb_block_link (
     logic        lost;
     logic        preferred_second;
     logic        pick_second;
+    logic        rule_second;
+    logic        ranked;
     logic [1:0]  read;
     logic [2:0]  return_bank [2];
     logic        send_turn;
@@ -57,7 +60,11 @@ module udb_block_link (
     assign read = request & ~request_write;
     assign preferred_second = request[1] & (~request[0] | (read[1] & ~read[0]) | (access_turn & ~(read[0] & ~read[1])));
     assign lost = offered & ~|granted;
-    assign pick_second = preferred_second ^ (&request & lost & (granted_second == preferred_second));
+    // Offer the stream of the lower rank first, since the other holds more
+    // words and can wait.
+    assign rule_second = preferred_second ^ (&request & lost & (granted_second == preferred_second));
+    assign ranked = &request & (level[3:2] != level[1:0]);
+    assign pick_second = ranked ? (level[3:2] < level[1:0]) : rule_second;
     assign offer = request & {pick_second, ~pick_second};
 
     // Clock the access registers from a request until its read has returned

@@ -55,6 +55,10 @@ module udb_engine #(
     localparam int REGISTER_BITS = (STREAMS > 13) ? STREAMS : 13;
     localparam int STREAM_BITS = (STREAMS > 8) ? 4 : (STREAMS > 4) ? 3 : (STREAMS > 2) ? 2 : 1;
 
+    // Each block beyond five adds a word to every stream's buffer, so that
+    // streams that meet on one bank wait out the longer round.
+    localparam int DEPTH = NUM_BLOCKS - 1;
+
     // Stream signals
     logic [STREAMS-1:0]    config_write;
     logic [STREAMS-1:0]    length_write;
@@ -72,6 +76,7 @@ module udb_engine #(
     logic [STREAMS-1:0]    stream_idle;
     logic [STREAMS-1:0]    request;
     logic [STREAMS-1:0]    request_write;
+    logic [2*STREAMS-1:0]  level;
     logic [11*STREAMS-1:0] request_address;
     logic [32*STREAMS-1:0] head_data;
     logic [STREAMS-1:0]    grant;
@@ -208,7 +213,9 @@ module udb_engine #(
         assign send_in_flight[s] = xfr_dn_valid[BLOCK] & (xfr_dn_fifo[BLOCK] == 1'(FIFO));
         assign stream_fields[57*s +: 57] = {config_value[13*s +: 13], length_value[12*s +: 12], status_value[5*s +: 5], count_value[16*s +: 16], position_value[11*s +: 11]};
 
-        udb_stream u_stream (
+        udb_stream #(
+            .DEPTH (DEPTH)
+        ) u_stream (
             .clk             (clk),
             .rst_n           (rst_n),
             .scan_en         (scan_en),
@@ -232,6 +239,7 @@ module udb_engine #(
             .link_enable     (link_enable[BLOCK]),
             .request         (request[s]),
             .request_write   (request_write[s]),
+            .level           (level[2*s +: 2]),
             .request_address (request_address[11*s +: 11]),
             .grant           (grant[s]),
             .granted         (granted[s]),
@@ -258,6 +266,7 @@ module udb_engine #(
             .request_write   (request_write[2*b +: 2]),
             .request_address (request_address[22*b +: 22]),
             .head_data       (head_data[64*b +: 64]),
+            .level           (level[4*b +: 4]),
             .offer           (offer[2*b +: 2]),
             .granted         (granted[2*b +: 2]),
             .send_ready      (send_ready[2*b +: 2]),
@@ -289,6 +298,7 @@ module udb_engine #(
             .scan_en       (scan_en),
             .hold          (mbist_active),
             .request       (bank_request[k]),
+            .request_level (level),
             .request_row   (access_row),
             .request_write (access_write),
             .request_data  (access_data),

@@ -1,6 +1,8 @@
 // Transfer engine stream
 
-module udb_stream (
+module udb_stream #(
+    parameter int DEPTH = 4
+) (
     input  logic           clk,
     input  logic           rst_n,
     input  logic           scan_en,
@@ -30,6 +32,7 @@ module udb_stream (
     // memory
     output logic           request,
     output logic           request_write,
+    output logic [1:0]     level,
     output logic [10:0]    request_address,
     input  logic           grant,
     output logic           granted,
@@ -51,7 +54,8 @@ module udb_stream (
     output logic           up_credit
 );
 
-    localparam int DEPTH = 4;
+    localparam int POINTER_BITS = $clog2(DEPTH);
+    localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
     logic        config_clock;
     logic        length_clock;
@@ -80,13 +84,16 @@ module udb_stream (
     logic [15:0] count;
 
     logic [31:0] entry_data [DEPTH];
+    logic [32*DEPTH-1:0] entry_fields;
     logic [DEPTH-1:0] counted;
     logic [DEPTH-1:0] lap_end;
-    logic [1:0]  read_pointer;
-    logic [1:0]  write_pointer;
-    logic [1:0]  next_pointer;
-    logic [2:0]  filled;
-    logic [2:0]  reserved;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS-1:0] next_pointer;
+    logic [POINTER_BITS-1:0] write_next;
+    logic [COUNT_BITS-1:0] filled;
+    logic [COUNT_BITS-1:0] reserved;
+    logic [3:0]  slack;
     logic        buffer_capture;
 
     logic        primed;
@@ -119,8 +126,8 @@ module udb_stream (
     logic        paused;
     logic        quiescent;
     logic [31:0] fill_data;
-    logic [2:0]  filled_next;
-    logic [2:0]  committed;
+    logic [COUNT_BITS-1:0] filled_next;
+    logic [COUNT_BITS:0] committed;
 
     // Configuration registers
     udb_clock_gate u_config_gate (
@@ -165,8 +172,8 @@ module udb_stream (
     // Memory requests
     // A grant takes effect in the next cycle, in which the stream asks for
     // nothing, so the arbiter feeds no stream state in its own cycle.
-    assign read_request = active & ~run_capture & run & ~buffer_capture & more_words & ~reserved[2];
-    assign write_request = buffer_capture & (filled != 3'd0);
+    assign read_request = active & ~run_capture & run & ~buffer_capture & more_words & (reserved < COUNT_BITS'(DEPTH));
+    assign write_request = buffer_capture & (filled != '0);
     assign request = (read_request | write_request) & ~granted;
     assign request_write = write_request;
     assign request_address = address;
@@ -174,11 +181,15 @@ module udb_stream (
     assign write_grant = granted & write_request;
 
     // Buffer head, for the link and for memory writes
+    for (genvar index = 0; index < DEPTH; index++) begin : g_field
+        assign entry_fields[32*index +: 32] = entry_data[index];
+    end
+
     udb_select #(
         .WIDTH  (32),
         .INPUTS (DEPTH)
     ) u_head_select (
-        .data   ({entry_data[3], entry_data[2], entry_data[1], entry_data[0]}),
+        .data   (entry_fields),
         .select (read_pointer),
         .out    (head_data)
     );
@@ -186,13 +197,13 @@ module udb_stream (
     // Pattern words to the block
     // The first word of a run waits for a full buffer, or for the whole of a
     // shorter stream, so the block sees no gap while the other reads queue.
-    assign ready_to_start = filled[2] | (~more_words & ~granted & ~|pipe_valid);
-    assign send_ready = active & ~run_capture & link_enable & ~buffer_capture & (filled != 3'd0) & (down_credits != 2'd0) & (primed | ready_to_start);
+    assign ready_to_start = (filled >= COUNT_BITS'(DEPTH)) | (~more_words & ~granted & ~|pipe_valid);
+    assign send_ready = active & ~run_capture & link_enable & ~buffer_capture & (filled != '0) & (down_credits != 2'd0) & (primed | ready_to_start);
 
     // Capture words and credits
     assign accept = up_valid & active & run_capture & more_words;
-    assign committed = {1'b0, outstanding} + filled;
-    assign give = active & run_capture & link_enable & ~outstanding[1] & (committed < 3'd4) & (run_circular | (~exhausted & (~outstanding[0] | ~lap_done)));
+    assign committed = (COUNT_BITS+1)'(outstanding) + (COUNT_BITS+1)'(filled);
+    assign give = active & run_capture & link_enable & ~outstanding[1] & (committed < (COUNT_BITS+1)'(DEPTH)) & (run_circular | (~exhausted & (~outstanding[0] | ~lap_done)));
 
     // Buffer bookkeeping
     assign discard = (start_ok | stop) & ~run_capture & ~buffer_capture;
@@ -208,7 +219,7 @@ module udb_stream (
     );
 
     assign pop = send | write_grant;
-    assign filled_next = discard ? 3'd0 : filled + {2'b00, fill} - {2'b00, pop};
+    assign filled_next = discard ? '0 : filled + COUNT_BITS'(fill) - COUNT_BITS'(pop);
     assign position_next = {1'b0, position} + 12'd1;
     assign at_last = (position_next == run_length);
     assign move = send | (write_grant & counted[read_pointer]);
@@ -217,10 +228,11 @@ module udb_stream (
     // Write address after a capture word
     // Words taken before a restart are not counted. After the last of them
     // the address returns to the base of the new run.
-    assign next_pointer = read_pointer + 2'd1;
-    assign old_words = (filled > 3'd1) & ~counted[next_pointer];
+    assign next_pointer = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+    assign write_next = (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+    assign old_words = (filled > COUNT_BITS'(1)) & ~counted[next_pointer];
     assign rebase = lap_end[read_pointer] | (~counted[read_pointer] & ~old_words);
-    assign old_pending = accept | (buffer_capture & ~((filled == 3'd1) & write_grant));
+    assign old_pending = accept | (buffer_capture & ~((filled == COUNT_BITS'(1)) & write_grant));
 
     // Quiescence
     assign in_flight = granted | moved | (|pipe_valid) | send_in_flight | write_request | up_credit | ((outstanding != 2'd0) & up_pending) | up_valid;
@@ -246,7 +258,7 @@ module udb_stream (
 
         udb_clock_gate u_entry_gate (
             .clk_in      (stream_clock),
-            .enable      (fill & (write_pointer == 2'(index))),
+            .enable      (fill & (write_pointer == POINTER_BITS'(index))),
             .test_enable (scan_en),
             .clk_out     (entry_clock)
         );
@@ -412,14 +424,14 @@ module udb_stream (
                 write_pointer <= '0;
                 reserved <= '0;
             end else begin
-                read_pointer <= read_pointer + {1'b0, pop};
-                write_pointer <= write_pointer + {1'b0, fill};
-                reserved <= reserved + {2'b00, read_grant} - {2'b00, send};
+                read_pointer <= pop ? next_pointer : read_pointer;
+                write_pointer <= fill ? write_next : write_pointer;
+                reserved <= reserved + COUNT_BITS'(read_grant) - COUNT_BITS'(send);
             end
 
             if (accept) begin
                 buffer_capture <= 1'b1;
-            end else if (filled_next == 3'd0) begin
+            end else if (filled_next == '0) begin
                 buffer_capture <= 1'b0;
             end
 
@@ -446,6 +458,24 @@ module udb_stream (
         end else begin
             granted <= grant;
             pipe_valid <= {pipe_valid[0], read_grant};
+        end
+    end
+
+    // Bank priority
+    // A pattern stream ranks by the words that it holds for its block, in
+    // the buffer, in flight and in the landing registers, and a capture
+    // stream ranks high once its buffer is full. Rank 0 is served first. The
+    // rank is registered, so it is a cycle old at the arbiters and stays off
+    // the arbitration path.
+    assign slack = 4'(reserved) + 4'(2'd2 - down_credits);
+
+    always_ff @(posedge stream_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            level <= 2'd3;
+        end else if (run_capture) begin
+            level <= (filled >= COUNT_BITS'(DEPTH)) ? 2'd2 : 2'd3;
+        end else begin
+            level <= (slack >= 4'd3) ? 2'd3 : slack[1:0];
         end
     end
 
