@@ -326,8 +326,8 @@ check-jtag-gates-bad:
 # The block's views come from its routed and repaired layout, and the chip
 # is taken through placement on them.
 test:
-	$(SIGNOFF) run signoff/udb_block.toml --only lock,design,bench --out $(BUILD)/test/block
-	$(SIGNOFF) run signoff/udb_chip.toml --only lock,design,bench,mutants --out $(BUILD)/test/chip
+	$(SIGNOFF) run signoff/udb_block.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/block
+	$(SIGNOFF) run signoff/udb_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/chip
 	$(MAKE) test-gpio-select check-antenna-bad
 	$(MAKE) place-block check-floorplan-block early-block eqcheck-block
 	$(MAKE) cts-block route-block eco-block views-block

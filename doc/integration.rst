@@ -881,8 +881,9 @@ Run everything from the top of the checkout.
    * - Command
      - What it does
    * - ``make test``
-     - runs the design and testbench checks of the sign-off on both levels,
-       then the early sign-off of the placed block
+     - runs the design, testbench, coverage and mutation checks of the
+       sign-off on both levels, then takes the block through its layout and
+       the chip through placement, with the early sign-off of each
    * - ``make synth-block``, ``make place-block``, ``make route-block``
      - builds the block up to the named stage
    * - ``make views-block``

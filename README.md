@@ -127,7 +127,7 @@ The pending items, their best figures and causes:
 
 | What | Command |
 | --- | --- |
-| Testbench and design checks of both levels, early constraint checks (the CI test) | `make test` |
+| Design, testbench, coverage and mutation checks of both levels, early constraint checks (the CI test) | `make test` |
 | Block: synthesis, placement, clock tree, routing, ECO, views, timing | `make place-block cts-block route-block eco-block views-block timing-block` |
 | Chip: synthesis to the repaired layout and its GDS | `make place-chip cts-chip route-chip eco-chip gds-chip` |
 | Whole sign-off of both levels, the project's own checks, power report and hand-off | `make signoff` |
