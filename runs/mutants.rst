@@ -136,3 +136,8 @@ together in the chip's bench, against about 27 s before on the same machine.
 At commit ac93a3a, which moves the testbench's polling of MBIST from the
 TAP into one task, ``signoff run --only design,bench,mutants`` on the chip
 gave the same verdicts, with chip 8 the only survivor.
+
+At commit 1bb10dc, ``make test`` runs coverage and mutants at both levels.
+Its CI run in a fresh clone left the same survivors (block 13 and 28,
+chip 8) and gave coverage of 100% of lines and 98.63% of branches at the
+block and 99.26% and 95.10% at the chip, against 90%.

@@ -80,3 +80,4 @@ chip_cts_groups_copy_1,5cdda31,chip,cts,-2.966,-15.436,0.123,,,,"group taps and 
 chip_cts_groups_leaves_1,5cdda31,chip,cts,-0.071,-0.082,0.221,,,,"group taps, gates moved and CHIP_CLOCK_LEAVES=1 (967 leaf buffers); chip skew 0.193, unshared 1.707 ns; 5 of 20 figures over at slow"
 chip_eco_groups_leaves_1,5cdda31,chip,eco,0.004,0.000,0.388,,,,"chip_cts_groups_leaves_1 routed and repaired: clock tree 8 figures over at slow, 1 at fast, pad registers in shift 3.672 ns over 3.56; shift hold -1.204 ns at u_boundary_scan.cells[54]; not kept"
 clean_run_9_repeat_2,1c71e09,both,signoff,0.040,,0.138,,0,622825,"clean checkout, empty build, make signoff (69 min, beside a CI run) with the fourth clock tree attempt's settings off: same netlists, tree database, final DEF, verdicts and own-check tables as clean_run_9_repeat"
+ci_1,1bb10dc,both,bench,,,,,,,"make test through .ci/run in a fresh clone with an empty HOME, on four cores: pass in 28.5 min (block checks 8.2, chip checks 10.3, layout steps 10.0); coverage block 100% lines, 98.63% branches, chip 99.26% and 95.10%; mutants block 28 of 30 and 20 of 20, chip 29 of 30 and 20 of 20"

@@ -137,6 +137,9 @@ The pending items, their best figures and causes:
 | Power report of the three workloads (`doc/power.rst`) | `make doc-power` |
 | Floorplan and scan target check | `make check-floorplan-block` |
 
+CI runs `make test` in a fresh clone, and on four cores it takes 28.5
+minutes, over its 20-minute aim.
+
 The sign-off is the installed `signoff` command, configured in `signoff/`
 for each level; only its verdict SIGNOFF PASS counts as signed off. The
 project also needs OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, Icarus
