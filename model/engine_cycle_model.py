@@ -24,13 +24,13 @@ MEMORY_WORDS = 2048
 # Each block offers the banks one request a cycle, a read ahead of a write and
 # otherwise the stream that was not granted last. When the stream offered in
 # the last cycle lost its bank and both streams ask, the other one is offered.
-# Each bank serves the highest rank that asks and is round-robin within it
-# ("ranked"), or round-robin alone ("round-robin"). A pattern stream's rank
-# is the number of words that it holds for its block (buffer, read pipeline
-# and landing registers), at most 3, and a capture stream's is 2 with a full
-# buffer and 3 otherwise; rank 0 comes first. Ranks are registered, so the
-# arbiters see last cycle's. A block with two asking streams of different
-# ranks offers the one of lower rank.
+# A stream's rank is, for a pattern stream, the number of words that it holds
+# for its block (buffer, read pipeline and landing registers), at most 3, and
+# for a capture stream 2 with a full buffer and 3 otherwise. Ranks are
+# registered, so the arbiters see last cycle's. With "ranked" arbiters a block
+# whose two asking streams differ in rank offers the one of lower rank, and
+# each bank serves the streams below rank 3 first, round-robin between them.
+# With "round-robin" arbiters ranks are not used.
 READ_STAGES = 2
 ARBITER = "ranked"
 
@@ -303,9 +303,8 @@ def run_case(case):
         grants = set()
         for bank in range(BANKS):
             asking = requests[bank]
-            if ranked and asking:
-                best = min(streams[index].rank for index in asking)
-                asking = {index: True for index in asking if streams[index].rank == best}
+            if ranked and any(streams[index].rank < 3 for index in asking):
+                asking = {index: True for index in asking if streams[index].rank < 3}
             winner = arbiters[bank].pick(asking)
             if winner is not None:
                 grants.add(winner)

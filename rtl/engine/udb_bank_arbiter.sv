@@ -8,7 +8,7 @@ module udb_bank_arbiter #(
     input  logic                       scan_en,
     input  logic                       hold,
     input  logic [2*REQUESTERS-1:0]    request,
-    input  logic [4*REQUESTERS-1:0]    request_level,
+    input  logic [2*REQUESTERS-1:0]    urgent,
     input  logic [8*REQUESTERS-1:0]    request_row,
     input  logic [REQUESTERS-1:0]      request_write,
     input  logic [32*REQUESTERS-1:0]   request_data,
@@ -29,12 +29,13 @@ module udb_bank_arbiter #(
     localparam int SELECT_BITS = (SOURCES > 8) ? 4 : (SOURCES > 4) ? 3 : (SOURCES > 2) ? 2 : 1;
 
     logic [2*REQUESTERS-1:0] priority_mask;
+    logic [2*REQUESTERS-1:0] pressing_request;
     logic [REQUESTERS-1:0] offered;
-    logic [REQUESTERS-1:0] eligible;
-    logic [REQUESTERS-1:0] ranked [3];
-    logic [REQUESTERS-1:0] masked;
-    logic [REQUESTERS-1:0] first_masked;
-    logic [REQUESTERS-1:0] first_any;
+    logic [REQUESTERS-1:0] offered_masked;
+    logic [REQUESTERS-1:0] pressing;
+    logic [REQUESTERS-1:0] pressing_masked;
+    logic [REQUESTERS-1:0] offered_winner;
+    logic [REQUESTERS-1:0] pressing_winner;
     logic [REQUESTERS-1:0] winner;
     logic [2*REQUESTERS-1:0] above_winner;
     logic                  requests_granted;
@@ -44,41 +45,32 @@ module udb_bank_arbiter #(
     logic [SELECT_BITS-1:0] selected_index;
     logic [41*SOURCES-1:0]  source_fields;
 
+    function automatic logic [REQUESTERS-1:0] first_one(input logic [REQUESTERS-1:0] vector);
+        for (int index = 0; index < REQUESTERS; index++) begin
+            first_one[index] = vector[index] & ~|(vector & ((REQUESTERS'(1) << index) - 1'b1));
+        end
+    endfunction
+
     // Pick the first request at or above the pointer, else the first one
     // A requester is a block, which asks for at most one of its two streams
     // at a time. The pointer moves by streams, so that after a grant to the
     // first stream of a block the second comes first, as if each stream
     // asked alone.
+    assign pressing_request = request & urgent;
+
     for (genvar index = 0; index < REQUESTERS; index++) begin : g_block
         assign offered[index] = |request[2*index +: 2];
-        assign masked[index] = eligible[index] & |(request[2*index +: 2] & priority_mask[2*index +: 2]);
-
-        // Rank each block's offer from both streams' ranks, since a block
-        // offers one stream at a time, to keep the block's choice off this path
-        for (genvar rank = 0; rank < 3; rank++) begin : g_rank
-            assign ranked[rank][index] = (request[2*index] & (request_level[4*index +: 2] <= 2'(rank)))
-                                       | (request[2*index+1] & (request_level[4*index+2 +: 2] <= 2'(rank)));
-        end
+        assign offered_masked[index] = |(request[2*index +: 2] & priority_mask[2*index +: 2]);
+        assign pressing[index] = |pressing_request[2*index +: 2];
+        assign pressing_masked[index] = |(pressing_request[2*index +: 2] & priority_mask[2*index +: 2]);
     end
 
-    // Serve the highest rank that asks, round-robin within it
-    always_comb begin
-        eligible = offered;
-        for (int rank = 2; rank >= 0; rank--) begin
-            if (|ranked[rank]) begin
-                eligible = ranked[rank];
-            end
-        end
-    end
-
-    always_comb begin
-        for (int index = 0; index < REQUESTERS; index++) begin
-            first_masked[index] = masked[index] & ~|(masked & ((REQUESTERS'(1) << index) - 1'b1));
-            first_any[index] = eligible[index] & ~|(eligible & ((REQUESTERS'(1) << index) - 1'b1));
-        end
-    end
-
-    assign winner = (|masked) ? first_masked : first_any;
+    // Serve the urgent streams first
+    // Both rounds are picked side by side, so the rank adds only the last
+    // select to the arbitration path.
+    assign offered_winner = (|offered_masked) ? first_one(offered_masked) : first_one(offered);
+    assign pressing_winner = (|pressing_masked) ? first_one(pressing_masked) : first_one(pressing);
+    assign winner = (|pressing) ? pressing_winner : offered_winner;
 
     // Give the memory port the bank when idle or after its wait bound
     assign port_grant = port_request & ~hold & (port_urgent | ~|request);

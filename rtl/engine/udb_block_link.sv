@@ -10,7 +10,7 @@ module udb_block_link (
     input  logic [1:0]     request_write,
     input  logic [21:0]    request_address,
     input  logic [63:0]    head_data,
-    input  logic [3:0]     level,
+    input  logic [3:0]     rank,
     output logic [1:0]     offer,
     input  logic [1:0]     granted,
     input  logic [1:0]     send_ready,
@@ -63,8 +63,8 @@ module udb_block_link (
     // Offer the stream of the lower rank first, since the other holds more
     // words and can wait.
     assign rule_second = preferred_second ^ (&request & lost & (granted_second == preferred_second));
-    assign ranked = &request & (level[3:2] != level[1:0]);
-    assign pick_second = ranked ? (level[3:2] < level[1:0]) : rule_second;
+    assign ranked = &request & (rank[3:2] != rank[1:0]);
+    assign pick_second = ranked ? (rank[3:2] < rank[1:0]) : rule_second;
     assign offer = request & {pick_second, ~pick_second};
 
     // Clock the access registers from a request until its read has returned

@@ -76,7 +76,8 @@ module udb_engine #(
     logic [STREAMS-1:0]    stream_idle;
     logic [STREAMS-1:0]    request;
     logic [STREAMS-1:0]    request_write;
-    logic [2*STREAMS-1:0]  level;
+    logic [2*STREAMS-1:0]  rank;
+    logic [STREAMS-1:0]    urgent;
     logic [11*STREAMS-1:0] request_address;
     logic [32*STREAMS-1:0] head_data;
     logic [STREAMS-1:0]    grant;
@@ -239,7 +240,8 @@ module udb_engine #(
             .link_enable     (link_enable[BLOCK]),
             .request         (request[s]),
             .request_write   (request_write[s]),
-            .level           (level[2*s +: 2]),
+            .rank            (rank[2*s +: 2]),
+            .urgent          (urgent[s]),
             .request_address (request_address[11*s +: 11]),
             .grant           (grant[s]),
             .granted         (granted[s]),
@@ -266,7 +268,7 @@ module udb_engine #(
             .request_write   (request_write[2*b +: 2]),
             .request_address (request_address[22*b +: 22]),
             .head_data       (head_data[64*b +: 64]),
-            .level           (level[4*b +: 4]),
+            .rank            (rank[4*b +: 4]),
             .offer           (offer[2*b +: 2]),
             .granted         (granted[2*b +: 2]),
             .send_ready      (send_ready[2*b +: 2]),
@@ -298,7 +300,7 @@ module udb_engine #(
             .scan_en       (scan_en),
             .hold          (mbist_active),
             .request       (bank_request[k]),
-            .request_level (level),
+            .urgent        (urgent),
             .request_row   (access_row),
             .request_write (access_write),
             .request_data  (access_data),

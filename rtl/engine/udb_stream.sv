@@ -32,7 +32,8 @@ module udb_stream #(
     // memory
     output logic           request,
     output logic           request_write,
-    output logic [1:0]     level,
+    output logic [1:0]     rank,
+    output logic           urgent,
     output logic [10:0]    request_address,
     input  logic           grant,
     output logic           granted,
@@ -464,20 +465,23 @@ module udb_stream #(
     // Bank priority
     // A pattern stream ranks by the words that it holds for its block, in
     // the buffer, in flight and in the landing registers, and a capture
-    // stream ranks high once its buffer is full. Rank 0 is served first. The
-    // rank is registered, so it is a cycle old at the arbiters and stays off
-    // the arbitration path.
+    // stream ranks 2 once its buffer is full. A block offers its stream of
+    // lower rank, and a bank serves a stream below rank 3 first. The rank is
+    // registered, so it is a cycle old at the arbiters and stays off the
+    // arbitration path.
     assign slack = 4'(reserved) + 4'(2'd2 - down_credits);
 
     always_ff @(posedge stream_clock or negedge rst_n) begin
         if (!rst_n) begin
-            level <= 2'd3;
+            rank <= 2'd3;
         end else if (run_capture) begin
-            level <= (filled >= COUNT_BITS'(DEPTH)) ? 2'd2 : 2'd3;
+            rank <= (filled >= COUNT_BITS'(DEPTH)) ? 2'd2 : 2'd3;
         end else begin
-            level <= (slack >= 4'd3) ? 2'd3 : slack[1:0];
+            rank <= (slack >= 4'd3) ? 2'd3 : slack[1:0];
         end
     end
+
+    assign urgent = (rank != 2'd3);
 
     // Link credits
     always_ff @(posedge stream_clock or negedge rst_n) begin
