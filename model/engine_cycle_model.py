@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import multiprocessing
 import random
 import sys
 from collections import deque
@@ -489,6 +490,33 @@ def judge(case, result):
     return hit
 
 
+def loop_sweep(blocks):
+    # Pairs of loop lengths with every stream on one bank, and three producer timings
+    pattern_lengths = list(range(8, 17)) + [20, 31]
+    capture_lengths = list(range(8, 17)) + [20, 31, 64]
+    cases = []
+    for producer, consumer_start in (("start", 0), ("partner", 0), ("partner", 600)):
+        for pattern in pattern_lengths:
+            for capture in capture_lengths:
+                case = {"name": f"sweep_{producer}_{consumer_start}_{pattern}_{capture}_{blocks}", "blocks": blocks,
+                        "modes": "mix", "base_stride": 0, "circular": True, "lengths": [pattern, capture],
+                        "producer": producer, "cycles": 6000, "expect": "pass"}
+                if consumer_start:
+                    case["consumer_start"] = consumer_start
+                    case["settle"] = consumer_start + 200
+                cases.append(case)
+    return cases
+
+
+def set_rules(buffer_words, landing_words, buffer_kind, producer, arbiter):
+    global BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, DEFAULT_PRODUCER, ARBITER
+    BUFFER_WORDS = buffer_words
+    LANDING_WORDS = landing_words
+    BUFFER_KIND = buffer_kind
+    DEFAULT_PRODUCER = producer
+    ARBITER = arbiter
+
+
 def main():
     global BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, DEFAULT_PRODUCER, ARBITER
     parser = argparse.ArgumentParser(description="Cycle model of the transfer engine")
@@ -503,6 +531,9 @@ def main():
                         help="when a capture FIFO starts to fill, for cases that do not say: at its stream's start, or with the block's pattern FIFO")
     parser.add_argument("--arbiter", choices=("ranked", "round-robin"), default=ARBITER,
                         help="how a bank and a block choose between streams")
+    parser.add_argument("--loop-sweep", type=int, metavar="BLOCKS",
+                        help="instead of the cases, run every pair of pattern and capture loop lengths on one bank at BLOCKS blocks")
+    parser.add_argument("--jobs", type=int, default=1, help="cases run side by side")
     arguments = parser.parse_args()
 
     # set the depths and rules under test
@@ -516,7 +547,10 @@ def main():
           f"{ARBITER} arbiters, capture from the {'stream start' if DEFAULT_PRODUCER == 'start' else 'pattern FIFO drain'} "
           "unless a case says")
 
-    cases = json.loads(arguments.cases.read_text())
+    if arguments.loop_sweep:
+        cases = loop_sweep(arguments.loop_sweep)
+    else:
+        cases = json.loads(arguments.cases.read_text())
     if arguments.only:
         cases = [c for c in cases if arguments.only in c["name"]]
     if not cases:
@@ -525,12 +559,13 @@ def main():
 
     rows = []
     failures = 0
-    for case in cases:
-        print(f"running {case['name']} ({case['blocks']} blocks, {case['cycles']} cycles)", flush=True)
-        result = run_case(case)
-        ok = judge(case, result)
-        failures += int(not ok)
-        rows.append((case, result, ok))
+    with multiprocessing.Pool(arguments.jobs, initializer=set_rules,
+                              initargs=(BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, DEFAULT_PRODUCER, ARBITER)) as pool:
+        for case, result in zip(cases, pool.imap(run_case, cases)):
+            print(f"ran {case['name']} ({case['blocks']} blocks, {case['cycles']} cycles)", flush=True)
+            ok = judge(case, result)
+            failures += int(not ok)
+            rows.append((case, result, ok))
 
     header = ("case", "N", "streams", "expect", "underruns", "overruns", "FIFOs hit",
               "max wait", "FIFO B/cycle", "memory B/cycle", "result")

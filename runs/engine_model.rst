@@ -1,16 +1,17 @@
 Transfer engine cycle model
 ===========================
 
-The cycle model of the transfer engine confirms the buffer depths against the
-RTL pipeline: four words of engine buffer per stream and two landing words per
-FIFO. It follows the RTL cycle by cycle:
+The cycle model of the transfer engine confirms the buffer depths and the
+bank arbitration against the RTL pipeline: ``NUM_BLOCKS`` - 1 words of engine
+buffer per stream (four at five blocks), two landing words per FIFO, and
+streams ranked for the banks. It follows the RTL cycle by cycle:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycle
-   * - block offers one stream's request, round-robin grant at the bank
+   * - block offers one stream's request, ranked round-robin grant at the bank
      - *t*
    * - grant register in the stream, registered selection at the bank, bank clock edge
      - *t* + 1
@@ -23,35 +24,49 @@ FIFO. It follows the RTL cycle by cycle:
    * - credit pulse after the landing word moves into the FIFO, counted by the engine
      - one cycle after the move, usable one cycle later
 
+Each stream registers a rank. A pattern stream's rank is the number of words
+that it holds for its block (buffer, read pipeline and landing registers), at
+most 3, and a capture stream's rank is 2 with a full buffer and 3 otherwise.
 Each block offers the banks at most one request per cycle, so that it needs
 one set of access wires to the banks and one return path from them. When both
-of its streams ask, a read goes ahead of a write, and otherwise the stream that
-was not granted last is offered. If the stream offered in the last cycle lost
-its bank, the other one is offered instead. Each bank is round-robin between
-the streams, so after a grant to one stream of a block its sibling comes first
-at that bank.
+of its streams ask with different ranks, the one of lower rank is offered.
+Otherwise a read goes ahead of a write, and then the stream that was not
+granted last is offered. If the stream offered in the last cycle lost its
+bank, the other one is offered instead. Each bank serves the streams below
+rank 3 ahead of the others and is round-robin between the streams of each
+group, so after a grant to one stream of a block its sibling comes first at
+that bank. The option ``--arbiter round-robin`` drops the ranks.
 
 A FIFO drains or fills one byte per cycle. A pattern FIFO starts to drain in the
 cycle after its first word has moved in, so an underrun counts only after the
 first word has landed. A capture FIFO fills from the cycle its stream starts,
 or with ``--producer partner`` from the cycle the pattern FIFO of the same block
-starts to drain, as when one instruction reads F0 and pushes into F1.
+starts to drain, as when one instruction reads F0 and pushes into F1. A case
+can set its own producer and a cycle before which no pattern FIFO drains.
 
 Command
 -------
 
 ::
 
-   python3 model/engine_cycle_model.py
-   python3 model/engine_cycle_model.py --producer partner
+   python3 model/engine_cycle_model.py --jobs 3
+   python3 model/engine_cycle_model.py --producer partner --jobs 3
+   python3 model/engine_cycle_model.py --loop-sweep 7 --jobs 4
 
 The cases are in ``tests/cases/engine_model_cases.json``. ``aligned`` cases
 start every stream in one cycle with every base on bank 0. ``random`` cases
 draw bases, start cycles (0 to 63) and directions. ``circular`` cases run
 circular streams of the given lengths, all with base 0 and half of them capture
-streams (lengths 1 and 2 are pattern streams only). Each case runs 4,000 cycles
-(2,000 for lengths 1 and 2), and rates are measured from 200 cycles after the
-last start.
+streams (lengths 1 and 2 are pattern streams only). ``one_bank`` cases start
+every stream on one bank, circular pattern loops of 8 to 15 words beside
+64-word capture loops, with the capture FIFOs filled from the start or as a
+copy of the pattern FIFOs that starts draining after 600 cycles.
+``short_capture`` cases pair short pattern and capture loops on one bank.
+Each case runs 4,000 cycles (2,000 for lengths 1 and 2, 4,600 for the copies),
+and rates are measured from 200 cycles after the last start or the drain.
+``--loop-sweep N`` runs, instead of the cases, every pair of a pattern loop
+(8 to 16, 20 and 31 words) and a capture loop (the same and 64 words) on one
+bank at *N* blocks, with each of the three producer timings, for 6,000 cycles.
 
 Results
 -------
