@@ -2,7 +2,7 @@
 
 include tools/flow.mk
 
-.PHONY: all test signoff signoff-levels handoff own-checks extract-block update-views check-tm2 check-antenna check-antenna-bad check-clock-slew check-clock-tree check-clock-tree-bad check-flat-timing pin-margins check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation probe-refpin-crpr bsdl check-bsdl check-jtag-gates check-jtag-gates-bad check-correlation-bad test-gpio-select test-gpio-select-bad synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
+.PHONY: all test signoff signoff-levels handoff own-checks extract-block update-views check-tm2 check-antenna check-antenna-bad check-clock-slew check-clock-tree check-clock-tree-bad check-flat-timing pin-margins check-power doc-power check-utilization check-pinout check-pinout-bad check-correlation probe-refpin-crpr bsdl check-bsdl check-jtag-gates check-jtag-gates-bad check-correlation-bad test-gpio-select test-gpio-select-bad test-blocks synth-block place-block cts-block route-block eco-block timing-block views-block early-block check-floorplan-block check-floorplan-bad
 all: place-block
 
 # Block sources and results
@@ -290,6 +290,37 @@ test-gpio-select:
 test-gpio-select-bad:
 	! $(MAKE) test-gpio-select GPIO_SELECT_WRAPPER=tests/cases/udb_test_select_inverted.sv GPIO_SELECT_OUT=$(BUILD)/gpio_select_bad
 	grep -q 'Error.*gpio_select' $(BUILD)/gpio_select_bad/run.log
+
+# Full load at six and seven blocks
+# The bench is built for each count in BLOCK_COUNTS and runs the workload,
+# whose last rounds start every stream on one bank. The testbench's C++ is
+# compiled without optimization, because at -O1 its largest file alone takes
+# the compiler about six minutes. The counts can run side by side with
+# make -j 2 and BLOCKS_JOBS=1.
+BLOCK_COUNTS ?= 6 7
+BLOCKS_OUT ?= $(BUILD)/blocks
+BLOCKS_JOBS ?= 3
+BLOCKS_CXX_OPTIONS ?= OPT_FAST=-O0 OPT_GLOBAL=-O1
+BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS = $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v $(BENCH_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+test-blocks:
+	$(MAKE) -k $(addprefix test-blocks-,$(BLOCK_COUNTS))
+
+test-blocks-%:
+	@mkdir -p $(BLOCKS_OUT)/$*
+	@echo "building the bench at $* blocks"
+	@verilator --binary --timing -j $(BLOCKS_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ASSIGNIN \
+		-Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-LATCH --timescale 1ns/1ps +define+FUNCTIONAL +define+CHIP_NUM_BLOCKS=$* \
+		-MAKEFLAGS "$(BLOCKS_CXX_OPTIONS)" --top-module udb_chip_tb --Mdir $(BLOCKS_OUT)/$*/obj -o bench \
+		$(BENCH_MODELS) $(BENCH_SOURCES) > $(BLOCKS_OUT)/$*/build.log 2>&1 || { tail -n 20 $(BLOCKS_OUT)/$*/build.log; exit 1; }
+	@echo "running the workload at $* blocks"
+	@$(BLOCKS_OUT)/$*/obj/bench +test=workload +period_ns=7.5 2>&1 | tee $(BLOCKS_OUT)/$*/run.log \
+		| sed -n 's/^FIGURE \(stream_.*\)/$* blocks: \1/p; s/^\[one_bank\] \(length [0-9]*:.*\)/$* blocks: \1/p; s/^BENCH/$* blocks: BENCH/p'
+	@grep -qx 'BENCH PASS' $(BLOCKS_OUT)/$*/run.log || { echo "FAIL: the workload at $* blocks, see $(BLOCKS_OUT)/$*/run.log"; exit 1; }
+
 # BSDL description of the chip, written from the RTL by scripts/bsdl.py
 # check-bsdl fails when the committed copy differs from what it writes.
 BSDL = doc/udb_chip.bsd

@@ -51,6 +51,7 @@ module udb_chip_tb;
     // instructions used by the streaming runs
     localparam bit [15:0] INSTRUCTION_HOLD = 16'h0000;
     localparam bit [15:0] INSTRUCTION_ADD_PUSH = 16'h8814;
+    localparam bit [15:0] INSTRUCTION_COPY_F0 = 16'h8010;
 
     // PAL select values
     localparam int SELECT_MACROCELL = 48;
@@ -139,7 +140,14 @@ module udb_chip_tb;
         assign gpio_reads_z[g] = (gpio[g] === 1'bz);
     end
 
-    udb_chip dut (
+    // Chip under test
+    // A netlist has no parameters, so the block count is overridden only in
+    // a build that defines CHIP_NUM_BLOCKS (5 to 7).
+    udb_chip
+`ifdef CHIP_NUM_BLOCKS
+        #(.NUM_BLOCKS(`CHIP_NUM_BLOCKS))
+`endif
+        dut (
         .clk         (clk_pad),
         .rst_n       (rst_n_pad),
         .spi_sck     (spi_sck_pad),
@@ -828,6 +836,9 @@ module udb_chip_tb;
         spi_read_word(ADDRESS_NUM_BLOCKS, value);
         num_blocks = value[3:0];
         check(num_blocks >= 5 && num_blocks <= 7, $sformatf("NUM_BLOCKS reads %0d", num_blocks));
+`ifdef CHIP_NUM_BLOCKS
+        check(num_blocks == `CHIP_NUM_BLOCKS, $sformatf("NUM_BLOCKS reads %0d in a build of %0d blocks", num_blocks, `CHIP_NUM_BLOCKS));
+`endif
         if (num_blocks < 5 || num_blocks > 7)
             num_blocks = 6;
         spi_write_word(ADDRESS_SCRATCH, 32'h0);
@@ -842,6 +853,121 @@ module udb_chip_tb;
         default_streaming_layout(8);
         configure_gated_blocks();
         run_streaming(16'(all_ones(num_blocks)), "workload", 1);
+
+        // Meet on one bank at lengths 8 to 15, with an SPI read in every other round
+        for (int length = 8; length <= 15; length++)
+            one_bank_round(length - 8, length, length % 2 == 1);
+    endtask
+
+    // Every stream on one bank
+    // Every block copies F0 into F1 while gpio[0] is high. The pattern streams
+    // share one base and every capture stream starts on its bank, so all of
+    // them meet there when the copy starts after the FIFOs have filled.
+    task automatic one_bank_round(input int round, input int length, input bit spi_access);
+        int base;
+        int line;
+        int select;
+        int bank;
+        string flagged;
+        int flagged_count;
+        bit [31:0] pattern [$];
+        bit [31:0] words [$];
+        bit [31:0] value;
+        longint copy_cycle;
+
+        base = 16 * round + round % 8;
+        bank = base % 8;
+        chip_reset(20.0);
+
+        // Route gpio[0] to a line and run its synchronizers
+        line = -1;
+        for (int v = 0; v < 16 && line < 0; v++)
+            for (int l = 0; l < 48 && line < 0; l++)
+                if (fabric.line_source(l, v) == 12 * num_blocks) begin
+                    line = l;
+                    select = v;
+                end
+        value = 32'(select) << (4 * (line % 8));
+        spi_write_word(ADDRESS_LINE + 16'(line / 8), value);
+        fabric.write_line_word(line / 8, value);
+        spi_write_word(ADDRESS_GPIO_INPUT_ENABLE, 32'h1);
+        fabric.gpio_input_enable = 8'h1;
+        gpio_drive[0] = 1'b0;
+        gpio_drive_enable[0] = 1'b1;
+
+        // Run DYN1 while macrocell 0 holds gpio[0], with F1 in the capture direction
+        words = '{32'(INSTRUCTION_COPY_F0)};
+        broadcast_burst(WORD_DYN + 1, words);
+        words = '{32'(line)};
+        broadcast_burst(WORD_PAL0_INPUT, words);
+        words = '{32'h0000_0001};
+        broadcast_burst(WORD_PAL0_TERM, words);
+        broadcast_burst(WORD_PAL0_OR, words);
+        words = '{32'h0770_0000, 32'h0000_0020};
+        broadcast_burst(WORD_MCFG, words);
+
+        // Share one pattern and start every capture on its bank
+        for (int k = 0; k < length; k++)
+            pattern.push_back(random_word());
+        write_memory_words(base, pattern);
+        for (int b = 0; b < num_blocks; b++) begin
+            configure_stream(2 * b, 32'h1000 | 32'(base), length);
+            configure_stream(2 * b + 1, 32'h1800 | 32'(256 + 128 * b + bank), 64);
+        end
+        spi_write_word(ADDRESS_RUN, all_ones(num_blocks));
+        $display("[one_bank] length %0d on bank %0d%s: starting %0d streams in one write",
+                 length, bank, spi_access ? " with an SPI read" : "", 2 * num_blocks);
+        spi_write_word(ADDRESS_STREAM_START, all_ones(2 * num_blocks));
+
+        // Fill for 600 cycles, then copy for 800
+        // The read's memory access follows its address by a few cycles, so
+        // the frame starts 126 cycles ahead of the copy to meet its first
+        // requests.
+        fork
+            begin
+                wait_cycles(600);
+                @(negedge clk);
+                gpio_drive[0] = 1'b1;
+                copy_cycle = cycle;
+                repeat (800) @(negedge clk);
+                gpio_drive[0] = 1'b0;
+            end
+            if (spi_access) begin
+                wait_cycles(600 - 126);
+                spi_read_word(16'(base), value);
+                check_equal($sformatf("pattern word at 0x%03h read during the copy", base), value, pattern[0]);
+                $display("[one_bank] SPI read address complete %0d cycles after the copy started", spi_address_cycle - copy_cycle);
+            end
+        join
+        wait_cycles(64);
+
+        // Check the flags, the count and the last four captured words
+        flagged = "";
+        flagged_count = 0;
+        for (int b = 0; b < num_blocks; b++) begin
+            int capture_base;
+            int mismatches;
+            capture_base = 256 + 128 * b + bank;
+            spi_read_word(block_address(b, WORD_STATUS), value);
+            if (value[19:16] != 0) begin
+                flagged = (flagged_count == 0) ? $sformatf("%0d", b) : $sformatf("%s, %0d", flagged, b);
+                flagged_count++;
+            end
+            check(value[19:16] == 0, $sformatf("block %0d FIFO flags 0x%0h after the copy at length %0d", b, value[19:16], length));
+            spi_read_word(stream_address(2 * b + 1, STREAM_COUNT), value);
+            check_equal($sformatf("capture count of block %0d", b), value, 32'd200);
+            engine.expect_capture(2 * b + 1, 2 * b, 200, fabric.blocks[b], INSTRUCTION_COPY_F0);
+            spi_read(16'(capture_base + 4), 4, words);
+            mismatches = 0;
+            foreach (words[k])
+                if (words[k] !== engine.memory[capture_base + 4 + k])
+                    mismatches++;
+            check(mismatches == 0, $sformatf("block %0d: %0d of the last 4 captured words differ from the pattern", b, mismatches));
+        end
+        if (flagged_count == 0)
+            $display("[one_bank] length %0d: no FIFO flag in %0d blocks", length, num_blocks);
+        else
+            $display("[one_bank] length %0d: FIFO flags in %0d of %0d blocks: %s", length, flagged_count, num_blocks, flagged);
     endtask
 
     task automatic test_two_blocks();
