@@ -130,67 +130,131 @@ Results
      - 0
      - 5 to 14
      - 2 per block
+   * - one bank, loops of 8 to 15 beside 64, from the start
+     - 5, 6, 7
+     - pass
+     - 0
+     - 0
+     - 5 to 10, 5 to 12, 6 to 17
+     - 2 per block
+   * - one bank, loops of 8 to 15 beside 64, copy after 600 cycles
+     - 5, 6, 7
+     - pass
+     - 0
+     - 0
+     - 6 to 12, 10 to 14, 10 to 20
+     - 2 per block
+   * - short capture loops
+     - 5, 6
+     - pass
+     - 0
+     - 0
+     - 10 to 13, 12 to 17
+     - 2 per block
    * - circular length 1
      - 5, 6, 7
      - underrun
-     - 11,619, 15,452, 19,257
+     - 11,619, 15,308, 18,865
      - 0
-     - 14, 18, 22
+     - 1,957, 1,923, 1,895
      - 4.00
    * - circular length 2
      - 5, 6, 7
      - underrun
-     - 3,849, 7,766, 11,671
+     - 3,864, 7,662, 11,475
      - 0
-     - 12, 16, 20
+     - 23, 31, 1,939
      - 8.00
 
-All 33 cases came out as expected (``33 of 33 cases as expected``, exit code 0).
-Every stream sustains one word every four cycles, which is 2 bytes per cycle
-per block and 12 bytes per cycle with all twelve streams at six blocks. The
-aligned start makes the last of 2 *N* streams wait 2 *N* - 1 cycles for bank 0,
-after which the streams stay spread one cycle apart. A circular stream of one
-or two words keeps every stream on one or two banks, which then have to serve
-3 or 1.5 accesses per cycle at six blocks, so these lengths are refused at the
-start.
+All 97 cases came out as expected (``97 of 97 cases as expected``, exit code
+0), and so did all 97 with ``--producer partner``. Every stream sustains one
+word every four cycles, which is 2 bytes per cycle per block and 12 bytes per
+cycle with all twelve streams at six blocks. A circular stream of one or two
+words keeps every stream on one or two banks, which then have to serve 3 or
+1.5 accesses per cycle at six blocks, so these lengths are refused at the
+start. In those cases the streams that hold words for their blocks wait
+behind the ranked ones for up to about 1,950 cycles.
 
-With ``--producer partner`` 32 of the 33 cases come out as expected.
-``circular_9_7`` underruns twice in stream 0, in cycles 85 and 86, before its
-buffer has filled for the first time. Five blocks have no underrun in any case.
-
-Against the earlier pipeline, in which every stream asked the banks on its own,
-the longest waits of the aligned cases are the same or one cycle longer, those
-of the random cases up to two cycles longer and those of the circular cases up
-to seven cycles longer, which the buffers cover.
+The loop sweep (``--loop-sweep``) passes all 396 pairs at five and at six
+blocks. At seven blocks it passes 395: a pattern loop of 9 words beside a
+capture loop of 10 words, with each capture FIFO filled as a copy of the
+pattern FIFO from the start, underruns 3 times in 6,000 cycles in 2 FIFOs.
+The interface document names this case.
 
 Margin
 ------
 
-The options ``--buffer-words`` and ``--landing-words`` change the depths. The
-results with smaller depths are:
+The options ``--buffer-words``, ``--landing-words`` and ``--arbiter`` change
+the depths and the rules. The results are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Depths
+   * - Depths and rules
      - Cases as expected
      - Cases that fail
-   * - three buffer words
-     - 31 of 33
-     - ``aligned_capture_7`` overruns once, ``circular_9_7`` underruns 24 times
-   * - two buffer words
-     - 25 of 33
-     - the aligned capture cases overrun, five circular cases underrun and overrun
+   * - three buffer words at every block count
+     - 70 of 97
+     - ``aligned_capture_7`` and one-bank cases at five to seven blocks
+       underrun or overrun
+   * - two buffer words at every block count
+     - 31 of 97
+     - the aligned capture cases overrun, and most circular and one-bank cases
+       fail
    * - one landing word
-     - 21 of 33
-     - seven random cases underrun once or twice, ``aligned_capture_7`` overruns
-       once, and four circular cases with length 9 underrun (``circular_9_7``
-       also overruns)
+     - 79 of 97
+     - five random cases underrun once to three times, and one-bank and short
+       capture cases fail at five and seven blocks
+   * - round-robin arbiters, buffers by block count
+     - 79 of 97
+     - one-bank cases at five to seven blocks and the short capture cases at
+       five blocks underrun
+   * - round-robin arbiters, four buffer words at every block count
+     - 67 of 97
+     - the one-bank cases at six and seven blocks and every short capture case
 
-Four buffer words and two landing words are the smallest depths that pass every
-case. With the earlier pipeline one landing word failed four cases, so the
-block's single request costs some of the landing margin but none of the buffer
-margin.
+Ranks, buffers of ``NUM_BLOCKS`` - 1 words and two landing words are the
+smallest set that passes every case. Ranks alone, with four words at six and
+seven blocks, fail 5 of 396 pairs of the loop sweep at six blocks and 59 at
+seven.
+
+Ranks and buffers by block count
+--------------------------------
+
+The cases before the ranks had no stream loop on one bank beside another
+loop, and the engine had four buffer words at every block count and
+round-robin arbiters. With every stream on one bank, pattern loops of 9 to
+15 words beside 64-word capture loops, six and seven blocks underran in the
+model and at the chip's pins, and in the model five blocks underran with
+short capture loops. The testbench's full-load run built at six and seven
+blocks (``make test-blocks``) underran in 2 or 3 of six blocks at loop lengths
+9 and 10, and in 3 to 6 of seven blocks at 9, 10 and 11. With the ranks and
+the deeper buffers it passes at five, six and seven blocks, every round of
+lengths 8 to 15 without a FIFO flag, at 10.000, 11.999 and 14.001 bytes per
+cycle in the rate window. The streams march through the banks in one convoy, since they
+all read or write the same bank order, and a loop that visits one bank twice
+in a lap loads it with twice the traffic. The round robin serves the convoy
+one stream a cycle, and the last in the round falls behind for lap after
+lap, while the streams that hold a full buffer keep taking their turns.
+
+The ranks let a stream that runs short go first, and one more buffer word per
+block beyond five covers the longer round at the banks. A search for the
+lowest rank that asked cost 0.6 ns of the grant path in a timing check of the
+synthesized chip with no wires. Two groups picked side by side, the streams
+below rank 3 and the rest, cost 0.4 ns there and pass the same cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules
+     - Model cases as expected
+     - Loop sweep at 5, 6, 7 blocks (pairs that pass of 396)
+   * - round-robin arbiters, four buffer words
+     - 67 of 97
+     - 353, 268, 167
+   * - ranked arbiters, ``NUM_BLOCKS`` - 1 buffer words
+     - 97 of 97
+     - 396, 396, 395
 
 Pipeline changes from the model
 -------------------------------

@@ -854,9 +854,11 @@ module udb_chip_tb;
         configure_gated_blocks();
         run_streaming(16'(all_ones(num_blocks)), "workload", 1);
 
-        // Meet on one bank at lengths 8 to 15, with an SPI read in every other round
+        // Meet on one bank at lengths 9 to 11, or 8 to 15 with +one_bank_all,
+        // with an SPI read in every other round
         for (int length = 8; length <= 15; length++)
-            one_bank_round(length - 8, length, length % 2 == 1);
+            if ($test$plusargs("one_bank_all") || (length >= 9 && length <= 11))
+                one_bank_round(length - 8, length, length % 2 == 1);
     endtask
 
     // Every stream on one bank
