@@ -558,7 +558,7 @@ run records in ``runs/``.
        ``runs/miso.rst``
    * - R45
      - While MBIST runs, an SPI memory access waits in the register file
-       for the whole run (about 2,600 cycles), and the toggle handshake
+       for the whole run (2,566 cycles), and the toggle handshake
        from the SPI port holds one more request behind it. A two-word write
        frame lands whole after MBIST, but a third request (a third word, or
        an SPI read of ``MBIST_STATUS`` after a two-word write) toggles the
