@@ -58,7 +58,7 @@ set_input_delay {*}$outside -min [expr {0.0 + $mean}] [get_ports {chn_in[*]}]
 # Registered outputs
 # Clock to output and the route to the south edge fit in 1.5 ns, so the
 # output delay is 7.5 - 0.25 - 1.5 = 5.75 ns.
-set registered_outputs [get_ports {scan_out[*] cfg_rvalid cfg_rdata[*] chn_out[*] xfr_dn_credit[*] xfr_up_valid xfr_up_fifo xfr_up_data[*] xfr_up_pending[*]}]
+set registered_outputs [get_ports {scan_out[*] cfg_rvalid cfg_rdata[*] chn_out[*] xfr_dn_credit[*] xfr_up_valid xfr_up_fifo xfr_up_data[*] xfr_up_pending[*] xfr_up_capture[*]}]
 set_output_delay {*}$outside -max [expr {5.75 - $mean}] $registered_outputs
 set_output_delay {*}$outside -min [expr {0.0 - $mean}] $registered_outputs
 

@@ -48,7 +48,7 @@ set_output_delay {*}$outside -min [expr {0.0 - $mean}] [get_ports {scan_out[*]}]
 # same clock, so they keep the widest functional budgets, 3.5 ns in and
 # 5.75 ns out.
 set other_inputs [get_ports {rst_n cfg_run cfg_valid cfg_write cfg_last cfg_addr[*] cfg_wdata[*] chn_in[*] xfr_dn_valid xfr_dn_fifo xfr_dn_data[*] xfr_up_credit[*] lsb_*_in msb_shift_in}]
-set other_outputs [get_ports {cfg_rvalid cfg_rdata[*] chn_out[*] xfr_dn_credit[*] xfr_up_valid xfr_up_fifo xfr_up_data[*] xfr_up_pending[*] msb_*_out lsb_shift_out}]
+set other_outputs [get_ports {cfg_rvalid cfg_rdata[*] chn_out[*] xfr_dn_credit[*] xfr_up_valid xfr_up_fifo xfr_up_data[*] xfr_up_pending[*] xfr_up_capture[*] msb_*_out lsb_shift_out}]
 set_input_delay {*}$outside -max [expr {3.5 + $mean}] $other_inputs
 set_input_delay {*}$outside -min [expr {0.0 + $mean}] $other_inputs
 set_output_delay {*}$outside -max [expr {5.75 - $mean}] $other_outputs

@@ -172,28 +172,29 @@ from bit 0 at the west end, and neighbouring pins of the south edge stand
      - x = 24.00, 25.44, 26.88, 28.80
    * - ``cfg_addr[5:0]``, ``cfg_wdata[7:0]``
      - south, Metal2
-     - x = 30.24 to 37.92, 39.36 to 50.40
+     - x = 30.24 to 37.92, 39.36 to 49.92
    * - ``cfg_rvalid``, ``cfg_rdata[7:0]``
      - south, Metal2
-     - x = 51.84, 53.28 to 63.84
+     - x = 51.36, 52.80 to 63.84
    * - ``chn_in[47:0]``, ``chn_out[11:0]``
      - south, Metal2
-     - x = 71.52 to 144.00, 151.68 to 168.96
+     - x = 71.04 to 143.04, 150.24 to 167.04
    * - ``clk``, ``rst_n``, ``scan_en``
      - south, Metal2
-     - x = 176.64, 178.08, 179.52
+     - x = 174.72, 176.16, 178.08
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - south, Metal2
-     - x = 180.96 and 182.40, 184.32 and 185.76
+     - x = 179.52 and 180.96, 182.40 and 183.84
    * - ``xfr_dn_credit[1:0]``, ``xfr_dn_data[31:0]``, ``xfr_dn_fifo``,
        ``xfr_dn_valid``
      - south, Metal2
-     - x = 193.44 to 194.88, 196.32 to 244.32, 245.76, 247.20
-   * - ``xfr_up_credit[1:0]``, ``xfr_up_data[31:0]``, ``xfr_up_fifo``,
-       ``xfr_up_pending[1:0]``, ``xfr_up_valid``
+     - x = 191.52 to 192.96, 194.88 to 241.92, 243.36, 244.80
+   * - ``xfr_up_capture[1:0]``, ``xfr_up_credit[1:0]``,
+       ``xfr_up_data[31:0]``, ``xfr_up_fifo``, ``xfr_up_pending[1:0]``,
+       ``xfr_up_valid``
      - south, Metal2
-     - x = 254.88 to 256.32, 258.24 to 305.76, 307.20, 309.12 to 310.56,
-       312.00
+     - x = 252.48 to 253.92, 255.84 to 257.28, 258.72 to 305.76, 307.20,
+       309.12 to 310.56, 312.00
    * - ``lsb_carry_in``, ``lsb_eq0_in``, ``lsb_eq1_in``, ``lsb_lt0_in``,
        ``lsb_lt1_in``, ``lsb_shift_in``, ``lsb_shift_out``, ``lsb_zero_in``
      - west, Metal3
@@ -234,7 +235,7 @@ full-load power of 3.35 mW in the release run ``release_1_0``); keep the drop up
 Clock
 ~~~~~
 
-``clk`` is the block's only clock pin (south edge, x = 176.64 um, about
+``clk`` is the block's only clock pin (south edge, x = 174.72 um, about
 0.052 pF). The chip drives it from a root clock gate beside the pin. The
 views start the clock at the pin with no source latency and carry the
 block's own tree as its insertion delay:
@@ -308,7 +309,7 @@ included, for an input, and from its clock to the pin for an output.
      - 3.75 ns
    * - ``scan_out[1:0]``, ``cfg_rvalid``, ``cfg_rdata``, ``chn_out``,
        ``xfr_dn_credit``, ``xfr_up_valid``, ``xfr_up_fifo``,
-       ``xfr_up_data``, ``xfr_up_pending``
+       ``xfr_up_data``, ``xfr_up_pending``, ``xfr_up_capture``
      - output 5.75 ns
      - 1.50 ns
    * - ``lsb_carry_in``

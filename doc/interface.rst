@@ -389,7 +389,16 @@ start of a stream that is already active restarts it from position 0.
 
 ``STREAM_STOP`` clears ``active`` at once. Words already on the link still
 land in the block, and a capture word already taken by the engine is still
-written. Prefetched pattern words are discarded.
+written. Prefetched pattern words are discarded. Capture words that the block
+sends later, on credits that the stream gave before the stop (two at most),
+are written and counted by the stopped stream after its last word, or, once
+the stream has been started again, taken in order by the new capture stream.
+A one-shot capture stream takes exactly *length* words, and a word that
+arrives after that is kept for the next capture start of the stream, which
+takes it first. No capture word is lost or written twice. A pattern start is
+refused, with ``error`` set, while a capture word is kept or the block still
+holds capture credits of the stream. Setting the FIFO to the pattern
+direction drops those credits.
 
 While the block's ``RUN`` bit is clear, its active streams are paused: the
 engine reads no new pattern words, hands no words to the block and gives the
@@ -729,6 +738,10 @@ from the block's registers and chain inputs.
      - 2
      - out
      - the FIFO has a capture word in a landing register
+   * - ``xfr_up_capture``
+     - 2
+     - out
+     - the FIFO is in the capture direction (``DCFG`` bits 4 and 5)
    * - ``lsb_carry_in``, ``msb_carry_out``
      - 1, 1
      - in, out
@@ -778,6 +791,13 @@ The block sends a capture word from FIFO *f* only while it holds a credit for
 it. It starts with none after reset and gets one with each
 ``xfr_up_credit[f]`` pulse. The block sends at most one word per cycle over
 each link and takes turns between its two FIFOs when both have words ready.
+
+The engine reads each FIFO's direction from ``xfr_up_capture[f]``. It sends
+pattern words to FIFO *f* only while the bit is 0 and gives capture credits
+only while it is 1. While the bit is 0, the block and the engine both drop
+every capture credit of the FIFO. A pattern word that arrives at a FIFO in the
+capture direction is dropped, and its ``xfr_dn_credit[f]`` pulse is still
+returned, so the engine keeps its two credits.
 
 The root clock gate of block *b* stays open while its ``RUN`` bit is set, any
 of its streams is not quiescent, or a configuration access to it is in

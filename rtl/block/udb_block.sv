@@ -25,6 +25,7 @@ module udb_block (
     output logic [31:0] xfr_up_data,
     output logic [1:0]  xfr_up_pending,
     input  logic [1:0]  xfr_up_credit,
+    output logic [1:0]  xfr_up_capture,
     input  logic        lsb_carry_in,
     output logic        msb_carry_out,
     input  logic        lsb_shift_in,
@@ -260,6 +261,9 @@ module udb_block (
         .xfr_up_fifo  (xfr_up_fifo),
         .xfr_up_data  (xfr_up_data)
     );
+
+    // FIFO directions, for the engine's credits
+    assign xfr_up_capture = datapath_config[5:4];
 
     // Read-back words
     assign read_words[WORD_MCFG] = macrocell_config;

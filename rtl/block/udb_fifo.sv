@@ -155,7 +155,7 @@ module udb_fifo (
     logic control_enable;
     logic control_clock;
 
-    assign control_enable = read | push | landing_push | landing_pop | up_credit | down_credit | clear_underrun | clear_overrun;
+    assign control_enable = read | push | arrival | landing_push | landing_pop | up_credit | down_credit | clear_underrun | clear_overrun | (~capture & (up_credits != 3'd0));
 
     udb_clock_gate u_control_gate (
         .clk_in      (clk),
@@ -165,7 +165,10 @@ module udb_fifo (
     );
 
     // Update the control registers. A sticky flag takes a new event over a
-    // clear in the same cycle, so that no event is lost.
+    // clear in the same cycle, so that no event is lost. Capture credits are
+    // held only in the capture direction, as in the engine, and a pattern word
+    // that arrives in the capture direction is dropped with its credit
+    // returned.
     always_ff @(posedge control_clock or negedge rst_n) begin
         if (!rst_n) begin
             byte_count <= '0;
@@ -184,8 +187,8 @@ module udb_fifo (
             landing_words <= landing_words_next;
             write_slot <= write_slot ^ landing_push;
             read_slot <= read_slot ^ landing_pop;
-            up_credits <= up_credits + 3'(up_credit) - 3'(take);
-            down_credit <= pattern_move;
+            up_credits <= capture ? up_credits + 3'(up_credit) - 3'(take) : 3'd0;
+            down_credit <= pattern_move | (arrival & capture);
             pending <= capture & (landing_words_next != 2'd0);
             underrun <= underrun_event | (underrun & ~clear_underrun);
             overrun <= overrun_event | (overrun & ~clear_overrun);

@@ -136,6 +136,7 @@ module udb_chip #(
     logic [32*NUM_BLOCKS-1:0] xfr_up_data;
     logic [2*NUM_BLOCKS-1:0]  xfr_up_pending;
     logic [2*NUM_BLOCKS-1:0]  xfr_up_credit;
+    logic [2*NUM_BLOCKS-1:0]  xfr_up_capture;
 
     // Chains between neighbors
     logic [NUM_BLOCKS-1:0] msb_carry_out;
@@ -499,6 +500,7 @@ module udb_chip #(
         .xfr_up_data       (xfr_up_data),
         .xfr_up_pending    (xfr_up_pending),
         .xfr_up_credit     (xfr_up_credit),
+        .xfr_up_capture    (xfr_up_capture),
         .mbist_active      (mbist_active),
         .mbist_men         (mbist_men),
         .mbist_wen         (mbist_wen),
@@ -568,6 +570,7 @@ module udb_chip #(
             .xfr_up_data    (xfr_up_data[32 * b +: 32]),
             .xfr_up_pending (xfr_up_pending[2 * b +: 2]),
             .xfr_up_credit  (xfr_up_credit[2 * b +: 2]),
+            .xfr_up_capture (xfr_up_capture[2 * b +: 2]),
             .lsb_carry_in   (lsb_carry_in),
             .msb_carry_out  (msb_carry_out[b]),
             .lsb_shift_in   (lsb_shift_in),

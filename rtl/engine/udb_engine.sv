@@ -39,6 +39,7 @@ module udb_engine #(
     input  logic [32*NUM_BLOCKS-1:0]  xfr_up_data,
     input  logic [2*NUM_BLOCKS-1:0]   xfr_up_pending,
     output logic [2*NUM_BLOCKS-1:0]   xfr_up_credit,
+    input  logic [2*NUM_BLOCKS-1:0]   xfr_up_capture,
 
     // memory BIST
     input  logic                      mbist_active,
@@ -230,6 +231,7 @@ module udb_engine #(
             .idle            (stream_idle[s]),
             .run             (run[BLOCK]),
             .link_enable     (link_enable[BLOCK]),
+            .fifo_capture    (xfr_up_capture[s]),
             .request         (request[s]),
             .request_write   (request_write[s]),
             .request_address (request_address[11*s +: 11]),

@@ -26,6 +26,7 @@ module udb_stream (
     // block control
     input  logic           run,
     input  logic           link_enable,
+    input  logic           fifo_capture,
 
     // memory
     output logic           request,
@@ -104,7 +105,15 @@ module udb_stream (
     logic        read_grant;
     logic        write_grant;
     logic        accept;
+    logic        keep;
+    logic        held;
+    logic        claim;
+    logic        single;
+    logic [1:0]  claim_pointer;
+    logic        pattern_link;
+    logic        capture_link;
     logic        give;
+    logic        admit;
     logic        fill;
     logic        pop;
     logic        move;
@@ -154,7 +163,10 @@ module udb_stream (
     end
 
     // Check the length at the start
-    assign start_allowed = (length_value != 12'd0) & (~length_value[11] | (length_value[10:0] == 11'd0)) & ~(config_value[12] & (length_value[11:3] == 9'd0));
+    // A pattern start is refused while a capture word or credit of the FIFO is
+    // kept, because the buffer cannot hold both kinds of word.
+    assign start_allowed = (length_value != 12'd0) & (~length_value[11] | (length_value[10:0] == 11'd0)) & ~(config_value[12] & (length_value[11:3] == 9'd0))
+                         & (config_value[11] | ~(held | (outstanding != 2'd0)));
     assign start_ok = start & start_allowed;
 
     // Last word of the lap
@@ -187,16 +199,27 @@ module udb_stream (
     // The first word of a run waits for a full buffer, or for the whole of a
     // shorter stream, so the block sees no gap while the other reads queue.
     assign ready_to_start = filled[2] | (~more_words & ~granted & ~|pipe_valid);
-    assign send_ready = active & ~run_capture & link_enable & ~buffer_capture & (filled != 3'd0) & (down_credits != 2'd0) & (primed | ready_to_start);
+    assign pattern_link = link_enable & ~fifo_capture;
+    assign send_ready = active & ~run_capture & pattern_link & ~buffer_capture & (filled != 3'd0) & (down_credits != 2'd0) & (primed | ready_to_start);
 
     // Capture words and credits
-    assign accept = up_valid & active & run_capture & more_words;
+    // Every word that the block sends is taken. A word on a credit of a
+    // stopped run is written by that run, after its last word. A word that a
+    // one-shot run cannot take, once it has length words, is kept for the
+    // next capture start, which claims it as its first word.
+    assign accept = up_valid & run_capture & more_words;
+    assign keep = up_valid & ~accept;
+    assign claim = held | keep;
+    assign claim_pointer = write_pointer - {1'b0, held};
+    assign single = (length_value == 12'd1);
+    assign capture_link = link_enable & fifo_capture;
     assign committed = {1'b0, outstanding} + filled;
-    assign give = active & run_capture & link_enable & ~outstanding[1] & (committed < 3'd4) & (run_circular | (~exhausted & (~outstanding[0] | ~lap_done)));
+    assign give = active & run_capture & capture_link & ~start & ~outstanding[1] & (committed < 3'd4) & (run_circular | (~exhausted & (~outstanding[0] | ~lap_done)));
 
     // Buffer bookkeeping
     assign discard = (start_ok | stop) & ~run_capture & ~buffer_capture;
-    assign fill = (pipe_valid[1] & ~discard) | accept;
+    assign admit = (pipe_valid[1] & ~discard) | accept;
+    assign fill = (pipe_valid[1] & ~discard) | up_valid;
 
     udb_select #(
         .WIDTH  (32),
@@ -208,7 +231,7 @@ module udb_stream (
     );
 
     assign pop = send | write_grant;
-    assign filled_next = discard ? 3'd0 : filled + {2'b00, fill} - {2'b00, pop};
+    assign filled_next = discard ? 3'd0 : filled + {2'b00, admit} + {2'b00, start_ok & claim} - {2'b00, pop};
     assign position_next = {1'b0, position} + 12'd1;
     assign at_last = (position_next == run_length);
     assign move = send | (write_grant & counted[read_pointer]);
@@ -227,7 +250,7 @@ module udb_stream (
     assign idle = ~in_flight;
     assign paused = active & ~run;
     assign quiescent = ~active | (paused & idle);
-    assign clock_open = (active & run) | in_flight | start | stop | clear_done | clear_error | down_credit;
+    assign clock_open = (active & run) | in_flight | start | stop | clear_done | clear_error | down_credit | ((outstanding != 2'd0) & ~fifo_capture);
 
     // Stream gate, ahead of the entry, run, lap, address, position and count
     // gates. Each of their enables implies clock_open, so an idle stream
@@ -327,8 +350,13 @@ module udb_stream (
             lap_count <= '0;
             exhausted <= 1'b0;
         end else begin
-            lap_count <= (start_ok | lap_done) ? 11'd0 : lap_next[10:0];
-            exhausted <= ~start_ok & (exhausted | lap_done);
+            if (start_ok) begin
+                lap_count <= {10'd0, claim & ~single};
+                exhausted <= claim & single;
+            end else begin
+                lap_count <= lap_done ? 11'd0 : lap_next[10:0];
+                exhausted <= exhausted | lap_done;
+            end
         end
     end
 
@@ -405,6 +433,7 @@ module udb_stream (
             buffer_capture <= 1'b0;
             counted <= '0;
             lap_end <= '0;
+            held <= 1'b0;
         end else begin
             filled <= filled_next;
             if (discard) begin
@@ -417,7 +446,7 @@ module udb_stream (
                 reserved <= reserved + {2'b00, read_grant} - {2'b00, send};
             end
 
-            if (accept) begin
+            if (accept | (start_ok & claim)) begin
                 buffer_capture <= 1'b1;
             end else if (filled_next == 3'd0) begin
                 buffer_capture <= 1'b0;
@@ -425,13 +454,20 @@ module udb_stream (
 
             if (start_ok) begin
                 counted <= '0;
+                if (claim) begin
+                    counted[claim_pointer] <= 1'b1;
+                end
             end else if (accept) begin
                 counted[write_pointer] <= 1'b1;
             end
 
-            if (accept) begin
+            if (start_ok & claim) begin
+                lap_end[claim_pointer] <= single;
+            end else if (accept) begin
                 lap_end[write_pointer] <= lap_done;
             end
+
+            held <= ~start_ok & claim;
         end
     end
 
@@ -450,6 +486,8 @@ module udb_stream (
     end
 
     // Link credits
+    // The block drops its capture credits while the FIFO is in the pattern
+    // direction, and so does the stream.
     always_ff @(posedge stream_clock or negedge rst_n) begin
         if (!rst_n) begin
             down_credits <= 2'd2;
@@ -457,7 +495,7 @@ module udb_stream (
             up_credit <= 1'b0;
         end else begin
             down_credits <= down_credits + {1'b0, down_credit} - {1'b0, send};
-            outstanding <= outstanding + {1'b0, give} - {1'b0, up_valid};
+            outstanding <= fifo_capture ? outstanding + {1'b0, give} - {1'b0, up_valid} : 2'd0;
             up_credit <= give;
         end
     end
