@@ -851,6 +851,7 @@ module udb_chip_tb;
         check_overrun();
         check_capture_pair();
         check_pattern_f1();
+        check_pattern_on_capture();
     endtask
 
     // Both FIFOs capture with no stream until both landing registers are full
@@ -958,6 +959,39 @@ module udb_chip_tb;
         check_equal("A0 after summing the F1 pattern", words[0], {24'h0, sum});
         check_equal("FIFO fields of STATUS after the F1 pattern", words[1] & 32'h7FFF_0000, 32'h1044_0000);
         spi_write_word(ADDRESS_STREAM_STOP, 32'h1);
+    endtask
+
+    // A pattern stream on a capture FIFO moves nothing, and the FIFO keeps its credits
+    task automatic check_pattern_on_capture();
+        bit [31:0] words [$];
+        bit [31:0] value;
+        $display("[two_blocks] pattern stream on a capture FIFO");
+        chip_reset(20.0);
+        words = '{random_word(), random_word(), random_word(), random_word(), random_word()};
+        write_memory_words(16'h700, words);
+        block_write(0, WORD_DYN, 32'h0);
+        block_write(0, WORD_DCFG, 32'h0000_0010);
+        spi_write_word(ADDRESS_RUN, 32'h1);
+        configure_stream(0, 32'h700, 5);
+        spi_write_word(ADDRESS_STREAM_START, 32'h1);
+        wait_cycles(300);
+        expect_word("STREAM_COUNT of a pattern stream on a capture FIFO", stream_address(0, STREAM_COUNT), 32'h0);
+        expect_word("STREAM_POSITION of a pattern stream on a capture FIFO", stream_address(0, STREAM_POSITION), 32'h0);
+        spi_read_word(block_address(0, WORD_STATUS), value);
+        check_equal("F0 fields of STATUS after a pattern stream on a capture FIFO", value & 32'h1870_0000, 32'h0);
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h1);
+
+        // Back in the pattern direction, three words fill the FIFO and both landing registers
+        block_write(0, WORD_DCFG, 32'h0);
+        configure_stream(0, 32'h700, 3);
+        spi_write_word(ADDRESS_STREAM_START, 32'h1);
+        wait_cycles(300);
+        expect_word("STREAM_STATUS of a pattern stream after the direction was set", stream_address(0, STREAM_STATUS), 32'h0A);
+        expect_word("STREAM_COUNT of a pattern stream after the direction was set", stream_address(0, STREAM_COUNT), 32'h3);
+        spi_read_word(block_address(0, WORD_STATUS), value);
+        check_equal("F0 fields of STATUS after three pattern words", value & 32'h1870_0000, 32'h1040_0000);
+        spi_write_word(ADDRESS_IRQ_STATUS, 32'h1);
+        spi_write_word(ADDRESS_RUN, 32'h0);
     endtask
 
     task automatic test_idle();
@@ -2616,6 +2650,184 @@ module udb_chip_tb;
         spi_write_word(ADDRESS_RUN, 32'h0);
     endtask
 
+    // Push A0 + 1 into the capture FIFOs of block b in every cycle that gpio[0] is high
+    task automatic configure_push_gate(input int b, input bit [31:0] dcfg);
+        int sources [$];
+        int line_of [$];
+        bit [31:0] words [$];
+        sources.push_back(12 * num_blocks);
+        check(route_sources(sources, line_of), "no routing for the push line");
+        write_lines();
+        spi_write_word(ADDRESS_GPIO_INPUT_ENABLE, 32'h1);
+        gpio_drive[0] = 1'b0;
+        gpio_drive_enable[0] = 1'b1;
+        block_write(b, WORD_PAL0_INPUT, {{3{8'(SELECT_ZERO)}}, 8'(line_of[0])});
+        block_write(b, WORD_PAL0_TERM, 32'h0000_0001);
+        block_write(b, WORD_PAL0_OR, 32'h0000_0001);
+        words = '{32'h0000_0000, 32'h0000_8206};
+        block_write_burst(b, WORD_DYN, words);
+        words = '{32'h0770_0000, dcfg, 32'h0};
+        block_write_burst(b, WORD_MCFG, words);
+        spi_write_word(ADDRESS_RUN, 32'h1 << b);
+    endtask
+
+    task automatic push_bytes(input int count);
+        @(negedge clk);
+        gpio_drive[0] = 1'b1;
+        repeat (count) @(negedge clk);
+        gpio_drive[0] = 1'b0;
+    endtask
+
+    // Word k of a gated push run that starts with A0 = 0
+    function automatic bit [31:0] pushed_word(int k);
+        bit [31:0] value;
+        for (int j = 0; j < 4; j++)
+            value[8 * j +: 8] = 8'(4 * k + j + 1);
+        return value;
+    endfunction
+
+    // Compare count words at base with pushed words first, first + 1, ...
+    task automatic expect_pushed_words(input string what, input int base, input int count, input int first);
+        bit [31:0] words [$];
+        if (count <= 0)
+            return;
+        spi_read(16'(base), count, words);
+        foreach (words[k])
+            check_equal($sformatf("%s word %0d", what, k), words[k], pushed_word(first + k));
+    endtask
+
+    task automatic start_capture(input int s, input int base, input int length, input bit circular);
+        configure_stream(s, (circular ? 32'h1800 : 32'h0800) | 32'(base), length);
+        spi_write_word(ADDRESS_STREAM_START, 32'h1 << s);
+    endtask
+
+    // A pattern start is refused while the stream keeps capture words or credits
+    task automatic check_pattern_refused(input int s, input string when);
+        bit [31:0] value;
+        configure_stream(s, 32'h6F0, 4);
+        spi_write_word(ADDRESS_STREAM_START, 32'h1 << s);
+        spi_read_word(stream_address(s, STREAM_STATUS), value);
+        check_equal($sformatf("active and error of a pattern start %s", when), value & 32'h5, 32'h4);
+        spi_write_word(stream_address(s, STREAM_STATUS), 32'h6);
+    endtask
+
+    // STREAM_STOP lands while the last words of a push run are on the link,
+    // then a new capture stream on the same FIFO takes the rest
+    task automatic capture_stop_case(input int b, input int f, input int pushes, input int offset);
+        bit [31:0] value;
+        int s;
+        int first_count;
+        int second_count;
+        int rest;
+        real lead_ns;
+        s = 2 * b + f;
+        rest = 16 - pushes % 4;
+        block_write(b, WORD_DREG, 32'h0);
+        start_capture(s, 16'h600, 512, 1);
+        wait_cycles(20);
+
+        // End the pushes offset cycles after the last SPI bit of the stop
+        lead_ns = (SPI_LEAD_NS > spi_half_ns) ? SPI_LEAD_NS - spi_half_ns : 0.0;
+        fork
+            spi_write_word(ADDRESS_STREAM_STOP, 32'h1 << s);
+            begin
+                #(lead_ns + 111 * spi_half_ns + (offset - pushes) * period_ns);
+                push_bytes(pushes);
+            end
+        join
+        wait_cycles(100);
+        spi_read_word(stream_address(s, STREAM_COUNT), value);
+        first_count = value[15:0];
+        start_capture(s, 16'h640, 512, 1);
+        wait_cycles(20);
+        push_bytes(rest);
+        wait_cycles(100);
+        spi_read_word(stream_address(s, STREAM_COUNT), value);
+        second_count = value[15:0];
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h1 << s);
+        spi_read_word(block_address(b, WORD_DREG), value);
+        check_equal($sformatf("A0 after %0d and %0d pushes", pushes, rest), value[7:0], 8'(pushes + rest));
+        $display("[circular] stop %0d cycles before %0d pushes end: %0d words before, %0d after",
+                 offset, pushes, first_count, second_count);
+        check(first_count + second_count == (pushes + rest) / 4,
+              $sformatf("%0d and %0d words captured around STREAM_STOP, %0d pushed", first_count, second_count, (pushes + rest) / 4));
+        expect_pushed_words("stopped stream", 16'h600, first_count, 0);
+        expect_pushed_words("next stream", 16'h640, second_count, first_count);
+    endtask
+
+    // Captures around STREAM_STOP, after a stopped stream and after a mismatched one
+    task automatic check_stop_captures();
+        bit [31:0] value;
+        int pushes [4];
+        int offsets [4];
+        int b;
+        int s;
+        $display("[circular] capture words around STREAM_STOP");
+        chip_reset(20.0);
+        b = 0;
+        s = 1;
+        configure_push_gate(b, 32'h0000_0020);
+        pushes = '{33, 46, 63, 95};
+        offsets = '{21, 18, 23, 20};
+        foreach (pushes[k])
+            capture_stop_case(b, 1, pushes[k], offsets[k]);
+
+        // A one-shot of length 1 after a circular stream stopped with credits given
+        $display("[circular] one-shot capture after a stopped circular stream");
+        block_write(b, WORD_DREG, 32'h0);
+        start_capture(s, 16'h680, 8, 1);
+        wait_cycles(20);
+        push_bytes(8);
+        wait_cycles(60);
+        expect_word("STREAM_COUNT of the circular capture", stream_address(s, STREAM_COUNT), 32'd2);
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h1 << s);
+        start_capture(s, 16'h690, 1, 0);
+        push_bytes(12);
+        wait_cycles(60);
+        expect_word("STREAM_STATUS of the one-shot capture", stream_address(s, STREAM_STATUS), 32'h0A);
+        expect_word("STREAM_COUNT of the one-shot capture", stream_address(s, STREAM_COUNT), 32'd1);
+        expect_pushed_words("one-shot capture", 16'h690, 1, 2);
+        check_pattern_refused(s, "while a capture word is kept");
+        start_capture(s, 16'h6A0, 8, 1);
+        wait_cycles(60);
+        expect_word("STREAM_COUNT after the one-shot", stream_address(s, STREAM_COUNT), 32'd2);
+        expect_pushed_words("capture after the one-shot", 16'h6A0, 2, 3);
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h1 << s);
+        spi_write_word(stream_address(s, STREAM_STATUS), 32'h2);
+
+        // The stopped stream's credits go with the capture direction
+        check_pattern_refused(s, "while the block holds capture credits");
+        block_write(b, WORD_DCFG, 32'h0);
+        spi_write_word(ADDRESS_RUN, 32'h0);
+        configure_stream(s, 32'h6B0, 1);
+        spi_write_word(ADDRESS_STREAM_START, 32'h1 << s);
+        expect_word("STREAM_STATUS of a pattern start after the FIFO was set to pattern", stream_address(s, STREAM_STATUS), 32'h19);
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h1 << s);
+        spi_write_word(ADDRESS_RUN, 32'h1 << b);
+
+        // A one-shot of length 1 after a capture stream on a pattern FIFO
+        $display("[circular] one-shot capture after a capture stream on a pattern FIFO");
+        start_capture(s, 16'h6B0, 4, 0);
+        push_bytes(8);
+        wait_cycles(60);
+        expect_word("STREAM_COUNT of a capture stream on a pattern FIFO", stream_address(s, STREAM_COUNT), 32'd0);
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h1 << s);
+        block_write(b, WORD_DCFG, 32'h0000_0020);
+        block_write(b, WORD_DREG, 32'h0);
+        start_capture(s, 16'h6C0, 1, 0);
+        push_bytes(12);
+        wait_cycles(60);
+        expect_word("STREAM_COUNT of the one-shot capture", stream_address(s, STREAM_COUNT), 32'd1);
+        expect_pushed_words("one-shot capture", 16'h6C0, 1, 0);
+        start_capture(s, 16'h6D0, 8, 1);
+        wait_cycles(60);
+        expect_word("STREAM_COUNT after the one-shot", stream_address(s, STREAM_COUNT), 32'd2);
+        expect_pushed_words("capture after the one-shot", 16'h6D0, 2, 1);
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h1 << s);
+        gpio_drive_enable = 0;
+        spi_write_word(ADDRESS_RUN, 32'h0);
+    endtask
+
     task automatic test_circular();
         bit [31:0] value;
         int flag_total;
@@ -2687,6 +2899,7 @@ module udb_chip_tb;
         check(!value[0], $sformatf("pattern stream active after STREAM_STOP (0x%02h)", value));
         wait_quiescent(32'h3 << (2 * last), "after STREAM_STOP");
         spi_write_word(ADDRESS_RUN, 32'h0);
+        check_stop_captures();
     endtask
 
     // Live counters and running rewrites read in one piece
