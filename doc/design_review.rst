@@ -8,8 +8,9 @@ across boundaries and corners, clock and power plans, and the design's own
 hazards), recomputed its budgets, and kept only faults that a case could show.
 Findings R1 to R13 come from that review and R14 to R19 from a second reading
 of the plan. R20 to R27 came up while the budgets of the specification were
-derived, R28 to R44 from the sign-off runs of the layout, and R45 from the
-testbench work on the mutation check's survivors. Every fix is
+derived, R28 to R44 from the sign-off runs of the layout, R45 from the
+testbench work on the mutation check's survivors, and R46 to R49 from cases
+run at the chip's pins on the laid-out design. Every fix is
 part of the specification.
 
 The last column names the testbench run (``+test=NAME``), the timing report or
@@ -573,3 +574,46 @@ run records in ``runs/``.
      - ``+test=jtag`` (a two-word memory write frame during MBIST, polled
        from the TAP, read back after it); a read during MBIST and the
        case of three or more requests are not simulated
+   * - R46
+     - At six and seven blocks, with every stream started on one bank,
+       circular pattern loops of 9 to 11 words beside 64-word capture loops
+       underran in 2 to 6 blocks, and the cycle model showed five blocks
+       underrunning with short capture loops. The streams walk the banks in
+       one convoy, a loop that visits one bank twice in a lap doubles its
+       load, and a per-bank round robin over one offer per block lets the
+       last stream of the round fall behind lap after lap.
+     - serious
+     - Each stream registers a rank from the words that it holds for its
+       block (a capture stream from a full buffer). A block offers its
+       stream of lower rank, each bank serves the streams below rank 3
+       first, and the buffers hold ``NUM_BLOCKS`` - 1 words (four at five
+       blocks). One case of the cycle model's loop sweep still underruns at
+       seven blocks, and the interface names it.
+     - ``make test-blocks`` (the workload at five, six and seven blocks with
+       eight one-bank rounds), ``+test=workload`` (three of the rounds), and
+       the engine cycle model's cases and loop sweep
+   * - R47
+     - Capture words were lost without an overrun flag. A word that the
+       block sent after ``STREAM_STOP`` on a credit of the stopped stream
+       was dropped, a one-shot capture after a stopped one took a word on an
+       old credit and dropped the next, and the engine gave capture credits
+       to a FIFO in the pattern direction, which the block used once the
+       FIFO was set to capture.
+     - serious
+     - The block drives its FIFO directions to the engine
+       (``xfr_up_capture``). Both ends hold capture credits only in the
+       capture direction, every word that the block sends is written, a
+       word on a credit of a stopped run by that run, and a word that a
+       one-shot run cannot take is kept for the next capture start.
+     - ``+test=circular`` (a stop while words leave the block, one-shot
+       captures after a stopped and after a mismatched stream)
+   * - R48
+     - A pattern stream started on a FIFO in the capture direction sent two
+       words on its initial credits, the block dropped them without a
+       credit, and the FIFO took no pattern word again until ``rst_n``.
+     - serious
+     - The engine sends pattern words only while the block's direction bit
+       is 0, and the block returns the credit of a pattern word that
+       arrives in the capture direction.
+     - ``+test=two_blocks`` (a pattern stream on a capture FIFO, then a
+       pattern stream after the direction is set back)
