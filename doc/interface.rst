@@ -395,19 +395,18 @@ stream keeps running. Repeat a shorter pattern in memory to reach 8 words, so
 that every stream moves on to the next bank. A start of a stream that is
 already active restarts it from position 0.
 
-``STREAM_STOP`` clears ``active`` at once and leaves ``done`` as it is.
-Words already on the link still
-land in the block, and a capture word already taken by the engine is still
-written. Prefetched pattern words are discarded. Capture words that the block
-sends later, on credits that the stream gave before the stop (two at most),
-are written and counted by the stopped stream after its last word, or, once
-the stream has been started again, taken in order by the new capture stream.
-A one-shot capture stream takes exactly *length* words, and a word that
-arrives after that is kept for the next capture start of the stream, which
-takes it first. No capture word is lost or written twice. A pattern start is
-refused, with ``error`` set, while a capture word is kept or the block still
-holds capture credits of the stream. Setting the FIFO to the pattern
-direction drops those credits.
+``STREAM_STOP`` clears ``active`` at once and leaves ``done`` as it is. Words
+already on the link still land in the block, and a capture word already taken
+by the engine is still written. Prefetched pattern words are discarded.
+Capture words that the block sends later, on credits that the stream gave
+before the stop (two at most), are written and counted by the stopped stream
+after its last word, or, once the stream has been started again, taken in
+order by the new capture stream. A one-shot capture stream takes exactly
+*length* words, and a word that arrives after that is kept for the next
+capture start of the stream, which takes it first. No capture word is lost or
+written twice. A pattern start is refused, with ``error`` set, while a capture
+word is kept or the block still holds capture credits of the stream. Setting
+the FIFO to the pattern direction drops those credits.
 
 While the block's ``RUN`` bit is clear, its active streams are paused: the
 engine reads no new pattern words, hands no words to the block and gives the
