@@ -808,12 +808,15 @@ it. It starts with none after reset and gets one with each
 ``xfr_up_credit[f]`` pulse. The block sends at most one word per cycle over
 each link and takes turns between its two FIFOs when both have words ready.
 
-The engine reads each FIFO's direction from ``xfr_up_capture[f]``. It sends
-pattern words to FIFO *f* only while the bit is 0 and gives capture credits
-only while it is 1. While the bit is 0, the block and the engine both drop
-every capture credit of the FIFO. A pattern word that arrives at a FIFO in the
+The engine registers each FIFO's direction from ``xfr_up_capture[f]``. It
+sends pattern words to FIFO *f* only while its copy is 0 and gives capture
+credits only while it is 1. The block drops every capture credit of the FIFO
+while the bit is 0, and the engine drops its count one cycle later, with the
+credits it gave meanwhile. A pattern word that arrives at a FIFO in the
 capture direction is dropped, and its ``xfr_dn_credit[f]`` pulse is still
-returned, so the engine keeps its two credits.
+returned, so the engine keeps its two credits. Change a FIFO's direction only
+while no pattern stream sends to it, because a word sent across the change is
+lost.
 
 The root clock gate of block *b* stays open while its ``RUN`` bit is set, any
 of its streams is not quiescent, or a configuration access to it is in

@@ -112,12 +112,14 @@ module udb_stream #(
     logic        write_request;
     logic        read_grant;
     logic        write_grant;
+    logic        take;
     logic        accept;
     logic        keep;
     logic        held;
-    logic        claim;
     logic        single;
     logic [POINTER_BITS-1:0] claim_pointer;
+    logic [COUNT_BITS-1:0] filled_claimed;
+    logic        capture_direction;
     logic        pattern_link;
     logic        capture_link;
     logic        give;
@@ -211,20 +213,22 @@ module udb_stream #(
     // The first word of a run waits for a full buffer, or for the whole of a
     // shorter stream, so the block sees no gap while the other reads queue.
     assign ready_to_start = (filled >= COUNT_BITS'(DEPTH)) | (~more_words & ~granted & ~|pipe_valid);
-    assign pattern_link = link_enable & ~fifo_capture;
+    assign pattern_link = link_enable & ~capture_direction;
     assign send_ready = active & ~run_capture & pattern_link & ~buffer_capture & (filled != '0) & (down_credits != 2'd0) & (primed | ready_to_start);
 
     // Capture words and credits
     // Every word that the block sends is taken. A word on a credit of a
-    // stopped run is written by that run, after its last word. A word that a
-    // one-shot run cannot take, once it has length words, is kept for the
-    // next capture start, which claims it as its first word.
-    assign accept = up_valid & run_capture & more_words;
-    assign keep = up_valid & ~accept;
-    assign claim = held | keep;
-    assign claim_pointer = ~held ? write_pointer : (write_pointer == '0) ? POINTER_BITS'(DEPTH - 1) : write_pointer - 1'b1;
+    // stopped run is written by that run, after its last word, and one that
+    // arrives with a start goes to the new run. A word that a one-shot run
+    // cannot take, once it has length words, is kept for the next capture
+    // start, which claims it as its first word. The choice is made ahead of
+    // the late link word.
+    assign take = start_ok ? config_value[11] : (run_capture & more_words);
+    assign accept = up_valid & take;
+    assign keep = up_valid & ~take;
+    assign claim_pointer = (write_pointer == '0) ? POINTER_BITS'(DEPTH - 1) : write_pointer - 1'b1;
     assign single = (length_value == 12'd1);
-    assign capture_link = link_enable & fifo_capture;
+    assign capture_link = link_enable & capture_direction;
     assign committed = (COUNT_BITS+1)'(outstanding) + (COUNT_BITS+1)'(filled);
     assign give = active & run_capture & capture_link & ~start & ~outstanding[1] & (committed < (COUNT_BITS+1)'(DEPTH)) & (run_circular | (~exhausted & (~outstanding[0] | ~lap_done)));
 
@@ -243,7 +247,19 @@ module udb_stream #(
     );
 
     assign pop = send | write_grant;
-    assign filled_next = discard ? '0 : filled + COUNT_BITS'(admit) + COUNT_BITS'(start_ok & claim) - COUNT_BITS'(pop);
+    // The late link word and pop only choose among counts formed ahead of them
+    assign filled_claimed = filled + COUNT_BITS'(start_ok & held);
+    always_comb begin
+        if (discard) begin
+            filled_next = '0;
+        end else if (admit & ~pop) begin
+            filled_next = filled_claimed + 1'b1;
+        end else if (pop & ~admit) begin
+            filled_next = filled_claimed - 1'b1;
+        end else begin
+            filled_next = filled_claimed;
+        end
+    end
     assign position_next = {1'b0, position} + 12'd1;
     assign at_last = (position_next == run_length);
     assign move = send | (write_grant & counted[read_pointer]);
@@ -256,14 +272,15 @@ module udb_stream #(
     assign write_next = (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
     assign old_words = (filled > COUNT_BITS'(1)) & ~counted[next_pointer];
     assign rebase = lap_end[read_pointer] | (~counted[read_pointer] & ~old_words);
-    assign old_pending = accept | (buffer_capture & ~((filled == COUNT_BITS'(1)) & write_grant));
+    assign old_pending = buffer_capture & ~((filled == COUNT_BITS'(1)) & write_grant);
 
     // Quiescence
     assign in_flight = granted | moved | (|pipe_valid) | send_in_flight | write_request | up_credit | ((outstanding != 2'd0) & up_pending) | up_valid;
     assign idle = ~in_flight;
     assign paused = active & ~run;
     assign quiescent = ~active | (paused & idle);
-    assign clock_open = (active & run) | in_flight | start | stop | clear_done | clear_error | down_credit | ((outstanding != 2'd0) & ~fifo_capture);
+    assign clock_open = (active & run) | in_flight | start | stop | clear_done | clear_error | down_credit
+                      | (fifo_capture ^ capture_direction) | ((outstanding != 2'd0) & ~capture_direction);
 
     // Stream gate, ahead of the entry, run, lap, address, position and count
     // gates. Each of their enables implies clock_open, so an idle stream
@@ -364,8 +381,8 @@ module udb_stream #(
             exhausted <= 1'b0;
         end else begin
             if (start_ok) begin
-                lap_count <= {10'd0, claim & ~single};
-                exhausted <= claim & single;
+                lap_count <= {10'd0, (held | accept) & ~single};
+                exhausted <= (held | accept) & single;
             end else begin
                 lap_count <= lap_done ? 11'd0 : lap_next[10:0];
                 exhausted <= exhausted | lap_done;
@@ -459,7 +476,7 @@ module udb_stream #(
                 reserved <= reserved + COUNT_BITS'(read_grant) - COUNT_BITS'(send);
             end
 
-            if (accept | (start_ok & claim)) begin
+            if (accept | (start_ok & held)) begin
                 buffer_capture <= 1'b1;
             end else if (filled_next == '0) begin
                 buffer_capture <= 1'b0;
@@ -467,20 +484,22 @@ module udb_stream #(
 
             if (start_ok) begin
                 counted <= '0;
-                if (claim) begin
+                if (held) begin
                     counted[claim_pointer] <= 1'b1;
                 end
-            end else if (accept) begin
+            end
+            if (accept) begin
                 counted[write_pointer] <= 1'b1;
             end
 
-            if (start_ok & claim) begin
+            if (start_ok & held) begin
                 lap_end[claim_pointer] <= single;
-            end else if (accept) begin
-                lap_end[write_pointer] <= lap_done;
+            end
+            if (accept) begin
+                lap_end[write_pointer] <= start_ok ? single : lap_done;
             end
 
-            held <= ~start_ok & claim;
+            held <= ~start_ok & (held | keep);
         end
     end
 
@@ -520,16 +539,21 @@ module udb_stream #(
     assign urgent = (rank != 2'd3);
 
     // Link credits
+    // The FIFO's direction is registered here, because it comes over the long
+    // link wires and would otherwise start a path through the send decision.
     // The block drops its capture credits while the FIFO is in the pattern
-    // direction, and so does the stream.
+    // direction, and the stream does so one cycle later, when a credit that
+    // it gave in the meantime has been dropped too.
     always_ff @(posedge stream_clock or negedge rst_n) begin
         if (!rst_n) begin
+            capture_direction <= 1'b0;
             down_credits <= 2'd2;
             outstanding <= '0;
             up_credit <= 1'b0;
         end else begin
+            capture_direction <= fifo_capture;
             down_credits <= down_credits + {1'b0, down_credit} - {1'b0, send};
-            outstanding <= fifo_capture ? outstanding + {1'b0, give} - {1'b0, up_valid} : 2'd0;
+            outstanding <= capture_direction ? outstanding + {1'b0, give} - {1'b0, up_valid} : 2'd0;
             up_credit <= give;
         end
     end
