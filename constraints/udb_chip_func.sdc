@@ -6,9 +6,11 @@
 # latency of the tree.
 
 # Clocks
+# gpio_share is virtual and times only the GPIO output share below.
 create_clock -name clk -period 7.5 [get_ports clk]
 create_clock -name sck -period 40.0 [get_ports spi_sck]
 create_clock -name tck -period 100.0 [get_ports jtag_tck]
+create_clock -name gpio_share -period 7.5
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -45,6 +47,17 @@ set_output_delay -clock tck -min 0.0 [get_ports jtag_tdo]
 # GPIO outputs, 12 ns from clk at its pad
 set_output_delay -clock clk -max -4.5 [get_ports {gpio[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {gpio[*]}]
+
+# GPIO output share
+# A GPIO round trip of five periods at the pins leaves 6 ns from the clock
+# pin of an output or enable register to its pin, clock latency left out.
+# A maximum delay to the output delay against clk would have the port's
+# -4.5 ns taken off it and would replace the 12 ns check on these paths,
+# so the share is timed against the virtual clock with no output delay.
+# EXTEST drives the pins at the pace of tck and keeps its bound against clk.
+set_output_delay -clock gpio_share -max 0.0 -add_delay [get_ports {gpio[*]}]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks gpio_share]
+set_false_path -from [get_clocks tck] -to [get_clocks gpio_share]
 
 # Crossings between the three clocks
 # The clocks are unrelated, and every crossing from a register passes a
@@ -84,14 +97,13 @@ set_false_path -from [get_clocks tck] -to [get_ports spi_miso]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n jtag_trst_n}]
 
 # A GPIO input reaches its first synchronizer stage within 1.5 ns, through
-# the function input of the stage's test select, and the flow holds each output
-# register within 6 ns of its pin, so a GPIO round trip stays within five
-# periods counted at the pins. The select's test input, which carries the
-# delay cells for hold in shift, is cut off here by the case analysis of
-# test_mode. The scan inputs of the chain heads on the same pad nets,
-# which function mode never selects, and a boundary-scan capture get the
-# full period, which leaves them room for the delay cells that shift-mode
-# hold needs.
+# the function input of the stage's test select, which with the output
+# share above keeps a GPIO round trip within five periods counted at the
+# pins. The select's test input, which carries the delay cells for hold in
+# shift, is cut off here by the case analysis of test_mode. The scan inputs
+# of the chain heads on the same pad nets, which function mode never
+# selects, and a boundary-scan capture get the full period, which leaves
+# them room for the delay cells that shift-mode hold needs.
 set gpio_first_stages [get_pins {u_gpio.g_sync*.u_sync.first_stage*/D}]
 set_max_delay 1.5 -ignore_clock_latency -from [get_ports {gpio[*]}] -to $gpio_first_stages
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {gpio[*]}] -to [get_clocks clk]

@@ -144,6 +144,62 @@ foreach inst [$::tree_block getInsts] {
 
 source $::env(CHIP_FLOW)/sck_tree.tcl
 
+# Drive each GPIO pad from its registers alone
+# An output or enable register has 6 ns to its pin, of which the pad takes
+# about 4.6 ns into the board's load. The registers also feed the
+# read-back and the group clock gate's compare, up to 600 um away, and
+# with those loads they took 0.72 to 0.88 ns from clock to output. Those
+# loads go behind a buffer beside each register, and the cells from the
+# registers to the pad are sized up. The cells and buffers are held, so
+# that the later repairs keep them. The registers stay free, because the
+# shift ECO puts delay cells in front of the scan inputs of the chain heads
+# among them.
+set gpio_resized 0
+set gpio_held {}
+for {set g 0} {$g < 32} {incr g} {
+    set pad NULL
+    foreach iterm [[[$::tree_block findBTerm gpio\[$g\]] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} {
+            set pad [$iterm getInst]
+        }
+    }
+    lassign [::pad_path_cells $pad] cells registers
+    set registers [lmap inst $registers { if {![string match u_gpio.g_group* [$inst getName]]} continue; set inst }]
+    foreach inst $cells {
+        set larger [[ord::get_db] findMaster [regsub {_1$} [[$inst getMaster] getName] _2]]
+        if {$larger ne "NULL" && $larger ne [$inst getMaster]} {
+            $inst swapMaster $larger
+            incr gpio_resized
+        }
+    }
+    lappend gpio_held {*}$cells
+    foreach register $registers {
+        set output [$register findITerm Q]
+        set others [lmap iterm [[$output getNet] getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getInst] in $cells} continue
+            set iterm
+        }]
+        if {![llength $others]} continue
+        set name [string map {\\ {} [ _ ] {} . _ $ _} [$register getName]]
+        set buffer [odb::dbInst_create $::tree_block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_fanout_buffer]
+        set fanout [odb::dbNet_create $::tree_block ${name}_fanout]
+        [$buffer findITerm A] connect [$output getNet]
+        [$buffer findITerm X] connect $fanout
+        foreach iterm $others {
+            $iterm disconnect
+            $iterm connect $fanout
+        }
+        set origin [$register getBBox]
+        $buffer setLocation [$origin xMin] [$origin yMin]
+        $buffer setPlacementStatus PLACED
+        lappend gpio_held $buffer
+    }
+}
+foreach inst $gpio_held {
+    $inst setDoNotTouch 1
+}
+puts "clock_tree: $gpio_resized GPIO pad path cells sized up, [llength $gpio_held] cells and buffers held"
+
 # Remove the leaf buffers that the moves above left without loads
 ::remove_idle_repeaters [ord::get_db_block]
 detailed_placement

@@ -41,3 +41,36 @@ proc ::remove_idle_repeaters {block} {
     }
     return $fed
 }
+
+# Find the cells on a pad's data and enable paths, back to their registers
+# A cell is on the path if its output feeds the path alone. The search
+# stops at registers, pads and blocks, and returns the cells and the
+# registers.
+proc ::pad_path_cells {pad} {
+    set cells {}
+    set registers {}
+    set nets [list [[$pad findITerm c2p] getNet] [[$pad findITerm c2p_en] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [::driver_of $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {$inst in $cells || $inst in $registers} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad]} continue
+        if {[llength [lmap pin {CLK GATE GATE_N} { if {[$master findMTerm $pin] eq "NULL"} continue; set pin }]]} {
+            lappend registers $inst
+            continue
+        }
+        if {[llength [$net getITerms]] != 2} continue
+        lappend cells $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    list $cells $registers
+}

@@ -131,6 +131,23 @@ for {set g 0} {$g < 32} {incr g} {
         "u_gpio.g_group\\\[$group\\\].g_pad\\\[$pad\\\].enable_register*"]
 }
 
+# Pad paths of the GPIO outputs
+# The cells that feed nothing but a GPIO pad's data or enable input, back
+# to the registers, go into the pad's box too. These are the boundary-scan
+# select and the test-mode override. Placed freely, they sat beside the
+# boundary-scan update stage, up to 300 um from the pad, and the path from
+# an output register to its pin ran there and back.
+source $::env(CHIP_FLOW)/netlist.tcl
+set pad_path_count 0
+for {set g 0} {$g < 32} {incr g} {
+    set region [$::chip_block findRegion beside_gpio_$g]
+    foreach inst [lindex [::pad_path_cells [pad_of gpio\[$g\]]] 0] {
+        $region addInst $inst
+        incr pad_path_count
+    }
+}
+puts "placement: $pad_path_count cells of the GPIO pad paths in their pads' boxes"
+
 # SPI and TAP outputs
 region_beside spi_miso [list "u_spi.shift_out*"]
 region_beside jtag_tdo [list "u_tap.tdo*"]
