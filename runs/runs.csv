@@ -80,3 +80,9 @@ chip_cts_groups_copy_1,5cdda31,chip,cts,-2.966,-15.436,0.123,,,,"group taps and 
 chip_cts_groups_leaves_1,5cdda31,chip,cts,-0.071,-0.082,0.221,,,,"group taps, gates moved and CHIP_CLOCK_LEAVES=1 (967 leaf buffers); chip skew 0.193, unshared 1.707 ns; 5 of 20 figures over at slow"
 chip_eco_groups_leaves_1,5cdda31,chip,eco,0.004,0.000,0.388,,,,"chip_cts_groups_leaves_1 routed and repaired: clock tree 8 figures over at slow, 1 at fast, pad registers in shift 3.672 ns over 3.56; shift hold -1.204 ns at u_boundary_scan.cells[54]; not kept"
 clean_run_9_repeat_2,1c71e09,both,signoff,0.040,,0.138,,0,622825,"clean checkout, empty build, make signoff (69 min, beside a CI run) with the fourth clock tree attempt's settings off: same netlists, tree database, final DEF, verdicts and own-check tables as clean_run_9_repeat"
+gpio_share_main,0eb1190,chip,signoff,-0.965,,0.138,,0,622830,"main build's layout timed with the SDC of 8b08346 (--only slack; placement,routing): GPIO register to pin 6.965 ns at gpio[11], 18 pins over the 6 ns share; 12 ns check +1.708 ns"
+gpio_share_1,0eb1190,chip,eco,-0.922,,,,,,"working tree with the output share in the SDC, ECO of the main build's routed chip alone; flow report, gpio[11] 6.922 ns; sign-off not run"
+gpio_share_2,0eb1190,chip,signoff,-0.278,,0.118,,,,"working tree: share in every repair and the GPIO pad path cells in the pads' boxes, chip from placement to ECO; --only slack; 8 pins over 6 ns, worst gpio[10] 6.278 ns"
+gpio_share_3,0eb1190,chip,signoff,0.050,,0.076,,,,"working tree: placement of gpio_share_2, register fanout buffered and pad path sized up after the tree; worst share 5.673 ns at gpio[10]; buffer and net of one name spoiled the SPEF reading of their nets"
+gpio_share_4,0eb1190,chip,signoff,0.038,,0.136,,,,"working tree: as gpio_share_3 with the gpio_share virtual clock and new net names; worst share 5.667 ns at gpio[8]; 12 ns check +3.263 ns"
+gpio_share_5,8b08346,chip,signoff,0.043,,0.135,,0,638430,"clean chip run from synthesis on the main build's block; --only slack,electrical,sdc,constrained,exceptions,clocks,placement,parasitics,routing: all pass but the pending pad load; worst share 5.663 ns at gpio[13]; 12 ns check +2.959 ns; own clock tree check chip skew 0.649 ns"
