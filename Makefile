@@ -361,6 +361,7 @@ test:
 	$(SIGNOFF) run signoff/udb_block.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/block
 	$(SIGNOFF) run signoff/udb_chip.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/test/chip
 	$(MAKE) test-gpio-select check-antenna-bad
+	$(MAKE) -j 2 test-blocks BLOCKS_JOBS=2
 	$(MAKE) place-block check-floorplan-block early-block eqcheck-block
 	$(MAKE) cts-block route-block eco-block views-block
 	$(MAKE) place-chip check-floorplan-chip check-utilization-placed early-chip eqcheck-chip

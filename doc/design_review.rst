@@ -617,3 +617,18 @@ run records in ``runs/``.
        arrives in the capture direction.
      - ``+test=two_blocks`` (a pattern stream on a capture FIFO, then a
        pattern stream after the direction is set back)
+   * - R49
+     - The GPIO round trip of five cycles gives 6 ns from an output or
+       enable register's clock pin to its pin, but only the placement
+       repair held that share, with ideal clocks. From the clock tree on,
+       the repairs, the ECO and sign-off held only the 12 ns from ``clk``,
+       and the final layout took 6.97 ns from register to pin at
+       ``gpio[11]``.
+     - serious
+     - The SDC times the share against a virtual clock with no output
+       delay, so that sign-off and every repair hold it beside the 12 ns
+       check. Placement puts the cells between the registers and each pad
+       into the pad's box, and after the tree the registers' other loads go
+       behind a buffer and the pad path cells are sized up and held.
+     - sign-off's ``slack`` check in ``func`` (the ``gpio_share``
+       endpoints), in the runs recorded in ``runs/gpio_output_share.rst``
