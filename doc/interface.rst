@@ -814,9 +814,7 @@ credits only while it is 1. The block drops every capture credit of the FIFO
 while the bit is 0, and the engine drops its count one cycle later, with the
 credits it gave meanwhile. A pattern word that arrives at a FIFO in the
 capture direction is dropped, and its ``xfr_dn_credit[f]`` pulse is still
-returned, so the engine keeps its two credits. Change a FIFO's direction only
-while no pattern stream sends to it, because a word sent across the change is
-lost.
+returned, so the engine keeps its two credits.
 
 The root clock gate of block *b* stays open while its ``RUN`` bit is set, any
 of its streams is not quiescent, or a configuration access to it is in
