@@ -106,10 +106,17 @@ eco-chip:
 	$(MAKE) eco-extracted-chip
 
 # A repair of the function ECO's layout on its own extraction
+# The extracted repair runs twice. Its hold buffers and the nets that it
+# routes again can lengthen a setup path that it has timed as met: in one
+# run a grant path of the engine went from +0.225 to -0.122 ns through two
+# rerouted nets, which the second pass sees on a fresh extraction.
 eco-extracted-chip:
 	$(call orfs_def,udb_chip,6_1_fill,$(CHIP_FINAL))
 	$(call extract_corners,$(CHIP_FINAL),6_1_fill,$(CHIP_EXTRACT_LEFS))
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco_extracted.tcl) RUN_LOG_NAME_STEM=5_eco_extracted run)
+	$(call orfs_def,udb_chip,6_1_fill,$(CHIP_FINAL))
+	$(call extract_corners,$(CHIP_FINAL),6_1_fill,$(CHIP_EXTRACT_LEFS))
+	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/chip/eco_extracted.tcl) RUN_LOG_NAME_STEM=5_eco_extracted_2 run)
 	$(call orfs,udb_chip,flow/chip,FLOW_VARIANT=eco do-6_report do-gds)
 	$(call extract_corners,$(CHIP_FINAL),6_final,$(CHIP_EXTRACT_LEFS))
 	$(call layout_picture,$(CHIP_FINAL)/6_final.def,runs/udb_chip_routed.png,$(CHIP_PICTURE_LEFS),2)

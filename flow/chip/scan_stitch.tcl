@@ -342,3 +342,38 @@ for {set c 0} {$c < $chain_count} {incr c} {
         $c $c [expr {$c + $chain_count}] $length $segments $falling [expr {double($wire) / $::dbu}]]
 }
 puts "scan_stitch: $flop_count chip flops ($falling_count on the falling edge) and [llength $blocks] blocks in $chain_count chains"
+
+# Give the falling-edge flops a shift enable of their own
+# Their scan enable has half a shift period from the scan_en pad, and on
+# the one enable net the placement repair's chain of buffers reached them
+# up to 16 ns after the pad, 5 ns late. Two buffers beside the pad split
+# its net, so that the repair buffers the falling-edge flops' net apart.
+set enable_pad [::stitch_find_inst u_pad_scan_en.u_cell]
+set enable_input [[$enable_pad findITerm p2c] getNet]
+set buffer_master [$db findMaster sg13g2_buf_8]
+set enables {}
+set enable_buffers {}
+foreach edge {rise fall} {
+    set buffer [odb::dbInst_create $::chip_block $buffer_master scan_enable_${edge}_buffer]
+    set net [odb::dbNet_create $::chip_block scan_enable_$edge]
+    [$buffer findITerm X] connect $net
+    ::stitch_beside_pad $buffer $enable_pad
+    dict set enables $edge $net
+    lappend enable_buffers $buffer
+}
+set moved 0
+foreach iterm [$enable_input getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set edge rise
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [::stitch_falling $inst]} {
+        set edge fall
+        incr moved
+    }
+    $iterm disconnect
+    $iterm connect [dict get $enables $edge]
+}
+foreach buffer $enable_buffers {
+    [$buffer findITerm A] connect $enable_input
+}
+puts "scan_stitch: shift enable split at the pad, $moved falling-edge flops on [[dict get $enables fall] getName]"
