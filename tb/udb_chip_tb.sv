@@ -859,6 +859,9 @@ module udb_chip_tb;
         for (int length = 8; length <= 15; length++)
             if ($test$plusargs("one_bank_all") || (length >= 9 && length <= 11))
                 one_bank_round(length - 8, length, length % 2 == 1);
+
+        // Meet on bank 4, past the banks of those rounds, with short loops
+        short_loop_round(4, 9, 11);
     endtask
 
     // Every stream on one bank
@@ -970,6 +973,100 @@ module udb_chip_tb;
             $display("[one_bank] length %0d: no FIFO flag in %0d blocks", length, num_blocks);
         else
             $display("[one_bank] length %0d: FIFO flags in %0d of %0d blocks: %s", length, flagged_count, num_blocks, flagged);
+    endtask
+
+    // Short pattern and capture loops on one bank
+    // Every block copies F0 into F1 while gpio[0] is high, as in the one-bank
+    // rounds, but the capture loops are as short as the pattern loops. Both
+    // return to their first bank twice in a lap, and the bank must serve the
+    // streams that run short there ahead of the others.
+    task automatic short_loop_round(input int bank, input int pattern_length, input int capture_length);
+        int base;
+        int line;
+        int select;
+        int flagged_count;
+        int mismatches;
+        bit [31:0] pattern [$];
+        bit [31:0] words [$];
+        bit [31:0] value;
+
+        base = 16'h180 + bank;
+        chip_reset(20.0);
+
+        // Route gpio[0] to a line and copy F0 into F1 while it is high
+        line = -1;
+        for (int v = 0; v < 16 && line < 0; v++)
+            for (int l = 0; l < 48 && line < 0; l++)
+                if (fabric.line_source(l, v) == 12 * num_blocks) begin
+                    line = l;
+                    select = v;
+                end
+        value = 32'(select) << (4 * (line % 8));
+        spi_write_word(ADDRESS_LINE + 16'(line / 8), value);
+        fabric.write_line_word(line / 8, value);
+        spi_write_word(ADDRESS_GPIO_INPUT_ENABLE, 32'h1);
+        fabric.gpio_input_enable = 8'h1;
+        gpio_drive[0] = 1'b0;
+        gpio_drive_enable[0] = 1'b1;
+        words = '{32'(INSTRUCTION_COPY_F0)};
+        broadcast_burst(WORD_DYN + 1, words);
+        words = '{32'(line)};
+        broadcast_burst(WORD_PAL0_INPUT, words);
+        words = '{32'h0000_0001};
+        broadcast_burst(WORD_PAL0_TERM, words);
+        broadcast_burst(WORD_PAL0_OR, words);
+        words = '{32'h0770_0000, 32'h0000_0020};
+        broadcast_burst(WORD_MCFG, words);
+
+        // Share one pattern and put every capture loop on its bank
+        for (int k = 0; k < pattern_length; k++)
+            pattern.push_back(random_word());
+        write_memory_words(base, pattern);
+        for (int b = 0; b < num_blocks; b++) begin
+            configure_stream(2 * b, 32'h1000 | 32'(base), pattern_length);
+            configure_stream(2 * b + 1, 32'h1800 | 32'(16'h200 + 16 * b + bank), capture_length);
+        end
+        spi_write_word(ADDRESS_RUN, all_ones(num_blocks));
+        $display("[short_loop] pattern loop %0d beside capture loop %0d on bank %0d: starting %0d streams in one write",
+                 pattern_length, capture_length, bank, 2 * num_blocks);
+        spi_write_word(ADDRESS_STREAM_START, all_ones(2 * num_blocks));
+
+        // Fill for 600 cycles, then copy 200 words
+        wait_cycles(600);
+        @(negedge clk);
+        gpio_drive[0] = 1'b1;
+        repeat (800) @(negedge clk);
+        gpio_drive[0] = 1'b0;
+        wait_cycles(64);
+
+        // Check the flags, the count and the whole capture loop
+        flagged_count = 0;
+        mismatches = 0;
+        for (int b = 0; b < num_blocks; b++) begin
+            int capture_base;
+            capture_base = 16'h200 + 16 * b + bank;
+            spi_read_word(block_address(b, WORD_STATUS), value);
+            check(value[19:16] == 0, $sformatf("block %0d FIFO flags 0x%0h after the copy with loops of %0d and %0d words",
+                                               b, value[19:16], pattern_length, capture_length));
+            if (value[19:16] != 0)
+                flagged_count++;
+            spi_read_word(stream_address(2 * b + 1, STREAM_COUNT), value);
+            check_equal($sformatf("capture count of block %0d", b), value, 32'd200);
+            engine.expect_capture(2 * b + 1, 2 * b, 200, fabric.blocks[b], INSTRUCTION_COPY_F0);
+            spi_read(16'(capture_base), capture_length, words);
+            foreach (words[k])
+                if (words[k] !== engine.memory[capture_base + k]) begin
+                    if (mismatches < 4)
+                        check_equal($sformatf("captured word %0d of block %0d", k, b), words[k], engine.memory[capture_base + k]);
+                    else
+                        errors++;
+                    mismatches++;
+                end
+        end
+        $display("[short_loop] FIFO flags in %0d of %0d blocks, %0d captured words differ", flagged_count, num_blocks, mismatches);
+        spi_write_word(ADDRESS_STREAM_STOP, all_ones(2 * num_blocks));
+        spi_write_word(ADDRESS_RUN, 32'h0);
+        gpio_drive_enable[0] = 1'b0;
     endtask
 
     task automatic test_two_blocks();
@@ -3279,6 +3376,22 @@ module udb_chip_tb;
         spi_write_word(ADDRESS_IRQ_STATUS, all_ones(streams));
     endtask
 
+    // Start, stop and start again the finished capture streams of paused
+    // blocks. No word is kept and no credit is out, so neither start may
+    // write memory, and the second start finds the streams quiescent.
+    task automatic check_paused_capture_restart();
+        int streams;
+        streams = 2 * num_blocks;
+        $display("[disable] capture streams started twice in paused blocks");
+        spi_write_word(ADDRESS_BANK_ACTIVITY, 32'hFF);
+        spi_write_word(ADDRESS_STREAM_START, all_ones(streams));
+        spi_write_word(ADDRESS_STREAM_STOP, all_ones(streams));
+        spi_write_word(ADDRESS_STREAM_START, all_ones(streams));
+        expect_word("BANK_ACTIVITY after capture starts in paused blocks", ADDRESS_BANK_ACTIVITY, 32'h0);
+        expect_word("STREAM_STATUS of a capture restarted in a paused block", stream_address(streams - 1, STREAM_STATUS), 32'h19);
+        spi_write_word(ADDRESS_STREAM_STOP, all_ones(streams));
+    endtask
+
     task automatic test_disable();
         bit [31:0] value;
         bit [31:0] words [$];
@@ -3326,6 +3439,7 @@ module udb_chip_tb;
         wait_cycles(100);
         expect_word("CLOCK_STATUS with every block disabled", ADDRESS_CLOCK_STATUS, 32'h0);
         check_one_shot_captures();
+        check_paused_capture_restart();
     endtask
 
     // Watchdog and run selection
