@@ -88,3 +88,4 @@ gpio_share_3,0eb1190,chip,signoff,0.050,,0.076,,,,"working tree: placement of gp
 gpio_share_4,0eb1190,chip,signoff,0.038,,0.136,,,,"working tree: as gpio_share_3 with the gpio_share virtual clock and new net names; worst share 5.667 ns at gpio[8]; 12 ns check +3.263 ns"
 gpio_share_5,8b08346,chip,signoff,0.043,,0.135,,0,638430,"clean chip run from synthesis on the main build's block; --only slack,electrical,sdc,constrained,exceptions,clocks,placement,parasitics,routing: all pass but the pending pad load; worst share 5.663 ns at gpio[13]; 12 ns check +2.959 ns; own clock tree check chip skew 0.649 ns"
 clean_run_10,e3a80dd,chip,eco,-0.122,,0.138,,,,"clean checkout, empty build, make signoff NUM_CORES=8, stopped after the chip's ECO and before sign-off: the block closed (+0.063 ns setup, +0.108 ns hold); the chip missed func setup by 0.122 ns at a stream's grant register (+0.225 ns after the function ECO, lengthened by the extracted repair's reroute) and shift setup by 5.011 ns at the falling-edge SPI registers' scan enables (a 16.4 ns chain of enable buffers)"
+ci_2,8bbe50a,both,bench,,,,,,,"make test through .ci/run in a fresh clone with an empty HOME, on five cores (taskset) beside a sign-off: pass in 34.2 min; the test command now also builds and runs the full-load bench at six and seven blocks"

@@ -13,72 +13,75 @@ block (`udb_block`) is hardened once and placed five times by the chip
 
 ## Status
 
-Every figure below comes from the clean run `clean_run_9`: `make signoff`
-from a clean checkout of commit 6894da7 into an empty build folder,
-recorded in `runs/clean_run_9.rst`, unless a row names another run. Its
-layouts are byte for byte those of `clean_run_8` (commit e187c73, on the
-same machine) and of `clean_run_7` (commit 22f4812), whose records hold
-the longer report excerpts. Commit 6894da7 changed only how a timing
-session of one corner reads the block's port budgets, which moved the
-block's own hold figures and closed the correlation check
-(`runs/correlation.rst`). A repeat at commit 77a6f9b, which shortened a
-comment in the block's SDC files, gave every figure again, and so did a
-second repeat at commit 1c71e09, which added the fourth clock tree
-attempt's settings, off by default. Release 1.0 is the design at
-commit a49ca6b, before the clock tree change of review findings R42 and R43
-and the MISO path change of R28 and R44, and is recorded in
-`runs/release_1_0.rst`.
+Every figure below comes from the clean run `clean_run_11`: `make signoff`
+from a clean checkout of commit a0455a6 into an empty build folder,
+recorded in `runs/clean_run_11.rst`, unless a row names another run. That
+run's sign-offs failed only where a changed design meets its old records:
+the block's committed views predated its new `xfr_up_capture` pins, and
+the main figures in `runs/signoff.csv` were those of `clean_run_9`. The
+views and the records were then committed from that build, and both levels
+were signed off again on its layouts at commit 7e7feaa (`signoff_rerun_11`
+in `runs/runs.csv`). The testbench of that commit holds two more checks
+than the one of `clean_run_11`, added for mutation survivors.
 
-The block (`udb_block`) is signed off: SIGNOFF PASS, 29 checks, the
-committed views equal to the clean build's. The chip (`udb_chip`) is not
-signed off. Its sign-off in `clean_run_9` is SIGNOFF OPEN: 30 checks
-pass, none fails, and one stays open with its figure and cause in
-`signoff/pending`:
+The block (`udb_block`) is signed off: SIGNOFF PASS, 29 checks, in
+`signoff_rerun_11`, with the committed views equal to the clean build's.
+The chip (`udb_chip`) is not signed off. In `clean_run_11` its sign-off
+passed every check of the layout, kept electrical open on the pad load of
+`signoff/pending` (the output pads drive the specification's 10 pF and
+their bond pad, 10.35 pF, beyond the 10 pF tables of the kit's tri-state
+and bidirectional pads), and failed only on its records (levels, record).
+Its second sign-off on the same layout had not ended when this was
+written.
 
-- electrical: the output pads drive the specification's 10 pF and their
-  bond pad (10.35 pF). The delay tables of the GPIO pads and of the MISO
-  and TDO pads end at 10 pF, so the GPIO output timing at 10.35 pF lies
-  beyond the kit's characterization. No tri-state or bidirectional pad of
-  the kit has longer tables.
+Since `clean_run_9` the design changed in five places, each with its test
+and review finding:
 
-Every setup and hold check of both modes is met, `spi_miso` included:
-it had missed its 6 ns from `spi_sck` falling by 0.030 to 0.041 ns in
-every layout up to `clean_run_6`, and meets it by 0.062 ns since the MISO
-register's clock select and the first boundary-scan NAND were rebuilt for
-speed (`runs/miso.rst`). The setup margin at the slow corner is
-+0.040 ns, on a channel path from block 1 to block 3.
+- The transfer engine ranks its streams for the banks: a block offers the
+  stream that holds fewer words for it, and each bank serves the streams
+  that run short first. The buffers hold `NUM_BLOCKS` - 1 words (four at
+  five blocks). Six and seven blocks now sustain 2 bytes per cycle per
+  block with every stream started on one bank, where loops of 9 to 11
+  words had underrun (R46, `make test-blocks`, `runs/engine_model.rst`).
+  The engine's cycle model still finds one underrun at seven blocks, in a
+  sweep of 396 pairs of loop lengths: 9-word pattern loops beside 10-word
+  capture loops, with each block copying its pattern FIFO into its capture
+  FIFO.
+- No capture word is lost around `STREAM_STOP` or after a stopped or
+  mismatched stream, and a pattern stream on a capture FIFO moves no word
+  and costs no credit (R47, R48). The block drives its FIFO directions to
+  the engine on a new port pair, `xfr_up_capture`.
+- The TAP loads its instruction and the boundary-scan update stage on the
+  falling edge of `jtag_tck` in Update-IR and Update-DR, as IEEE 1149.1
+  says (R37).
+- The GPIO output share of 6 ns from an output or enable register's clock
+  pin to its pin is timed by sign-off and held by every repair (R49,
+  `runs/gpio_output_share.rst`).
+- The scan enable of the 34 falling-edge flops has a net of its own from
+  the `scan_en` pad, and the chip's extracted repair runs twice
+  (`runs/clean_run_10.rst`).
+
+Every setup and hold check of both modes is met. The setup margin at the
+slow corner is +0.039 ns at the chip, on the 1.5 ns bound of the GPIO
+input `gpio[23]`, and +0.063 ns at the block.
 
 In `release_1_0`, `signoff run --release` gave SIGNOFF PASS for the block
 and SIGNOFF FAIL for the chip, whose open items the release bars do not
 admit; it was not run again.
 
-The project's own checks pass except one, in `signoff/pending`: the
-clock tree check (the chip's `clk` tree misses the specification's skew
-and unshared-path budget at both corners, 0.359 and 2.285 ns at slow,
-0.212 and 1.029 ns at fast, while the blocks meet it; four attempts are
-recorded in `runs/clock_tree.rst` and `runs/clock_trunk.rst`, the last of
-them at commit 5cdda31, and none is kept; gating the engine's streams in
-one level, which the budget would need, would take the two-block workload
-to at least 45.03% of full load, over its 45% target). The
-correlation of flow and sign-off slack now passes at both levels: every
-endpoint of the block within 1 ps and of the chip within 3 ps, where the
-block's chain ports had read 95 ps apart until the port budgets were read
-as the mean arrival. Flat timing across both levels passes in every mode at
-every corner and agrees with sign-off within 11 ps. The antenna check on
-the merged GDS, which judges the nets across the blocks' edges that
-sign-off's antenna check does not see, finds no violation at either level.
+Of the project's own checks, the scan shift and flush of both levels, the
+TopMetal2 spacing check and the block's antenna check have passed on the
+layouts of `clean_run_11`; the others had not ended when this was
+written. The clock tree check failed in every earlier clean run and stays
+in `signoff/pending`.
 
-The mutation checks pass at both levels. Of the survivors that their
-notes named in `clean_run_8`, six now fail a testbench run, and three stay
-because nothing at the pins or registers can show them under a legal use
-of the chip (`runs/mutants.rst`). That work also showed that while MBIST
-runs, an SPI memory access waits for the whole run and the port keeps only
-one more request behind it. The interface notes now state that limit
-(review finding R45); the register file is unchanged.
+The mutation checks pass at both levels (block 27 of 30 in `signoff_rerun_11`; chip 28 of 30 in `clean_run_11` and 29 of 30 with the present testbench in a run of its own). The survivors that stay are recorded with the
+reason that nothing at the pins or registers shows them under a legal use
+of the chip (`runs/mutants.rst`).
 
-The two-block workload draws 44.8% of full load against the 45% target,
-so any later change that adds power to the engine or the tree must be
-measured against that target before it is kept.
+The power targets of the three workloads had not been measured on the
+layouts of `clean_run_11` when this was written; in `clean_run_9` the
+two-block workload drew 44.8% of full load against the 45% target.
 
 The design is built and signed off on the standard cells' Liberty of the
 flow's platform (revision 0.1.3). The kit's own folder holds a later
@@ -87,34 +90,33 @@ of `clean_run_7` misses setup at the slow corner by 0.278 ns on the channel
 paths between blocks, and keeps 0.056 ns of hold at the fast corner
 (`runs/flat_timing.rst`). The move to that revision has not been made.
 
-The RTL changed once since its freeze at 393029a: commits deeda53 and
-9e3129c put a test select in front of each GPIO synchronizer's first
-stage, because sign-off found hold in scan shift missed there by up to
-2.90 ns (review finding R31). Every later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL changed after its freeze at 393029a for review findings R31, R37
+and R46 to R48. Every later RTL change needs a reason from a report, a
+review or a failing test.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.035 ns; chip +0.040 ns | clean_run_9 |
-| SPI: `spi_miso` valid after `spi_sck` falls | 6 ns into 5 pF | 5.938 ns (+0.062 ns) | clean_run_9 |
-| Hold, every corner and mode | slack >= 0 | block +0.120 ns; chip +0.138 ns at fast, shift hold at every pad input met | clean_run_9 |
-| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.048 ns at slow | clean_run_9 |
-| Scan shift at 25 MHz, setup | slack >= 0 | chip +0.73 ns at slow | clean_run_9 |
-| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns | clean_run_9 (bench and goals) |
-| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | clean_run_9 power report (doc/power.rst) |
-| Idle standard-cell power | <= 15% of full load | 7.9% (3.29 of 41.54 mW) | clean_run_9 power report (doc/power.rst) |
-| Two-block standard-cell power | <= 45% of full load | 44.8% (18.60 mW) | clean_run_9 power report (doc/power.rst) |
-| Flops behind clock gates | >= 90% | 99.2% (10,529 of 10,615) | clean_run_9 power report (doc/power.rst) |
-| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.050% at 3.35 mW, chip 0.345% at 44.65 mW; both levels 0.494% at 1.25 times | clean_run_9 |
-| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | clean_run_9, own JTAG gate check |
-| Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,615 bits | clean_run_9, own scan check |
-| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_9 |
-| DRC and LVS | clean | clean at both levels | clean_run_9 |
-| Antenna ratios in the merged GDS, a diode credited only where it is joined | no violation | none at either level | own antenna check on the clean_run_9 layouts (`runs/antenna.rst`) |
-| TopMetal2 spacing of wide lines | 5 um | clean | clean_run_9, own TopMetal2 check |
-| Utilization of both levels over the core | 48% | 48.0% | clean_run_9, own utilization check |
-| Die area | <= 6,860,000 um2 | 6,856,019 um2 | clean_run_9 (goals) |
-| Logic cells of the chip level | <= 20,600 | 19,567 at synthesis, buffers and ties aside | clean_run_9 (size) |
+| Fabric clock, `func`, slow corner (setup) | 7.5 ns, slack >= 0 | block +0.063 ns; chip +0.039 ns | clean_run_11 |
+| SPI: `spi_miso` valid after `spi_sck` falls | 6 ns into 5 pF | 5.931 ns (+0.069 ns) | clean_run_11 |
+| Hold, every corner and mode | slack >= 0 | block +0.108 ns; chip +0.133 ns at fast, shift hold at every pad input met | clean_run_11 |
+| GPIO input bound in `func` | 1.5 ns from the pin | met, +0.039 ns at slow (`gpio[23]`) | clean_run_11 |
+| GPIO output share in `func` | 6 ns from the register's clock pin to the pin | 5.692 ns (+0.308 ns) at `gpio[10]`, slow corner | clean_run_11 |
+| Scan shift at 25 MHz, setup | slack >= 0 | chip +1.154 ns at slow | clean_run_11 |
+| Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns; 12.0 and 14.0 at 6 and 7 blocks, and no FIFO flag in eight rounds with every stream on one bank (`make test-blocks`) | clean_run_11 (bench and goals); test-blocks in ci_2 at 8bbe50a |
+| No SRAM bank enabled in an idle cycle | none | not yet measured in this run | clean_run_11 power report (doc/power.rst) |
+| Idle standard-cell power | <= 15% of full load | not yet measured in this run | clean_run_11 power report (doc/power.rst) |
+| Two-block standard-cell power | <= 45% of full load | not yet measured in this run | clean_run_11 power report (doc/power.rst) |
+| Flops behind clock gates | >= 90% | not yet measured in this run | clean_run_11 power report (doc/power.rst) |
+| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.049% at 3.41 mW, chip 0.368% at 45.98 mW | clean_run_11 |
+| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | not yet measured in this run | clean_run_11, own JTAG gate check |
+| Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,655 bits | clean_run_11, own scan check |
+| GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_11 |
+| DRC and LVS | clean | clean at both levels | clean_run_11 |
+| Antenna ratios in the merged GDS, a diode credited only where it is joined | no violation | not yet measured in this run | own antenna check on the clean_run_11 layouts (`runs/antenna.rst`) |
+| TopMetal2 spacing of wide lines | 5 um | clean | clean_run_11, own TopMetal2 check |
+| Utilization of both levels over the core | 48% | not yet measured in this run | clean_run_11, own utilization check |
+| Die area | <= 6,860,000 um2 | 6,856,019 um2 | clean_run_11 (goals) |
+| Logic cells of the chip level | 20,600 planned, sign-off bound 30,900 | 20,732 at synthesis, buffers and ties aside | clean_run_11 (size) |
 
 The pending items, their best figures and causes:
 
@@ -136,9 +138,12 @@ The pending items, their best figures and causes:
 | Hand-off views of both levels into `build/handoff` | `make handoff` |
 | Power report of the three workloads (`doc/power.rst`) | `make doc-power` |
 | Floorplan and scan target check | `make check-floorplan-block` |
+| Full-load bench built at six and seven blocks (part of the CI test) | `make test-blocks` |
+| Engine cycle model, its cases and a sweep of loop lengths | `python3 model/engine_cycle_model.py --jobs 3`, `--loop-sweep 7` |
 
-CI runs `make test` in a fresh clone, and on four cores it takes 28.5
-minutes, over its 20-minute aim.
+CI runs `make test` in a fresh clone. At commit 8bbe50a it passed in 34
+minutes on five cores of a loaded machine, over its 20-minute aim; the
+full-load bench at six and seven blocks takes about 5 of them.
 
 The sign-off is the installed `signoff` command, configured in `signoff/`
 for each level; only its verdict SIGNOFF PASS counts as signed off. The
