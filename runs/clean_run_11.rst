@@ -87,4 +87,11 @@ layouts (``signoff_rerun_11`` below).
      - 0.345%
      - 0.368%
 
-@OWNCHECKS_RECORD@
+Own checks
+----------
+
+``make -k own-checks`` in the same run: the scan shift and flush of both
+levels (2 chains of 1,172 bits; 8 chains of 10,655 bits), the TopMetal2
+spacing check and the block's antenna check pass. The rest of the own
+checks, the power report and the hand-off are given below as they end.
+
