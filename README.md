@@ -31,8 +31,9 @@ passed every check of the layout, kept electrical open on the pad load of
 `signoff/pending` (the output pads drive the specification's 10 pF and
 their bond pad, 10.35 pF, beyond the 10 pF tables of the kit's tri-state
 and bidirectional pads), and failed only on its records (levels, record).
-Its second sign-off on the same layout had not ended when this was
-written.
+Its second sign-off on the same layout, in `signoff_rerun_11`, is SIGNOFF
+OPEN: 30 checks pass, none fails, and electrical stays open on that pad
+load alone.
 
 Since `clean_run_9` the design changed in five places, each with its test
 and review finding:
@@ -123,7 +124,7 @@ The pending items, their best figures and causes:
 | Item | Best figure | Cause |
 | --- | --- | --- |
 | output pad load | 10.35 pF against 10 pF tables | the kit's tri-state and bidirectional pads are characterized to 10 pF |
-| clock tree budget | chip skew 0.359 ns, unshared 2.285 ns at slow (0.15 and 1.0 ns), 0.212 and 1.029 ns at fast; GPIO sides 0.125 to 0.168 ns skew; blocks met | the engine's stream registers pass two clock gates and spread 1.0 to 1.4 mm, so even with a tap for each group and the gates among their registers 1.58 ns lie below the point where the chip's registers part (tree stage, slow); meeting it needs the streams gated in one level and placed in regions, which adds at least 0.107 mW to the two-block workload (45.03% of full load, over the 45% target); four attempts in `runs/clock_tree.rst` |
+| clock tree budget | chip skew 0.424 ns, unshared 2.519 ns at slow (0.15 and 1.0 ns), 0.334 and 1.217 ns at fast, in clean_run_11; GPIO sides up to 0.220 ns skew; blocks met; best 0.359 and 2.285 ns at slow (commit 22f4812) | the engine's stream registers pass two clock gates and spread 1.0 to 1.4 mm, so even with a tap for each group and the gates among their registers 1.58 ns lie below the point where the chip's registers part (tree stage, slow); meeting it needs the streams gated in one level and placed in regions, which adds at least 0.107 mW to the two-block workload (45.03% of full load, over the 45% target); four attempts in `runs/clock_tree.rst` |
 
 ## Using the repository
 
