@@ -89,3 +89,5 @@ gpio_share_4,0eb1190,chip,signoff,0.038,,0.136,,,,"working tree: as gpio_share_3
 gpio_share_5,8b08346,chip,signoff,0.043,,0.135,,0,638430,"clean chip run from synthesis on the main build's block; --only slack,electrical,sdc,constrained,exceptions,clocks,placement,parasitics,routing: all pass but the pending pad load; worst share 5.663 ns at gpio[13]; 12 ns check +2.959 ns; own clock tree check chip skew 0.649 ns"
 clean_run_10,e3a80dd,chip,eco,-0.122,,0.138,,,,"clean checkout, empty build, make signoff NUM_CORES=8, stopped after the chip's ECO and before sign-off: the block closed (+0.063 ns setup, +0.108 ns hold); the chip missed func setup by 0.122 ns at a stream's grant register (+0.225 ns after the function ECO, lengthened by the extracted repair's reroute) and shift setup by 5.011 ns at the falling-edge SPI registers' scan enables (a 16.4 ns chain of enable buffers)"
 ci_2,8bbe50a,both,bench,,,,,,,"make test through .ci/run in a fresh clone with an empty HOME, on five cores (taskset) beside a sign-off: pass in 34.2 min; the test command now also builds and runs the full-load bench at six and seven blocks"
+clean_run_11,a0455a6,both,signoff,0.039,,0.133,,0,642050,"clean checkout, empty build, make signoff NUM_CORES=8: block +0.063 ns setup, +0.108 ns hold; chip func +0.039 ns, shift +1.154 ns, hold +0.133 ns, GPIO output share 5.692 ns, spi_miso +0.069 ns; both sign-offs pass every layout check (chip electrical open on the pad load) and fail only on records that predate the change (block: committed views and signoff.csv; chip: levels and signoff.csv); own checks: clock tree over budget (chip skew 0.424 ns, unshared 2.519 ns at slow)"
+signoff_rerun_11,7e7feaa,both,signoff,0.039,,0.133,,0,642050,"both sign-offs again on the layouts of clean_run_11, with the views and signoff.csv committed from it and two more testbench checks: block SIGNOFF PASS (29); chip SIGNOFF OPEN (30 pass, open only the pad load)"
