@@ -70,11 +70,17 @@ In `release_1_0`, `signoff run --release` gave SIGNOFF PASS for the block
 and SIGNOFF FAIL for the chip, whose open items the release bars do not
 admit; it was not run again.
 
-Of the project's own checks, the scan shift and flush of both levels, the
-TopMetal2 spacing check and the block's antenna check have passed on the
-layouts of `clean_run_11`; the others had not ended when this was
-written. The clock tree check failed in every earlier clean run and stays
-in `signoff/pending`.
+The project's own checks pass on the layouts of `clean_run_11` except
+one, in `signoff/pending`: the clock tree check (the chip's `clk` tree
+misses the specification's skew and unshared-path budget at both corners,
+0.424 and 2.519 ns at slow, 0.334 and 1.217 ns at fast, while the blocks
+meet it; four attempts are recorded in `runs/clock_tree.rst` and
+`runs/clock_trunk.rst`, and gating the engine's streams in one level, which
+the budget would need, would take the two-block workload over its 45%
+target). Scan shift and flush, TopMetal2 spacing, antennas in the merged
+GDS, clock slew and flat timing ran in `clean_run_11` itself, and the
+utilization, pinout, correlation (block within 1 ps, chip within 12 ps)
+and BSDL checks on its layouts beside the second sign-off. The gate-level JTAG check on the final netlists had not ended when this was written.
 
 The mutation checks pass at both levels (block 27 of 30 in `signoff_rerun_11`; chip 28 of 30 in `clean_run_11` and 29 of 30 with the present testbench in a run of its own). The survivors that stay are recorded with the
 reason that nothing at the pins or registers shows them under a legal use
@@ -109,13 +115,13 @@ review or a failing test.
 | Two-block standard-cell power | <= 45% of full load | 44.6% (19.16 mW) | the same |
 | Flops behind clock gates | >= 90% | 99.2% (10,568 of 10,655) | the same |
 | Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.049% at 3.41 mW, chip 0.368% at 45.98 mW | clean_run_11 |
-| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | not yet measured in this run | clean_run_11, own JTAG gate check |
+| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | not yet measured on these netlists | clean_run_11, own JTAG gate check |
 | Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,655 bits | clean_run_11, own scan check |
 | GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_11 |
 | DRC and LVS | clean | clean at both levels | clean_run_11 |
-| Antenna ratios in the merged GDS, a diode credited only where it is joined | no violation | not yet measured in this run | own antenna check on the clean_run_11 layouts (`runs/antenna.rst`) |
+| Antenna ratios in the merged GDS, a diode credited only where it is joined | no violation | none at either level | own antenna check on the clean_run_11 layouts (`runs/antenna.rst`) |
 | TopMetal2 spacing of wide lines | 5 um | clean | clean_run_11, own TopMetal2 check |
-| Utilization of both levels over the core | 48% | not yet measured in this run | clean_run_11, own utilization check |
+| Utilization of both levels over the core | 48%, within 3 points | 48.9% | own utilization check on the clean_run_11 layouts |
 | Die area | <= 6,860,000 um2 | 6,856,019 um2 | clean_run_11 (goals) |
 | Logic cells of the chip level | 20,600 planned, sign-off bound 30,900 | 20,732 at synthesis, buffers and ties aside | clean_run_11 (size) |
 
