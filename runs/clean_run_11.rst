@@ -90,8 +90,41 @@ layouts (``signoff_rerun_11`` below).
 Own checks
 ----------
 
-``make -k own-checks`` in the same run: the scan shift and flush of both
-levels (2 chains of 1,172 bits; 8 chains of 10,655 bits), the TopMetal2
-spacing check and the block's antenna check pass. The rest of the own
-checks, the power report and the hand-off are given below as they end.
+``make -k own-checks`` in the same run passed the scan shift and flush of
+both levels (2 chains of 1,172 bits; 8 chains of 10,655 bits), the
+TopMetal2 spacing check, the antenna check of both merged GDS, the clock
+slew check and flat timing in every mode at every corner. The clock tree
+check failed, as in every earlier clean run (``signoff/pending``):
 
+.. code-block:: text
+
+   FAIL: func/slow: skew of chip 0.424 ns over its 0.150 ns
+   FAIL: func/slow: unshared path of chip 2.519 ns over its 1.000 ns
+   FAIL: func/slow: skew of gpio east 0.220 ns over its 0.150 ns
+   FAIL: func/fast: skew of chip 0.334 ns over its 0.150 ns
+   FAIL: func/fast: unshared path of chip 1.217 ns over its 1.000 ns
+
+The remaining checks ran on the same layouts in the folder of the second
+sign-off, beside it: utilization 48.9% (within 3 points of 48%), the pinout
+table, the correlation of flow and sign-off (block within 1 ps, chip within
+12 ps at 80 endpoints each), the BSDL, and the power targets:
+
+.. code-block:: text
+
+   idle over full load             8.0% (target <= 15%)
+   two blocks over full load      44.6% (target <= 45%)
+   fixed power over full load      6.5% (target <= 7%)
+   flops behind clock gates       99.2% (target >= 90%)
+
+Second sign-off
+---------------
+
+At commit 7e7feaa, with the block's views and ``runs/signoff.csv``
+committed from this run and two more testbench checks (for mutation
+survivors), both levels were signed off again on the same layouts, block
+first (``signoff_rerun_11``):
+
+.. code-block:: text
+
+   SIGNOFF PASS udb_block: 29 passed; not applicable: frozen, macros, levels, goals, faults
+   SIGNOFF OPEN udb_chip (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
