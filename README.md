@@ -110,11 +110,11 @@ review or a failing test.
 | GPIO output share in `func` | 6 ns from the register's clock pin to the pin | 5.692 ns (+0.308 ns) at `gpio[10]`, slow corner | clean_run_11 |
 | Scan shift at 25 MHz, setup | slack >= 0 | chip +1.154 ns at slow | clean_run_11 |
 | Sustained transfer, all blocks and streams | 2 bytes per cycle per block, no underrun | 10.0 bytes per cycle at 5 blocks, 0 underruns; 12.0 and 14.0 at 6 and 7 blocks, and no FIFO flag in eight rounds with every stream on one bank (`make test-blocks`) | clean_run_11 (bench and goals); test-blocks in ci_2 at 8bbe50a |
-| No SRAM bank enabled in an idle cycle | none | not yet measured in this run | clean_run_11 power report (doc/power.rst) |
-| Idle standard-cell power | <= 15% of full load | 8.0% (3.42 of 42.94 mW) | own power check on the clean_run_11 layouts, with the second sign-off's extraction |
-| Two-block standard-cell power | <= 45% of full load | 44.6% (19.16 mW) | the same |
-| Flops behind clock gates | >= 90% | 99.2% (10,568 of 10,655) | the same |
-| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.049% at 3.41 mW, chip 0.368% at 45.98 mW | clean_run_11 |
+| No SRAM bank enabled in an idle cycle | none | none in 3,999 idle cycles | clean_run_11 power report (doc/power.rst) |
+| Idle standard-cell power | <= 15% of full load | 8.0% (3.42 of 42.94 mW) | clean_run_11 power report (doc/power.rst) |
+| Two-block standard-cell power | <= 45% of full load | 44.6% (19.16 mW) | clean_run_11 power report (doc/power.rst) |
+| Flops behind clock gates | >= 90% | 99.2% (10,568 of 10,655) | clean_run_11 power report (doc/power.rst) |
+| Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.049% at 3.41 mW, chip 0.368% at 45.98 mW; both levels 0.521% at 1.25 times | clean_run_11 |
 | MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | not yet measured on these netlists | clean_run_11, own JTAG gate check |
 | Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,655 bits | clean_run_11, own scan check |
 | GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_11 |
