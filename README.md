@@ -80,7 +80,7 @@ the budget would need, would take the two-block workload over its 45%
 target). Scan shift and flush, TopMetal2 spacing, antennas in the merged
 GDS, clock slew and flat timing ran in `clean_run_11` itself, and the
 utilization, pinout, correlation (block within 1 ps, chip within 12 ps)
-and BSDL checks on its layouts beside the second sign-off. The gate-level JTAG check on the final netlists had not ended when this was written.
+BSDL and gate-level JTAG checks on its layouts beside the second sign-off. The gate-level JTAG check passes on the final netlists.
 
 The mutation checks pass at both levels (block 27 of 30 in `signoff_rerun_11`; chip 28 of 30 in `clean_run_11` and 29 of 30 with the present testbench in a run of its own). The survivors that stay are recorded with the
 reason that nothing at the pins or registers shows them under a legal use
@@ -115,7 +115,7 @@ review or a failing test.
 | Two-block standard-cell power | <= 45% of full load | 44.6% (19.16 mW) | clean_run_11 power report (doc/power.rst) |
 | Flops behind clock gates | >= 90% | 99.2% (10,568 of 10,655) | clean_run_11 power report (doc/power.rst) |
 | Static IR drop at 1.25 x full load | <= 2% (0.4% block, 1.2% chip at full load) | block 0.049% at 3.41 mW, chip 0.368% at 45.98 mW; both levels 0.521% at 1.25 times | clean_run_11 |
-| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | not yet measured on these netlists | clean_run_11, own JTAG gate check |
+| MBIST on every bank, TAP IDCODE, SAMPLE and EXTEST, final netlist | pass | pass, in the BSDL's order through the pins | clean_run_11 layouts, own JTAG gate check |
 | Scan shift and flush on the final netlists | every chain | block 2 chains of 1,172 bits, chip 8 chains of 10,655 bits | clean_run_11, own scan check |
 | GDS with seal ring and fill | density rules met | met (kit's density run and sign-off DRC) | clean_run_11 |
 | DRC and LVS | clean | clean at both levels | clean_run_11 |
