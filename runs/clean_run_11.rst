@@ -107,7 +107,8 @@ check failed, as in every earlier clean run (``signoff/pending``):
 The remaining checks ran on the same layouts in the folder of the second
 sign-off, beside it: utilization 48.9% (within 3 points of 48%), the pinout
 table, the correlation of flow and sign-off (block within 1 ps, chip within
-12 ps at 80 endpoints each), the BSDL, and the power targets:
+12 ps at 80 endpoints each), the BSDL, the gate-level JTAG check on the
+final netlists, and the power targets:
 
 .. code-block:: text
 

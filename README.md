@@ -80,7 +80,7 @@ the budget would need, would take the two-block workload over its 45%
 target). Scan shift and flush, TopMetal2 spacing, antennas in the merged
 GDS, clock slew and flat timing ran in `clean_run_11` itself, and the
 utilization, pinout, correlation (block within 1 ps, chip within 12 ps)
-BSDL and gate-level JTAG checks on its layouts beside the second sign-off. The gate-level JTAG check passes on the final netlists.
+BSDL and gate-level JTAG checks on its layouts beside the second sign-off.
 
 The mutation checks pass at both levels (block 27 of 30 in `signoff_rerun_11`; chip 28 of 30 in `clean_run_11` and 29 of 30 with the present testbench in a run of its own). The survivors that stay are recorded with the
 reason that nothing at the pins or registers shows them under a legal use
