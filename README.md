@@ -90,6 +90,16 @@ The two-block workload draws 44.6% of full load against the 45% target
 (19.16 of 42.94 mW), so any later change that adds power to the engine or
 the tree must be measured against that target before it is kept.
 
+Known gaps in the checks: the 7.5 ns bound from `tck` to the GPIO pins
+reads as 12.0 ns in the timer, because the pins' -4.5 ns output delay
+against `clk` is taken off it (EXTEST takes 10.73 ns, well inside the half
+`tck` period in which the pins change). No testbench run reaches the
+block's credit return for a pattern word that arrives in the capture
+direction, or the one-cycle clear of the engine's capture credits after a
+direction change. The mutation check's rank test covers the arbiter of
+bank 4 alone. In the RTL testbench a floating pin reads 0, so only the
+gate-level JTAG check tells a pin driven to 0 from one left floating.
+
 The design is built and signed off on the standard cells' Liberty of the
 flow's platform (revision 0.1.3). The kit's own folder holds a later
 revision (0.1.4) with ranges of pin capacitance; timed flat on it, the chip
