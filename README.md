@@ -92,7 +92,7 @@ the tree must be measured against that target before it is kept.
 
 Known gaps in the checks: the 7.5 ns bound from `tck` to the GPIO pins
 reads as 12.0 ns in the timer, because the pins' -4.5 ns output delay
-against `clk` is taken off it (EXTEST takes 10.73 ns, well inside the half
+against `clk` is taken off it (EXTEST took 10.73 ns in run `gpio_share_5`, inside the half
 `tck` period in which the pins change). No testbench run reaches the
 block's credit return for a pattern word that arrives in the capture
 direction, or the one-cycle clear of the engine's capture credits after a
