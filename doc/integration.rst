@@ -594,10 +594,10 @@ Clocks: ``clk`` 7.5 ns (133 MHz), ``spi_sck`` at most 25 MHz (40 ns),
 ``jtag_tck`` at most 10 MHz (100 ns), asynchronous to each other. Each has
 0.25 ns of setup and 0.05 ns of hold uncertainty. Budgets count from the
 clock at its pin (``constraints/udb_chip_func.sdc``). The margins are the
-worst slacks over every path through the pin in the clean run
-``clean_run_7``, timed flat over both levels by ``make pin-margins``
-(within 11 ps of the chip's sign-off): setup and recovery at the slow
-corner, hold and removal at the fast corner, where each is smallest.
+worst slacks over every path through the pin on the layouts of the clean
+run ``clean_run_11``, timed flat over both levels by ``make pin-margins``:
+setup and recovery at the slow corner, hold and removal at the fast corner,
+where each is smallest.
 
 .. list-table::
    :header-rows: 1
@@ -609,62 +609,64 @@ corner, hold and removal at the fast corner, where each is smallest.
    * - ``spi_mosi``
      - input delay 16 ns max, 0 ns min, from ``spi_sck`` rising
      - setup 24 ns before ``spi_sck`` rises, hold 0 ns after it
-     - setup 19.53 ns, hold 1.02 ns
+     - setup 18.69 ns, hold 1.27 ns
    * - ``spi_cs_n``
      - as ``spi_mosi``
      - falls at least 24 ns before the first rising edge of ``spi_sck``,
        stays low to the last edge of the frame, and stays high at least
        50 ns between frames
-     - recovery 1.93 ns (the clear of the MISO register), removal 0.37 ns
+     - recovery 1.61 ns (the clear of the MISO register), removal 0.41 ns
    * - ``spi_miso``
      - output delay 14 ns max, 0 ns min, against ``spi_sck`` rising;
        changes on ``spi_sck`` falling
      - clock-to-out at most 6 ns from ``spi_sck`` falling, so the host
        gets 14 ns of setup before the next rising edge and half a period
        of hold; high impedance within about 4.7 ns of ``spi_cs_n`` rising
-     - setup 0.062 ns (3.32 ns at fast), hold 1.57 ns
+     - setup 0.069 ns (3.33 ns at fast), hold 1.22 ns
    * - ``jtag_tms``, ``jtag_tdi``
      - input delay 50 ns max, 0 ns min, from ``jtag_tck`` rising
      - setup 50 ns before ``jtag_tck`` rises, hold 0 ns after it
-     - setup 43.46 ns, hold 0.53 ns
+     - setup 41.75 ns, hold 0.39 ns
    * - ``jtag_tdo``
      - output delay 35 ns max, 0 ns min, against ``jtag_tck`` rising;
        changes on ``jtag_tck`` falling
      - clock-to-out at most 15 ns from ``jtag_tck`` falling, so the host
        gets 35 ns of setup; high impedance outside Shift-IR and Shift-DR,
        within about 4.7 ns
-     - setup 6.30 ns (valid within about 8.7 ns)
+     - setup 6.36 ns (valid within about 8.6 ns)
    * - ``jtag_trst_n``
      - asynchronous, 7.5 ns from the pin (recovery against ``jtag_tck``)
      - released at least 50 ns before a rising edge of ``jtag_tck``
-     - recovery 5.71 ns
+     - recovery 5.58 ns
    * - ``rst_n``
      - asynchronous, 7.5 ns from the pin to the reset synchronizer
      - see `Resets`_
-     - 2.20 ns (into its boundary-scan cell), recovery 6.11 ns in the
-       chip's sign-off
+     - 0.45 ns (into its boundary-scan cell)
    * - ``gpio[31:0]`` outputs
-     - output delay -4.5 ns max, 0 ns min, against ``clk``
+     - output delay -4.5 ns max, 0 ns min, against ``clk``, and 6 ns from
+       the output or enable register's clock pin (virtual clock
+       ``gpio_share``)
      - changes between 0 and 12 ns after ``clk`` rises at its pin
-     - setup 1.71 ns, hold 2.15 ns
+     - setup 3.08 ns against ``clk``, 0.31 ns on the 6 ns share (in the
+       chip's sign-off), hold 2.10 ns
    * - ``gpio[31:0]`` inputs
      - asynchronous, 1.5 ns from the pin to the first synchronizer stage
      - any time; a GPIO input reaches a GPIO output in five ``clk``
        cycles
-     - 0.048 ns
+     - 0.039 ns
    * - ``irq``
      - a level, 7.5 ns from its register to the pin
      - read at any time
-     - 0.87 ns
+     - 1.36 ns
 
-``spi_miso`` meets its budget with 0.062 ns to spare at the slow corner in
-the clean run ``clean_run_7``: the pin is valid 5.938 ns after ``spi_sck``
-falls, which leaves the host 14.06 ns of setup at 25 MHz. At 25 MHz the
+``spi_miso`` meets its budget with 0.069 ns to spare at the slow corner in
+the clean run ``clean_run_11``: the pin is valid 5.931 ns after ``spi_sck``
+falls, which leaves the host 14.07 ns of setup at 25 MHz. At 25 MHz the
 falling edge of ``spi_sck`` comes 20 ns before the rising edge on which
 the chip samples, so a host that changes
 ``spi_mosi`` on the falling edge gives less than the 24 ns of setup that the
-budget names. The worst path from ``spi_mosi`` has 19.53 ns of setup
-slack in ``clean_run_7``, so the chip itself needs about 4.5 ns at the
+budget names. The worst path from ``spi_mosi`` has 18.69 ns of setup
+slack in ``clean_run_11``, so the chip itself needs about 5.3 ns at the
 slow corner.
 
 Resets
