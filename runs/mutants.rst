@@ -298,3 +298,21 @@ together in the chip's bench and 49.0 s in the block's, against 39.8 s and
 sign-offs ran on a machine shared with other jobs, and runs that did not
 change took up to twice their earlier time, so these times measure the
 load more than the bench.
+
+Survivor of the second sign-off of clean_run_11
+-----------------------------------------------
+
+The chip's mutation draw of ``signoff_rerun_11`` (commit 7e7feaa, the
+testbench above) catches 29 of 30 mutants and 19 of 20 in control logic.
+Survivor 9 is the one recorded above. The other is new to this draw and has
+no test yet, so it stands as a miss:
+
+.. code-block:: text
+
+   survivor 96 (control): rtl/engine/udb_stream.sv:495: u_engine.g_stream[4].u_stream.held stuck at 0 in 'start_ok & held', in the logic of u_engine.g_stream[4].u_stream.lap_end
+
+Under it a capture start that claims a kept word leaves that word's lap-end
+mark as it was. A one-shot capture of length 1 after a stopped stream (the
+kept-word cases of ``+test=circular``) would then rebase the write address
+one word late, which a test would see as the word after the claimed one
+written at the wrong address of stream 4.

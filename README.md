@@ -79,12 +79,16 @@ meet it; four attempts are recorded in `runs/clock_tree.rst` and
 the budget would need, would take the two-block workload over its 45%
 target). Scan shift and flush, TopMetal2 spacing, antennas in the merged
 GDS, clock slew and flat timing ran in `clean_run_11` itself, and the
-utilization, pinout, correlation (block within 1 ps, chip within 12 ps)
+utilization, pinout, correlation (block within 1 ps, chip within 12 ps),
 BSDL and gate-level JTAG checks on its layouts beside the second sign-off.
 
-The mutation checks pass at both levels (block 27 of 30 in `signoff_rerun_11`; chip 28 of 30 in `clean_run_11` and 29 of 30 with the present testbench in a run of its own). The survivors that stay are recorded with the
+The mutation checks pass at both levels in `signoff_rerun_11`: block 27
+of 30 (control logic 20 of 20), chip 29 of 30 (control logic 19 of 20).
+Block survivors 3, 16 and 28 and chip survivor 9 are recorded with the
 reason that nothing at the pins or registers shows them under a legal use
-of the chip (`runs/mutants.rst`).
+of the chip (`runs/mutants.rst`). Chip survivor 96 (the kept word's flag
+held at 0 where a start marks that word's lap end, in stream 4) has no test
+yet and is listed there as a miss.
 
 The two-block workload draws 44.6% of full load against the 45% target
 (19.16 of 42.94 mW), so any later change that adds power to the engine or
