@@ -311,8 +311,8 @@ no test yet, so it stands as a miss:
 
    survivor 96 (control): rtl/engine/udb_stream.sv:495: u_engine.g_stream[4].u_stream.held stuck at 0 in 'start_ok & held', in the logic of u_engine.g_stream[4].u_stream.lap_end
 
-Under it a capture start that claims a kept word leaves that word's lap-end
-mark as it was. A one-shot capture of length 1 after a stopped stream (the
-kept-word cases of ``+test=circular``) would then rebase the write address
-one word late, which a test would see as the word after the claimed one
-written at the wrong address of stream 4.
+From a reading of the RTL, not from a run: under it a capture start of
+stream 4 that claims a kept word leaves that word's lap-end mark as it was,
+so a one-shot capture of length 1 could write the word after the claimed
+one at the wrong address. The kept-word cases of ``+test=circular`` run on
+other streams. A case on stream 4 has not been written.
