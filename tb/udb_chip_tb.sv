@@ -864,27 +864,12 @@ module udb_chip_tb;
         short_loop_round(4, 9, 11);
     endtask
 
-    // Every stream on one bank
-    // Every block copies F0 into F1 while gpio[0] is high. The pattern streams
-    // share one base and every capture stream starts on its bank, so all of
-    // them meet there when the copy starts after the FIFOs have filled.
-    task automatic one_bank_round(input int round, input int length, input bit spi_access);
-        int base;
-        int line;
-        int select;
-        int bank;
-        string flagged;
-        int flagged_count;
-        bit [31:0] pattern [$];
+    // Copy F0 into F1 in every block while gpio[0] is high
+    task automatic configure_gpio_copy();
         bit [31:0] words [$];
         bit [31:0] value;
-        longint copy_cycle;
-
-        base = 16 * round + round % 8;
-        bank = base % 8;
-        chip_reset(20.0);
-
-        // Route gpio[0] to a line and run its synchronizers
+        int line;
+        int select;
         line = -1;
         for (int v = 0; v < 16 && line < 0; v++)
             for (int l = 0; l < 48 && line < 0; l++)
@@ -899,8 +884,6 @@ module udb_chip_tb;
         fabric.gpio_input_enable = 8'h1;
         gpio_drive[0] = 1'b0;
         gpio_drive_enable[0] = 1'b1;
-
-        // Run DYN1 while macrocell 0 holds gpio[0], with F1 in the capture direction
         words = '{32'(INSTRUCTION_COPY_F0)};
         broadcast_burst(WORD_DYN + 1, words);
         words = '{32'(line)};
@@ -910,6 +893,28 @@ module udb_chip_tb;
         broadcast_burst(WORD_PAL0_OR, words);
         words = '{32'h0770_0000, 32'h0000_0020};
         broadcast_burst(WORD_MCFG, words);
+    endtask
+
+    // Every stream on one bank
+    // Every block copies F0 into F1 while gpio[0] is high. The pattern streams
+    // share one base and every capture stream starts on its bank, so all of
+    // them meet there when the copy starts after the FIFOs have filled.
+    task automatic one_bank_round(input int round, input int length, input bit spi_access);
+        int base;
+        int bank;
+        string flagged;
+        int flagged_count;
+        bit [31:0] pattern [$];
+        bit [31:0] words [$];
+        bit [31:0] value;
+        longint copy_cycle;
+
+        base = 16 * round + round % 8;
+        bank = base % 8;
+        chip_reset(20.0);
+
+        // Run DYN1, a copy of F0 into F1, while gpio[0] is high
+        configure_gpio_copy();
 
         // Share one pattern and start every capture on its bank
         for (int k = 0; k < length; k++)
@@ -982,8 +987,6 @@ module udb_chip_tb;
     // streams that run short there ahead of the others.
     task automatic short_loop_round(input int bank, input int pattern_length, input int capture_length);
         int base;
-        int line;
-        int select;
         int flagged_count;
         int mismatches;
         bit [31:0] pattern [$];
@@ -993,30 +996,7 @@ module udb_chip_tb;
         base = 16'h180 + bank;
         chip_reset(20.0);
 
-        // Route gpio[0] to a line and copy F0 into F1 while it is high
-        line = -1;
-        for (int v = 0; v < 16 && line < 0; v++)
-            for (int l = 0; l < 48 && line < 0; l++)
-                if (fabric.line_source(l, v) == 12 * num_blocks) begin
-                    line = l;
-                    select = v;
-                end
-        value = 32'(select) << (4 * (line % 8));
-        spi_write_word(ADDRESS_LINE + 16'(line / 8), value);
-        fabric.write_line_word(line / 8, value);
-        spi_write_word(ADDRESS_GPIO_INPUT_ENABLE, 32'h1);
-        fabric.gpio_input_enable = 8'h1;
-        gpio_drive[0] = 1'b0;
-        gpio_drive_enable[0] = 1'b1;
-        words = '{32'(INSTRUCTION_COPY_F0)};
-        broadcast_burst(WORD_DYN + 1, words);
-        words = '{32'(line)};
-        broadcast_burst(WORD_PAL0_INPUT, words);
-        words = '{32'h0000_0001};
-        broadcast_burst(WORD_PAL0_TERM, words);
-        broadcast_burst(WORD_PAL0_OR, words);
-        words = '{32'h0770_0000, 32'h0000_0020};
-        broadcast_burst(WORD_MCFG, words);
+        configure_gpio_copy();
 
         // Share one pattern and put every capture loop on its bank
         for (int k = 0; k < pattern_length; k++)
