@@ -104,8 +104,11 @@ check failed, as in every earlier clean run (``signoff/pending``):
    FAIL: func/fast: skew of chip 0.334 ns over its 0.150 ns
    FAIL: func/fast: unshared path of chip 1.217 ns over its 1.000 ns
 
-The remaining checks ran on the same layouts in the folder of the second
-sign-off, beside it: utilization 48.9% (within 3 points of 48%), the pinout
+The run itself was stopped during its own power check, after about 2.4
+hours, because the same checks had already run beside it, so its own
+``doc-power`` and ``make handoff`` did not run. The remaining checks ran on
+the same layouts in the folder of the second sign-off, where ``make
+doc-power`` wrote ``doc/power.rst``: utilization 48.9% (within 3 points of 48%), the pinout
 table, the correlation of flow and sign-off (block within 1 ps, chip within
 12 ps at 80 endpoints each), the BSDL, the gate-level JTAG check on the
 final netlists, and the power targets:
