@@ -862,6 +862,11 @@ module udb_chip_tb;
 
         // Meet on bank 4, past the banks of those rounds, with short loops
         short_loop_round(4, 9, 11);
+
+        // Meet on bank 5 with each copy starting at its block's first byte,
+        // with +one_bank_all
+        if ($test$plusargs("one_bank_all"))
+            first_byte_round(5, 9, 10, 3000);
     endtask
 
     // Copy F0 into F1 in every block while gpio[0] is high
@@ -1044,6 +1049,94 @@ module udb_chip_tb;
                 end
         end
         $display("[short_loop] FIFO flags in %0d of %0d blocks, %0d captured words differ", flagged_count, num_blocks, mismatches);
+        spi_write_word(ADDRESS_STREAM_STOP, all_ones(2 * num_blocks));
+        spi_write_word(ADDRESS_RUN, 32'h0);
+        gpio_drive_enable[0] = 1'b0;
+    endtask
+
+    // Short loops on one bank, each copy starting at its first byte
+    // Every block copies F0 into F1 from the cycle after its F0 first holds a
+    // byte, while gpio[0] is high, so the copies start a few cycles apart as
+    // the streams' first words land, and run without a pause. Macrocell 0
+    // holds gpio[0] and (F0 not empty or macrocell 0), with F0 empty on
+    // status output 0, and selects DYN1. At seven blocks the engine's cycle
+    // model underruns with these producers, 9-word pattern loops and 10-word
+    // capture loops; this round runs the case at the pins.
+    task automatic first_byte_round(input int bank, input int pattern_length, input int capture_length, input int copy_cycles);
+        int base;
+        int flagged_count;
+        int mismatches;
+        int line;
+        bit [31:0] pattern [$];
+        bit [31:0] words [$];
+        bit [31:0] value;
+        int counts [];
+
+        base = 16'h1C0 + bank;
+        chip_reset(20.0);
+        configure_gpio_copy();
+
+        // Keep the channel line of gpio[0] on input 0, and add status output 0 and macrocell 0
+        spi_read_word(block_address(0, WORD_PAL0_INPUT), value);
+        line = value[5:0];
+        words = '{32'(line) | (32'd56 << 8) | (32'd48 << 16)};
+        broadcast_burst(WORD_PAL0_INPUT, words);
+        words = '{32'h0002_0001, 32'h0000_0005};
+        broadcast_burst(WORD_PAL0_TERM, words);
+        words = '{32'h0000_0003};
+        broadcast_burst(WORD_PAL0_OR, words);
+        words = '{32'h0000_0620};
+        broadcast_burst(WORD_DCFG, words);
+
+        for (int k = 0; k < pattern_length; k++)
+            pattern.push_back(random_word());
+        write_memory_words(base, pattern);
+        for (int b = 0; b < num_blocks; b++) begin
+            configure_stream(2 * b, 32'h1000 | 32'(base), pattern_length);
+            configure_stream(2 * b + 1, 32'h1800 | 32'(16'h240 + 16 * b + bank), capture_length);
+        end
+        // gpio[0] rises once the status registers run and show F0 empty
+        spi_write_word(ADDRESS_RUN, all_ones(num_blocks));
+        wait_cycles(4);
+        @(negedge clk);
+        gpio_drive[0] = 1'b1;
+        $display("[first_byte] pattern loop %0d beside capture loop %0d on bank %0d: starting %0d streams in one write",
+                 pattern_length, capture_length, bank, 2 * num_blocks);
+        spi_write_word(ADDRESS_STREAM_START, all_ones(2 * num_blocks));
+        wait_cycles(copy_cycles);
+        @(negedge clk);
+        gpio_drive[0] = 1'b0;
+        wait_cycles(64);
+
+        // Check the flags, and the capture loop against the words that the count puts there last
+        flagged_count = 0;
+        mismatches = 0;
+        counts = new[num_blocks];
+        for (int b = 0; b < num_blocks; b++) begin
+            int capture_base;
+            capture_base = 16'h240 + 16 * b + bank;
+            spi_read_word(block_address(b, WORD_STATUS), value);
+            check(value[19:16] == 0, $sformatf("block %0d FIFO flags 0x%0h after the copy from its first byte with loops of %0d and %0d words",
+                                               b, value[19:16], pattern_length, capture_length));
+            if (value[19:16] != 0)
+                flagged_count++;
+            spi_read_word(stream_address(2 * b + 1, STREAM_COUNT), value);
+            counts[b] = value;
+            check(value >= copy_cycles / 4 - 25 && value <= copy_cycles / 4, $sformatf("capture count of block %0d is %0d after %0d cycles", b, value, copy_cycles));
+            spi_read(16'(capture_base), capture_length, words);
+            foreach (words[j]) begin
+                int i;
+                i = counts[b] - 1 - ((counts[b] - 1 - j) % capture_length);
+                if (words[j] !== pattern[i % pattern_length]) begin
+                    if (mismatches < 4)
+                        check_equal($sformatf("captured word %0d of block %0d", j, b), words[j], pattern[i % pattern_length]);
+                    else
+                        errors++;
+                    mismatches++;
+                end
+            end
+        end
+        $display("[first_byte] FIFO flags in %0d of %0d blocks, %0d captured words differ", flagged_count, num_blocks, mismatches);
         spi_write_word(ADDRESS_STREAM_STOP, all_ones(2 * num_blocks));
         spi_write_word(ADDRESS_RUN, 32'h0);
         gpio_drive_enable[0] = 1'b0;
@@ -3227,6 +3320,49 @@ module udb_chip_tb;
         wait_quiescent(32'h3 << (2 * last), "after STREAM_STOP");
         spi_write_word(ADDRESS_RUN, 32'h0);
         check_stop_captures();
+        check_claimed_lap_end();
+    endtask
+
+    // A claimed word in the entry of an earlier lap end
+    // On stream 4, F0 of block 2. A circular capture of 8 words takes words
+    // 0 to n - 1, so that word 7 ended a lap in the buffer entry that word
+    // n + 1 takes later. A one-shot capture of length 1 takes word n and
+    // keeps word n + 1, which the block sent on a credit of the stopped
+    // stream. The next circular capture claims word n + 1 as its first word,
+    // not as the end of a lap, so word n + 2 follows it at the next address.
+    task automatic check_claimed_lap_end();
+        bit [31:0] markers [$];
+        int b;
+        int s;
+        int n;
+        $display("[circular] a claimed word in the buffer entry of an earlier lap end");
+        chip_reset(20.0);
+        b = 2;
+        s = 4;
+        n = 6 + (num_blocks - 1);
+        markers = '{32'hC1A1_0000, 32'hC1A1_0001, 32'hC1A1_0002};
+        write_memory_words(16'h720, markers);
+        configure_push_gate(b, 32'h0000_0010);
+        block_write(b, WORD_DREG, 32'h0);
+        start_capture(s, 16'h700, 8, 1);
+        wait_cycles(20);
+        push_bytes(4 * n);
+        wait_cycles(60);
+        expect_word("STREAM_COUNT of the circular capture", stream_address(s, STREAM_COUNT), 32'(n));
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h1 << s);
+        start_capture(s, 16'h710, 1, 0);
+        push_bytes(12);
+        wait_cycles(60);
+        expect_word("STREAM_COUNT of the one-shot capture", stream_address(s, STREAM_COUNT), 32'd1);
+        expect_pushed_words("one-shot capture", 16'h710, 1, n);
+        start_capture(s, 16'h720, 8, 1);
+        wait_cycles(60);
+        expect_word("STREAM_COUNT of the capture that claims the kept word", stream_address(s, STREAM_COUNT), 32'd2);
+        expect_pushed_words("capture that claims the kept word", 16'h720, 2, n + 1);
+        expect_word("word after the claimed word and the next", 16'h722, markers[2]);
+        spi_write_word(ADDRESS_STREAM_STOP, 32'h1 << s);
+        gpio_drive_enable = 0;
+        spi_write_word(ADDRESS_RUN, 32'h0);
     endtask
 
     // Live counters and running rewrites read in one piece
