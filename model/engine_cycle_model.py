@@ -32,8 +32,15 @@ MEMORY_WORDS = 2048
 # whose two asking streams differ in rank offers the one of lower rank, and
 # each bank serves the streams below rank 3 first, round-robin between them.
 # With "round-robin" arbiters ranks are not used.
+# --due-class adds a third class, which the RTL does not have: a pattern
+# stream that holds three words and a capture stream with one free buffer word
+# are due, and are served after the streams below rank 3 and ahead of the
+# rest, at a bank and at a block. "auto" adds it at seven blocks, "on" at any
+# count, and "off" (the RTL) at none.
 READ_STAGES = 2
 ARBITER = "ranked"
+DUE_CLASS = "off"
+DUE_BLOCKS = 7
 
 # Capture producers push from the start of their stream ("start"), or from the
 # cycle the pattern FIFO of the same block starts to drain ("partner"), as with
@@ -153,6 +160,8 @@ class Stream:
         self.wait = 0
         self.rank = 3
         self.rank_next = 3
+        self.due = False
+        self.due_next = False
 
     def address(self, offset):
         return (self.base + offset) % MEMORY_WORDS
@@ -177,6 +186,15 @@ class Stream:
         if self.capture:
             return 2 if len(self.buffer) >= ENGINE_BUFFER_WORDS else 3
         return min(self.reserved() + LANDING_WORDS - self.down_credits, 3)
+
+    def current_due(self):
+        if self.capture:
+            return len(self.buffer) == ENGINE_BUFFER_WORDS - 1
+        return self.reserved() + LANDING_WORDS - self.down_credits == 3
+
+    def order(self, due_class):
+        # rank, with a stream that is due ahead of one of rank 3 that is not
+        return (self.rank, not self.due) if due_class else (self.rank,)
 
     def may_send(self, running):
         return (not self.capture and self.active and running and self.primed
@@ -261,6 +279,7 @@ def run_case(case):
     PRODUCER = case.get("producer", DEFAULT_PRODUCER)
     consumer_start = case.get("consumer_start", 0)
     ranked = ARBITER == "ranked"
+    due_class = ranked and (DUE_CLASS == "on" or (DUE_CLASS == "auto" and blocks >= DUE_BLOCKS))
     streams = build_streams(case)
     arbiters = [Arbiter(len(streams)) for _ in range(BANKS)]
     access_turn = [0] * blocks
@@ -282,6 +301,8 @@ def run_case(case):
         for stream in streams:
             stream.rank = stream.rank_next
             stream.rank_next = stream.current_rank()
+            stream.due = stream.due_next
+            stream.due_next = due_class and stream.current_due()
 
         # offer one request per block
         requests = [dict() for _ in range(BANKS)]
@@ -293,8 +314,8 @@ def run_case(case):
                 preferred = reads[0] if len(reads) == 1 else asking[access_turn[block]]
                 other = asking[1] if preferred is asking[0] else asking[0]
                 offered[block] = other if lost[block] is preferred else preferred
-                if ranked and asking[0].rank != asking[1].rank:
-                    offered[block] = min(asking, key=lambda s: s.rank)
+                if ranked and asking[0].order(due_class) != asking[1].order(due_class):
+                    offered[block] = min(asking, key=lambda s: s.order(due_class))
             elif asking:
                 offered[block] = asking[0]
             if offered[block] is not None:
@@ -306,6 +327,8 @@ def run_case(case):
             asking = requests[bank]
             if ranked and any(streams[index].rank < 3 for index in asking):
                 asking = {index: True for index in asking if streams[index].rank < 3}
+            elif due_class and any(streams[index].due for index in asking):
+                asking = {index: True for index in asking if streams[index].due}
             winner = arbiters[bank].pick(asking)
             if winner is not None:
                 grants.add(winner)
@@ -508,8 +531,9 @@ def loop_sweep(blocks):
     return cases
 
 
-def set_rules(buffer_words, landing_words, buffer_kind, producer, arbiter):
-    global BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, DEFAULT_PRODUCER, ARBITER
+def set_rules(buffer_words, landing_words, buffer_kind, producer, arbiter, due_class):
+    global BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, DEFAULT_PRODUCER, ARBITER, DUE_CLASS
+    DUE_CLASS = due_class
     BUFFER_WORDS = buffer_words
     LANDING_WORDS = landing_words
     BUFFER_KIND = buffer_kind
@@ -518,7 +542,7 @@ def set_rules(buffer_words, landing_words, buffer_kind, producer, arbiter):
 
 
 def main():
-    global BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, DEFAULT_PRODUCER, ARBITER
+    global BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, DEFAULT_PRODUCER, ARBITER, DUE_CLASS
     parser = argparse.ArgumentParser(description="Cycle model of the transfer engine")
     parser.add_argument("--cases", type=Path, default=DEFAULT_CASES)
     parser.add_argument("--only", help="run the cases whose name contains this text")
@@ -531,6 +555,8 @@ def main():
                         help="when a capture FIFO starts to fill, for cases that do not say: at its stream's start, or with the block's pattern FIFO")
     parser.add_argument("--arbiter", choices=("ranked", "round-robin"), default=ARBITER,
                         help="how a bank and a block choose between streams")
+    parser.add_argument("--due-class", choices=("auto", "on", "off"), default=DUE_CLASS,
+                        help=f"add a class of streams due next at {DUE_BLOCKS} blocks (auto), at any count (on), or at none (off, the RTL)")
     parser.add_argument("--loop-sweep", type=int, metavar="BLOCKS",
                         help="instead of the cases, run every pair of pattern and capture loop lengths on one bank at BLOCKS blocks")
     parser.add_argument("--jobs", type=int, default=1, help="cases run side by side")
@@ -542,9 +568,10 @@ def main():
     BUFFER_KIND = arguments.buffer
     DEFAULT_PRODUCER = arguments.producer
     ARBITER = arguments.arbiter
+    DUE_CLASS = arguments.due_class
     depth = f"{BUFFER_WORDS} words" if BUFFER_WORDS else "one word less than the blocks"
     print(f"engine buffer of {depth} per stream ({BUFFER_KIND}), {LANDING_WORDS} landing words per FIFO, "
-          f"{ARBITER} arbiters, capture from the {'stream start' if DEFAULT_PRODUCER == 'start' else 'pattern FIFO drain'} "
+          f"{ARBITER} arbiters{'' if ARBITER != 'ranked' else ', due class ' + DUE_CLASS}, capture from the {'stream start' if DEFAULT_PRODUCER == 'start' else 'pattern FIFO drain'} "
           "unless a case says")
 
     if arguments.loop_sweep:
@@ -560,7 +587,7 @@ def main():
     rows = []
     failures = 0
     with multiprocessing.Pool(arguments.jobs, initializer=set_rules,
-                              initargs=(BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, DEFAULT_PRODUCER, ARBITER)) as pool:
+                              initargs=(BUFFER_WORDS, LANDING_WORDS, BUFFER_KIND, DEFAULT_PRODUCER, ARBITER, DUE_CLASS)) as pool:
         for case, result in zip(cases, pool.imap(run_case, cases)):
             print(f"ran {case['name']} ({case['blocks']} blocks, {case['cycles']} cycles)", flush=True)
             ok = judge(case, result)
