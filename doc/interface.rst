@@ -424,9 +424,10 @@ than three words for its block, a capture stream with a full buffer) ahead of
 the others, round-robin within each group. Every stream then sustains one word
 every four cycles with all streams of the chip running, also when they all
 start on one bank and loop over 8 words or more. At seven blocks one such case
-still underruns in the engine's cycle model: pattern loops of 9 words beside
-capture loops of 10 words, with each block copying its pattern FIFO into its
-capture FIFO. An SPI memory access
+underruns in the engine's cycle model, though not in the RTL built at seven
+blocks: pattern loops of 9 words beside capture loops of 10 words, with each
+block copying its pattern FIFO into its capture FIFO from its first byte.
+An SPI memory access
 waits for at most 16 cycles. When a stream and an SPI write touch the same
 word, the later of the two in the bank's order wins, and the order is free. A
 pattern stream that reads a word that SPI writes gets either the old or the new

@@ -181,6 +181,35 @@ capture loop of 10 words, with each capture FIFO filled as a copy of the
 pattern FIFO from the start, underruns 3 times in 6,000 cycles in 2 FIFOs.
 The interface document names this case.
 
+The seven-block case at the pins
+--------------------------------
+
+The case was run at the chip's pins at commit 00ebb2f, with the bench built
+at seven blocks. ``first_byte_round`` in the workload (run by ``make
+test-blocks``) starts every stream in one write on bank 5, 9-word pattern
+loops at one base beside 10-word capture loops, and each block copies F0 into
+F1 from the cycle after its F0 first holds a byte, for 3,000 cycles. The
+copies start a few cycles after the first word lands, where the model starts
+them at the landing. A copy of the testbench that runs this round alone,
+with its bank, loop lengths and copy length from plusargs, ran it on banks 0
+to 7 with loops of 9 beside 10 and of 10 beside 9 words, for 4,000 cycles
+each. None of the 16 runs raised a FIFO flag, and every capture loop held
+the words that its count put there last. In the model, with a print of each
+underrun added, the three underruns of this case come at cycles 1,603, 1,928
+and 3,366, and in a copy of the model whose copies start 1 to 8 cycles after
+the landing the case underruns three times too, the first time at cycle 884
+to 1,605.
+The model and the RTL therefore differ in this case; the cause has not been
+found.
+
+The model's ``--due-class`` adds a third class, which the RTL does not
+have: a pattern stream that holds three words and a capture stream with one
+free buffer word are due, served after the streams below rank 3 and ahead of
+the rest, at a bank and at a block. With it at seven blocks (``auto``) the
+sweep passes 396 of 396 pairs; with it at every count (``on``) the sweep
+passes 396 at five, six and seven blocks and the cases 97 of 97. Since the
+RTL shows no miss in the case, the class is not built.
+
 Margin
 ------
 

@@ -311,8 +311,26 @@ no test yet, so it stands as a miss:
 
    survivor 96 (control): rtl/engine/udb_stream.sv:495: u_engine.g_stream[4].u_stream.held stuck at 0 in 'start_ok & held', in the logic of u_engine.g_stream[4].u_stream.lap_end
 
-From a reading of the RTL, not from a run: under it a capture start of
-stream 4 that claims a kept word leaves that word's lap-end mark as it was,
-so a one-shot capture of length 1 could write the word after the claimed
-one at the wrong address. The kept-word cases of ``+test=circular`` run on
-other streams. A case on stream 4 has not been written.
+Under it a capture start of stream 4 that claims a kept word leaves that
+word's lap-end mark as it was. The mark matters only where the claiming
+stream is longer than one word, since a one-shot of length 1 writes no word
+after it, and only where the buffer entry held the last word of an earlier
+lap. The kept-word cases of ``+test=circular`` ran on other streams and met
+neither condition.
+
+``check_claimed_lap_end`` in ``+test=circular`` (commit 7602d2a) builds both
+on stream 4: a circular capture of 8 words takes NUM_BLOCKS + 5 words, so
+that word 7 ends a lap in the entry that the kept word takes later, a
+one-shot of length 1 takes one word and keeps the next, and a circular
+capture claims it. On a copy of the RTL with ``held`` stuck at 0 in that
+expression (in every stream), the test fails, since the word after the
+claimed one is written over it at the base:
+
+.. code-block:: text
+
+   ERROR 931351.7 ns (cycle 124180): capture that claims the kept word word 0 read 0x34333231, expected 0x302f2e2d
+   ERROR 931351.7 ns (cycle 124180): capture that claims the kept word word 1 read 0xc1a10001, expected 0x34333231
+   BENCH FAIL (2 errors)
+
+On the RTL it passes (``+test=circular``, 125,146 cycles, in a Verilator
+build of the bench).
