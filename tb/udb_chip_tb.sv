@@ -900,6 +900,43 @@ module udb_chip_tb;
         broadcast_burst(WORD_MCFG, words);
     endtask
 
+    // Share one random pattern loop at base among the even streams, and give
+    // block b's capture stream a loop at capture_base + stride * b
+    task automatic configure_loops(input int base, input int capture_base, input int stride,
+                                   input int pattern_length, input int capture_length, output bit [31:0] pattern [$]);
+        pattern = {};
+        for (int k = 0; k < pattern_length; k++)
+            pattern.push_back(random_word());
+        write_memory_words(base, pattern);
+        for (int b = 0; b < num_blocks; b++) begin
+            configure_stream(2 * b, 32'h1000 | 32'(base), pattern_length);
+            configure_stream(2 * b + 1, 32'h1800 | 32'(capture_base + stride * b), capture_length);
+        end
+    endtask
+
+    // Read block b's FIFO flags, which must be clear after the copy
+    task automatic check_block_flags(input int b, input string after, inout int flagged_count);
+        bit [31:0] value;
+        spi_read_word(block_address(b, WORD_STATUS), value);
+        check(value[19:16] == 0, $sformatf("block %0d FIFO flags 0x%0h after %s", b, value[19:16], after));
+        if (value[19:16] != 0)
+            flagged_count++;
+    endtask
+
+    // Read block b's capture loop at capture_base and compare it with the expected words
+    task automatic check_loop_words(input int b, input int capture_base, input bit [31:0] expected [$], inout int mismatches);
+        bit [31:0] words [$];
+        spi_read(16'(capture_base), expected.size(), words);
+        foreach (words[k])
+            if (words[k] !== expected[k]) begin
+                if (mismatches < 4)
+                    check_equal($sformatf("captured word %0d of block %0d", k, b), words[k], expected[k]);
+                else
+                    errors++;
+                mismatches++;
+            end
+    endtask
+
     // Every stream on one bank
     // Every block copies F0 into F1 while gpio[0] is high. The pattern streams
     // share one base and every capture stream starts on its bank, so all of
@@ -922,13 +959,7 @@ module udb_chip_tb;
         configure_gpio_copy();
 
         // Share one pattern and start every capture on its bank
-        for (int k = 0; k < length; k++)
-            pattern.push_back(random_word());
-        write_memory_words(base, pattern);
-        for (int b = 0; b < num_blocks; b++) begin
-            configure_stream(2 * b, 32'h1000 | 32'(base), length);
-            configure_stream(2 * b + 1, 32'h1800 | 32'(256 + 128 * b + bank), 64);
-        end
+        configure_loops(base, 256 + bank, 128, length, 64, pattern);
         spi_write_word(ADDRESS_RUN, all_ones(num_blocks));
         $display("[one_bank] length %0d on bank %0d%s: starting %0d streams in one write",
                  length, bank, spi_access ? " with an SPI read" : "", 2 * num_blocks);
@@ -995,7 +1026,6 @@ module udb_chip_tb;
         int flagged_count;
         int mismatches;
         bit [31:0] pattern [$];
-        bit [31:0] words [$];
         bit [31:0] value;
 
         base = 16'h180 + bank;
@@ -1004,13 +1034,7 @@ module udb_chip_tb;
         configure_gpio_copy();
 
         // Share one pattern and put every capture loop on its bank
-        for (int k = 0; k < pattern_length; k++)
-            pattern.push_back(random_word());
-        write_memory_words(base, pattern);
-        for (int b = 0; b < num_blocks; b++) begin
-            configure_stream(2 * b, 32'h1000 | 32'(base), pattern_length);
-            configure_stream(2 * b + 1, 32'h1800 | 32'(16'h200 + 16 * b + bank), capture_length);
-        end
+        configure_loops(base, 16'h200 + bank, 16, pattern_length, capture_length, pattern);
         spi_write_word(ADDRESS_RUN, all_ones(num_blocks));
         $display("[short_loop] pattern loop %0d beside capture loop %0d on bank %0d: starting %0d streams in one write",
                  pattern_length, capture_length, bank, 2 * num_blocks);
@@ -1029,24 +1053,15 @@ module udb_chip_tb;
         mismatches = 0;
         for (int b = 0; b < num_blocks; b++) begin
             int capture_base;
+            bit [31:0] expected [$];
             capture_base = 16'h200 + 16 * b + bank;
-            spi_read_word(block_address(b, WORD_STATUS), value);
-            check(value[19:16] == 0, $sformatf("block %0d FIFO flags 0x%0h after the copy with loops of %0d and %0d words",
-                                               b, value[19:16], pattern_length, capture_length));
-            if (value[19:16] != 0)
-                flagged_count++;
+            check_block_flags(b, $sformatf("the copy with loops of %0d and %0d words", pattern_length, capture_length), flagged_count);
             spi_read_word(stream_address(2 * b + 1, STREAM_COUNT), value);
             check_equal($sformatf("capture count of block %0d", b), value, 32'd200);
             engine.expect_capture(2 * b + 1, 2 * b, 200, fabric.blocks[b], INSTRUCTION_COPY_F0);
-            spi_read(16'(capture_base), capture_length, words);
-            foreach (words[k])
-                if (words[k] !== engine.memory[capture_base + k]) begin
-                    if (mismatches < 4)
-                        check_equal($sformatf("captured word %0d of block %0d", k, b), words[k], engine.memory[capture_base + k]);
-                    else
-                        errors++;
-                    mismatches++;
-                end
+            for (int k = 0; k < capture_length; k++)
+                expected.push_back(engine.memory[capture_base + k]);
+            check_loop_words(b, capture_base, expected, mismatches);
         end
         $display("[short_loop] FIFO flags in %0d of %0d blocks, %0d captured words differ", flagged_count, num_blocks, mismatches);
         spi_write_word(ADDRESS_STREAM_STOP, all_ones(2 * num_blocks));
@@ -1070,7 +1085,6 @@ module udb_chip_tb;
         bit [31:0] pattern [$];
         bit [31:0] words [$];
         bit [31:0] value;
-        int counts [];
 
         base = 16'h1C0 + bank;
         chip_reset(20.0);
@@ -1088,13 +1102,8 @@ module udb_chip_tb;
         words = '{32'h0000_0620};
         broadcast_burst(WORD_DCFG, words);
 
-        for (int k = 0; k < pattern_length; k++)
-            pattern.push_back(random_word());
-        write_memory_words(base, pattern);
-        for (int b = 0; b < num_blocks; b++) begin
-            configure_stream(2 * b, 32'h1000 | 32'(base), pattern_length);
-            configure_stream(2 * b + 1, 32'h1800 | 32'(16'h240 + 16 * b + bank), capture_length);
-        end
+        configure_loops(base, 16'h240 + bank, 16, pattern_length, capture_length, pattern);
+
         // gpio[0] rises once the status registers run and show F0 empty
         spi_write_word(ADDRESS_RUN, all_ones(num_blocks));
         wait_cycles(4);
@@ -1111,30 +1120,19 @@ module udb_chip_tb;
         // Check the flags, and the capture loop against the words that the count puts there last
         flagged_count = 0;
         mismatches = 0;
-        counts = new[num_blocks];
         for (int b = 0; b < num_blocks; b++) begin
             int capture_base;
+            int count;
+            bit [31:0] expected [$];
             capture_base = 16'h240 + 16 * b + bank;
-            spi_read_word(block_address(b, WORD_STATUS), value);
-            check(value[19:16] == 0, $sformatf("block %0d FIFO flags 0x%0h after the copy from its first byte with loops of %0d and %0d words",
-                                               b, value[19:16], pattern_length, capture_length));
-            if (value[19:16] != 0)
-                flagged_count++;
+            check_block_flags(b, $sformatf("the copy from its first byte with loops of %0d and %0d words", pattern_length, capture_length),
+                              flagged_count);
             spi_read_word(stream_address(2 * b + 1, STREAM_COUNT), value);
-            counts[b] = value;
-            check(value >= copy_cycles / 4 - 25 && value <= copy_cycles / 4, $sformatf("capture count of block %0d is %0d after %0d cycles", b, value, copy_cycles));
-            spi_read(16'(capture_base), capture_length, words);
-            foreach (words[j]) begin
-                int i;
-                i = counts[b] - 1 - ((counts[b] - 1 - j) % capture_length);
-                if (words[j] !== pattern[i % pattern_length]) begin
-                    if (mismatches < 4)
-                        check_equal($sformatf("captured word %0d of block %0d", j, b), words[j], pattern[i % pattern_length]);
-                    else
-                        errors++;
-                    mismatches++;
-                end
-            end
+            count = value;
+            check(count >= copy_cycles / 4 - 25 && count <= copy_cycles / 4, $sformatf("capture count of block %0d is %0d after %0d cycles", b, count, copy_cycles));
+            for (int j = 0; j < capture_length; j++)
+                expected.push_back(pattern[(count - 1 - (count - 1 - j) % capture_length) % pattern_length]);
+            check_loop_words(b, capture_base, expected, mismatches);
         end
         $display("[first_byte] FIFO flags in %0d of %0d blocks, %0d captured words differ", flagged_count, num_blocks, mismatches);
         spi_write_word(ADDRESS_STREAM_STOP, all_ones(2 * num_blocks));
