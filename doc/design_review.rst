@@ -588,10 +588,12 @@ run records in ``runs/``.
        stream of lower rank, each bank serves the streams below rank 3
        first, and the buffers hold ``NUM_BLOCKS`` - 1 words (four at five
        blocks). One case of the cycle model's loop sweep still underruns at
-       seven blocks, and the interface names it.
-     - ``make test-blocks`` (the workload at five, six and seven blocks with
-       eight one-bank rounds), ``+test=workload`` (three of the rounds), and
-       the engine cycle model's cases and loop sweep
+       seven blocks, and the interface names it; the RTL built at seven
+       blocks runs that case without a FIFO flag.
+     - ``make test-blocks`` (the workload at six and seven blocks with
+       eight one-bank rounds and one whose copies start at their first
+       byte), ``+test=workload`` (three of the one-bank rounds), and the
+       engine cycle model's cases and loop sweep
    * - R47
      - Capture words were lost without an overrun flag. A word that the
        block sent after ``STREAM_STOP`` on a credit of the stopped stream

@@ -304,8 +304,8 @@ Survivor of the second sign-off of clean_run_11
 
 The chip's mutation draw of ``signoff_rerun_11`` (commit 7e7feaa, the
 testbench above) catches 29 of 30 mutants and 19 of 20 in control logic.
-Survivor 9 is the one recorded above. The other is new to this draw and has
-no test yet, so it stands as a miss:
+Survivor 9 is the one recorded above. The other was new to that draw and
+had no test then:
 
 .. code-block:: text
 
@@ -333,4 +333,11 @@ claimed one is written over it at the base:
    BENCH FAIL (2 errors)
 
 On the RTL it passes (``+test=circular``, 125,146 cycles, in a Verilator
-build of the bench).
+build of the bench). In ``signoff_rerun_12`` (commit a8db9cd) the chip's draw
+caught mutant 96 with ``+test=circular``, and caught 29 of 30 mutants in
+all and 20 of 20 in control logic, with survivor 9 the only one left; the
+block's draw gave 27 of 30 and 20 of 20, with survivors 3, 16 and 28:
+
+.. code-block:: text
+
+   96,control,caught,test=circular,"rtl/engine/udb_stream.sv:495: u_engine.g_stream[4].u_stream.held stuck at 0 in 'start_ok & held', in the logic of u_engine.g_stream[4].u_stream.lap_end"
