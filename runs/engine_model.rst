@@ -202,6 +202,16 @@ to 1,605.
 The model and the RTL therefore differ in this case; the cause has not been
 found.
 
+The same copy of the testbench then ran every pair of the sweep's loop
+lengths with these producers at seven blocks (pattern loops of 8 to 16, 20
+and 31 words beside capture loops of 8 to 16, 20, 31 and 64 words, 132
+pairs, bank 5, 4,000 cycles each, built from commit 00ebb2f): no run raised a FIFO
+flag, where the model's sweep with the same producers misses one pair of
+132. The round puts the blocks' capture loops 16 words apart, so loops of
+20 words and more overlap; in 31 of those 33 runs captured words differed
+from the expected ones for that reason, and the word check of the round
+holds only for capture loops of up to 16 words.
+
 The model's ``--due-class`` adds a third class, which the RTL does not
 have: a pattern stream that holds three words and a capture stream with one
 free buffer word are due, served after the streams below rank 3 and ahead of

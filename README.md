@@ -43,9 +43,10 @@ and review finding:
   sweep of 396 pairs of loop lengths: 9-word pattern loops beside 10-word
   capture loops, with each block copying its pattern FIFO into its capture
   FIFO from its first byte. The RTL built at seven blocks runs that case
-  without a FIFO flag (`make test-blocks`, and 16 runs on banks 0 to 7 in
-  `runs/engine_model.rst`), so the model and the RTL differ there; the
-  cause has not been found.
+  without a FIFO flag (`make test-blocks`, and in `runs/engine_model.rst`
+  16 runs on banks 0 to 7 and all 132 pairs of the sweep with these
+  producers), so the model and the RTL differ there; the cause has not been
+  found.
 - No capture word is lost around `STREAM_STOP` or after a stopped or
   mismatched stream, and a pattern stream on a capture FIFO moves no word
   and costs no credit (R47, R48). The block drives its FIFO directions to
