@@ -1148,6 +1148,8 @@ module udb_chip_tb;
         check_capture_pair();
         check_pattern_f1();
         check_pattern_on_capture();
+        check_direction_race();
+        check_capture_direction_race();
     endtask
 
     // Both FIFOs capture with no stream until both landing registers are full
@@ -1287,6 +1289,94 @@ module udb_chip_tb;
         spi_read_word(block_address(0, WORD_STATUS), value);
         check_equal("F0 fields of STATUS after three pattern words", value & 32'h1870_0000, 32'h1040_0000);
         spi_write_word(ADDRESS_IRQ_STATUS, 32'h1);
+        spi_write_word(ADDRESS_RUN, 32'h0);
+    endtask
+
+    // A direction change while pattern words are on the link
+    // Block 0 reads F0 in every cycle while gpio[0] is high, so a circular
+    // pattern stream sends it a word every four cycles. DCFG then sets F0 to
+    // capture, with the write's last bit moved over eight cycles against the
+    // words, so that a word arrives in the capture direction in some of the
+    // rounds. The block drops such a word and returns its credit, so once
+    // the FIFO is set back to pattern and read empty, a one-shot stream of
+    // three words still moves all three: one into the FIFO and one into each
+    // landing register.
+    task automatic check_direction_race();
+        bit [31:0] words [$];
+        $display("[two_blocks] F0 set to capture while pattern words arrive");
+        for (int k = 0; k < 8; k++) begin
+            chip_reset(20.0);
+            words = '{random_word(), random_word(), random_word(), random_word(),
+                      random_word(), random_word(), random_word(), random_word()};
+            write_memory_words(16'h700, words);
+            configure_push_gate(0, 32'h0);
+            block_write(0, WORD_DYN + 1, 32'h0000_0400);
+            configure_stream(0, 32'h1000 | 32'h700, 8);
+            spi_write_word(ADDRESS_STREAM_START, 32'h1);
+            wait_cycles(40);
+            @(negedge clk);
+            gpio_drive[0] = 1'b1;
+            wait_cycles(20 + k);
+            block_write(0, WORD_DCFG, 32'h0000_0010);
+            wait_cycles(20);
+            gpio_drive[0] = 1'b0;
+            spi_write_word(ADDRESS_STREAM_STOP, 32'h1);
+            wait_cycles(20);
+
+            // Back in the pattern direction, read out the words that the block holds
+            block_write(0, WORD_DCFG, 32'h0);
+            push_bytes(40);
+            block_write(0, WORD_STATUS, 32'h000F_0000);
+            configure_stream(0, 32'h700, 3);
+            spi_write_word(ADDRESS_STREAM_START, 32'h1);
+            wait_cycles(300);
+            expect_word($sformatf("STREAM_STATUS of a three-word pattern stream after the direction race (round %0d)", k),
+                        stream_address(0, STREAM_STATUS), 32'h0A);
+            expect_word($sformatf("STREAM_COUNT of a three-word pattern stream after the direction race (round %0d)", k),
+                        stream_address(0, STREAM_COUNT), 32'h3);
+            spi_write_word(ADDRESS_STREAM_STOP, 32'h1);
+            spi_write_word(ADDRESS_IRQ_STATUS, 32'h1);
+        end
+        gpio_drive_enable = 0;
+        spi_write_word(ADDRESS_RUN, 32'h0);
+    endtask
+
+    // A direction change while capture credits are given and taken
+    // Block 0 pushes a byte into F1 in every cycle while gpio[0] is high, and
+    // a circular capture stream gives it a credit for each word. DCFG then
+    // sets F1 to pattern, with the write's last bit moved over eight cycles
+    // against the words. Block and stream drop their capture credits in the
+    // pattern direction, the stream one cycle later, so that a credit given
+    // in between is dropped too. Once F1 captures again, a one-shot capture
+    // of three words gets credits for all three.
+    task automatic check_capture_direction_race();
+        $display("[two_blocks] F1 set to pattern while capture words leave");
+        for (int k = 0; k < 8; k++) begin
+            chip_reset(20.0);
+            configure_push_gate(0, 32'h0000_0020);
+            block_write(0, WORD_DREG, 32'h0);
+            start_capture(1, 16'h740, 8, 1);
+            wait_cycles(20);
+            @(negedge clk);
+            gpio_drive[0] = 1'b1;
+            wait_cycles(20 + k);
+            block_write(0, WORD_DCFG, 32'h0);
+            wait_cycles(20);
+            gpio_drive[0] = 1'b0;
+            spi_write_word(ADDRESS_STREAM_STOP, 32'h2);
+            wait_cycles(20);
+            block_write(0, WORD_DCFG, 32'h0000_0020);
+            start_capture(1, 16'h750, 3, 0);
+            push_bytes(16);
+            wait_cycles(60);
+            expect_word($sformatf("STREAM_STATUS of a three-word capture after the direction race (round %0d)", k),
+                        stream_address(1, STREAM_STATUS), 32'h0A);
+            expect_word($sformatf("STREAM_COUNT of a three-word capture after the direction race (round %0d)", k),
+                        stream_address(1, STREAM_COUNT), 32'h3);
+            spi_write_word(ADDRESS_STREAM_STOP, 32'h2);
+            spi_write_word(ADDRESS_IRQ_STATUS, 32'h2);
+        end
+        gpio_drive_enable = 0;
         spi_write_word(ADDRESS_RUN, 32'h0);
     endtask
 
