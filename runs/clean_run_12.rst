@@ -62,6 +62,25 @@ is caught by ``+test=circular``. The main figures equal those of
 ``runs/signoff.csv`` (record 20 of 20 and 23 of 23); the workload still runs
 145,662 cycles.
 
+Third sign-off
+--------------
+
+At commit 63720cd, whose testbench adds ``check_direction_race`` and
+``check_capture_direction_race`` to ``+test=two_blocks``, both levels were
+signed off again on this run's layouts in the same way
+(``signoff_rerun_13``):
+
+.. code-block:: text
+
+   SIGNOFF PASS udb_block: 29 passed; not applicable: frozen, macros, levels, goals, faults
+   SIGNOFF OPEN udb_chip (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
+
+Electrical stays open on the pad load alone. The mutation draws are those
+of ``signoff_rerun_12`` (block 27 of 30, chip 29 of 30, control logic 20
+of 20 at both). The chip's testbench runs took 66 s in all, against 46 s
+in ``signoff_rerun_12``; sign-off notes that over 40 s makes its gate-level
+and mutation checks slow.
+
 Own checks
 ----------
 

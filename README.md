@@ -20,12 +20,13 @@ another run. It rebuilt the layouts of `clean_run_11` (commit a0455a6, the
 same RTL, constraints and flow) with every figure equal. Both levels were
 then signed off on its layouts at commit a8db9cd (`signoff_rerun_12` in
 `runs/runs.csv`), whose testbench adds a test for a mutation survivor and
-a seven-block round.
+a seven-block round, and again at commit 63720cd (`signoff_rerun_13`),
+whose testbench adds two checks of direction changes on the links.
 
 The block (`udb_block`) is signed off: SIGNOFF PASS, 29 checks, in
-`signoff_rerun_12`, with the committed views equal to the clean build's.
-The chip (`udb_chip`) is not signed off: its sign-off in `signoff_rerun_12`
-is SIGNOFF OPEN, 30 checks pass, none fails, and electrical stays open on
+`signoff_rerun_12` and in `signoff_rerun_13`, with the committed views
+equal to the clean build's. The chip (`udb_chip`) is not signed off: its
+sign-off in both is SIGNOFF OPEN, 30 checks pass, none fails, and electrical stays open on
 the pad load of `signoff/pending` alone (the output pads drive the
 specification's 10 pF and their bond pad, 10.35 pF, beyond the 10 pF
 tables of the kit's tri-state and bidirectional pads).
@@ -81,7 +82,8 @@ the merged GDS, clock slew, flat timing, the power targets, utilization,
 pinout, correlation (block within 1 ps, chip within 12 ps), the BSDL and
 the gate-level JTAG check.
 
-The mutation checks pass at both levels in `signoff_rerun_12`: block 27
+The mutation checks pass at both levels in `signoff_rerun_12` and
+`signoff_rerun_13`: block 27
 of 30 (control logic 20 of 20), chip 29 of 30 (control logic 20 of 20).
 Block survivors 3, 16 and 28 and chip survivor 9 are recorded with the
 reason that nothing at the pins or registers shows them under a legal use
@@ -96,10 +98,14 @@ the tree must be measured against that target before it is kept.
 Known gaps in the checks: the 7.5 ns bound from `tck` to the GPIO pins
 reads as 12.0 ns in the timer, because the pins' -4.5 ns output delay
 against `clk` is taken off it (EXTEST took 10.73 ns in run `gpio_share_5`, inside the half
-`tck` period in which the pins change). No testbench run reaches the
-block's credit return for a pattern word that arrives in the capture
-direction, or the one-cycle clear of the engine's capture credits after a
-direction change. The mutation check's rank test covers the arbiter of
+`tck` period in which the pins change). The block's credit return for a
+pattern word that arrives in the capture direction, and the clear of the
+engine's capture credits after a direction change, are now reached by
+`+test=two_blocks` (each check fails on a copy of the RTL without it); no
+run shows that the stream's clear must come one cycle after the block's.
+The round whose copies start at their first byte checks captured words
+only for capture loops of up to 16 words, since it puts the blocks' loops
+16 words apart. The mutation check's rank test covers the arbiter of
 bank 4 alone. In the RTL testbench a floating pin reads 0, so only the
 gate-level JTAG check tells a pin driven to 0 from one left floating.
 
