@@ -618,7 +618,9 @@ run records in ``runs/``.
        is 0, and the block returns the credit of a pattern word that
        arrives in the capture direction.
      - ``+test=two_blocks`` (a pattern stream on a capture FIFO, then a
-       pattern stream after the direction is set back)
+       pattern stream after the direction is set back; F0 set to capture
+       and F1 to pattern while words are on the links, in eight rounds
+       each, then a three-word stream that needs every credit)
    * - R49
      - The GPIO round trip of five cycles gives 6 ns from an output or
        enable register's clock pin to its pin, but only the placement
