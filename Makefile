@@ -320,7 +320,7 @@ test-blocks-%:
 		$(BENCH_MODELS) $(BENCH_SOURCES) > $(BLOCKS_OUT)/$*/build.log 2>&1 || { tail -n 20 $(BLOCKS_OUT)/$*/build.log; exit 1; }
 	@echo "running the workload at $* blocks"
 	@$(BLOCKS_OUT)/$*/obj/bench +test=workload +one_bank_all +period_ns=7.5 2>&1 | tee $(BLOCKS_OUT)/$*/run.log \
-		| sed -n 's/^FIGURE \(stream_.*\)/$* blocks: \1/p; s/^\[one_bank\] \(length [0-9]*:.*\)/$* blocks: \1/p; s/^\[first_byte\] \(FIFO flags.*\)/$* blocks: copies from the first byte: \1/p; s/^BENCH/$* blocks: BENCH/p'
+		| sed -n 's/^FIGURE \(stream_.*\)/$* blocks: \1/p; s/^\[one_bank\] \(length [0-9]*:.*\)/$* blocks: \1/p; s/^\[first_byte\] \(pattern loop.*\): starting.*/$* blocks: copies from the first byte, \1:/p; s/^\[first_byte\] \(FIFO flags.*\)/$* blocks:   \1/p; s/^BENCH/$* blocks: BENCH/p'
 	@grep -qx 'BENCH PASS' $(BLOCKS_OUT)/$*/run.log || { echo "FAIL: the workload at $* blocks, see $(BLOCKS_OUT)/$*/run.log"; exit 1; }
 
 # BSDL description of the chip, written from the RTL by scripts/bsdl.py

@@ -587,13 +587,16 @@ run records in ``runs/``.
        block (a capture stream from a full buffer). A block offers its
        stream of lower rank, each bank serves the streams below rank 3
        first, and the buffers hold ``NUM_BLOCKS`` - 1 words (four at five
-       blocks). One case of the cycle model's loop sweep still underruns at
-       seven blocks, and the interface names it; the RTL built at seven
-       blocks runs that case without a FIFO flag.
+       blocks). At seven blocks a pattern stream that holds three words and
+       a capture stream with one free buffer word are due, and a block and a
+       bank serve them next, ahead of the rest of rank 3; without that
+       class, 9-word pattern loops beside 10-word capture loops underran
+       when the blocks' copies started together at their first bytes.
      - ``make test-blocks`` (the workload at six and seven blocks with
-       eight one-bank rounds and one whose copies start at their first
-       byte), ``+test=workload`` (three of the one-bank rounds), and the
-       engine cycle model's cases and loop sweep
+       eight one-bank rounds and seven whose copies start at their first
+       bytes, six of them 20 to 30 cycles after the streams start),
+       ``+test=workload`` (three of the one-bank rounds), and the engine
+       cycle model's cases and loop sweep
    * - R47
      - Capture words were lost without an overrun flag. A word that the
        block sent after ``STREAM_STOP`` on a credit of the stopped stream

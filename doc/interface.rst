@@ -421,12 +421,11 @@ Each stream reads or writes its bank at most once every four cycles at full
 rate. A block offers the banks first the stream that holds fewer words for it,
 and each bank serves the streams that run short (a pattern stream with fewer
 than three words for its block, a capture stream with a full buffer) ahead of
-the others, round-robin within each group. Every stream then sustains one word
-every four cycles with all streams of the chip running, also when they all
-start on one bank and loop over 8 words or more. At seven blocks one such case
-underruns in the engine's cycle model, though not in the RTL built at seven
-blocks: pattern loops of 9 words beside capture loops of 10 words, with each
-block copying its pattern FIFO into its capture FIFO from its first byte.
+the others, round-robin within each group. At seven blocks the streams that
+hold three words (a pattern stream with three words for its block, a capture
+stream with one free buffer word) are served next, ahead of the rest. Every
+stream then sustains one word every four cycles with all streams of the chip
+running, also when they all start on one bank and loop over 8 words or more.
 An SPI memory access
 waits for at most 16 cycles. When a stream and an SPI write touch the same
 word, the later of the two in the bank's order wins, and the order is free. A

@@ -32,14 +32,14 @@ MEMORY_WORDS = 2048
 # whose two asking streams differ in rank offers the one of lower rank, and
 # each bank serves the streams below rank 3 first, round-robin between them.
 # With "round-robin" arbiters ranks are not used.
-# --due-class adds a third class, which the RTL does not have: a pattern
-# stream that holds three words and a capture stream with one free buffer word
-# are due, and are served after the streams below rank 3 and ahead of the
-# rest, at a bank and at a block. "auto" adds it at seven blocks, "on" at any
-# count, and "off" (the RTL) at none.
+# A third class, the due class: a pattern stream that holds three words and a
+# capture stream with one free buffer word are due, and are served after the
+# streams below rank 3 and ahead of the rest, at a bank and at a block. The
+# RTL builds it at seven blocks. --due-class sets it at seven blocks (auto,
+# the RTL), at any count (on), or at none (off).
 READ_STAGES = 2
 ARBITER = "ranked"
-DUE_CLASS = "off"
+DUE_CLASS = "auto"
 DUE_BLOCKS = 7
 
 # Capture producers push from the start of their stream ("start"), or from the
@@ -556,7 +556,7 @@ def main():
     parser.add_argument("--arbiter", choices=("ranked", "round-robin"), default=ARBITER,
                         help="how a bank and a block choose between streams")
     parser.add_argument("--due-class", choices=("auto", "on", "off"), default=DUE_CLASS,
-                        help=f"add a class of streams due next at {DUE_BLOCKS} blocks (auto), at any count (on), or at none (off, the RTL)")
+                        help=f"the class of due streams at {DUE_BLOCKS} blocks (auto, the RTL), at any count (on), or at none (off)")
     parser.add_argument("--loop-sweep", type=int, metavar="BLOCKS",
                         help="instead of the cases, run every pair of pattern and capture loop lengths on one bank at BLOCKS blocks")
     parser.add_argument("--jobs", type=int, default=1, help="cases run side by side")

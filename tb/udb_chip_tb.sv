@@ -863,10 +863,15 @@ module udb_chip_tb;
         // Meet on bank 4, past the banks of those rounds, with short loops
         short_loop_round(4, 9, 11);
 
-        // Meet on bank 5 with each copy starting at its block's first byte,
-        // with +one_bank_all
-        if ($test$plusargs("one_bank_all"))
-            first_byte_round(5, 9, 10, 3000);
+        // With +one_bank_all, meet with each copy starting at its block's
+        // first byte: on bank 5 with gpio[0] high before the streams start,
+        // and on bank 0 with gpio[0] rising 20 to 30 cycles after the start,
+        // when most copies start in one cycle
+        if ($test$plusargs("one_bank_all")) begin
+            first_byte_round(5, 9, 10, 3000, -1);
+            for (int t = 20; t <= 30; t += 2)
+                first_byte_round(0, 9, 10, 2500, t);
+        end
     endtask
 
     // Copy F0 into F1 in every block while gpio[0] is high
@@ -1071,13 +1076,15 @@ module udb_chip_tb;
 
     // Short loops on one bank, each copy starting at its first byte
     // Every block copies F0 into F1 from the cycle after its F0 first holds a
-    // byte, while gpio[0] is high, so the copies start a few cycles apart as
-    // the streams' first words land, and run without a pause. Macrocell 0
-    // holds gpio[0] and (F0 not empty or macrocell 0), with F0 empty on
-    // status output 0, and selects DYN1. At seven blocks the engine's cycle
-    // model underruns with these producers, 9-word pattern loops and 10-word
-    // capture loops; this round runs the case at the pins.
-    task automatic first_byte_round(input int bank, input int pattern_length, input int capture_length, input int copy_cycles);
+    // byte, while gpio[0] is high. Macrocell 0 holds gpio[0] and (F0 not
+    // empty or macrocell 0), with F0 empty on status output 0, and selects
+    // DYN1. With trigger_cycles below 0, gpio[0] rises before the streams
+    // start, so the copies start a few cycles apart as the streams' first
+    // words land. Otherwise it rises trigger_cycles after the STREAM_START
+    // frame ends, when the FIFOs have filled, and the copies start together.
+    // The capture loops lie 128 words apart, on the bank of the pattern loop.
+    task automatic first_byte_round(input int bank, input int pattern_length, input int capture_length,
+                                    input int copy_cycles, input int trigger_cycles);
         int base;
         int flagged_count;
         int mismatches;
@@ -1086,7 +1093,7 @@ module udb_chip_tb;
         bit [31:0] words [$];
         bit [31:0] value;
 
-        base = 16'h1C0 + bank;
+        base = 16'h040 + bank;
         chip_reset(20.0);
         configure_gpio_copy();
 
@@ -1102,16 +1109,23 @@ module udb_chip_tb;
         words = '{32'h0000_0620};
         broadcast_burst(WORD_DCFG, words);
 
-        configure_loops(base, 16'h240 + bank, 16, pattern_length, capture_length, pattern);
+        configure_loops(base, 16'h100 + bank, 128, pattern_length, capture_length, pattern);
 
-        // gpio[0] rises once the status registers run and show F0 empty
         spi_write_word(ADDRESS_RUN, all_ones(num_blocks));
         wait_cycles(4);
-        @(negedge clk);
-        gpio_drive[0] = 1'b1;
-        $display("[first_byte] pattern loop %0d beside capture loop %0d on bank %0d: starting %0d streams in one write",
-                 pattern_length, capture_length, bank, 2 * num_blocks);
+        $display("[first_byte] pattern loop %0d beside capture loop %0d on bank %0d, gpio[0] %s: starting %0d streams in one write",
+                 pattern_length, capture_length, bank,
+                 trigger_cycles < 0 ? "high first" : $sformatf("high %0d cycles after the write", trigger_cycles), 2 * num_blocks);
+        if (trigger_cycles < 0) begin
+            @(negedge clk);
+            gpio_drive[0] = 1'b1;
+        end
         spi_write_word(ADDRESS_STREAM_START, all_ones(2 * num_blocks));
+        if (trigger_cycles >= 0) begin
+            wait_cycles(trigger_cycles);
+            @(negedge clk);
+            gpio_drive[0] = 1'b1;
+        end
         wait_cycles(copy_cycles);
         @(negedge clk);
         gpio_drive[0] = 1'b0;
@@ -1124,12 +1138,12 @@ module udb_chip_tb;
             int capture_base;
             int count;
             bit [31:0] expected [$];
-            capture_base = 16'h240 + 16 * b + bank;
+            capture_base = 16'h100 + 128 * b + bank;
             check_block_flags(b, $sformatf("the copy from its first byte with loops of %0d and %0d words", pattern_length, capture_length),
                               flagged_count);
             spi_read_word(stream_address(2 * b + 1, STREAM_COUNT), value);
             count = value;
-            check(count >= copy_cycles / 4 - 25 && count <= copy_cycles / 4, $sformatf("capture count of block %0d is %0d after %0d cycles", b, count, copy_cycles));
+            check(count >= copy_cycles / 4 - 25 && count <= copy_cycles / 4 + 2, $sformatf("capture count of block %0d is %0d after %0d cycles", b, count, copy_cycles));
             for (int j = 0; j < capture_length; j++)
                 expected.push_back(pattern[(count - 1 - (count - 1 - j) % capture_length) % pattern_length]);
             check_loop_words(b, capture_base, expected, mismatches);

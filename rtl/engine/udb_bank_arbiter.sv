@@ -1,7 +1,8 @@
 // Bank arbiter
 
 module udb_bank_arbiter #(
-    parameter int REQUESTERS = 6
+    parameter int REQUESTERS = 6,
+    parameter bit DUE_CLASS = 1'b0
 ) (
     input  logic                       clk,
     input  logic                       rst_n,
@@ -9,6 +10,7 @@ module udb_bank_arbiter #(
     input  logic                       hold,
     input  logic [2*REQUESTERS-1:0]    request,
     input  logic [2*REQUESTERS-1:0]    urgent,
+    input  logic [2*REQUESTERS-1:0]    due,
     input  logic [8*REQUESTERS-1:0]    request_row,
     input  logic [REQUESTERS-1:0]      request_write,
     input  logic [32*REQUESTERS-1:0]   request_data,
@@ -70,7 +72,23 @@ module udb_bank_arbiter #(
     // select to the arbitration path.
     assign offered_winner = (|offered_masked) ? first_one(offered_masked) : first_one(offered);
     assign pressing_winner = (|pressing_masked) ? first_one(pressing_masked) : first_one(pressing);
-    assign winner = (|pressing) ? pressing_winner : offered_winner;
+    // With the due class, the due streams come next, and the rest last.
+    if (DUE_CLASS) begin : g_due
+        logic [2*REQUESTERS-1:0] due_request;
+        logic [REQUESTERS-1:0]   due_offered;
+        logic [REQUESTERS-1:0]   due_masked;
+        logic [REQUESTERS-1:0]   due_winner;
+
+        assign due_request = request & due;
+        for (genvar index = 0; index < REQUESTERS; index++) begin : g_block
+            assign due_offered[index] = |due_request[2*index +: 2];
+            assign due_masked[index] = |(due_request[2*index +: 2] & priority_mask[2*index +: 2]);
+        end
+        assign due_winner = (|due_masked) ? first_one(due_masked) : first_one(due_offered);
+        assign winner = (|pressing) ? pressing_winner : (|due_offered) ? due_winner : offered_winner;
+    end else begin : g_two_classes
+        assign winner = (|pressing) ? pressing_winner : offered_winner;
+    end
 
     // Give the memory port the bank when idle or after its wait bound
     assign port_grant = port_request & ~hold & (port_urgent | ~|request);

@@ -1,6 +1,8 @@
 // Transfer engine block port
 
-module udb_block_link (
+module udb_block_link #(
+    parameter bit DUE_CLASS = 1'b0
+) (
     input  logic           clk,
     input  logic           rst_n,
     input  logic           scan_en,
@@ -11,6 +13,7 @@ module udb_block_link (
     input  logic [21:0]    request_address,
     input  logic [63:0]    head_data,
     input  logic [3:0]     rank,
+    input  logic [1:0]     due,
     output logic [1:0]     offer,
     input  logic [1:0]     granted,
     input  logic [1:0]     send_ready,
@@ -63,8 +66,20 @@ module udb_block_link (
     // Offer the stream of the lower rank first, since the other holds more
     // words and can wait.
     assign rule_second = preferred_second ^ (&request & lost & (granted_second == preferred_second));
-    assign ranked = &request & (rank[3:2] != rank[1:0]);
-    assign pick_second = ranked ? (rank[3:2] < rank[1:0]) : rule_second;
+    // With the due class, a due stream goes ahead of one of the same rank
+    // that is not due.
+    if (DUE_CLASS) begin : g_due
+        logic [2:0] order_first;
+        logic [2:0] order_second;
+
+        assign order_first = {rank[1:0], ~due[0]};
+        assign order_second = {rank[3:2], ~due[1]};
+        assign ranked = &request & (order_second != order_first);
+        assign pick_second = ranked ? (order_second < order_first) : rule_second;
+    end else begin : g_rank
+        assign ranked = &request & (rank[3:2] != rank[1:0]);
+        assign pick_second = ranked ? (rank[3:2] < rank[1:0]) : rule_second;
+    end
     assign offer = request & {pick_second, ~pick_second};
 
     // Clock the access registers from a request until its read has returned

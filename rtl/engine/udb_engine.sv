@@ -60,6 +60,10 @@ module udb_engine #(
     // streams that meet on one bank wait out the longer round.
     localparam int DEPTH = NUM_BLOCKS - 1;
 
+    // At seven blocks the streams that hold three words of their buffers
+    // are also served ahead of the rest (the due class).
+    localparam bit DUE_CLASS = NUM_BLOCKS >= 7;
+
     // Stream signals
     logic [STREAMS-1:0]    config_write;
     logic [STREAMS-1:0]    length_write;
@@ -79,6 +83,7 @@ module udb_engine #(
     logic [STREAMS-1:0]    request_write;
     logic [2*STREAMS-1:0]  rank;
     logic [STREAMS-1:0]    urgent;
+    logic [STREAMS-1:0]    due;
     logic [11*STREAMS-1:0] request_address;
     logic [32*STREAMS-1:0] head_data;
     logic [STREAMS-1:0]    grant;
@@ -216,7 +221,8 @@ module udb_engine #(
         assign stream_fields[57*s +: 57] = {config_value[13*s +: 13], length_value[12*s +: 12], status_value[5*s +: 5], count_value[16*s +: 16], position_value[11*s +: 11]};
 
         udb_stream #(
-            .DEPTH (DEPTH)
+            .DEPTH     (DEPTH),
+            .DUE_CLASS (DUE_CLASS)
         ) u_stream (
             .clk             (clk),
             .rst_n           (rst_n),
@@ -244,6 +250,7 @@ module udb_engine #(
             .request_write   (request_write[s]),
             .rank            (rank[2*s +: 2]),
             .urgent          (urgent[s]),
+            .due             (due[s]),
             .request_address (request_address[11*s +: 11]),
             .grant           (grant[s]),
             .granted         (granted[s]),
@@ -262,7 +269,9 @@ module udb_engine #(
 
     // Block ports
     for (genvar b = 0; b < NUM_BLOCKS; b++) begin : g_block
-        udb_block_link u_link (
+        udb_block_link #(
+            .DUE_CLASS (DUE_CLASS)
+        ) u_link (
             .clk             (clk),
             .rst_n           (rst_n),
             .scan_en         (scan_en),
@@ -271,6 +280,7 @@ module udb_engine #(
             .request_address (request_address[22*b +: 22]),
             .head_data       (head_data[64*b +: 64]),
             .rank            (rank[4*b +: 4]),
+            .due             (due[2*b +: 2]),
             .offer           (offer[2*b +: 2]),
             .granted         (granted[2*b +: 2]),
             .send_ready      (send_ready[2*b +: 2]),
@@ -295,7 +305,8 @@ module udb_engine #(
         end
 
         udb_bank_arbiter #(
-            .REQUESTERS (NUM_BLOCKS)
+            .REQUESTERS (NUM_BLOCKS),
+            .DUE_CLASS  (DUE_CLASS)
         ) u_arbiter (
             .clk           (clk),
             .rst_n         (rst_n),
@@ -303,6 +314,7 @@ module udb_engine #(
             .hold          (mbist_active),
             .request       (bank_request[k]),
             .urgent        (urgent),
+            .due           (due),
             .request_row   (access_row),
             .request_write (access_write),
             .request_data  (access_data),

@@ -1,7 +1,8 @@
 // Transfer engine stream
 
 module udb_stream #(
-    parameter int DEPTH = 4
+    parameter int DEPTH = 4,
+    parameter bit DUE_CLASS = 1'b0
 ) (
     input  logic           clk,
     input  logic           rst_n,
@@ -35,6 +36,7 @@ module udb_stream #(
     output logic           request_write,
     output logic [1:0]     rank,
     output logic           urgent,
+    output logic           due,
     output logic [10:0]    request_address,
     input  logic           grant,
     output logic           granted,
@@ -537,6 +539,25 @@ module udb_stream #(
     end
 
     assign urgent = (rank != 2'd3);
+
+    // Due class
+    // With the class, a pattern stream that holds three words for its block
+    // and a capture stream with one free buffer word are due: they rank 3,
+    // and a block and a bank serve them ahead of the other streams of rank
+    // 3. It is registered as the rank is.
+    if (DUE_CLASS) begin : g_due
+        always_ff @(posedge stream_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                due <= 1'b0;
+            end else if (run_capture) begin
+                due <= (filled == COUNT_BITS'(DEPTH - 1));
+            end else begin
+                due <= (slack == 4'd3);
+            end
+        end
+    end else begin : g_no_due
+        assign due = 1'b0;
+    end
 
     // Link credits
     // The FIFO's direction is registered here, because it comes over the long
