@@ -35,7 +35,12 @@ granted last is offered. If the stream offered in the last cycle lost its
 bank, the other one is offered instead. Each bank serves the streams below
 rank 3 ahead of the others and is round-robin between the streams of each
 group, so after a grant to one stream of a block its sibling comes first at
-that bank. The option ``--arbiter round-robin`` drops the ranks.
+that bank. At seven blocks, as in the RTL, a stream of rank 3 is also due
+when a pattern stream holds three words or a capture stream has one free
+buffer word; a block offers the due one of two streams of rank 3, and a bank
+serves the due streams after those below rank 3 and ahead of the rest
+(``--due-class auto``; ``on`` builds the class at every count and ``off`` at
+none). The option ``--arbiter round-robin`` drops the ranks.
 
 A FIFO drains or fills one byte per cycle. A pattern FIFO starts to drain in the
 cycle after its first word has moved in, so an underrun counts only after the
@@ -62,6 +67,10 @@ every stream on one bank, circular pattern loops of 8 to 15 words beside
 64-word capture loops, with the capture FIFOs filled from the start or as a
 copy of the pattern FIFOs that starts draining after 600 cycles.
 ``short_capture`` cases pair short pattern and capture loops on one bank.
+``first_byte_copy`` cases run 9-word pattern loops beside 10-word capture
+loops on one bank at seven blocks, with each capture FIFO filled as a copy of
+its pattern FIFO that may start to drain from cycle 8 or 16, as its first
+bytes land.
 Each case runs 4,000 cycles (2,000 for lengths 1 and 2, 4,600 for the copies),
 and rates are measured from 200 cycles after the last start or the drain.
 ``--loop-sweep N`` runs, instead of the cases, every pair of a pattern loop
@@ -107,42 +116,42 @@ Results
      - pass
      - 0
      - 0
-     - 2 to 6
+     - 1 to 5
      - 10.00
    * - random, seeds 1 to 3
      - 6
      - pass
      - 0
      - 0
-     - 3 to 4
+     - 3 to 6
      - 12.00
    * - random, seeds 1 to 3
      - 7
      - pass
      - 0
      - 0
-     - 3 to 7
+     - 3 to 9
      - 14.00
    * - circular lengths 8, 9, and 8 with 9
      - 5, 6, 7
      - pass
      - 0
      - 0
-     - 5 to 14
+     - 5 to 10
      - 2 per block
    * - one bank, loops of 8 to 15 beside 64, from the start
      - 5, 6, 7
      - pass
      - 0
      - 0
-     - 5 to 10, 5 to 12, 6 to 17
+     - 5 to 10, 5 to 12, 6 to 15
      - 2 per block
    * - one bank, loops of 8 to 15 beside 64, copy after 600 cycles
      - 5, 6, 7
      - pass
      - 0
      - 0
-     - 6 to 12, 10 to 14, 10 to 20
+     - 6 to 12, 10 to 14, 10 to 18
      - 2 per block
    * - short capture loops
      - 5, 6
@@ -151,23 +160,32 @@ Results
      - 0
      - 10 to 13, 12 to 17
      - 2 per block
+   * - copy from the first byte, 9 beside 10, drain from cycle 8 and 16
+     - 7
+     - pass
+     - 0
+     - 0
+     - 17
+     - 2 per block
    * - circular length 1
      - 5, 6, 7
      - underrun
      - 11,619, 15,308, 18,865
      - 0
-     - 1,957, 1,923, 1,895
+     - 1,957, 1,923, 1,893
      - 4.00
    * - circular length 2
      - 5, 6, 7
      - underrun
      - 3,864, 7,662, 11,475
      - 0
-     - 23, 31, 1,939
+     - 23, 31, 1,913
      - 8.00
 
-All 97 cases came out as expected (``97 of 97 cases as expected``, exit code
-0), and so did all 97 with ``--producer partner``. Every stream sustains one
+The figures above are from the model at commit 4872007. All 99 cases came
+out as expected (``99 of 99 cases as expected``, exit code 0), and so did
+all 99 with ``--producer partner``. With ``--due-class off`` both
+``first_byte_copy`` cases underrun 3 times in 2 FIFOs. Every stream sustains one
 word every four cycles, which is 2 bytes per cycle per block and 12 bytes per
 cycle with all twelve streams at six blocks. A circular stream of one or two
 words keeps every stream on one or two banks, which then have to serve 3 or
@@ -175,50 +193,76 @@ words keeps every stream on one or two banks, which then have to serve 3 or
 start. In those cases the streams that hold words for their blocks wait
 behind the ranked ones for up to about 1,950 cycles.
 
-The loop sweep (``--loop-sweep``) passes all 396 pairs at five and at six
-blocks. At seven blocks it passes 395: a pattern loop of 9 words beside a
-capture loop of 10 words, with each capture FIFO filled as a copy of the
-pattern FIFO from the start, underruns 3 times in 6,000 cycles in 2 FIFOs.
-The interface document names this case.
+The loop sweep (``--loop-sweep``) passes all 396 pairs at five, six and
+seven blocks (at seven, 396 of 396 at commit 4872007). Without the due class
+at seven blocks it passes 395: a pattern loop of 9 words beside a capture
+loop of 10 words, with each capture FIFO filled as a copy of the pattern FIFO
+from the start, underruns 3 times in 6,000 cycles in 2 FIFOs.
 
 The seven-block case at the pins
 --------------------------------
 
-The case was run at the chip's pins at commit 00ebb2f, with the bench built
-at seven blocks. ``first_byte_round`` in the workload (run by ``make
-test-blocks``) starts every stream in one write on bank 5, 9-word pattern
-loops at one base beside 10-word capture loops, and each block copies F0 into
-F1 from the cycle after its F0 first holds a byte, for 3,000 cycles. The
-copies start a few cycles after the first word lands, where the model starts
-them at the landing. A copy of the testbench that runs this round alone,
-with its bank, loop lengths and copy length from plusargs, ran it on banks 0
-to 7 with loops of 9 beside 10 and of 10 beside 9 words, for 4,000 cycles
-each. None of the 16 runs raised a FIFO flag, and every capture loop held
-the words that its count put there last. In the model, with a print of each
-underrun added, the three underruns of this case come at cycles 1,603, 1,928
-and 3,366, and in a copy of the model whose copies start 1 to 8 cycles after
-the landing the case underruns three times too, the first time at cycle 884
-to 1,605.
-The model and the RTL therefore differ in this case; the cause has not been
-found.
+The case was first run at the chip's pins at commit 00ebb2f, with the bench
+built at seven blocks: ``first_byte_round`` started every stream in one
+write on bank 5, 9-word pattern loops at one base beside 10-word capture
+loops, with gpio[0] already high, so that each block copied F0 into F1 from
+the cycle after its F0 first held a byte and the copies started one cycle
+apart as the first words landed. None of 16 runs (banks 0 to 7, loops of 9
+beside 10 and of 10 beside 9 words) nor any of the 132 pairs of the sweep's
+loop lengths raised a FIFO flag, where the model (which starts the copies at
+the landing) underran.
 
-The same copy of the testbench then ran every pair of the sweep's loop
-lengths with these producers at seven blocks (pattern loops of 8 to 16, 20
-and 31 words beside capture loops of 8 to 16, 20, 31 and 64 words, 132
-pairs, bank 5, 4,000 cycles each, built from commit 00ebb2f): no run raised a FIFO
-flag, where the model's sweep with the same producers misses one pair of
-132. The round puts the blocks' capture loops 16 words apart, so loops of
-20 words and more overlap; in 31 of those 33 runs captured words differed
-from the expected ones for that reason, and the word check of the round
-holds only for capture loops of up to 16 words.
+With gpio[0] raised after the ``STREAM_START`` write instead, when most F0s
+hold their first word, six blocks start their copies in one cycle. At commit
+5386b97 (no due class) the RTL built at seven blocks then underran: with
+gpio[0] high 20 cycles after the write frame ended, F0 of blocks 0 and 1;
+at 22 cycles, F0 of blocks 1 and 2; at 21 and 23 to 30 cycles, none (bank 0,
+2,500 cycles of copy). A cycle trace of the round at 20 cycles showed the
+cause. Every stream's loop meets bank 0 twice in a lap (pattern words 8 and
+0, capture words 8 and 0), and with all fourteen streams there in one window
+bank 0 served them round-robin within rank 3: a pattern stream that held
+three words for its block waited behind ones that held six to eight. Ranks
+stop at 3, so the bank could not tell them apart until several streams fell
+to rank 2 in the same cycles; the urgent round then served them one a cycle,
+and F0 of block 1 was empty, with a read, in the cycle in which its
+stream's next word landed.
 
-The model's ``--due-class`` adds a third class, which the RTL does not
-have: a pattern stream that holds three words and a capture stream with one
-free buffer word are due, served after the streams below rank 3 and ahead of
-the rest, at a bank and at a block. With it at seven blocks (``auto``) the
-sweep passes 396 of 396 pairs; with it at every count (``on``) the sweep
-passes 396 at five, six and seven blocks and the cases 97 of 97. Since the
-RTL shows no miss in the case, the class is not built.
+The due class of the model is now built in the RTL at seven blocks (commit
+4872007): a pattern stream that holds three words and a capture stream with
+one free buffer word register ``due``, a block offers the due one of two
+streams of rank 3, and a bank serves the due streams after those below rank
+3 and ahead of the rest. At five and six blocks the class is not built, and
+the five-block chip synthesizes to a netlist equal byte for byte to that of
+the RTL before (``runs/clean_run_13.rst``). Runs of the bench built at seven
+blocks from 4872007, each round checking the FIFO flags, the capture count
+and every word of each capture loop (the loops now lie 128 words apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - Bank
+     - gpio[0] high after the write
+     - Result
+   * - 9 beside 10 words, 15 rounds
+     - 0
+     - 18 to 32 cycles
+     - no FIFO flag, no word differs
+   * - 9 beside 10 words, 19 rounds on each bank
+     - 1 to 7
+     - 16 to 34 cycles
+     - no FIFO flag, no word differs
+   * - every pair of the sweep's loop lengths, 132 rounds
+     - 0
+     - 20 to 30 cycles (by pair)
+     - no FIFO flag, no word differs
+
+``make test-blocks`` now runs, after the round with gpio[0] high first,
+six rounds on bank 0 with gpio[0] high 20, 22, ... 30 cycles after the
+write. Built from 5386b97's RTL with the new testbench, the workload at
+seven blocks fails (``BENCH FAIL (44 errors)``: F0 underrun in blocks 0 and
+1 at 20 cycles and in blocks 1 and 2 at 22). Built from 4872007 it passes at
+five, six and seven blocks (550,794 cycles at seven).
 
 Margin
 ------
@@ -294,6 +338,9 @@ below rank 3 and the rest, cost 0.4 ns there and pass the same cases.
    * - ranked arbiters, ``NUM_BLOCKS`` - 1 buffer words
      - 97 of 97
      - 396, 396, 395
+   * - the same with the due class at seven blocks (the RTL)
+     - 99 of 99
+     - 396, 396, 396
 
 Pipeline changes from the model
 -------------------------------
