@@ -213,7 +213,8 @@ loop lengths raised a FIFO flag, where the model (which starts the copies at
 the landing) underran.
 
 With gpio[0] raised after the ``STREAM_START`` write instead, when most F0s
-hold their first word, six blocks start their copies in one cycle. At commit
+hold their first word, the blocks whose F0 holds a byte start their copies
+in one cycle and the others as their first words land. At commit
 5386b97 (no due class) the RTL built at seven blocks then underran: with
 gpio[0] high 20 cycles after the write frame ended, F0 of blocks 0 and 1;
 at 22 cycles, F0 of blocks 1 and 2; at 21 and 23 to 30 cycles, none (bank 0,
@@ -234,8 +235,10 @@ streams of rank 3, and a bank serves the due streams after those below rank
 3 and ahead of the rest. At five and six blocks the class is not built, and
 the five-block chip synthesizes to a netlist equal byte for byte to that of
 the RTL before (``runs/clean_run_13.rst``). Runs of the bench built at seven
-blocks from 4872007, each round checking the FIFO flags, the capture count
-and every word of each capture loop (the loops now lie 128 words apart):
+blocks from the RTL of 4872007, with a copy of the testbench that runs these
+rounds alone (bank, trigger time and loop lengths from plusargs, and a
+longer watchdog), each round checking the FIFO flags, the capture count and
+every word of each capture loop (the loops now lie 128 words apart):
 
 .. list-table::
    :header-rows: 1
