@@ -98,3 +98,4 @@ signoff_rerun_13,63720cd,both,signoff,0.039,,0.133,,0,642050,"both sign-offs on 
 clean_run_13,5386b97,both,flow,0.039,,0.133,,0,642050,"clean clone on a new machine, empty build, make signoff NUM_CORES=8 stopped after the flow (59 min): every flow figure equal to clean_run_12 (block +0.063/+0.108 ns; chip func +0.039, shift +1.154, hold +0.133 ns); the chip synthesized from 4872007 on this run's block views is the same netlist byte for byte (sha256 9ffe2609)"
 signoff_rerun_14,4872007,both,signoff,0.039,,0.133,,0,642050,"both sign-offs at 4872007 (due class at seven blocks) on the layouts of clean_run_13 in the project folder, each with its own --out: block SIGNOFF PASS (29); chip SIGNOFF OPEN (30 pass, open only the pad load); mutants block 27 of 30, chip 29 of 30 (control 20 of 20 at both); spi_miso +0.069 ns, GPIO share 5.692 ns; own checks at 4872007 on these layouts: all pass but the clock tree (chip skew 0.424 ns, unshared 2.519 ns at slow)"
 ci_4,4872007,both,bench,,,,,,,"make test through .ci/run in a fresh clone with an empty HOME, on five cores (taskset) beside sign-off and own checks: pass in 49.5 min; test-blocks at six and seven blocks with the seven rounds whose copies start at their first bytes: no FIFO flag"
+ci_5,16a0bd8,both,bench,,,,,,,"make test through .ci/run in a fresh clone with an empty HOME, on five cores (taskset): pass in 48.5 min; test-blocks at six and seven blocks: no FIFO flag"

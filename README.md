@@ -170,7 +170,8 @@ The pending items, their best figures and causes:
 
 CI runs `make test` in a fresh clone. At commit 4872007 (`ci_4`) it passed
 in 50 minutes on five cores of a machine that ran a sign-off and the own
-checks beside it, over its 20-minute aim.
+checks beside it, and at 16a0bd8 (`ci_5`, records only since) in 48.5
+minutes on five cores, over its 20-minute aim.
 
 The sign-off is the installed `signoff` command, configured in `signoff/`
 for each level; only its verdict SIGNOFF PASS counts as signed off. The
